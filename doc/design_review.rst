@@ -1,0 +1,56 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan
+.. ===========================================================================
+
+==============================
+Stonecrop-DCMP design review
+==============================
+
+1. Scope
+========
+
+The plan was reviewed before design work by reviewers who had no part in it
+and had only the requirements and the plan. They worked concrete cases through
+it and reported only faults that they could show. A second reading of the plan
+and the requirements added four cases (R-1 to R-4). Each fix below is part of
+the specification, and each serious finding has a named bench run or flow run.
+Bench runs are named by their ``+test`` argument.
+
+2. Findings
+===========
+
+The findings, their fixes and the runs that cover them are listed below.
+
+=====  ========  ==========================================================================================  ==================================================================  ============================================
+ID     Severity  Failing case                                                                                Fix                                                                 Covered by
+=====  ========  ==========================================================================================  ==================================================================  ============================================
+DR-1   serious   A 2:1 page with 20% literals and a token for each field gives                               One token a sequence, a two-sided cycle model, a parse that         Model prediction for every reference page,
+                 3.07 bytes a cycle, and three tokens a sequence give 2.35                                   weighs cycles, prediction before RTL                                bench run ``workload`` (FIGURE)
+DR-2   serious   A 48-byte match at offset 17 reads line L+1 from the SRAM                                   Flop or SRAM decided in the read cycle by line number, flops        Bench run ``directed`` (offsets 16 to 130
+                 before it is merged, and a flop hit on a queued line finds it                               exactly when the line is not yet written, a marked queued line      at every alignment, 1,000, 16,384)
+                 already written and gone                                                                    stays until taken
+DR-3   moderate  Out-of-order writes leave a full queue with two lines for one                               Oldest-first writes, and the source stage holds a cycle when the    Bench run ``directed`` (the DR-3 stream)
+                 bank and none writable                                                                      queue is full and its oldest line's bank is read
+DR-4   serious   8-beat bursts need 950 to 1,200 B of buffer a lane, beyond the                              2-beat bursts, buffers of one burst plus peak rate times 72         First synthesis cell count, bench run
+                 lane's area                                                                                 cycles (512 B a lane), counted in the lane's size                   ``workload`` at 64 cycles of latency
+DR-5   serious   A clock gate closed at the first reset edge keeps its flops                                 Every gate forced open while its stage is in reset, the minimum     Bench run ``min_reset`` from a random state,
+                 out of the synchronous reset, so ``rq_valid`` can leave reset 1                             reset length counts the gate's latch cycle                          four-state simulation from X
+DR-6   serious   ``desc_ready`` cleared one or more edges late accepts and loses                             Port valid and ready forced low by the synchronizer's output, each  Bench run ``core_reset`` (a descriptor in
+                 a descriptor, and a lane leaving reset late loses a page                                    lane reports ``pg_ready``, the dispatcher waits for it              each cycle around assertion and release)
+DR-7   serious   Stale token beats of an aborted page head the next page's                                   The lane goes idle only with no beats outstanding and discards      Bench run ``errors`` (abort at full credit
+                 buffer and decode wrong without an error                                                    the beats that arrive after the abort                               and 64 cycles of latency, then a page)
+DR-8   moderate  A core reset clears read data after ``pclk`` has seen the                                   The core half of the handshake is reset by ``presetn`` and          Bench run ``apb`` (a core reset in each
+                 acknowledge, so the bridge returns reset data with OKAY                                     answers with an error while the core is in reset                    cycle of a read and a write)
+DR-9   serious   Rows in an 8 um channel are too short for taps, so cells there                              Placement blocked in the channels, registers and repeaters in the   Floorplan check (no cell in a channel),
+                 have none                                                                                   strips and the spine, crossings unbuffered on M5 and M7             sign-off slew check
+DR-10  moderate  An early SRAM clock for hold would spend most of the 100 ps                                 Skew measured over flip-flop clock pins of both levels, an SRAM     Skew script through the hierarchy
+                 skew budget                                                                                 clock advance stated and bounded, or hold buffers
+R-1    serious   An abort discards the header beat of the next page, which was                               Keep the queued command, drain every outstanding beat, drop the     Bench run ``errors`` (abort with the next
+                 already requested, so the next page waits for ever prefetched headers and fetch them again                                                                      page accepted)
+R-2    serious   Ports unmasked at the synchronizer's release accept a                                       The mask ends only after the last reset stage behind the port has   Bench run ``core_reset``, ``min_reset``
+                 descriptor while the queue behind them is still in reset                                    released, and the APB error answer uses the same condition
+R-3    serious   A page aborted before its first line has no beat to carry                                   The lane sends a status line, and the concentrator empties the      Bench run ``errors`` (every error page)
+                 ``last``, and one aborted after an odd line leaves half a beat                              lane's pair register and sends one status beat
+R-4    serious   A read error returns zeros that decode as valid literals, so a                              ``rd_err`` carried with every beat, BUS_ERROR added to the error    Bench run ``errors`` (RRESP injection)
+                 wrong page ends with good status                                                            cases
+=====  ========  ==========================================================================================  ==================================================================  ============================================

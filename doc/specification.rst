@@ -1,0 +1,303 @@
+.. ===========================================================================
+.. specification.rst : design specification of Stonecrop-DCMP
+.. ===========================================================================
+
+=====================================
+Stonecrop-DCMP design specification
+=====================================
+
+1. Design
+=========
+
+Stonecrop-DCMP decodes 64 KB texture pages, compressed in the LZ-plus-Huffman
+format of the format document, from a 256-bit AXI4 read port into two 256-bit
+fill ports of the adjacent texture cache slices. It is built from ``LANES``
+identical lanes (``dcmp_lane``, hardened, instances ``u_lane0`` upwards),
+each of which decodes one page at a time, and a top level (``dcmp_top``) that
+dispatches pages, reads memory for all lanes and concentrates their output.
+Every lane must sustain 4 bytes a cycle on the reference page set at 2:1, so
+eight lanes give 32 bytes a cycle at 900 MHz. The kit is ASAP7 with the
+automotive long-life grade applied (section 7).
+
+The ports, registers and handshakes are given in the interface document. The
+compressed format, its error cases and its status codes are given in the
+format document.
+
+2. Lane
+=======
+
+2.1 Data flow
+-------------
+
+The lane units are listed below in data-flow order.
+
+=================  ====================  ======================================================================
+Unit               Module                Function
+=================  ====================  ======================================================================
+Bit-stream fetch   ``dcmp_fetch``        Page and chunk state, headers, read requests by credit, stream buffers
+Aligners (3)       ``dcmp_aligner``      One 64-bit bit window for each of literal A, literal B and tokens
+Table builder      ``dcmp_table_build``  Builds both lookup tables, four entries a write
+Literal decoder    ``dcmp_lit_decode``   Streams A and B on the literal table in opposite cycles
+Token decoder      ``dcmp_tok_decode``   Token lookup, one token every two cycles
+Token sequencer    ``dcmp_token_seq``    Literal runs, match lengths and offsets into copy operations
+Match-copy engine  ``dcmp_match_copy``   Four-bank history window, rotator, hazard compare, write queue
+Line assembler     ``dcmp_line_asm``     Partial line in flops, completed lines to the window and the output
+=================  ====================  ======================================================================
+
+The lane's memories are listed below. Each is used through a wrapper
+(``dcmp_sram_256x128``, ``dcmp_sram_256x64``). The macros have no write
+mask, so only whole words are written.
+
+==============  ===================  =====  ======================================================================================
+Memory          Macro                Count  Content
+==============  ===================  =====  ======================================================================================
+History window  ``fakeram_256x128``  4      16 KB as 1,024 lines of 16 bytes, line ``n`` in bank ``n % 4``, word ``(n / 4) % 256``
+Literal table   ``fakeram_256x64``   1      1,024 entries of 16 bits
+Token table     ``fakeram_256x64``   1      1,024 entries of 16 bits
+==============  ===================  =====  ======================================================================================
+
+2.2 Fetch and stream buffers
+----------------------------
+
+The fetch unit holds the current page and one queued page. It reads the page
+header and then each chunk header through the header stream, and for each
+chunk it queues one segment (address and length) on each of the three data
+streams. Each data stream is fetched as one continuous sequence of segments,
+so the next chunk's segments are requested as soon as the current chunk's
+are, and the next chunk's code descriptions are in the buffers when its table
+build starts. The header stream runs ahead in the same way into the next
+chunk header and, once the current page's last chunk header is read, into the
+queued page's header.
+
+Every request is a 64-byte burst, and a stream asks for one only while its
+buffer has 64 bytes free, counting beats outstanding. The buffers are below.
+Their sizes follow from the peak rates and 72 cycles of read latency and
+arbitration: one burst plus the peak rate times 72, rounded up to whole bursts.
+
+=========  ======  ======  ===================================================
+Stream     Number  Buffer  Peak rate
+=========  ======  ======  ===================================================
+Header     0       64 B    One header block a chunk
+Literal A  1       128 B   10 bits every two cycles
+Literal B  2       128 B   10 bits every two cycles
+Tokens     3       192 B   Up to 42 bits every two cycles, about 20 on average
+=========  ======  ======  ===================================================
+
+Each aligner takes 64-bit words from its buffer and consumes exactly the
+words of the current segment. At the end of a chunk it drops the unread rest
+of the segment and starts on the next. Bits past a segment's stated length
+read as zero and are marked, and a symbol whose bits reach into them is an
+overrun when it is used.
+
+2.3 Table build
+---------------
+
+At the start of a chunk the table builder reads the literal code description
+from the head of stream A and the token code description from the head of the
+token stream, and builds both tables at once, one 64-bit word (four entries)
+a cycle on each table SRAM. It first reads the ten counts and checks that the
+code is complete (format, section 3). Each cycle it then takes up to four
+symbols from the aligner's window, since a word holds one symbol of up to 8
+bits, two of 9 bits, or any mix of 9 and 10 bits in ascending length. A build
+takes 256 cycles of writes plus about 4 of set-up, and the coded bits start at
+the byte after each description. The builder's clock is gated off outside
+builds.
+
+2.4 Symbol loop
+---------------
+
+The symbol loop takes two cycles per symbol per stream. In the first cycle the
+table word is read and one of its four entries is selected by the two low peek
+bits. In the second cycle the bit pointer is advanced by the entry's length
+(for a token, its total bits), and the next 10 peek bits are extracted from
+the 64-bit window to address the table. Literal streams A and B address the
+literal table in opposite cycles, so the lane decodes one literal a cycle. The
+token decoder runs the same loop on its own table. Each decoder writes into a
+FIFO of four entries and stops while it is full, so the sequencer and the
+copy engine are decoupled from the loops. A token entry in the FIFO holds the
+symbol, its total bits ``T`` and the first 42 bits of the window at the token.
+
+2.5 Token sequencer
+-------------------
+
+The sequencer decodes a token's extra bits, takes its literal run from the
+literal FIFOs (A and B alternately, starting with A in each chunk) and then
+splits its match into pieces. A piece is ``min(16, offset, remaining)``
+bytes, so a match at an offset below 16 takes more pieces. It issues one
+operation a cycle to the copy engine: one literal or one piece. It keeps the
+chunk's and the page's output counts, checks each offset against 16,384 and
+the page position, checks that no token passes the chunk's length, and signals
+the end of the chunk after the operation that reaches it.
+
+2.6 Match copy
+--------------
+
+The copy path has three stages.
+
+1. Source: the source position ``pos - offset``, the lines ``S`` and
+   ``S + 1`` that the piece's source bytes span, their banks and addresses,
+   and the hazard compare. A source line comes from flops exactly when it is
+   not yet written, that is, when ``S`` is at or after the oldest unwritten
+   line, which covers the write queue, the partial line and the pieces still
+   in the pipeline. Otherwise it is read from its bank.
+2. Read: the two banks are read and the 256 bits are registered.
+3. Merge: the two lines are chosen by line number from the SRAM data, the
+   write queue or the partial line, rotated by ``offset % 16`` to the output
+   byte positions, and merged into the partial line.
+
+A completed line enters a write queue of three lines in flops, which is
+written oldest first into its bank when the copy engine is not reading that
+bank in that cycle. A queued line that a piece in flight has marked as a flop
+source stays in the queue until that piece has passed the merge stage. When
+the queue is full and its oldest line's bank is being read, the source stage
+holds for one cycle. The engine's clock is gated off while no page is active.
+
+2.7 Line assembler
+------------------
+
+The line assembler holds the partial line in flops. A literal or piece that
+completes the line sends it to the write queue and to the output, and the
+bytes beyond it start the next line. Lines leave on the ``ln_`` port by
+credit, with their destination address and fill port. The page's last line
+carries ``ln_last``. After an abort the assembler drops the partial line and
+sends one status line, whose address is the page's destination address. An
+abort can come before the page's first chunk, for example on a bad page
+header, so the destination and port are taken from the fetch unit's page
+slot and not only at a chunk start.
+
+2.8 Abort
+---------
+
+On an error the lane stops decoding, keeps its queued page command, waits
+until every read beat that it has outstanding has arrived, discards those
+beats and any headers fetched for the queued page, sends the status line and
+frees the page slot. The queued page then starts from its page header, which
+is fetched again. A lane never has beats outstanding when it frees a slot
+after an abort, so a stale beat cannot reach the next page.
+
+2.9 Cycle model
+---------------
+
+A page's decode time is set by the slower of two sides.
+
+* Output side: one cycle for each literal, one for each match piece, 260 for
+  each chunk's table build, and 20 for the page start.
+* Token side: two cycles for each token, and 260 for each chunk's table build.
+
+At 4 bytes a cycle a 64 KB page has 16,384 cycles, so with two chunks it can
+hold at most about 7,900 tokens and about 15,800 literals and pieces. The
+reference model computes both sides for every page of the reference set
+(section 6).
+
+2.10 Interface between decode and copy
+--------------------------------------
+
+The decode half of the lane (fetch, aligners, table builder, decoders) and
+its copy half (sequencer, copy engine, line assembler) meet at the signals
+below, all registered at their source and all in ``clk_core``.
+
+=============  ====  =====  =====================================================================
+Signal         From  Width  Meaning
+=============  ====  =====  =====================================================================
+lit_a_valid    dec   1      Literal FIFO A holds an entry
+lit_a_data     dec   8      Its byte
+lit_a_over     dec   1      Its bits pass the end of stream A
+lit_a_pop      copy  1      Take the entry (only while valid)
+lit_b_*        --    --     The same for stream B
+tok_valid      dec   1      Token FIFO holds an entry
+tok_sym        dec   8      Token symbol
+tok_total      dec   6      Total bits ``T``, code and extra bits
+tok_bits       dec   42     First 42 bits of the window at the token, bit 41 read first
+tok_over       dec   1      Its bits pass the end of the token stream
+tok_pop        copy  1      Take the entry (only while valid)
+chunk_start    dec   1      Pulse: the chunk's tables are built and its decoders run
+chunk_len      dec   16     ``CLEN`` of that chunk (1 to 32,768)
+chunk_first    dec   1      With ``chunk_start``: first chunk of a page, position restarts at 0
+chunk_last     dec   1      With ``chunk_start``: last chunk of the page
+page_dst       dec   40     Destination address of the current page, held until ``page_end``
+page_port      dec   1      Fill port of the current page, held until ``page_end``
+chunk_done     copy  1      Pulse: the chunk's last operation is issued, nothing more is popped
+copy_err       copy  1      Pulse: the copy half found an error and holds, with ``copy_err_code``
+copy_err_code  copy  3      BAD_OFFSET, LEN_MISMATCH or OVERRUN
+abort          dec   1      Pulse: drop the page and send a status line, with ``abort_status``
+abort_status   dec   3      Status code of the page
+page_end       copy  1      Pulse: the page's last line or its status line has left on ``ln_``
+=============  ====  =====  =====================================================================
+
+After ``chunk_done`` the decode half flushes its loops and FIFOs, moves every
+aligner to its next segment and builds the next chunk's tables before the next
+``chunk_start``. After ``copy_err`` the copy half issues nothing until
+``abort``. The decode half sends ``abort`` for its own errors and for
+``copy_err``, in decoding order, and frees the page slot after ``page_end``
+once no read beat is outstanding. At a page start the write queue is empty
+and the window's old lines are never read, because no offset may reach before
+the page start.
+
+3. Top
+======
+
+The top units are listed below.
+
+=================  =====================  ==========================================================================================
+Unit               Module                 Function
+=================  =====================  ==========================================================================================
+Page dispatcher    ``dcmp_dispatch``      Descriptor queue of four, gives each page to a ready lane in round-robin order
+AXI4 read manager  ``dcmp_axi_read``      Request queue of two a lane, round-robin grant, beats returned on a shared 256-bit bus
+Concentrator       ``dcmp_concentrator``  Line queue of four a lane, pairs lines into 32-byte beats, arbitrates onto the page's port
+APB registers      ``dcmp_apb_regs``      APB bridge in ``pclk``, register file in ``clk_core``, four-phase handshake
+=================  =====================  ==========================================================================================
+
+The dispatcher gives the oldest descriptor to the next lane in round-robin
+order that holds no page, or, if every lane holds one, to the next that holds
+one page. It gives a page only to a lane whose ``pg_ready`` is high.
+
+The concentrator pairs lines ``2k`` and ``2k+1`` of a page into beat ``k``.
+A status line from a lane empties that lane's pair register and becomes one
+status beat. Each port takes one beat a cycle, chosen round-robin among the
+lanes whose next beat goes to it.
+
+4. Clocks and modes
+===================
+
+The clocks are ``clk_core`` at 900 MHz (1.111 ns) and ``pclk`` at 100 MHz,
+which are asynchronous. The modes are ``func`` and ``shift``. In ``shift``
+both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1, and chains
+never mix clocks. Uncertainty is 33 ps for setup and 8 ps for hold in both
+modes.
+
+Each clock-domain crossing is a wrapped two-flop synchronizer (``dcmp_sync``)
+or data held stable by a synchronized handshake, with a maximum delay of one
+``clk_core`` period. The crossings are listed below.
+
+==================================  =================================================  ========================
+Signal                              Scheme                                             Direction
+==================================  =================================================  ========================
+APB request toggle                  Synchronizer                                       ``pclk`` to ``clk_core``
+APB address, write data and strobe  Held by handshake                                  ``pclk`` to ``clk_core``
+APB acknowledge toggle              Synchronizer                                       ``clk_core`` to ``pclk``
+APB read data and error             Held by handshake                                  ``clk_core`` to ``pclk``
+Interrupt level                     Synchronizer                                       ``clk_core`` to ``pclk``
+``presetn`` into the core half      Reset synchronizer ``pclk`` reset to ``clk_core``
+==================================  =================================================  ========================
+
+5. Resets
+=========
+
+Resets are asserted asynchronously and released through a reset synchronizer
+(``dcmp_reset_sync``). Inside ``clk_core`` the reset is synchronous and
+pipelined to the lanes, because ASAP7 has no scan flip-flop with an
+asynchronous reset. Every clock gate is forced open while its stage is in
+reset, so that the synchronous reset reaches the flip-flops behind it. The
+valid and ready outputs of every port are forced inactive by the reset
+synchronizer's output from the first edge of a reset, and stay inactive until
+the last reset stage behind the port has released. Each lane reports
+``pg_ready`` once its own reset has ended, and the dispatcher gives pages only
+to ready lanes. The reset pipeline and the minimum reset lengths are given in
+the interface document (section 5).
+
+6. Reference model and page set
+===============================
+
+The reference model (``model/``) holds the encoder, the decoder, the cycle
+model and the generator of the reference page set. Its figures are recorded
+in section 6 of the verification document.

@@ -1,0 +1,26 @@
+// ============================================================================
+// dcmp_reset_sync.sv : reset synchronizer, asynchronous assertion
+// ============================================================================
+
+module dcmp_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out_n
+);
+
+  logic [1:0] stage;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage <= 2'b00;
+    end else begin
+      stage <= {stage[0], 1'b1};
+    end
+  end
+
+  // Scan mode hands the reset pin straight to the logic, so that it is
+  // controllable in test
+  assign rst_out_n = scan_mode ? rst_in_n : stage[1];
+
+endmodule
