@@ -79,7 +79,10 @@ one, shifted left by the growth in length.
 
 The code must be complete: ``C1*512 + C2*256 + ... + C10*1`` equals 1,024,
 and the list holds at most 256 symbols. A description that breaks either rule
-is a bad code description. A symbol may appear more than once.
+is a bad code description. A count byte holds at most 255, so a code of 256
+symbols of one length cannot be described, and the encoder then lengthens
+two codes. A symbol may appear more than once, and the decoder uses each
+listing as given.
 
 A code of length ``L``, left-justified to 10 bits, is the address of the first
 of its ``2^(10-L)`` lookup-table entries. Because codes are assigned in list
@@ -128,13 +131,15 @@ LC  Extra bits  Literal run       MC  Extra bits  Match length
 
 A token with ``MC = 0`` has no offset and no offset bits, whatever its
 ``OC``. Otherwise it has ``OC`` offset bits. The table builder stores
-``T = L + (MC ? OC : 0) + lbits(LC) + mbits(MC)``, at most 42, so that one
-add advances the bit pointer. A token with ``MC /= 0`` and ``OC = 15`` is a
-bad offset.
+``T = L + (MC ? OC : 0) + lbits(LC) + mbits(MC)``, so that one add advances
+the bit pointer. ``T`` is at most 42 for a usable symbol and 43 for a symbol
+with ``MC /= 0`` and ``OC = 15``, which is a bad offset when it is decoded. A
+token with no literals and no match is legal.
 
 Literal ``k`` of a chunk, counted from 0, comes from stream A when ``k`` is
 even and from stream B when it is odd. A chunk ends exactly when its output
-reaches ``CLEN`` at the end of a token.
+reaches ``CLEN`` at the end of a token, and the unread rest of its streams is
+never read.
 
 6. Error cases
 ==============
@@ -157,3 +162,8 @@ Code  Name          Cause
 
 A length mismatch in the chunk lengths is reported when decoding reaches the
 chunk that passes 65,536, or after the last chunk when the sum falls short.
+Headers count as segments for the source-length rule, so a page whose
+``desc_len`` is under 64 ends with OVERRUN. A code description whose bytes
+pass the stated length of its stream is an overrun. Where one page holds
+several faults, the first in the order of the reference model's checks
+(verification document, section 6.4) is reported.
