@@ -135,7 +135,12 @@ Offset  Name        Access  Reset       Fields
 0x01C   LAST_ERROR  RO      0           [2:0] status, [10:8] lane of the last error page
 ======  ==========  ======  ==========  ==========================================================
 
-``LANE_MASK`` resets to all ones for the lanes present. ``GATE_EN`` lets idle
+``LANE_MASK`` resets to all ones for the lanes present (0xFF01 for eight).
+``PAGE_DONE`` is set by a page that ends with status 0 and ``PAGE_ERROR`` by
+one that ends with an error. ``BUSY`` is high while a descriptor is queued, a
+lane holds a page, or the concentrator holds lines or beats. Byte strobes are
+honoured on CTRL, IRQ_STATUS and IRQ_ENABLE, and a counter is cleared by any
+write whatever its strobes. ``GATE_EN`` lets idle
 lanes stop their clocks. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set,
 seen in ``pclk`` after synchronization.
 
@@ -235,8 +240,14 @@ is reset by ``presetn`` and answers every access with an error while the core
 is in reset, so that a transfer in flight is never broken.
 
 A reset of ``pclk`` alone clears the APB bridge and ``irq``, and leaves the
-core and its registers running. An access that was in flight is dropped, and
-the core half finishes its side of the handshake and waits.
+core and its registers running. ``presetn`` also resets the core half of the
+handshake, through its own synchronizer in ``clk_core``, so an access that was
+in flight is either performed or not, and both halves restart idle. The bridge
+raises no new request until it sees the acknowledge low.
+
+An access whose core half acts on the very edge at which the core reset is
+first asserted completes against the state before the reset, with OKAY. Every
+later access until the ports open ends with an error.
 
 From the first ``clk_core`` edge at which the core reset is asserted,
 ``desc_ready``, ``m_axi_arvalid``, ``m_axi_rready``, ``fill0_valid`` and

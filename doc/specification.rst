@@ -269,16 +269,18 @@ Each clock-domain crossing is a wrapped two-flop synchronizer (``dcmp_sync``)
 or data held stable by a synchronized handshake, with a maximum delay of one
 ``clk_core`` period. The crossings are listed below.
 
-==================================  =================================================  ========================
-Signal                              Scheme                                             Direction
-==================================  =================================================  ========================
-APB request toggle                  Synchronizer                                       ``pclk`` to ``clk_core``
-APB address, write data and strobe  Held by handshake                                  ``pclk`` to ``clk_core``
-APB acknowledge toggle              Synchronizer                                       ``clk_core`` to ``pclk``
-APB read data and error             Held by handshake                                  ``clk_core`` to ``pclk``
-Interrupt level                     Synchronizer                                       ``clk_core`` to ``pclk``
-``presetn`` into the core half      Reset synchronizer ``pclk`` reset to ``clk_core``
-==================================  =================================================  ========================
+==================================  ==================  ===================================
+Signal                              Scheme              Direction
+==================================  ==================  ===================================
+APB request level                   Synchronizer        ``pclk`` to ``clk_core``
+APB address, write data and strobe  Held by handshake   ``pclk`` to ``clk_core``
+APB acknowledge level               Synchronizer        ``clk_core`` to ``pclk``
+APB read data and error             Held by handshake   ``clk_core`` to ``pclk``
+Interrupt level                     Synchronizer        ``clk_core`` to ``pclk``
+``presetn`` release                 Reset synchronizer  into ``clk_core`` for the core half
+``rst_core_n`` release              Reset synchronizer  into ``clk_core``
+``presetn`` release                 Reset synchronizer  into ``pclk``
+==================================  ==================  ===================================
 
 5. Resets
 =========

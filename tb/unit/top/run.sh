@@ -1,0 +1,41 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : build and run the top-level unit tests with Verilator
+# ============================================================================
+# Run from the repository root: sh tb/unit/top/run.sh [test ...]
+
+set -e
+
+build=build/top/unit
+tests=${*:-"tb_concentrator tb_apb_regs tb_top tb_top_6"}
+status=0
+
+mkdir -p "$build"
+
+for test in $tests; do
+  top=$test
+  options=""
+  case $test in
+    tb_concentrator)
+      sources="rtl/dcmp_concentrator.sv" ;;
+    tb_apb_regs)
+      sources="rtl/dcmp_apb_regs.sv rtl/dcmp_sync.sv rtl/dcmp_reset_sync.sv" ;;
+    tb_top|tb_top_6)
+      # The lane model stands in for dcmp_lane
+      top=tb_top
+      [ "$test" = tb_top_6 ] && options="-GLANES=6"
+      sources="tb/unit/top/tb_top_pkg.sv tb/unit/top/lane_model.sv
+               rtl/dcmp_top.sv rtl/dcmp_dispatch.sv rtl/dcmp_axi_read.sv
+               rtl/dcmp_concentrator.sv rtl/dcmp_apb_regs.sv
+               rtl/dcmp_sync.sv rtl/dcmp_reset_sync.sv" ;;
+    *) echo "unknown test $test"; exit 2 ;;
+  esac
+  verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $options \
+    --top-module "$top" --Mdir "$build/$test" -o "$test" \
+    $sources tb/unit/top/"$top".sv > "$build/$test.build.log" 2>&1 \
+    || { echo "FAIL $test: build, see $build/$test.build.log"; status=1; continue; }
+  "$build/$test/$test" | tee "$build/$test.log"
+  grep -q "^PASS $top" "$build/$test.log" || status=1
+done
+
+exit $status
