@@ -126,12 +126,12 @@ are defined. An address not listed reads 0 and ignores writes with
 Offset  Name        Access  Reset       Fields
 ======  ==========  ======  ==========  ==========================================================
 0x000   ID          RO      0x44430100  Block identifier and version
-0x004   CTRL        RW      0x00000001  [0] ENABLE, [1] GATE_EN, [15:8] LANE_MASK
+0x004   CTRL        RW      0x0000FF01  [0] ENABLE, [1] GATE_EN, [15:8] LANE_MASK
 0x008   STATUS      RO      0           [0] BUSY, [15:8] lanes holding a page, [18:16] queue depth
 0x00C   IRQ_STATUS  W1C     0           [0] PAGE_DONE, [1] PAGE_ERROR
 0x010   IRQ_ENABLE  RW      0           [0] PAGE_DONE, [1] PAGE_ERROR
-0x014   PAGES_OK    RC      0           Pages ended with status 0
-0x018   PAGES_ERR   RC      0           Pages ended with an error
+0x014   PAGES_OK    RWC     0           Pages ended with status 0
+0x018   PAGES_ERR   RWC     0           Pages ended with an error
 0x01C   LAST_ERROR  RO      0           [2:0] status, [10:8] lane of the last error page
 ======  ==========  ======  ==========  ==========================================================
 
@@ -139,10 +139,11 @@ Offset  Name        Access  Reset       Fields
 ``PAGE_DONE`` is set by a page that ends with status 0 and ``PAGE_ERROR`` by
 one that ends with an error. ``BUSY`` is high while a descriptor is queued, a
 lane holds a page, or the concentrator holds lines or beats. Byte strobes are
-honoured on CTRL, IRQ_STATUS and IRQ_ENABLE, and a counter is cleared by any
-write whatever its strobes. ``GATE_EN`` lets idle
-lanes stop their clocks. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set,
-seen in ``pclk`` after synchronization.
+honoured on CTRL, IRQ_STATUS and IRQ_ENABLE. The counters (access RWC) are
+read without effect and cleared by any write, whatever its data and strobes.
+``GATE_EN`` lets idle lanes stop their clocks. ``irq`` is high while any bit
+of ``IRQ_STATUS & IRQ_ENABLE`` is set, seen in ``pclk`` after
+synchronization.
 
 Where two requests meet on one register or resource, the outcome is as below.
 

@@ -1,0 +1,413 @@
+// ============================================================================
+// tb_lane_decode.sv : lane unit test on the generated page sets
+// ============================================================================
+
+module tb_lane_decode;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam int SOURCE_WORDS = 1 << 17;
+  localparam int EXPECT_WORDS = 1 << 17;
+  localparam int INDEX_WORDS  = 1 + 5 * 256;
+  localparam int LATENCY      = 64;
+  localparam int LINE_DELAY   = 3;
+  localparam int TIMEOUT      = 5000;
+
+  localparam logic [39:0] DST_BASE = 40'h80_0000_0000;
+  localparam logic [31:0] NO_EXPECT = 32'hFFFF_FFFF;
+
+  string set_dir;
+  int    bus_error_page;
+  int    bus_error_stream;
+  int    bus_error_skip;
+  int    stall_lines;
+  int    reset_at;
+
+  logic [255:0] source_mem [SOURCE_WORDS];
+  logic [255:0] expect_mem [EXPECT_WORDS];
+  logic [31:0]  index_mem  [INDEX_WORDS];
+  int           page_count;
+
+  // ==========================================================================
+  // Lane
+  // ==========================================================================
+
+  logic         clk;
+  logic         rst_n;
+  logic         pg_valid;
+  logic [39:0]  pg_src;
+  logic [19:0]  pg_len;
+  logic [39:0]  pg_dst;
+  logic         pg_port;
+  logic         pg_ready;
+  logic         st_done;
+  logic [2:0]   st_status;
+  logic         rq_valid;
+  logic [33:0]  rq_addr;
+  logic [1:0]   rq_stream;
+  logic         rq_credit;
+  logic         rd_valid;
+  logic [255:0] rd_data;
+  logic [1:0]   rd_stream;
+  logic         rd_err;
+  logic         ln_valid;
+  logic [127:0] ln_data;
+  logic [35:0]  ln_addr;
+  logic         ln_port;
+  logic         ln_last;
+  logic [2:0]   ln_status;
+  logic         ln_credit;
+  logic [3:0]   scan_out;
+
+  dcmp_lane u_lane (
+    .clk_core    (clk),
+    .rst_n       (rst_n),
+    .pg_valid    (pg_valid),
+    .pg_src      (pg_src),
+    .pg_len      (pg_len),
+    .pg_dst      (pg_dst),
+    .pg_port     (pg_port),
+    .pg_ready    (pg_ready),
+    .st_done     (st_done),
+    .st_status   (st_status),
+    .rq_valid    (rq_valid),
+    .rq_addr     (rq_addr),
+    .rq_stream   (rq_stream),
+    .rq_credit   (rq_credit),
+    .rd_valid    (rd_valid),
+    .rd_data     (rd_data),
+    .rd_stream   (rd_stream),
+    .rd_err      (rd_err),
+    .ln_valid    (ln_valid),
+    .ln_data     (ln_data),
+    .ln_addr     (ln_addr),
+    .ln_port     (ln_port),
+    .ln_last     (ln_last),
+    .ln_status   (ln_status),
+    .ln_credit   (ln_credit),
+    .cfg_gate_en (1'b1),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (4'd0),
+    .scan_out    (scan_out)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = !clk;
+  end
+
+  // ==========================================================================
+  // Page table
+  // ==========================================================================
+
+  function automatic logic [31:0] page_field(int page, int column);
+    return index_mem[1 + 5 * page + column];
+  endfunction
+
+  function automatic logic [2:0] expected_status(int page);
+    if (page == bus_error_page) begin
+      return 3'd6;
+    end
+    return page_field(page, 2)[2:0];
+  endfunction
+
+  function automatic logic [39:0] page_dst_of(int page);
+    return DST_BASE + 40'(page) * 40'h10000;
+  endfunction
+
+  // ==========================================================================
+  // Page commands
+  // ==========================================================================
+
+  int cycle;
+  int sent;
+  int done;
+  int held;
+  int errors;
+  int start_cycle [256];
+  int end_cycle   [256];
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  always @(posedge clk) begin
+    pg_valid <= 1'b0;
+    if (rst_n && pg_ready && !pg_valid && (held < 2) && (sent < page_count)) begin
+      pg_valid <= 1'b1;
+      pg_src   <= 40'(page_field(sent, 0));
+      pg_len   <= page_field(sent, 1)[19:0];
+      pg_dst   <= page_dst_of(sent);
+      pg_port  <= 1'(sent);
+      start_cycle[sent] = cycle;
+      sent = sent + 1;
+      held = held + 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && st_done) begin
+      if (done >= sent) begin
+        $display("FAIL: st_done with no page held");
+        errors = errors + 1;
+      end else begin
+        if (st_status != expected_status(done)) begin
+          $display("FAIL: page %0d st_status %0d, expected %0d", done, st_status,
+                   expected_status(done));
+          errors = errors + 1;
+        end
+        end_cycle[done] = cycle;
+        done = done + 1;
+        held = held - 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Read requests and beats
+  // ==========================================================================
+
+  // The top's request queue takes one request a cycle and returns a credit,
+  // and the beats follow after a fixed latency, in order.
+  logic [35:0] request_queue [$];
+  logic [35:0] burst_queue   [$];
+  int          burst_due     [$];
+  int          beat_index;
+  int          bus_error_sent;
+
+  always @(posedge clk) begin
+    rq_credit <= 1'b0;
+    if (rst_n && rq_valid) begin
+      request_queue.push_back({rq_stream, rq_addr});
+    end
+    if (request_queue.size() != 0) begin
+      burst_queue.push_back(request_queue.pop_front());
+      burst_due.push_back(cycle + LATENCY);
+      rq_credit <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    rd_valid <= 1'b0;
+    rd_err   <= 1'b0;
+    if ((burst_queue.size() != 0) && (burst_due[0] <= cycle)) begin
+      logic [35:0] burst;
+      int          word;
+      burst = burst_queue[0];
+      word  = int'(burst[33:0]) * 2 + beat_index;
+      rd_valid  <= 1'b1;
+      rd_stream <= burst[35:34];
+      rd_data   <= source_mem[word];
+      if ((bus_error_page >= 0) && !bus_error_sent && (burst[35:34] == 2'(bus_error_stream))
+          && (sent > bus_error_page) && (done <= bus_error_page)
+          && (word * 32 >= int'(page_field(bus_error_page, 0)))
+          && (word * 32 < int'(page_field(bus_error_page, 0) + page_field(bus_error_page, 1)))) begin
+        if (bus_error_skip == 0) begin
+          rd_err         <= 1'b1;
+          bus_error_sent = 1;
+        end else begin
+          bus_error_skip = bus_error_skip - 1;
+        end
+      end
+      if (beat_index == 1) begin
+        beat_index = 0;
+        void'(burst_queue.pop_front());
+        void'(burst_due.pop_front());
+      end else begin
+        beat_index = 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lines
+  // ==========================================================================
+
+  int line_page;
+  int line_count;
+  int lines_checked;
+  int lines_seen;
+  int credit_delay [$];
+
+  always @(posedge clk) begin
+    ln_credit <= 1'b0;
+    if ((credit_delay.size() != 0) && (credit_delay[0] <= cycle)) begin
+      void'(credit_delay.pop_front());
+      ln_credit <= 1'b1;
+    end
+    if (rst_n && ln_valid) begin
+      logic [39:0]  dst;
+      logic [31:0]  expect_index;
+      logic [127:0] expect_line;
+      credit_delay.push_back(cycle + LINE_DELAY + ((stall_lines != 0) ? (cycle % 7) : 0));
+      dst          = page_dst_of(line_page);
+      expect_index = page_field(line_page, 3);
+      if (ln_port != 1'(line_page)) begin
+        $display("FAIL: page %0d line %0d port %0d", line_page, line_count, ln_port);
+        errors = errors + 1;
+      end
+      if (ln_last && (ln_status != 3'd0)) begin
+        // An aborted page ends only when every beat that the lane asked for
+        // has arrived.
+        if ((request_queue.size() != 0) || (burst_queue.size() != 0)) begin
+          $display("FAIL: page %0d status line with %0d bursts outstanding", line_page,
+                   request_queue.size() + burst_queue.size());
+          errors = errors + 1;
+        end
+        if ((ln_status != expected_status(line_page)) || (ln_addr != dst[39:4])) begin
+          $display("FAIL: page %0d status line %0d at %h, expected %0d at %h", line_page,
+                   ln_status, ln_addr, expected_status(line_page), dst[39:4]);
+          errors = errors + 1;
+        end
+      end else begin
+        if (ln_addr != dst[39:4] + 36'(line_count)) begin
+          $display("FAIL: page %0d line %0d address %h", line_page, line_count, ln_addr);
+          errors = errors + 1;
+        end
+        if ((expect_index != NO_EXPECT) && (expected_status(line_page) == 3'd0)) begin
+          expect_line = expect_mem[int'(expect_index) * 2048 + line_count / 2][128 * (line_count % 2) +: 128];
+          lines_checked = lines_checked + 1;
+          if (ln_data != expect_line) begin
+            if (errors < 20) begin
+              $display("FAIL: page %0d line %0d data %h, expected %h", line_page, line_count,
+                       ln_data, expect_line);
+            end
+            errors = errors + 1;
+          end
+        end
+        // A page that ends in an error may send all 4,096 lines before its
+        // status line, so only a good page must mark line 4,095 last.
+        if ((expected_status(line_page) == 3'd0) && (ln_last != (line_count == 4095))) begin
+          $display("FAIL: page %0d line %0d last %0d", line_page, line_count, ln_last);
+          errors = errors + 1;
+        end
+        if (ln_last && (expected_status(line_page) != 3'd0)) begin
+          $display("FAIL: page %0d ended good, expected status %0d", line_page,
+                   expected_status(line_page));
+          errors = errors + 1;
+        end
+      end
+      line_count = line_count + 1;
+      lines_seen = lines_seen + 1;
+      if (ln_last) begin
+        line_page  = line_page + 1;
+        line_count = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    int last_progress;
+    int last_mark;
+    int page_limit;
+    if (!$value$plusargs("set=%s", set_dir)) begin
+      set_dir = "tests/cases/directed";
+    end
+    if (!$value$plusargs("bus_error_page=%d", bus_error_page)) begin
+      bus_error_page = -1;
+    end
+    if (!$value$plusargs("bus_error_stream=%d", bus_error_stream)) begin
+      bus_error_stream = 3;
+    end
+    if (!$value$plusargs("bus_error_skip=%d", bus_error_skip)) begin
+      bus_error_skip = 0;
+    end
+    if (!$value$plusargs("reset_at=%d", reset_at)) begin
+      reset_at = 0;
+    end
+    if (!$value$plusargs("stall_lines=%d", stall_lines)) begin
+      stall_lines = 0;
+    end
+    $readmemh({set_dir, "/source.hex"}, source_mem);
+    $readmemh({set_dir, "/expect.hex"}, expect_mem);
+    $readmemh({set_dir, "/index.hex"}, index_mem);
+    page_count = int'(index_mem[0]);
+    if ($value$plusargs("pages=%d", page_limit) && (page_limit < page_count)) begin
+      page_count = page_limit;
+    end
+    $display("set %s: %0d pages, bus error on page %0d", set_dir, page_count, bus_error_page);
+
+    // The lane's reset pipeline holds random values until rst_n has passed
+    // through it, so the design's assertions start a few cycles into reset.
+    $assertoff;
+    rst_n     = 1'b0;
+    pg_valid  = 1'b0;
+    rq_credit = 1'b0;
+    rd_valid  = 1'b0;
+    rd_err    = 1'b0;
+    ln_credit = 1'b0;
+    repeat (4) @(posedge clk);
+    $asserton;
+    repeat (12) @(posedge clk);
+    rst_n = 1'b1;
+
+    last_progress = cycle;
+    last_mark     = 0;
+    while ((done < page_count) || (line_page < page_count)) begin
+      @(posedge clk);
+      if (done + line_page + lines_seen != last_mark) begin
+        last_progress = cycle;
+      end
+      last_mark = done + line_page + lines_seen;
+
+      // A reset in mid-traffic clears the fabric and the cache side with the
+      // lane, and the set starts again from its first page.
+      if ((reset_at > 0) && (cycle == reset_at)) begin
+        $display("reset at cycle %0d: %0d pages ended, %0d lines of page %0d", cycle, done,
+                 line_count, line_page);
+        rst_n = 1'b0;
+        request_queue.delete();
+        burst_queue.delete();
+        burst_due.delete();
+        credit_delay.delete();
+        beat_index     = 0;
+        bus_error_sent = 0;
+        sent           = 0;
+        done           = 0;
+        held           = 0;
+        line_page      = 0;
+        line_count     = 0;
+        repeat (16) @(posedge clk);
+        rst_n = 1'b1;
+      end
+      if (cycle - last_progress > TIMEOUT) begin
+        $display("FAIL: no progress for %0d cycles (done %0d, lines of page %0d: %0d)",
+                 TIMEOUT, done, line_page, line_count);
+        errors = errors + 1;
+        break;
+      end
+    end
+    repeat (20) @(posedge clk);
+    if ((bus_error_page >= 0) && !bus_error_sent) begin
+      $display("FAIL: no beat matched the bus error settings");
+      errors = errors + 1;
+    end
+
+    // A page's time runs from its command or the previous page's end,
+    // whichever is later, to its own end.
+    for (int page = 0; page < done; page++) begin
+      int begin_cycle;
+      begin_cycle = start_cycle[page];
+      if ((page > 0) && (end_cycle[page - 1] > begin_cycle)) begin
+        begin_cycle = end_cycle[page - 1];
+      end
+      $display("page %0d: status %0d, %0d cycles, model %0d", page, expected_status(page),
+               end_cycle[page] - begin_cycle, page_field(page, 4));
+    end
+    $display("%0d lines compared with the expected data", lines_checked);
+    if (errors == 0) begin
+      $display("%0d passed, 0 failed", page_count);
+    end else begin
+      $display("%0d passed, %0d failed (%0d errors)", 0, page_count, errors);
+    end
+    $finish;
+  end
+
+endmodule
