@@ -150,7 +150,12 @@ written oldest first into its bank when the copy engine is not reading that
 bank in that cycle. A queued line that a piece in flight has marked as a flop
 source stays in the queue until that piece has passed the merge stage. When
 the queue is full and its oldest line's bank is being read, the source stage
-holds for one cycle. The engine's clock is gated off while no page is active.
+holds for one cycle. That rule alone is not enough: with 16-byte pieces at
+offset 51 from a line boundary a line stays queued for four cycles, and the
+queue overflows while its oldest line is marked by the piece one stage
+later. The source stage therefore also holds a piece that would mark the
+oldest queued line, or the line after it, when the next cycle may find the
+queue full with a line arriving. The engine's clock is gated off while no page is active.
 
 2.7 Line assembler
 ------------------
@@ -227,7 +232,11 @@ page_end       copy  1      Pulse: the page's last line or its status line has l
 After ``chunk_done`` the decode half flushes its loops and FIFOs, moves every
 aligner to its next segment and builds the next chunk's tables before the next
 ``chunk_start``. After ``copy_err`` the copy half issues nothing until
-``abort``. The decode half sends ``abort`` for its own errors and for
+``abort``. The decode half never aborts a page whose last chunk has brought it
+to 65,536 bytes, sends the next page's first ``chunk_start`` only after
+``page_end``, and ignores a pop in the cycle of an abort. ``ln_last`` is sent
+only when the last chunk reaches 65,536 bytes, so a page whose chunks end
+short is ended by the decode half's LEN_MISMATCH abort. The decode half sends ``abort`` for its own errors and for
 ``copy_err``, in decoding order, and frees the page slot after ``page_end``
 once no read beat is outstanding. At a page start the write queue is empty
 and the window's old lines are never read, because no offset may reach before
