@@ -194,7 +194,18 @@ hold at most about 7,900 tokens and about 15,800 literals and pieces. The
 reference model computes both sides for every page of the reference set
 (section 6).
 
-2.10 Interface between decode and copy
+2.10 Idle clock gating
+--------------------
+
+With ``CTRL.GATE_EN`` set, the decode half's clock stops while the lane holds
+no page and has no beat outstanding. The input registers, the page slots, the
+credit and beat counters and the reset pipeline stay on the free clock, so a
+page command or a read beat is never lost. The gate opens in the cycle in
+which the registered page command sets a slot, and the first gated flip-flop
+that reacts does so one edge later. The copy half's own gates close whenever
+no page is active, whatever ``GATE_EN`` holds.
+
+2.11 Interface between decode and copy
 --------------------------------------
 
 The decode half of the lane (fetch, aligners, table builder, decoders) and

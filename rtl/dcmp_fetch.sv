@@ -4,7 +4,12 @@
 
 module dcmp_fetch (
   input  logic             clk,
+  input  logic             gated_clk,
   input  logic             rst_n,
+
+  // Idle clock gate
+  input  logic             gate_en,
+  output logic             clock_on,
 
   // Page commands and status
   input  logic             pg_valid,
@@ -124,7 +129,7 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     page_dst  <= slot_dst[cur];
     page_port <= slot_port[cur];
   end
@@ -142,7 +147,7 @@ module dcmp_fetch (
 
   assign beat_valid = rd_valid && !aborting;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n || flush_q || hdr_free) begin
       hdr_beats <= 2'd0;
     end else if (beat_valid && (rd_stream == STREAM_HEADER)) begin
@@ -150,7 +155,7 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (beat_valid && (rd_stream == STREAM_HEADER) && (hdr_beats == 2'd0)) begin
       hdr_data <= rd_data[127:0];
     end
@@ -191,7 +196,7 @@ module dcmp_fetch (
   assign cq_room = ((cq_wr - cq_rd) != 2'd2);
   assign cq_any  = (cq_wr != cq_rd);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n || flush_q) begin
       cq_wr <= 2'd0;
       cq_rd <= 2'd0;
@@ -205,7 +210,7 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (cq_push) begin
       cq_len[cq_wr[0]]   <= cq_push_len;
       cq_first[cq_wr[0]] <= cq_push_first;
@@ -239,7 +244,7 @@ module dcmp_fetch (
 
   assign sq_room = ((sq_wr - sq_rd) != 2'd2) && (&sq_room_stream);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n || flush_q) begin
       sq_wr <= 2'd0;
       sq_rd <= 2'd0;
@@ -253,7 +258,7 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int x = 0; x < 3; x++) begin
       if (sq_push) begin
         sq_addr[x][sq_wr[0]]   <= seg_addr_calc[x];
@@ -315,7 +320,7 @@ module dcmp_fetch (
   assign clen_bad = (field[0] == 32'd0) || (field[0] > CHUNK_MAX);
   assign sum_next = 18'(page_sum) + 18'(field[0][15:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n || flush_q) begin
       parse_state <= P_IDLE;
     end else begin
@@ -382,7 +387,7 @@ module dcmp_fetch (
   end
 
   // Parser registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     case (parse_state)
       P_IDLE: begin
         parse_slot  <= parse_start ? cur : !cur;
@@ -487,7 +492,7 @@ module dcmp_fetch (
   // A stream asks only while 64 bytes are free, counting beats outstanding.
   // The check is registered, so it misses the grant of the same cycle, and
   // a stream granted in one cycle is not granted in the next.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int x = 0; x < 3; x++) begin
       logic [6:0] used_words;
       logic [6:0] cap_words;
@@ -530,19 +535,23 @@ module dcmp_fetch (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rr_last  <= 2'd0;
       credits  <= 2'(CREDITS);
       rq_valid <= 1'b0;
     end else begin
-      if (grant_valid) begin
-        rr_last <= grant;
-      end
       credits  <= credits - 2'(grant_valid) + 2'(rq_credit);
       rq_valid <= grant_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      rr_last <= 2'd0;
+    end else if (grant_valid) begin
+      rr_last <= grant;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       rq_stream <= STREAM_HEADER;
     end else if (grant_valid) begin
@@ -550,7 +559,7 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (grant_valid) begin
       case (grant)
         2'd1:    rq_addr <= req_addr[0];
@@ -562,7 +571,7 @@ module dcmp_fetch (
   end
 
   // Requesters walk their segment queues
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int x = 0; x < 3; x++) begin
       if (!rst_n || flush_q) begin
         req_busy[x] <= 1'b0;
@@ -582,7 +591,7 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     for (int x = 0; x < 3; x++) begin
       if (!req_busy[x]) begin
         req_addr[x] <= sq_addr[x][sq_req[x][0]];
@@ -660,7 +669,7 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n || flush_q) begin
       bus_err_cur  <= 1'b0;
       bus_err_next <= 1'b0;
@@ -693,7 +702,7 @@ module dcmp_fetch (
 
     assign write = beat_valid && (rd_stream == 2'(x + 1));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (!rst_n || flush_q) begin
         wr_beat   <= '0;
         rd_word   <= '0;
@@ -709,7 +718,7 @@ module dcmp_fetch (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
       if (write) begin
         beat_data[wr_beat] <= rd_data;
       end
@@ -826,7 +835,7 @@ module dcmp_fetch (
   assign cq_pop = (decode_state == D_IDLE) && !enter_abort && head_ready;
   assign sq_pop = cq_pop;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       decode_state <= D_IDLE;
     end else if (enter_abort) begin
@@ -879,7 +888,7 @@ module dcmp_fetch (
   end
 
   // Chunk of the decoding page
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (cq_pop) begin
       chunk_len   <= cq_len[cq_rd[0]];
       chunk_first <= cq_first[cq_rd[0]];
@@ -893,7 +902,7 @@ module dcmp_fetch (
   end
 
   // Control pulses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
       seg_start   <= 1'b0;
       build_start <= 1'b0;
@@ -903,7 +912,6 @@ module dcmp_fetch (
       flush_q     <= 1'b0;
       abort       <= 1'b0;
       aborting    <= 1'b0;
-      st_done     <= 1'b0;
     end else begin
       seg_start   <= cq_pop;
       build_start <= (decode_state == D_LOAD) && !enter_abort;
@@ -911,7 +919,6 @@ module dcmp_fetch (
       chunk_start <= (decode_state == D_BUILD) && !build_busy && !enter_abort;
       flush_q     <= enter_abort;
       abort       <= send_abort;
-      st_done     <= free_slot;
       if (enter_abort || (chunk_done && (decode_state == D_RUN))) begin
         decode_run <= 1'b0;
       end else if ((decode_state == D_BUILD) && !build_busy) begin
@@ -925,29 +932,66 @@ module dcmp_fetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (enter_abort) begin
       abort_code   <= enter_code;
       abort_status <= enter_code;
     end
   end
 
+  // Page status
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      st_done   <= 1'b0;
       st_status <= STATUS_OK;
-    end else if (free_slot) begin
-      st_status <= (decode_state == D_ABORT) ? abort_code : STATUS_OK;
+    end else begin
+      st_done <= free_slot;
+      if (free_slot) begin
+        st_status <= (decode_state == D_ABORT) ? abort_code : STATUS_OK;
+      end
     end
   end
 
   assign align_flush = flush_q;
   assign build_stop  = flush_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gated_clk) begin
     if (!rst_n || free_slot) begin
       page_end_seen <= 1'b0;
     end else if (page_end) begin
       page_end_seen <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Idle clock gate
+  // ==========================================================================
+
+  // The page slots, the request credits, the beat counts and the page status
+  // run on the free clock, and the rest of the decode half on the gated one.
+  // The gate closes only while no page is held, no beat is outstanding and
+  // the parser and the chunk sequence are idle, when the gated registers
+  // hold their values anyway. A command sets its slot and clock_on at the
+  // same edge, and the parser acts on the new slot one edge later, so the
+  // gate opens in time with its enable taken straight from a register.
+  logic lane_idle;
+
+  assign lane_idle = (slot_valid == 2'b00) && !pg_valid && !rd_valid && !outstanding_any
+                  && (decode_state == D_IDLE) && (parse_state == P_IDLE) && !aborting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_on <= 1'b1;
+    end else begin
+      clock_on <= !gate_en || !lane_idle;
+    end
+  end
+
+  // A beat or a pulse of the copy half would be lost in a stopped cycle
+  always_ff @(posedge clk) begin
+    if (rst_n && !clock_on) begin
+      assert (!rd_valid);
+      assert (!(page_end || chunk_done || copy_err));
     end
   end
 

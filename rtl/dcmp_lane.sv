@@ -121,6 +121,23 @@ module dcmp_lane (
   end
 
   // ==========================================================================
+  // Idle clock gate
+  // ==========================================================================
+
+  // The decode half's clock stops while the lane holds no page. The gate is
+  // held open while the decode half is in reset, so that the synchronous
+  // reset reaches the registers behind it.
+  logic decode_clock_on;
+  logic decode_clk;
+
+  dcmp_clock_gate u_decode_gate (
+    .clk         (clk_core),
+    .enable      (decode_clock_on | !decode_rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (decode_clk)
+  );
+
+  // ==========================================================================
   // Fetch
   // ==========================================================================
 
@@ -153,7 +170,10 @@ module dcmp_lane (
 
   dcmp_fetch u_fetch (
     .clk           (clk_core),
+    .gated_clk     (decode_clk),
     .rst_n         (decode_rst_n),
+    .gate_en       (gate_en_q),
+    .clock_on      (decode_clock_on),
     .pg_valid      (pg_valid_q),
     .pg_src        (pg_src_q),
     .pg_len        (pg_len_q),
@@ -209,7 +229,7 @@ module dcmp_lane (
 
   for (genvar x = 0; x < 3; x++) begin : g_aligner
     dcmp_aligner u_aligner (
-      .clk        (clk_core),
+      .clk        (decode_clk),
       .rst_n      (decode_rst_n),
       .flush      (align_flush),
       .seg_start  (seg_start),
@@ -302,7 +322,7 @@ module dcmp_lane (
   logic        tok_pop;
 
   dcmp_lit_decode u_lit_decode (
-    .clk         (clk_core),
+    .clk         (decode_clk),
     .rst_n       (decode_rst_n),
     .run         (decode_run),
     .a_ready     (align_ready[0]),
@@ -329,7 +349,7 @@ module dcmp_lane (
   );
 
   dcmp_tok_decode u_tok_decode (
-    .clk         (clk_core),
+    .clk         (decode_clk),
     .rst_n       (decode_rst_n),
     .run         (decode_run),
     .ready       (align_ready[2]),

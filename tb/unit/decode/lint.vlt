@@ -11,3 +11,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_lane.sv" -match "*scan_mode*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_lane.sv" -match "*scan_in*"
 // Source addresses are 64-byte aligned
 lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_lane.sv" -match "*pg_src*"
+// Destination addresses are 64-byte aligned
+lint_off -rule UNUSEDSIGNAL -file "*rtl/dcmp_line_asm.sv" -match "*page_dst*"

@@ -4,7 +4,10 @@
 # ============================================================================
 
 # Usage, from the repository root: sh tb/unit/decode/run.sh [plusargs]
-# for example +set=tests/cases/errors or +bus_error_page=2.
+# for example +set=tests/cases/errors +gate=0 or +bus_error_page=2. The
+# lane's idle clock gate is on unless +gate=0. With +gap=1 the pages are sent
+# one at a time with idle gaps between them, and +reset_gated=1 adds a reset
+# in one of the gaps (+reset_length sets its cycles, 16 by default).
 set -e
 
 BUILD=build/decode

@@ -24,6 +24,10 @@ module tb_lane_decode;
   int    bus_error_skip;
   int    stall_lines;
   int    reset_at;
+  int    gate;
+  int    gap_mode;
+  int    reset_gated;
+  int    reset_length;
 
   logic [255:0] source_mem [SOURCE_WORDS];
   logic [255:0] expect_mem [EXPECT_WORDS];
@@ -87,11 +91,60 @@ module tb_lane_decode;
     .ln_last     (ln_last),
     .ln_status   (ln_status),
     .ln_credit   (ln_credit),
-    .cfg_gate_en (1'b1),
+    .cfg_gate_en (1'(gate)),
     .scan_en     (1'b0),
     .scan_mode   (1'b0),
     .scan_in     (4'd0),
     .scan_out    (scan_out)
+  );
+
+  // Reference lane without clock gating, on the same inputs. Every output
+  // of the lane under test must match it in every cycle.
+  logic         ref_pg_ready;
+  logic         ref_st_done;
+  logic [2:0]   ref_st_status;
+  logic         ref_rq_valid;
+  logic [33:0]  ref_rq_addr;
+  logic [1:0]   ref_rq_stream;
+  logic         ref_ln_valid;
+  logic [127:0] ref_ln_data;
+  logic [35:0]  ref_ln_addr;
+  logic         ref_ln_port;
+  logic         ref_ln_last;
+  logic [2:0]   ref_ln_status;
+  logic [3:0]   ref_scan_out;
+
+  dcmp_lane u_reference (
+    .clk_core    (clk),
+    .rst_n       (rst_n),
+    .pg_valid    (pg_valid),
+    .pg_src      (pg_src),
+    .pg_len      (pg_len),
+    .pg_dst      (pg_dst),
+    .pg_port     (pg_port),
+    .pg_ready    (ref_pg_ready),
+    .st_done     (ref_st_done),
+    .st_status   (ref_st_status),
+    .rq_valid    (ref_rq_valid),
+    .rq_addr     (ref_rq_addr),
+    .rq_stream   (ref_rq_stream),
+    .rq_credit   (rq_credit),
+    .rd_valid    (rd_valid),
+    .rd_data     (rd_data),
+    .rd_stream   (rd_stream),
+    .rd_err      (rd_err),
+    .ln_valid    (ref_ln_valid),
+    .ln_data     (ref_ln_data),
+    .ln_addr     (ref_ln_addr),
+    .ln_port     (ref_ln_port),
+    .ln_last     (ref_ln_last),
+    .ln_status   (ref_ln_status),
+    .ln_credit   (ln_credit),
+    .cfg_gate_en (1'b0),
+    .scan_en     (1'b0),
+    .scan_mode   (1'b0),
+    .scan_in     (4'd0),
+    .scan_out    (ref_scan_out)
   );
 
   initial begin
@@ -127,6 +180,10 @@ module tb_lane_decode;
   int done;
   int held;
   int errors;
+  int freed;
+  int free_cycle;
+  int skip_gap;
+  int command_cycle = -10;
   int start_cycle [256];
   int end_cycle   [256];
 
@@ -134,17 +191,38 @@ module tb_lane_decode;
     cycle <= cycle + 1;
   end
 
-  always @(posedge clk) begin
-    pg_valid <= 1'b0;
-    if (rst_n && pg_ready && !pg_valid && (held < 2) && (sent < page_count)) begin
-      pg_valid <= 1'b1;
-      pg_src   <= 40'(page_field(sent, 0));
-      pg_len   <= page_field(sent, 1)[19:0];
-      pg_dst   <= page_dst_of(sent);
-      pg_port  <= 1'(sent);
+  // In gap mode the lane holds one page at a time, and each command follows
+  // the release of the previous page's slot after the delay below. A delay
+  // of 0 puts the command in the lane's input register in the cycle after
+  // the release, and 1 in the first cycle with the decode clock stopped.
+  function automatic int gap_of(int page);
+    int gaps [8] = '{1, 0, 2, 20000, 3, 5, 2500, 12};
+    return gaps[page % 8];
+  endfunction
+
+  // Commands change on the falling edge, so that the release can be seen in
+  // the cycle in which it happens.
+  always @(negedge clk) begin
+    logic gap_over;
+    pg_valid = 1'b0;
+    if (rst_n && u_lane.u_fetch.free_slot) begin
+      freed      = freed + 1;
+      free_cycle = cycle;
+    end
+    gap_over = !gap_mode || (sent == 0) || skip_gap
+            || ((freed == sent) && (cycle - free_cycle >= gap_of(sent)));
+    if (rst_n && pg_ready && (cycle - command_cycle >= 2) && (held < 2) && (sent < page_count)
+        && gap_over) begin
+      pg_valid = 1'b1;
+      pg_src   = 40'(page_field(sent, 0));
+      pg_len   = page_field(sent, 1)[19:0];
+      pg_dst   = page_dst_of(sent);
+      pg_port  = 1'(sent);
       start_cycle[sent] = cycle;
-      sent = sent + 1;
-      held = held + 1;
+      command_cycle     = cycle;
+      sent              = sent + 1;
+      held              = held + 1;
+      skip_gap          = 0;
     end
   end
 
@@ -300,6 +378,101 @@ module tb_lane_decode;
   end
 
   // ==========================================================================
+  // Comparison with the reference lane
+  // ==========================================================================
+
+  // Data of a status line is not defined, and neither are the fields of an
+  // output whose valid is low.
+  int   mismatches;
+  logic compare_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (compare_on) begin
+      logic same;
+      same = (pg_ready == ref_pg_ready) && (st_done == ref_st_done)
+          && (rq_valid == ref_rq_valid) && (ln_valid == ref_ln_valid)
+          && (scan_out == ref_scan_out);
+      if (st_done && (st_status != ref_st_status)) begin
+        same = 1'b0;
+      end
+      if (rq_valid && ({rq_stream, rq_addr} != {ref_rq_stream, ref_rq_addr})) begin
+        same = 1'b0;
+      end
+      if (ln_valid && ({ln_addr, ln_port, ln_last, ln_status}
+                       != {ref_ln_addr, ref_ln_port, ref_ln_last, ref_ln_status})) begin
+        same = 1'b0;
+      end
+      if (ln_valid && !(ln_last && (ln_status != 3'd0)) && (ln_data != ref_ln_data)) begin
+        same = 1'b0;
+      end
+      if (!same) begin
+        if (mismatches < 10) begin
+          $display("FAIL: cycle %0d: outputs differ from the ungated reference lane", cycle);
+        end
+        mismatches = mismatches + 1;
+        errors     = errors + 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Idle clock gate
+  // ==========================================================================
+
+  // Counted from the cycle in which the comparison starts, when the lane's
+  // reset pipeline holds defined values
+  int   gated_cycles;
+  int   gated_commands;
+  int   first_idle_commands;
+  int   core_edges;
+  int   decode_edges;
+  logic clock_on_before = 1'b1;
+
+  always @(posedge clk) begin
+    if (compare_on) begin
+      core_edges = core_edges + 1;
+    end
+    if (compare_on && u_lane.decode_rst_n && !u_lane.decode_clock_on) begin
+      gated_cycles = gated_cycles + 1;
+      if (u_lane.pg_valid_q) begin
+        gated_commands = gated_commands + 1;
+        if (clock_on_before) begin
+          first_idle_commands = first_idle_commands + 1;
+        end
+      end
+    end
+    clock_on_before = u_lane.decode_clock_on;
+  end
+
+  always @(posedge u_lane.decode_clk) begin
+    if (compare_on) begin
+      decode_edges = decode_edges + 1;
+    end
+  end
+
+  // Registers behind the gate that keep their values from page to page
+  function automatic int gated_state_set();
+    int count;
+    count = 0;
+    count += int'(u_lane.u_fetch.g_buffer[0].wr_beat != '0);
+    count += int'(u_lane.u_fetch.g_buffer[0].rd_word != '0);
+    count += int'(u_lane.u_fetch.g_buffer[1].wr_beat != '0);
+    count += int'(u_lane.u_fetch.g_buffer[1].rd_word != '0);
+    count += int'(u_lane.u_fetch.g_buffer[2].wr_beat != '0);
+    count += int'(u_lane.u_fetch.g_buffer[2].rd_word != '0);
+    count += int'(u_lane.u_fetch.cq_wr != '0);
+    count += int'(u_lane.u_fetch.cq_rd != '0);
+    count += int'(u_lane.u_fetch.sq_wr != '0);
+    count += int'(u_lane.u_fetch.sq_rd != '0);
+    count += int'(u_lane.u_fetch.rr_last != '0);
+    count += int'(u_lane.u_fetch.rq_stream != '0);
+    count += int'(u_lane.g_aligner[0].u_aligner.ptr != '0);
+    count += int'(u_lane.g_aligner[1].u_aligner.ptr != '0);
+    count += int'(u_lane.g_aligner[2].u_aligner.ptr != '0);
+    return count;
+  endfunction
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -307,6 +480,9 @@ module tb_lane_decode;
     int last_progress;
     int last_mark;
     int page_limit;
+    int wait_limit;
+    int gated_reset_done;
+    int state_before;
     if (!$value$plusargs("set=%s", set_dir)) begin
       set_dir = "tests/cases/directed";
     end
@@ -325,6 +501,21 @@ module tb_lane_decode;
     if (!$value$plusargs("stall_lines=%d", stall_lines)) begin
       stall_lines = 0;
     end
+    if (!$value$plusargs("gate=%d", gate)) begin
+      gate = 1;
+    end
+    if (!$value$plusargs("gap=%d", gap_mode)) begin
+      gap_mode = 0;
+    end
+    if (!$value$plusargs("reset_gated=%d", reset_gated)) begin
+      reset_gated = 0;
+    end
+    if (reset_gated != 0) begin
+      gap_mode = 1;
+    end
+    if (!$value$plusargs("reset_length=%d", reset_length)) begin
+      reset_length = 16;
+    end
     $readmemh({set_dir, "/source.hex"}, source_mem);
     $readmemh({set_dir, "/expect.hex"}, expect_mem);
     $readmemh({set_dir, "/index.hex"}, index_mem);
@@ -332,7 +523,8 @@ module tb_lane_decode;
     if ($value$plusargs("pages=%d", page_limit) && (page_limit < page_count)) begin
       page_count = page_limit;
     end
-    $display("set %s: %0d pages, bus error on page %0d", set_dir, page_count, bus_error_page);
+    $display("set %s: %0d pages, gate %0d, gap mode %0d, bus error on page %0d", set_dir,
+             page_count, gate, gap_mode, bus_error_page);
 
     // The lane's reset pipeline holds random values until rst_n has passed
     // through it, so the design's assertions start a few cycles into reset.
@@ -345,17 +537,51 @@ module tb_lane_decode;
     ln_credit = 1'b0;
     repeat (4) @(posedge clk);
     $asserton;
+    compare_on = 1'b1;
     repeat (12) @(posedge clk);
     rst_n = 1'b1;
 
-    last_progress = cycle;
-    last_mark     = 0;
+    last_progress    = cycle;
+    last_mark        = 0;
+    gated_reset_done = 0;
     while ((done < page_count) || (line_page < page_count)) begin
       @(posedge clk);
-      if (done + line_page + lines_seen != last_mark) begin
+      if (sent + done + line_page + lines_seen != last_mark) begin
         last_progress = cycle;
       end
-      last_mark = done + line_page + lines_seen;
+      last_mark = sent + done + line_page + lines_seen;
+
+      // A reset while the lane is idle in a long gap, with its decode clock
+      // stopped, must reach the registers behind the gate. It is made in the
+      // first such gap in which some of them are set, which an abort's flush
+      // would have cleared. The next command comes as soon as pg_ready allows.
+      if ((reset_gated != 0) && (gated_reset_done == 0) && (sent > 0) && (sent < page_count)
+          && (held == 0) && (freed == sent) && (gap_of(sent) >= 1000)
+          && (cycle - free_cycle >= 100) && (gated_state_set() != 0)) begin
+        state_before = gated_state_set();
+        $display("reset while idle at cycle %0d: decode clock %s, %0d of 15 gated registers set",
+                 cycle, u_lane.decode_clock_on ? "running" : "stopped", state_before);
+        if ((gate != 0) && u_lane.decode_clock_on) begin
+          $display("FAIL: decode clock running in an idle gap");
+          errors = errors + 1;
+        end
+        if ((request_queue.size() != 0) || (burst_queue.size() != 0)
+            || (credit_delay.size() != 0)) begin
+          $display("FAIL: idle lane with requests or line credits outstanding");
+          errors = errors + 1;
+        end
+        rst_n = 1'b0;
+        repeat (reset_length) @(posedge clk);
+        rst_n = 1'b1;
+        repeat (4) @(posedge clk);
+        if (gated_state_set() != 0) begin
+          $display("FAIL: %0d gated registers kept their values through the reset",
+                   gated_state_set());
+          errors = errors + 1;
+        end
+        skip_gap         = 1;
+        gated_reset_done = 1;
+      end
 
       // A reset in mid-traffic clears the fabric and the cache side with the
       // lane, and the set starts again from its first page.
@@ -372,14 +598,16 @@ module tb_lane_decode;
         sent           = 0;
         done           = 0;
         held           = 0;
+        freed          = 0;
         line_page      = 0;
         line_count     = 0;
         repeat (16) @(posedge clk);
         rst_n = 1'b1;
       end
-      if (cycle - last_progress > TIMEOUT) begin
+      wait_limit = TIMEOUT + ((gap_mode != 0) ? gap_of(sent) : 0);
+      if (cycle - last_progress > wait_limit) begin
         $display("FAIL: no progress for %0d cycles (done %0d, lines of page %0d: %0d)",
-                 TIMEOUT, done, line_page, line_count);
+                 wait_limit, done, line_page, line_count);
         errors = errors + 1;
         break;
       end
@@ -387,6 +615,34 @@ module tb_lane_decode;
     repeat (20) @(posedge clk);
     if ((bus_error_page >= 0) && !bus_error_sent) begin
       $display("FAIL: no beat matched the bus error settings");
+      errors = errors + 1;
+    end
+
+    // Clock gate use
+    $display("decode clock stopped in %0d of %0d cycles, %0d commands arrived while stopped, %0d in the first stopped cycle",
+             gated_cycles, core_edges, gated_commands, first_idle_commands);
+    $display("%0d cycles compared with the ungated reference lane, %0d differ", core_edges,
+             mismatches);
+    if ((gate == 0) && (gated_cycles != 0)) begin
+      $display("FAIL: decode clock stopped with gating off");
+      errors = errors + 1;
+    end
+    if ((gate != 0) && (gated_cycles == 0)) begin
+      $display("FAIL: decode clock never stopped with gating on");
+      errors = errors + 1;
+    end
+    if ((gate != 0) && (gap_mode != 0) && (first_idle_commands == 0)) begin
+      $display("FAIL: no command arrived in the first cycle with the decode clock stopped");
+      errors = errors + 1;
+    end
+    if ((core_edges - decode_edges < gated_cycles - 1)
+        || (core_edges - decode_edges > gated_cycles + 1)) begin
+      $display("FAIL: %0d decode clock edges stopped, %0d cycles with the gate closed",
+               core_edges - decode_edges, gated_cycles);
+      errors = errors + 1;
+    end
+    if ((reset_gated != 0) && (gated_reset_done == 0)) begin
+      $display("FAIL: no idle gap for the reset");
       errors = errors + 1;
     end
 
