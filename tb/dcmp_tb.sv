@@ -1,0 +1,2570 @@
+// ============================================================================
+// dcmp_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+module dcmp_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Sizes, codes and register map
+  // ==========================================================================
+
+  localparam int LANES          = 6;
+  localparam int PAGE_BEATS     = 2048;
+  localparam int QUEUE_DEPTH    = 4;
+  localparam int LANE_SLOTS     = 2;
+  localparam int READ_LATENCY   = 64;
+  localparam int CORE_RESET_MIN = 16;
+  localparam int APB_RESET_MIN  = 4;
+
+  localparam int SOURCE_WORDS   = 1 << 18;
+  localparam int EXPECT_WORDS   = 1 << 18;
+  localparam int MAX_CASES      = 1024;
+  localparam int INDEX_WORDS    = 1 + 5 * MAX_CASES;
+  localparam int MAX_PAGES      = 4096;
+  localparam int MAX_LIVE       = 64;
+  localparam int BEAT_DEPTH     = 64;
+  localparam int MAX_ERRORS     = 100;
+
+  localparam int STATE_PLANNED  = 0;
+  localparam int STATE_LIVE     = 1;
+  localparam int STATE_DONE     = 2;
+  localparam int STATE_ABORTED  = 3;
+
+  localparam int STATUS_OK        = 0;
+  localparam int STATUS_BUS_ERROR = 6;
+
+  localparam logic [11:0] REG_ID         = 12'h000;
+  localparam logic [11:0] REG_CTRL       = 12'h004;
+  localparam logic [11:0] REG_STATUS     = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_PAGES_OK   = 12'h014;
+  localparam logic [11:0] REG_PAGES_ERR  = 12'h018;
+  localparam logic [11:0] REG_LAST_ERROR = 12'h01C;
+
+  localparam logic [31:0] ID_VALUE       = 32'h4443_0100;
+  localparam logic [7:0]  LANES_PRESENT  = 8'((1 << LANES) - 1);
+  localparam logic [31:0] CTRL_RESET     = {16'h0000, LANES_PRESENT, 8'h01};
+  localparam logic [31:0] CTRL_FIELDS    = {16'h0000, LANES_PRESENT, 8'h03};
+
+  // ==========================================================================
+  // Ports of the design
+  // ==========================================================================
+
+  logic             clk_core;
+  logic             rst_core_n;
+  logic             pclk;
+  logic             presetn;
+
+  logic             desc_valid;
+  logic             desc_ready;
+  logic [39:0]      desc_src;
+  logic [19:0]      desc_len;
+  logic [39:0]      desc_dst;
+  logic             desc_port;
+
+  logic             m_axi_arvalid;
+  logic             m_axi_arready;
+  logic [39:0]      m_axi_araddr;
+  logic [4:0]       m_axi_arid;
+  logic [7:0]       m_axi_arlen;
+  logic [2:0]       m_axi_arsize;
+  logic [1:0]       m_axi_arburst;
+  logic             m_axi_rvalid;
+  logic             m_axi_rready;
+  logic [255:0]     m_axi_rdata;
+  logic [4:0]       m_axi_rid;
+  logic [1:0]       m_axi_rresp;
+  logic             m_axi_rlast;
+
+  logic             fill0_valid;
+  logic             fill0_ready;
+  logic [255:0]     fill0_data;
+  logic [39:0]      fill0_addr;
+  logic             fill0_last;
+  logic [2:0]       fill0_status;
+  logic             fill1_valid;
+  logic             fill1_ready;
+  logic [255:0]     fill1_data;
+  logic [39:0]      fill1_addr;
+  logic             fill1_last;
+  logic [2:0]       fill1_status;
+
+  logic             apb_psel;
+  logic             apb_penable;
+  logic             apb_pwrite;
+  logic [11:0]      apb_paddr;
+  logic [31:0]      apb_pwdata;
+  logic [3:0]       apb_pstrb;
+  logic [2:0]       apb_pprot;
+  logic [31:0]      apb_prdata;
+  logic             apb_pready;
+  logic             apb_pslverr;
+  logic             irq;
+
+  logic [LANES+1:0] scan_out;
+
+  dcmp_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .desc_src      (desc_src),
+    .desc_len      (desc_len),
+    .desc_dst      (desc_dst),
+    .desc_port     (desc_port),
+    .m_axi_arvalid (m_axi_arvalid),
+    .m_axi_arready (m_axi_arready),
+    .m_axi_araddr  (m_axi_araddr),
+    .m_axi_arid    (m_axi_arid),
+    .m_axi_arlen   (m_axi_arlen),
+    .m_axi_arsize  (m_axi_arsize),
+    .m_axi_arburst (m_axi_arburst),
+    .m_axi_rvalid  (m_axi_rvalid),
+    .m_axi_rready  (m_axi_rready),
+    .m_axi_rdata   (m_axi_rdata),
+    .m_axi_rid     (m_axi_rid),
+    .m_axi_rresp   (m_axi_rresp),
+    .m_axi_rlast   (m_axi_rlast),
+    .fill0_valid   (fill0_valid),
+    .fill0_ready   (fill0_ready),
+    .fill0_data    (fill0_data),
+    .fill0_addr    (fill0_addr),
+    .fill0_last    (fill0_last),
+    .fill0_status  (fill0_status),
+    .fill1_valid   (fill1_valid),
+    .fill1_ready   (fill1_ready),
+    .fill1_data    (fill1_data),
+    .fill1_addr    (fill1_addr),
+    .fill1_last    (fill1_last),
+    .fill1_status  (fill1_status),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_pstrb     (apb_pstrb),
+    .apb_pprot     (apb_pprot),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .irq           (irq),
+    .scan_en       (1'b0),
+    .scan_mode     (1'b0),
+    .scan_in       ({(LANES + 2){1'b0}}),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name;
+  int          seed;
+  real         period_ns;
+  logic        bench_ready = 1'b0;
+  longint      cycle;
+  longint      pclk_cycle;
+  int          error_count;
+  logic [63:0] random_state;
+  logic        run_ended = 1'b0;
+  logic        end_requested = 1'b0;
+
+  // Reset tracking
+  logic        core_reset_seen;
+  logic        apb_reset_seen;
+  int          presetn_low_edges;
+  logic [7:0]  reset_fault_reported;
+  logic        reads_open;
+
+  // Case set
+  string        case_set;
+  int           case_count;
+  logic [31:0]  case_src      [MAX_CASES];
+  logic [31:0]  case_len      [MAX_CASES];
+  int           case_status   [MAX_CASES];
+  logic [31:0]  case_expect   [MAX_CASES];
+  int           case_cycles   [MAX_CASES];
+  logic [255:0] source_mem    [SOURCE_WORDS];
+  logic [255:0] expect_mem    [EXPECT_WORDS];
+  logic [31:0]  index_mem     [INDEX_WORDS];
+  int           good_cases    [$];
+  int           error_cases   [$];
+
+  // Page instances
+  int           page_count;
+  int           page_case           [MAX_PAGES];
+  logic [39:0]  page_src            [MAX_PAGES];
+  logic [19:0]  page_len            [MAX_PAGES];
+  logic [39:0]  page_dst            [MAX_PAGES];
+  logic         page_port           [MAX_PAGES];
+  int           page_state          [MAX_PAGES];
+  int           page_expect_status  [MAX_PAGES];
+  int           page_lane           [MAX_PAGES];
+  int           page_beats          [MAX_PAGES];
+  int           page_outstanding    [MAX_PAGES];
+  longint       page_accept_cycle   [MAX_PAGES];
+  longint       page_first_ar_cycle [MAX_PAGES];
+  longint       page_done_cycle     [MAX_PAGES];
+  int           page_status_seen    [MAX_PAGES];
+  int           page_inject_stream  [MAX_PAGES];
+  int           page_inject_beat    [MAX_PAGES];
+  int           page_stream_beats   [MAX_PAGES][4];
+  int           page_next_on_lane   [MAX_PAGES];
+  int           page_mismatches     [MAX_PAGES];
+  int           lane_latest         [LANES];
+
+  int           live_ids [MAX_LIVE];
+  int           live_count;
+
+  // Descriptor source
+  int           pending_ids [MAX_PAGES];
+  int           pending_head;
+  int           pending_tail;
+  int           desc_current;
+  int           desc_gap_percent;
+  longint       first_accept_cycle;
+  realtime      first_accept_time;
+  int           accepted_total;
+
+  // AXI read subordinate
+  int           beat_page  [32][BEAT_DEPTH];
+  logic [39:0]  beat_addr  [32][BEAT_DEPTH];
+  longint       beat_ready [32][BEAT_DEPTH];
+  longint       beat_issued [32][BEAT_DEPTH];
+  logic         beat_last  [32][BEAT_DEPTH];
+  int           beat_head  [32];
+  int           beat_count [32];
+  int           beats_outstanding;
+  int           read_current_id;
+  int           latency_min;
+  int           latency_max;
+  int           arready_percent;
+  int           rgap_percent;
+  logic         ar_waiting;
+  logic [39:0]  ar_hold_addr;
+  logic [4:0]   ar_hold_id;
+  int           stream_bursts [4];
+  int           ar_total;
+  int           r_total;
+
+  // Fill sinks
+  int           fill_mode          [2];
+  int           fill_ready_percent [2];
+  int           fill_run           [2];
+  logic         fill_stalling      [2];
+  int           fill_stall_min     [2];
+  int           fill_stall_max     [2];
+  longint       fill_beats         [2];
+  longint       last_beat_cycle;
+  realtime      last_beat_time;
+  longint       last_progress_cycle;
+  int           watchdog_cycles;
+  longint       cycle_limit;
+
+  // Register model
+  int           pages_ok_count;
+  int           pages_err_count;
+  int           total_ok;
+  int           total_err;
+  int           total_aborted;
+  logic         irq_done_seen;
+  logic         irq_err_seen;
+  logic [31:0]  reg_ctrl;
+  logic [31:0]  reg_irq_enable;
+  logic         last_error_valid;
+  logic [31:0]  last_error_value;
+  logic [31:0]  previous_error_value;
+  longint       last_error_cycle;
+  longint       previous_error_cycle;
+  longint       last_ok_end_cycle;
+  longint       last_err_end_cycle;
+
+  // APB driver
+  logic         apb_request = 1'b0;
+  logic         apb_request_align;
+  logic         apb_request_write;
+  logic [11:0]  apb_request_address;
+  logic [31:0]  apb_request_wdata;
+  logic [31:0]  apb_result_rdata;
+  logic         apb_result_error;
+  logic         apb_result_dropped;
+  int           apb_waited;
+  int           apb_timeout_pclk;
+
+  // Register check process
+  logic         check_request = 1'b0;
+  string        check_phase;
+  logic [31:0]  check_rdata;
+  logic         check_error;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // The bench keeps its own generator so that a run repeats exactly whatever
+  // seed the simulator gives $urandom
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32] ^ random_state[31:0];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    if (limit <= 1) begin
+      return 0;
+    end
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic logic chance(input int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random256();
+    logic [255:0] value;
+    for (int i = 0; i < 8; i++) begin
+      value[32*i +: 32] = random32();
+    end
+    return value;
+  endfunction
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  // Every stop goes through one process, so the summary exists once
+  task automatic end_run();
+    end_requested = 1'b1;
+  endtask
+
+  always @(posedge end_requested) begin
+    run_ended = 1'b1;
+    $display("BENCH SUMMARY test %s seed %0d cycles %0d pages %0d ok %0d error %0d aborted %0d read bursts %0d beats %0d, fill beats %0d+%0d, errors %0d",
+             test_name, seed, cycle, page_count, total_ok, total_err, total_aborted,
+             ar_total, r_total, fill_beats[0], fill_beats[1], error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  task automatic fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= MAX_ERRORS) begin
+      $display("BENCH ERROR %0t cycle %0d: %s", $realtime, cycle, message);
+    end
+  endtask
+
+  always @(error_count) begin
+    if (error_count >= MAX_ERRORS && !end_requested) begin
+      $display("BENCH ERROR too many errors, run stopped");
+      end_requested = 1'b1;
+    end
+  end
+
+  task automatic note(input string message);
+    $display("BENCH NOTE  %0t cycle %0d: %s", $realtime, cycle, message);
+  endtask
+
+  // ==========================================================================
+  // Case set
+  // ==========================================================================
+
+  // A missing or short file leaves a marker word in place, which fails the
+  // run, because the simulator only warns about it
+  task automatic load_cases(input string name);
+    string        directory;
+    int           expect_words;
+    logic [255:0] marker;
+    directory = {"tests/cases/", name, "/"};
+    case_set  = name;
+    marker    = {8{32'hA5C3_0F69}};
+    good_cases.delete();
+    error_cases.delete();
+    index_mem[0] = 32'd0;
+    $readmemh({directory, "index.hex"}, index_mem);
+    case_count = int'(index_mem[0]);
+    if (case_count <= 0 || case_count > MAX_CASES) begin
+      fail($sformatf("case set %s: index.hex missing or holding %0d pages", name, case_count));
+      end_run();
+      case_count = 0;
+      return;
+    end
+    expect_words = 0;
+    for (int k = 0; k < case_count; k++) begin
+      case_src[k]    = index_mem[1 + 5*k];
+      case_len[k]    = index_mem[2 + 5*k];
+      case_status[k] = int'(index_mem[3 + 5*k]);
+      case_expect[k] = index_mem[4 + 5*k] * PAGE_BEATS;
+      case_cycles[k] = int'(index_mem[5 + 5*k]);
+      if (case_src[k][5:0] != 6'd0 || case_len[k] == 0 || case_len[k] > 32'hFFFFF
+          || ((case_src[k] + case_len[k] + 63) >> 5) > SOURCE_WORDS || case_status[k] > 6) begin
+        fail($sformatf("case %s/%0d has a bad index entry", name, k));
+        end_run();
+        return;
+      end
+      if (case_status[k] == STATUS_OK) begin
+        good_cases.push_back(k);
+        if (int'(case_expect[k]) + PAGE_BEATS > expect_words) begin
+          expect_words = int'(case_expect[k]) + PAGE_BEATS;
+        end
+      end else begin
+        error_cases.push_back(k);
+      end
+    end
+    if (expect_words > EXPECT_WORDS) begin
+      fail($sformatf("case set %s needs %0d expected words", name, expect_words));
+      end_run();
+      return;
+    end
+    for (int k = 0; k < case_count; k++) begin
+      source_mem[(case_src[k] + case_len[k] - 1) >> 5] = marker;
+    end
+    $readmemh({directory, "source.hex"}, source_mem);
+    for (int k = 0; k < case_count; k++) begin
+      if (source_mem[(case_src[k] + case_len[k] - 1) >> 5] === marker) begin
+        fail($sformatf("case set %s: source.hex missing or short of page %0d", name, k));
+        end_run();
+        return;
+      end
+    end
+    if (good_cases.size() > 0) begin
+      expect_mem[expect_words - 1] = marker;
+      $readmemh({directory, "expect.hex"}, expect_mem);
+      if (expect_mem[expect_words - 1] === marker) begin
+        fail($sformatf("case set %s: expect.hex missing or short", name));
+        end_run();
+        return;
+      end
+    end
+    note($sformatf("case set %s: %0d pages, %0d good, %0d with errors",
+                   name, case_count, good_cases.size(), error_cases.size()));
+  endtask
+
+  // Cases ordered by the model's cycle count, fastest first
+  function automatic void sort_by_cycles(ref int list [$]);
+    int value;
+    for (int i = 1; i < list.size(); i++) begin
+      value = list[i];
+      for (int j = i; j > 0; j--) begin
+        if (case_cycles[list[j-1]] > case_cycles[value]) begin
+          list[j] = list[j-1];
+          list[j-1] = value;
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Page instances
+  // ==========================================================================
+
+  function automatic logic [39:0] round_up_64(input logic [39:0] value);
+    return (value + 40'd63) & ~40'd63;
+  endfunction
+
+  function automatic logic ranges_overlap(input logic [39:0] base_a, input logic [39:0] size_a,
+                                          input logic [39:0] base_b, input logic [39:0] size_b);
+    return (base_a < base_b + size_b) && (base_b < base_a + size_a);
+  endfunction
+
+  // Source and destination windows of live pages never overlap, so every
+  // read and every beat names its page by address alone
+  function automatic logic window_free(input int page, input logic [39:0] src, input logic [39:0] dst);
+    int other;
+    for (int i = 0; i < live_count; i++) begin
+      other = live_ids[i];
+      if (ranges_overlap(src, round_up_64(40'(page_len[page])), page_src[other], round_up_64(40'(page_len[other])))
+          || ranges_overlap(dst, 40'h10000, page_dst[other], 40'h10000)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [39:0] random_address();
+    logic [39:0] address;
+    address = {random32()[7:0], random32()};
+    address[5:0] = 6'd0;
+    case (random_below(4))
+      0: address[39:20] = 20'hFFFFF;
+      1: address[31:16] = 16'hFFFF;
+      default: ;
+    endcase
+    if (address > 40'hFF_FFE0_0000) begin
+      address = address - 40'h20_0000;
+    end
+    return address;
+  endfunction
+
+  // A page gets its index when submitted and its addresses when offered
+  task automatic submit_page(input int case_index, input int port, input int inject_stream, input int inject_beat);
+    if (page_count >= MAX_PAGES) begin
+      fail("too many pages in one run");
+      end_run();
+      return;
+    end
+    page_case[page_count]          = case_index;
+    page_port[page_count]          = port[0];
+    page_state[page_count]         = STATE_PLANNED;
+    page_inject_stream[page_count] = inject_stream;
+    page_inject_beat[page_count]   = inject_beat;
+    pending_ids[pending_tail] = page_count;
+    pending_tail = pending_tail + 1;
+    page_count = page_count + 1;
+  endtask
+
+  task automatic plan_page(input int page);
+    logic [39:0] src;
+    logic [39:0] dst;
+    page_len[page]            = case_len[page_case[page]][19:0];
+    page_expect_status[page]  = (page_inject_stream[page] >= 0) ? STATUS_BUS_ERROR : case_status[page_case[page]];
+    page_lane[page]           = -1;
+    page_beats[page]          = 0;
+    page_outstanding[page]    = 0;
+    page_accept_cycle[page]   = -1;
+    page_first_ar_cycle[page] = -1;
+    page_done_cycle[page]     = -1;
+    page_status_seen[page]    = -1;
+    page_next_on_lane[page]   = -1;
+    page_mismatches[page]     = 0;
+    for (int s = 0; s < 4; s++) begin
+      page_stream_beats[page][s] = 0;
+    end
+    src = 40'd0;
+    dst = 40'd0;
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      src = random_address();
+      dst = random_address();
+      if (window_free(page, src, dst)) begin
+        break;
+      end
+    end
+    page_src[page] = src;
+    page_dst[page] = dst;
+  endtask
+
+  task automatic submit(input int case_index, input int port);
+    submit_page(case_index, port, -1, 0);
+  endtask
+
+  task automatic live_add(input int page);
+    if (live_count >= MAX_LIVE) begin
+      fail("more live pages than the bench can track");
+      return;
+    end
+    live_ids[live_count] = page;
+    live_count = live_count + 1;
+  endtask
+
+  task automatic live_remove(input int page);
+    for (int i = 0; i < live_count; i++) begin
+      if (live_ids[i] == page) begin
+        live_ids[i] = live_ids[live_count - 1];
+        live_count = live_count - 1;
+        return;
+      end
+    end
+  endtask
+
+  function automatic int find_page_by_source(input logic [39:0] address);
+    int page;
+    for (int i = 0; i < live_count; i++) begin
+      page = live_ids[i];
+      if (address >= page_src[page] && address < page_src[page] + round_up_64(40'(page_len[page]))) begin
+        return page;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_page_by_destination(input int port, input logic [39:0] address);
+    int page;
+    for (int i = 0; i < live_count; i++) begin
+      page = live_ids[i];
+      if (int'(page_port[page]) == port && address >= page_dst[page] && address < page_dst[page] + 40'h10000) begin
+        return page;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic logic [31:0] last_error_word(input int lane, input int status);
+    logic [31:0] value;
+    value = 32'd0;
+    value[2:0]  = status[2:0];
+    value[10:8] = lane[2:0];
+    return value;
+  endfunction
+
+  function automatic string outstanding_detail(input int page);
+    string text;
+    int    slot;
+    text = "";
+    for (int id = 0; id < 32; id++) begin
+      for (int i = 0; i < beat_count[id]; i++) begin
+        slot = (beat_head[id] + i) % BEAT_DEPTH;
+        if (beat_page[id][slot] == page) begin
+          text = {text, $sformatf(" ID %0d beat at %h, AR in cycle %0d, due in cycle %0d;",
+                                  id, beat_addr[id][slot], beat_issued[id][slot], beat_ready[id][slot])};
+        end
+      end
+    end
+    return text;
+  endfunction
+
+  task automatic page_complete(input int page, input int status);
+    int lane;
+    page_state[page]       = STATE_DONE;
+    page_status_seen[page] = status;
+    page_done_cycle[page]  = cycle;
+    live_remove(page);
+    lane = page_lane[page];
+    if (lane < 0) begin
+      fail($sformatf("page %0d ended without a read", page));
+    end
+    if (status == STATUS_OK) begin
+      pages_ok_count = pages_ok_count + 1;
+      total_ok = total_ok + 1;
+      irq_done_seen = 1'b1;
+      last_ok_end_cycle = cycle;
+    end else begin
+      pages_err_count = pages_err_count + 1;
+      total_err = total_err + 1;
+      irq_err_seen = 1'b1;
+      last_err_end_cycle = cycle;
+      previous_error_value = last_error_value;
+      previous_error_cycle = last_error_cycle;
+      last_error_value = last_error_word(lane, status);
+      last_error_cycle = cycle;
+      last_error_valid = 1'b1;
+      if (page_outstanding[page] != 0) begin
+        fail($sformatf("page %0d (lane %0d) ended with status %0d while %0d of its read beats were outstanding: %s",
+                       page, lane, status, page_outstanding[page], outstanding_detail(page)));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Descriptor source
+  // ==========================================================================
+
+  task automatic monitor_descriptor();
+    int page;
+    if (desc_valid && desc_ready) begin
+      page = desc_current;
+      desc_current = -1;
+      if (page < 0) begin
+        fail("descriptor accepted while the bench offered none");
+        return;
+      end
+      page_state[page] = STATE_LIVE;
+      page_accept_cycle[page] = cycle;
+      live_add(page);
+      accepted_total = accepted_total + 1;
+      if (first_accept_cycle < 0) begin
+        first_accept_cycle = cycle;
+        first_accept_time = $realtime;
+      end
+      last_progress_cycle = cycle;
+    end
+  endtask
+
+  task automatic drive_descriptor();
+    int page;
+    if (desc_current >= 0) begin
+      return;
+    end
+    if (pending_head < pending_tail && core_reset_seen && !chance(desc_gap_percent)) begin
+      page = pending_ids[pending_head];
+      pending_head = pending_head + 1;
+      plan_page(page);
+      desc_current = page;
+      desc_valid <= 1'b1;
+      desc_src   <= page_src[page];
+      desc_len   <= page_len[page];
+      desc_dst   <= page_dst[page];
+      desc_port  <= page_port[page];
+    end else begin
+      desc_valid <= 1'b0;
+      desc_src   <= {random32()[7:0], random32()};
+      desc_len   <= random32()[19:0];
+      desc_dst   <= {random32()[7:0], random32()};
+      desc_port  <= random32()[0];
+    end
+  endtask
+
+  // ==========================================================================
+  // AXI4 read subordinate
+  // ==========================================================================
+
+  task automatic clear_read_queues();
+    for (int id = 0; id < 32; id++) begin
+      beat_head[id]  = 0;
+      beat_count[id] = 0;
+    end
+    beats_outstanding = 0;
+    read_current_id = -1;
+    ar_waiting = 1'b0;
+  endtask
+
+  task automatic push_beat(input int id, input int page, input logic [39:0] address, input longint ready, input logic last);
+    int slot;
+    if (beat_count[id] >= BEAT_DEPTH) begin
+      fail($sformatf("read ID %0d has more than %0d beats outstanding", id, BEAT_DEPTH));
+      return;
+    end
+    slot = (beat_head[id] + beat_count[id]) % BEAT_DEPTH;
+    beat_page[id][slot]  = page;
+    beat_addr[id][slot]  = address;
+    beat_ready[id][slot] = ready;
+    beat_issued[id][slot] = cycle;
+    beat_last[id][slot]  = last;
+    beat_count[id] = beat_count[id] + 1;
+    beats_outstanding = beats_outstanding + 1;
+    if (page >= 0) begin
+      page_outstanding[page] = page_outstanding[page] + 1;
+    end
+  endtask
+
+  task automatic accept_read_request();
+    logic [39:0] address;
+    int          id;
+    int          lane;
+    int          stream;
+    int          page;
+    int          latency;
+    int          bursts;
+    longint      ready;
+    address = m_axi_araddr;
+    id      = int'(m_axi_arid);
+    lane    = int'(m_axi_arid[4:2]);
+    stream  = int'(m_axi_arid[1:0]);
+    ar_total = ar_total + 1;
+    last_progress_cycle = cycle;
+    reads_open = 1'b1;
+
+    // Burst shape
+    if (m_axi_arlen != 8'd1 || m_axi_arsize != 3'd5 || m_axi_arburst != 2'b01) begin
+      fail($sformatf("AR at %h: arlen %0d arsize %0d arburst %0d, expected 1, 5, INCR",
+                     address, m_axi_arlen, m_axi_arsize, m_axi_arburst));
+    end
+    if (address[5:0] != 6'd0) begin
+      fail($sformatf("AR at %h is not 64-byte aligned", address));
+    end
+    if (lane >= LANES) begin
+      fail($sformatf("AR at %h names lane %0d", address, lane));
+    end
+
+    // Page and lane
+    page = find_page_by_source(address);
+    if (page < 0) begin
+      fail($sformatf("AR at %h (lane %0d stream %0d) lies in no live page's source range",
+                     address, lane, stream));
+    end else begin
+      if (page_first_ar_cycle[page] < 0) begin
+        page_first_ar_cycle[page] = cycle;
+        page_lane[page] = lane;
+        if (stream != 0 || address != page_src[page]) begin
+          fail($sformatf("page %0d: first read at %h stream %0d, expected its header at %h stream 0",
+                         page, address, stream, page_src[page]));
+        end
+        if (lane < LANES) begin
+          if (lane_latest[lane] >= 0) begin
+            page_next_on_lane[lane_latest[lane]] = page;
+          end
+          lane_latest[lane] = page;
+        end
+      end else if (page_lane[page] != lane) begin
+        fail($sformatf("page %0d read by lane %0d after lane %0d", page, lane, page_lane[page]));
+      end
+    end
+
+    // Stream buffer credit
+    bursts = (beat_count[id] + 1) / 2;
+    if (bursts >= stream_bursts[stream]) begin
+      fail($sformatf("lane %0d stream %0d has %0d bursts outstanding, more than its %0d-byte buffer holds",
+                     lane, stream, bursts + 1, 64 * stream_bursts[stream]));
+    end
+
+    // Return time of the first beat
+    latency = random_range(latency_min, latency_max);
+    ready = cycle + longint'(latency);
+    push_beat(id, page, address, ready, 1'b0);
+    push_beat(id, page, address + 40'd32, ready + longint'((latency_min == latency_max) ? 0 : random_range(0, 2)), 1'b1);
+  endtask
+
+  task automatic monitor_read_address();
+    if (ar_waiting) begin
+      if (!m_axi_arvalid || m_axi_araddr != ar_hold_addr || m_axi_arid != ar_hold_id) begin
+        fail("AR request changed or was withdrawn before its handshake");
+      end
+    end
+    ar_waiting   = m_axi_arvalid && !m_axi_arready;
+    ar_hold_addr = m_axi_araddr;
+    ar_hold_id   = m_axi_arid;
+    if (m_axi_arvalid && m_axi_arready) begin
+      accept_read_request();
+    end
+  endtask
+
+  task automatic monitor_read_data();
+    int id;
+    int slot;
+    int page;
+    if (reads_open && !m_axi_rready && (reset_fault_reported & 8'h40) == 0) begin
+      reset_fault_reported = reset_fault_reported | 8'h40;
+      fail("m_axi_rready low while the core is out of reset and reading");
+    end
+    if (m_axi_rvalid && m_axi_rready) begin
+      id = read_current_id;
+      if (id < 0 || beat_count[id] == 0) begin
+        fail("the read model presented a beat with nothing outstanding");
+        return;
+      end
+      slot = beat_head[id];
+      page = beat_page[id][slot];
+      beat_head[id]  = (beat_head[id] + 1) % BEAT_DEPTH;
+      beat_count[id] = beat_count[id] - 1;
+      beats_outstanding = beats_outstanding - 1;
+      if (page >= 0) begin
+        page_outstanding[page] = page_outstanding[page] - 1;
+      end
+      read_current_id = -1;
+      r_total = r_total + 1;
+      last_progress_cycle = cycle;
+    end
+  endtask
+
+  function automatic logic [255:0] source_word(input int page, input logic [39:0] address);
+    logic [39:0] offset;
+    offset = 40'(case_src[page_case[page]]) + (address - page_src[page]);
+    return source_mem[int'(offset >> 5) % SOURCE_WORDS];
+  endfunction
+
+  task automatic drive_read_data();
+    int      candidates [32];
+    int      count;
+    int      id;
+    int      slot;
+    int      page;
+    int      stream;
+    longint  oldest;
+    logic [1:0] response;
+    if (m_axi_rvalid && read_current_id >= 0) begin
+      return;
+    end
+    count = 0;
+    if (rst_core_n && core_reset_seen) begin
+      for (int i = 0; i < 32; i++) begin
+        if (beat_count[i] > 0 && beat_ready[i][beat_head[i]] <= cycle + 1) begin
+          candidates[count] = i;
+          count = count + 1;
+        end
+      end
+    end
+    if (count == 0 || chance(rgap_percent)) begin
+      m_axi_rvalid <= 1'b0;
+      m_axi_rid    <= random32()[4:0];
+      m_axi_rdata  <= random256();
+      m_axi_rresp  <= random32()[1:0];
+      m_axi_rlast  <= random32()[0];
+      read_current_id = -1;
+      return;
+    end
+
+    // Fixed latency serves the oldest beat, random latency any ready ID
+    if (latency_min == latency_max) begin
+      id = candidates[0];
+      oldest = beat_ready[id][beat_head[id]];
+      for (int i = 1; i < count; i++) begin
+        if (beat_ready[candidates[i]][beat_head[candidates[i]]] < oldest) begin
+          id = candidates[i];
+          oldest = beat_ready[id][beat_head[id]];
+        end
+      end
+    end else begin
+      id = candidates[random_below(count)];
+    end
+    slot = beat_head[id];
+    page = beat_page[id][slot];
+    stream = id % 4;
+    response = 2'b00;
+    if (page >= 0) begin
+      if (page_inject_stream[page] == stream && page_stream_beats[page][stream] == page_inject_beat[page]) begin
+        response = chance(50) ? 2'b10 : 2'b11;
+        note($sformatf("read error injected on page %0d stream %0d beat %0d at %h, %0d beats of the page outstanding",
+                       page, stream, page_inject_beat[page], beat_addr[id][slot], page_outstanding[page]));
+      end
+      page_stream_beats[page][stream] = page_stream_beats[page][stream] + 1;
+    end
+    read_current_id = id;
+    m_axi_rvalid <= 1'b1;
+    m_axi_rid    <= id[4:0];
+    m_axi_rdata  <= (page >= 0) ? source_word(page, beat_addr[id][slot]) : 256'd0;
+    m_axi_rresp  <= response;
+    m_axi_rlast  <= beat_last[id][slot];
+  endtask
+
+  task automatic drive_read_address_ready();
+    m_axi_arready <= rst_core_n && core_reset_seen && chance(arready_percent);
+  endtask
+
+  // ==========================================================================
+  // Fill sinks
+  // ==========================================================================
+
+  task automatic drive_fill_ready();
+    logic ready [2];
+    for (int port = 0; port < 2; port++) begin
+      case (fill_mode[port])
+        0: ready[port] = 1'b1;
+        1: ready[port] = chance(fill_ready_percent[port]);
+        2: begin
+          if (fill_run[port] <= 0) begin
+            fill_stalling[port] = !fill_stalling[port];
+            fill_run[port] = fill_stalling[port] ? random_range(fill_stall_min[port], fill_stall_max[port])
+                                                 : random_range(20, 400);
+          end
+          fill_run[port] = fill_run[port] - 1;
+          ready[port] = !fill_stalling[port] && chance(90);
+        end
+        default: ready[port] = 1'b0;
+      endcase
+    end
+    fill0_ready <= ready[0];
+    fill1_ready <= ready[1];
+  endtask
+
+  task automatic fill_beat(input int port, input logic [255:0] data, input logic [39:0] address,
+                           input logic last, input logic [2:0] status);
+    int          page;
+    int          other;
+    int          beat;
+    logic [39:0] expected_address;
+    logic [255:0] expected_data;
+    fill_beats[port] = fill_beats[port] + 1;
+    last_progress_cycle = cycle;
+    last_beat_cycle = cycle;
+    last_beat_time = $realtime;
+    page = find_page_by_destination(port, address);
+    if (page < 0) begin
+      other = find_page_by_destination(1 - port, address);
+      if (other >= 0) begin
+        fail($sformatf("fill%0d beat at %h belongs to page %0d, which was sent to fill%0d",
+                       port, address, other, 1 - port));
+      end else begin
+        fail($sformatf("fill%0d beat at %h (last %0d status %0d) for no page in flight",
+                       port, address, last, status));
+      end
+      return;
+    end
+    if (status != 3'd0 && !last) begin
+      fail($sformatf("fill%0d beat at %h carries status %0d without last", port, address, status));
+    end
+
+    // Status beat
+    if (last && status != 3'd0) begin
+      if (address != page_dst[page]) begin
+        fail($sformatf("page %0d status beat at %h, expected its destination %h", page, address, page_dst[page]));
+      end
+      if (page_expect_status[page] != int'(status)) begin
+        fail($sformatf("page %0d (case %s/%0d) ended with status %0d, expected %0d after %0d data beats",
+                       page, case_set, page_case[page], status, page_expect_status[page], page_beats[page]));
+      end
+      page_complete(page, int'(status));
+      return;
+    end
+
+    // Data beat
+    beat = page_beats[page];
+    expected_address = page_dst[page] + 40'(32 * beat);
+    if (beat >= PAGE_BEATS) begin
+      fail($sformatf("page %0d: data beat at %h after its 2,048 beats", page, address));
+      return;
+    end
+    if (address != expected_address) begin
+      fail($sformatf("page %0d: data beat %0d at %h, expected %h", page, beat, address, expected_address));
+    end
+    if (page_expect_status[page] == STATUS_OK) begin
+      expected_data = expect_mem[int'(case_expect[page_case[page]]) + beat];
+      if (data != expected_data) begin
+        page_mismatches[page] = page_mismatches[page] + 1;
+        if (page_mismatches[page] == 1) begin
+          fail($sformatf("page %0d (case %s/%0d, lane %0d) beat %0d at %h: data %h, expected %h",
+                         page, case_set, page_case[page], page_lane[page], beat, address, data, expected_data));
+        end
+      end
+    end
+    page_beats[page] = beat + 1;
+    if (last) begin
+      if (page_expect_status[page] != STATUS_OK) begin
+        fail($sformatf("page %0d (case %s/%0d) ended with status 0 after %0d beats, expected %0d",
+                       page, case_set, page_case[page], beat + 1, page_expect_status[page]));
+      end else if (beat + 1 != PAGE_BEATS) begin
+        fail($sformatf("page %0d ended after %0d data beats", page, beat + 1));
+      end
+      if (page_mismatches[page] > 0) begin
+        fail($sformatf("page %0d had %0d wrong beats", page, page_mismatches[page]));
+      end
+      page_complete(page, STATUS_OK);
+    end
+  endtask
+
+  task automatic monitor_fill();
+    if (fill0_valid && fill0_ready) begin
+      fill_beat(0, fill0_data, fill0_addr, fill0_last, fill0_status);
+    end
+    if (fill1_valid && fill1_ready) begin
+      fill_beat(1, fill1_data, fill1_addr, fill1_last, fill1_status);
+    end
+  endtask
+
+  // ==========================================================================
+  // Port checks in reset and watchdog
+  // ==========================================================================
+
+  task automatic report_reset_fault(input int bit_index, input string name);
+    if (!reset_fault_reported[bit_index]) begin
+      reset_fault_reported[bit_index] = 1'b1;
+      fail($sformatf("%s high while rst_core_n is low", name));
+    end
+  endtask
+
+  task automatic check_ports_in_reset();
+    if (desc_ready) begin
+      report_reset_fault(0, "desc_ready");
+    end
+    if (m_axi_arvalid) begin
+      report_reset_fault(1, "m_axi_arvalid");
+    end
+    if (m_axi_rready) begin
+      report_reset_fault(2, "m_axi_rready");
+    end
+    if (fill0_valid) begin
+      report_reset_fault(3, "fill0_valid");
+    end
+    if (fill1_valid) begin
+      report_reset_fault(4, "fill1_valid");
+    end
+  endtask
+
+  task automatic check_progress();
+    if (cycle > cycle_limit) begin
+      fail($sformatf("run passed its limit of %0d cycles", cycle_limit));
+      end_run();
+    end
+    if (bench_idle() || !rst_core_n) begin
+      last_progress_cycle = cycle;
+    end else if (cycle - last_progress_cycle > longint'(watchdog_cycles)) begin
+      fail($sformatf("no transfer for %0d cycles with %0d pages in flight and %0d waiting",
+                     watchdog_cycles, live_count, pending_tail - pending_head));
+      end_run();
+    end
+  endtask
+
+  // ==========================================================================
+  // clk_core process
+  // ==========================================================================
+
+  always @(posedge clk_core) begin
+    if (bench_ready && !run_ended) begin
+      cycle = cycle + 1;
+      if (core_reset_seen) begin
+        if (!rst_core_n) begin
+          check_ports_in_reset();
+        end else begin
+          monitor_descriptor();
+          monitor_read_address();
+          monitor_read_data();
+          monitor_fill();
+        end
+        check_progress();
+      end
+      drive_descriptor();
+      drive_read_address_ready();
+      drive_read_data();
+      drive_fill_ready();
+    end
+  end
+
+  // A core reset resets the fabric, the descriptor source and the fill sinks
+  // with it, so every page in flight is forgotten
+  always @(negedge rst_core_n) begin
+    if (bench_ready) begin
+      core_reset_seen  = 1'b1;
+      for (int i = 0; i < live_count; i++) begin
+        page_state[live_ids[i]] = STATE_ABORTED;
+        total_aborted = total_aborted + 1;
+      end
+      live_count = 0;
+      clear_read_queues();
+      reads_open = 1'b0;
+      reset_fault_reported = 8'd0;
+      reg_ctrl = CTRL_RESET;
+      reg_irq_enable = 32'd0;
+      irq_done_seen = 1'b0;
+      irq_err_seen = 1'b0;
+      pages_ok_count = 0;
+      pages_err_count = 0;
+      last_error_valid = 1'b0;
+      last_error_value = 32'd0;
+      previous_error_value = 32'd0;
+      last_error_cycle = -1;
+      previous_error_cycle = -1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_latest[lane] = -1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // pclk process
+  // ==========================================================================
+
+  always @(posedge pclk) begin
+    if (bench_ready && !run_ended) begin
+      pclk_cycle = pclk_cycle + 1;
+      if (apb_reset_seen && !presetn) begin
+        if (apb_pready && !reset_fault_reported[5]) begin
+          reset_fault_reported[5] = 1'b1;
+          fail("apb_pready high while presetn is low");
+        end
+        if (presetn_low_edges >= 1 && irq) begin
+          fail("irq high while presetn is low");
+        end
+        presetn_low_edges = presetn_low_edges + 1;
+      end else begin
+        presetn_low_edges = 0;
+      end
+    end
+  end
+
+  always @(negedge presetn) begin
+    if (bench_ready) begin
+      apb_reset_seen = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // APB4 driver
+  // ==========================================================================
+
+  function automatic string access_name(input logic write);
+    string name;
+    name = "read";
+    if (write) begin
+      name = "write";
+    end
+    return name;
+  endfunction
+
+  task automatic apb_idle();
+    apb_psel    <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= random32()[0];
+    apb_paddr   <= random32()[11:0];
+    apb_pwdata  <= random32();
+    apb_pstrb   <= random32()[3:0];
+    apb_pprot   <= random32()[2:0];
+  endtask
+
+  // One process drives every APB transfer. A request with align set starts
+  // after the next rising edge of pclk, one without it at once, so a caller
+  // can place an access in the first cycle after a reset.
+  always begin
+    wait (apb_request && bench_ready);
+    if (apb_request_align) begin
+      @(posedge pclk);
+    end
+    apb_result_dropped = 1'b0;
+    apb_result_error = 1'b0;
+    apb_result_rdata = 32'd0;
+    apb_psel    <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite  <= apb_request_write;
+    apb_paddr   <= apb_request_address;
+    apb_pwdata  <= apb_request_wdata;
+    apb_pstrb   <= 4'hF;
+    apb_pprot   <= random32()[2:0];
+    @(posedge pclk);
+    if (!presetn) begin
+      apb_result_dropped = 1'b1;
+    end else begin
+      apb_penable <= 1'b1;
+      apb_waited = 0;
+      forever begin
+        @(posedge pclk);
+        apb_waited = apb_waited + 1;
+        if (!presetn) begin
+          apb_result_dropped = 1'b1;
+          break;
+        end
+        if (apb_pready) begin
+          apb_result_rdata = apb_prdata;
+          apb_result_error = apb_pslverr;
+          break;
+        end
+        if (apb_waited > apb_timeout_pclk) begin
+          fail($sformatf("APB %s of %h not answered in %0d pclk cycles",
+                         access_name(apb_request_write), apb_request_address, apb_waited));
+          end_run();
+          break;
+        end
+      end
+    end
+    apb_idle();
+    apb_request = 1'b0;
+  end
+
+  task automatic apb_transfer(input logic align, input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output logic error, output logic dropped);
+    apb_request_align   = align;
+    apb_request_write   = write;
+    apb_request_address = address;
+    apb_request_wdata   = wdata;
+    apb_request         = 1'b1;
+    wait (!apb_request);
+    rdata   = apb_result_rdata;
+    error   = apb_result_error;
+    dropped = apb_result_dropped;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, output logic error);
+    logic dropped;
+    apb_transfer(1'b1, 1'b0, address, 32'd0, rdata, error, dropped);
+    if (dropped) begin
+      fail($sformatf("APB read of %h dropped", address));
+    end
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    apb_transfer(1'b1, 1'b1, address, wdata, rdata, error, dropped);
+    if (dropped || error) begin
+      fail($sformatf("APB write of %h to %h ended with pslverr %0d dropped %0d", wdata, address, error, dropped));
+    end
+  endtask
+
+  task automatic apb_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] rdata;
+    logic        error;
+    apb_read(address, rdata, error);
+    if (error) begin
+      fail($sformatf("APB read of %s (%h) ended with pslverr", name, address));
+    end else if (rdata !== expected) begin
+      fail($sformatf("APB read of %s (%h) returned %h, expected %h", name, address, rdata, expected));
+    end
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    apb_write(REG_CTRL, value);
+    reg_ctrl = value & CTRL_FIELDS;
+  endtask
+
+  task automatic write_irq_enable(input logic [31:0] value);
+    apb_write(REG_IRQ_ENABLE, value);
+    reg_irq_enable = value & 32'h3;
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers
+  // ==========================================================================
+
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  task automatic wait_pclk(input int cycles);
+    repeat (cycles) @(negedge pclk);
+  endtask
+
+  function automatic logic bench_idle();
+    return live_count == 0 && pending_head == pending_tail && desc_current < 0 && beats_outstanding == 0;
+  endfunction
+
+  task automatic wait_idle(input string phase);
+    while (!bench_idle()) begin
+      @(negedge clk_core);
+    end
+    wait_core(20);
+    if (!bench_idle()) begin
+      fail($sformatf("%s: traffic after the last page ended", phase));
+    end
+    note($sformatf("%s done: %0d pages ok, %0d with errors, %0d aborted so far", phase, total_ok, total_err, total_aborted));
+  endtask
+
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    wait_core(cycles);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(input int cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    wait_pclk(cycles);
+    presetn = 1'b1;
+  endtask
+
+  // Both resets from the first clock edges, released after their minimum
+  task automatic start_with_reset();
+    #0.3;
+    rst_core_n = 1'b0;
+    presetn = 1'b0;
+    fork
+      begin
+        wait_core(CORE_RESET_MIN + 8);
+        rst_core_n = 1'b1;
+      end
+      begin
+        wait_pclk(APB_RESET_MIN + 1);
+        presetn = 1'b1;
+      end
+    join
+    wait_core(4);
+  endtask
+
+  task automatic set_fabric(input int low, input int high, input int arready, input int rgap);
+    latency_min = low;
+    latency_max = high;
+    arready_percent = arready;
+    rgap_percent = rgap;
+  endtask
+
+  task automatic set_fill(input int port, input int mode, input int percent, input int stall_min, input int stall_max);
+    fill_mode[port] = mode;
+    fill_ready_percent[port] = percent;
+    fill_stall_min[port] = stall_min;
+    fill_stall_max[port] = stall_max;
+    fill_run[port] = 0;
+    fill_stalling[port] = 1'b1;
+  endtask
+
+  task automatic settle_irq(input string phase);
+    logic expected;
+    wait_pclk(8);
+    expected = ((reg_irq_enable[0] && irq_done_seen) || (reg_irq_enable[1] && irq_err_seen));
+    if (irq !== expected) begin
+      fail($sformatf("%s: irq %0d, expected %0d (IRQ_STATUS model %0d%0d, IRQ_ENABLE %0h)",
+                     phase, irq, expected, irq_err_seen, irq_done_seen, reg_irq_enable));
+    end
+  endtask
+
+  // Registers once traffic has stopped. A counter read has no effect and
+  // any write clears it. One process makes the checks for every caller.
+  always begin
+    wait (check_request && bench_ready);
+    wait_core(16);
+    apb_expect(REG_STATUS, 32'd0, {check_phase, ": STATUS"});
+    apb_expect(REG_IRQ_STATUS, {30'd0, irq_err_seen, irq_done_seen}, {check_phase, ": IRQ_STATUS"});
+    settle_irq(check_phase);
+    apb_expect(REG_PAGES_OK, 32'(pages_ok_count), {check_phase, ": PAGES_OK"});
+    apb_expect(REG_PAGES_ERR, 32'(pages_err_count), {check_phase, ": PAGES_ERR"});
+    apb_expect(REG_PAGES_OK, 32'(pages_ok_count), {check_phase, ": PAGES_OK read again"});
+    apb_expect(REG_PAGES_ERR, 32'(pages_err_count), {check_phase, ": PAGES_ERR read again"});
+    apb_write(REG_PAGES_OK, $urandom());
+    pages_ok_count = 0;
+    apb_write(REG_PAGES_ERR, $urandom());
+    pages_err_count = 0;
+    apb_expect(REG_PAGES_OK, 32'd0, {check_phase, ": PAGES_OK after a write"});
+    apb_expect(REG_PAGES_ERR, 32'd0, {check_phase, ": PAGES_ERR after a write"});
+    apb_read(REG_LAST_ERROR, check_rdata, check_error);
+    if (check_error) begin
+      fail("APB read of LAST_ERROR ended with pslverr");
+    end else if (!last_error_valid) begin
+      if (check_rdata !== 32'd0) begin
+        fail($sformatf("%s: LAST_ERROR %h with no error page since reset", check_phase, check_rdata));
+      end
+    end else if (check_rdata !== last_error_value) begin
+      // Pages that end close together reach the fill ports in either order
+      if (!(check_rdata === previous_error_value && last_error_cycle - previous_error_cycle < 200)) begin
+        fail($sformatf("%s: LAST_ERROR %h, expected %h", check_phase, check_rdata, last_error_value));
+      end
+    end
+    apb_expect(REG_CTRL, reg_ctrl, {check_phase, ": CTRL"});
+    apb_expect(REG_IRQ_ENABLE, reg_irq_enable, {check_phase, ": IRQ_ENABLE"});
+    check_request = 1'b0;
+  end
+
+  task automatic check_registers(input string phase);
+    check_phase = phase;
+    check_request = 1'b1;
+    wait (!check_request);
+  endtask
+
+  // ==========================================================================
+  // Initial state
+  // ==========================================================================
+
+  task automatic initialize();
+    cycle = 0;
+    pclk_cycle = 0;
+    error_count = 0;
+    run_ended = 1'b0;
+    end_requested = 1'b0;
+    core_reset_seen = 1'b0;
+    apb_reset_seen = 1'b0;
+    presetn_low_edges = 0;
+    reset_fault_reported = 8'd0;
+    reads_open = 1'b0;
+    page_count = 0;
+    live_count = 0;
+    pending_head = 0;
+    pending_tail = 0;
+    desc_current = -1;
+    desc_gap_percent = 0;
+    first_accept_cycle = -1;
+    first_accept_time = 0.0;
+    accepted_total = 0;
+    for (int id = 0; id < 32; id++) begin
+      beat_head[id] = 0;
+      beat_count[id] = 0;
+    end
+    beats_outstanding = 0;
+    read_current_id = -1;
+    ar_waiting = 1'b0;
+    ar_hold_addr = 40'd0;
+    ar_hold_id = 5'd0;
+    stream_bursts[0] = 1;
+    stream_bursts[1] = 2;
+    stream_bursts[2] = 2;
+    stream_bursts[3] = 3;
+    ar_total = 0;
+    r_total = 0;
+    set_fabric(READ_LATENCY, READ_LATENCY, 100, 0);
+    for (int port = 0; port < 2; port++) begin
+      set_fill(port, 0, 100, 0, 0);
+      fill_beats[port] = 0;
+    end
+    last_beat_cycle = 0;
+    last_beat_time = 0.0;
+    last_progress_cycle = 0;
+    watchdog_cycles = 20000;
+    cycle_limit = 400000;
+    pages_ok_count = 0;
+    pages_err_count = 0;
+    total_ok = 0;
+    total_err = 0;
+    total_aborted = 0;
+    irq_done_seen = 1'b0;
+    irq_err_seen = 1'b0;
+    reg_ctrl = CTRL_RESET;
+    reg_irq_enable = 32'd0;
+    last_error_valid = 1'b0;
+    last_error_value = 32'd0;
+    previous_error_value = 32'd0;
+    last_error_cycle = -1;
+    previous_error_cycle = -1;
+    last_ok_end_cycle = -1;
+    last_err_end_cycle = -1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_latest[lane] = -1;
+    end
+    apb_request = 1'b0;
+    apb_request_align = 1'b0;
+    apb_request_write = 1'b0;
+    apb_request_address = 12'd0;
+    apb_request_wdata = 32'd0;
+    apb_result_rdata = 32'd0;
+    apb_result_error = 1'b0;
+    apb_result_dropped = 1'b0;
+    apb_waited = 0;
+    apb_timeout_pclk = 64;
+
+    clk_core      = 1'b0;
+    pclk          = 1'b0;
+    rst_core_n    = 1'b1;
+    presetn       = 1'b1;
+    desc_valid    = 1'b0;
+    desc_src      = 40'd0;
+    desc_len      = 20'd0;
+    desc_dst      = 40'd0;
+    desc_port     = 1'b0;
+    m_axi_arready = 1'b0;
+    m_axi_rvalid  = 1'b0;
+    m_axi_rdata   = 256'd0;
+    m_axi_rid     = 5'd0;
+    m_axi_rresp   = 2'd0;
+    m_axi_rlast   = 1'b0;
+    fill0_ready   = 1'b0;
+    fill1_ready   = 1'b0;
+    apb_psel      = 1'b0;
+    apb_penable   = 1'b0;
+    apb_pwrite    = 1'b0;
+    apb_paddr     = 12'd0;
+    apb_pwdata    = 32'd0;
+    apb_pstrb     = 4'd0;
+    apb_pprot     = 3'd0;
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // clk_core from +period_ns, split into whole picoseconds so that the
+  // period is exact
+  task automatic run_core_clock();
+    realtime high;
+    realtime low;
+    high = $rtoi(period_ns * 500.0) / 1000.0;
+    low  = period_ns - high;
+    forever begin
+      #(low) clk_core = 1'b1;
+      #(high) clk_core = 1'b0;
+    end
+  endtask
+
+  // pclk at 10 ns with an odd offset, asynchronous to clk_core
+  task automatic run_apb_clock();
+    #3.217;
+    forever begin
+      #5.0 pclk = 1'b1;
+      #5.0 pclk = 1'b0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  int fast_good  [$];
+  int fast_error [$];
+  int outcome_okay;
+  int outcome_error;
+
+  task automatic prepare_lists();
+    fast_good  = good_cases;
+    fast_error = error_cases;
+    sort_by_cycles(fast_good);
+    sort_by_cycles(fast_error);
+  endtask
+
+  // One of the few fastest good pages, or one of the first error pages of
+  // the set, whose header errors end soonest
+  function automatic int quick_good(input int index);
+    int choices;
+    choices = (fast_good.size() < 4) ? fast_good.size() : 4;
+    return fast_good[index % choices];
+  endfunction
+
+  function automatic int quick_error(input int index);
+    int choices;
+    choices = (fast_error.size() < 3) ? fast_error.size() : 3;
+    return fast_error[index % choices];
+  endfunction
+
+  task automatic require_lists(input string name);
+    if (fast_good.size() == 0 || fast_error.size() == 0) begin
+      fail($sformatf("%s needs good and error pages in case set %s", name, case_set));
+      end_run();
+    end
+  endtask
+
+  function automatic int pages_open_on_port(input int port, input int first);
+    int count;
+    count = 0;
+    for (int page = first; page < page_count; page++) begin
+      if (int'(page_port[page]) == port && page_state[page] != STATE_DONE) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_accepted(input int count, input int limit, input string phase);
+    int waited;
+    waited = 0;
+    while (accepted_total < count && waited < limit) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    if (accepted_total < count) begin
+      fail($sformatf("%s: %0d descriptors accepted, expected %0d", phase, accepted_total, count));
+    end
+  endtask
+
+  // Pages given out while every lane holds the same number of pages go to
+  // different lanes
+  task automatic check_distinct_lanes(input int first, input string phase);
+    logic [LANES-1:0] used;
+    used = '0;
+    for (int page = first; page < first + LANES; page++) begin
+      if (page_lane[page] >= 0) begin
+        if (used[page_lane[page]]) begin
+          fail($sformatf("%s: page %0d went to lane %0d, which already had one of pages %0d to %0d",
+                         phase, page, page_lane[page], first, first + LANES - 1));
+        end
+        used[page_lane[page]] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic report_page_times();
+    longint start;
+    for (int page = 0; page < page_count; page++) begin
+      if (page_state[page] == STATE_DONE) begin
+        start = page_first_ar_cycle[page];
+        for (int other = 0; other < page_count; other++) begin
+          if (page_state[other] == STATE_DONE && page_next_on_lane[other] == page && page_done_cycle[other] > start) begin
+            start = page_done_cycle[other];
+          end
+        end
+        $display("PAGE %0d case %0d lane %0d port %0d cycles %0d model %0d",
+                 page, page_case[page], page_lane[page], page_port[page],
+                 page_done_cycle[page] - start, case_cycles[page_case[page]]);
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets around APB accesses
+  // ==========================================================================
+
+  // The access that starts as the core reset ends may still meet the core's
+  // reset pipeline, so it may end with pslverr, but never with wrong data
+  task automatic core_reset_then_access(input int cycles, input string phase);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    core_reset_pulse(cycles);
+    apb_transfer(1'b0, 1'b0, REG_ID, 32'd0, rdata, error, dropped);
+    if (dropped) begin
+      fail($sformatf("%s: APB read after the core reset dropped", phase));
+    end else if (!error && rdata !== ID_VALUE) begin
+      fail($sformatf("%s: APB read of ID just after the core reset returned %h with OKAY", phase, rdata));
+    end else if (error && rdata !== 32'd0) begin
+      fail($sformatf("%s: APB read of ID just after the core reset returned %h with pslverr", phase, rdata));
+    end
+    apb_expect(REG_ID, ID_VALUE, "ID after a core reset");
+  endtask
+
+  task automatic apb_reset_then_access(input int cycles, input string phase);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    apb_reset_pulse(cycles);
+    apb_transfer(1'b0, 1'b0, REG_ID, 32'd0, rdata, error, dropped);
+    if (dropped || error || rdata !== ID_VALUE) begin
+      fail($sformatf("%s: APB read of ID in the first cycle after presetn returned %h, pslverr %0d",
+                     phase, rdata, error));
+    end
+  endtask
+
+  // Both resets asserted within one clk_core cycle, each released after its own length
+  task automatic both_resets(input int core_cycles, input int apb_cycles);
+    @(negedge pclk);
+    presetn = 1'b0;
+    fork
+      begin
+        @(negedge clk_core);
+        rst_core_n = 1'b0;
+        wait_core(core_cycles);
+        rst_core_n = 1'b1;
+      end
+      begin
+        wait_pclk(apb_cycles);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic check_access_outcome(input logic write, input logic [31:0] value, input logic [31:0] previous,
+                                      input logic [31:0] rdata, input logic error, input logic dropped,
+                                      input logic core_was_reset, input string phase);
+    logic [31:0] readback;
+    logic        readback_error;
+    if (dropped) begin
+      outcome_error = outcome_error + 1;
+    end else if (error) begin
+      outcome_error = outcome_error + 1;
+      if (rdata !== 32'd0 && !write) begin
+        fail($sformatf("%s: APB read ended with pslverr and data %h, expected 0", phase, rdata));
+      end
+    end else begin
+      outcome_okay = outcome_okay + 1;
+      if (!write && rdata !== ID_VALUE) begin
+        fail($sformatf("%s: APB read of ID returned %h with OKAY", phase, rdata));
+      end
+    end
+    if (write) begin
+      apb_read(REG_IRQ_ENABLE, readback, readback_error);
+      if (readback_error) begin
+        fail($sformatf("%s: IRQ_ENABLE read after the reset ended with pslverr", phase));
+      end else if (error && !dropped && readback !== 32'd0) begin
+        fail($sformatf("%s: APB write of %h ended with pslverr but IRQ_ENABLE reads %h", phase, value, readback));
+      end else if (readback !== value && !(core_was_reset ? readback === 32'd0 : readback === previous)) begin
+        fail($sformatf("%s: IRQ_ENABLE reads %h after a write of %h", phase, readback, value));
+      end
+      reg_irq_enable = readback;
+    end
+  endtask
+
+  // A core reset of the given length that starts offset clk_core cycles into
+  // an APB read of ID or an APB write of IRQ_ENABLE
+  task automatic access_under_core_reset(input logic write, input int offset, input int length);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    logic [31:0] value;
+    value = write ? 32'(random_range(1, 3)) : 32'd0;
+    @(posedge pclk);
+    fork
+      apb_transfer(1'b0, write, write ? REG_IRQ_ENABLE : REG_ID, value, rdata, error, dropped);
+      begin
+        wait_core(offset);
+        core_reset_pulse(length);
+      end
+    join
+    wait_core(24);
+    check_access_outcome(write, value, reg_irq_enable, rdata, error, dropped, 1'b1,
+                         $sformatf("core reset %0d cycles into an APB %s", offset, access_name(write)));
+  endtask
+
+  // An APB reset that starts offset pclk cycles into an APB access, then an
+  // access in the first cycle after it. The core runs on unless both resets
+  // are applied, so an access that ended before the reset must have worked.
+  task automatic access_under_apb_reset(input logic write, input int offset, input logic with_core);
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    logic [31:0] first_rdata;
+    logic        first_error;
+    logic        first_dropped;
+    logic [31:0] value;
+    logic [31:0] previous;
+    string       phase;
+    value = write ? 32'(random_range(1, 3)) : 32'd0;
+    previous = reg_irq_enable;
+    phase = $sformatf("APB reset %0d pclk cycles into an APB %s", offset, access_name(write));
+    if (with_core) begin
+      phase = {phase, " with a core reset"};
+    end
+    @(posedge pclk);
+    fork
+      apb_transfer(1'b0, write, write ? REG_IRQ_ENABLE : REG_ID, value, first_rdata, first_error, first_dropped);
+      begin
+        wait_pclk(offset);
+        if (with_core) begin
+          both_resets(CORE_RESET_MIN, APB_RESET_MIN);
+        end else begin
+          apb_reset_pulse(APB_RESET_MIN);
+        end
+      end
+    join
+    apb_transfer(1'b0, 1'b0, REG_ID, 32'd0, rdata, error, dropped);
+    if (dropped || error || rdata !== ID_VALUE) begin
+      fail($sformatf("%s: APB read of ID in the first cycle after presetn returned %h, pslverr %0d",
+                     phase, rdata, error));
+    end
+    if (first_dropped) begin
+      outcome_error = outcome_error + 1;
+    end else begin
+      outcome_okay = outcome_okay + 1;
+      if (first_error || (!write && first_rdata !== ID_VALUE)) begin
+        fail($sformatf("%s: the access ended before the reset with data %h, pslverr %0d",
+                       phase, first_rdata, first_error));
+      end
+    end
+    if (write) begin
+      apb_read(REG_IRQ_ENABLE, rdata, error);
+      if (error) begin
+        fail($sformatf("%s: IRQ_ENABLE read ended with pslverr", phase));
+      end else if (rdata !== value && !(with_core && rdata === 32'd0) && !(first_dropped && rdata === previous)) begin
+        fail($sformatf("%s: IRQ_ENABLE reads %h after a write of %h over %h", phase, rdata, value, previous));
+      end
+      reg_irq_enable = rdata;
+    end
+  endtask
+
+  task automatic measure_access(output int core_cycles, output int apb_cycles);
+    longint      start_core;
+    longint      start_pclk;
+    logic [31:0] rdata;
+    logic        error;
+    @(posedge pclk);
+    start_core = cycle;
+    start_pclk = pclk_cycle;
+    apb_read(REG_ID, rdata, error);
+    core_cycles = int'(cycle - start_core);
+    apb_cycles = int'(pclk_cycle - start_pclk);
+    note($sformatf("an APB read takes %0d pclk cycles, %0d clk_core cycles", apb_cycles, core_cycles));
+  endtask
+
+  task automatic sweep_core_reset(input int length);
+    int core_cycles;
+    int apb_cycles;
+    measure_access(core_cycles, apb_cycles);
+    outcome_okay = 0;
+    outcome_error = 0;
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= core_cycles + 4; offset++) begin
+        access_under_core_reset(write[0], offset, length);
+      end
+    end
+    note($sformatf("core reset of %0d cycles across APB accesses: %0d ended OKAY, %0d with pslverr",
+                   length, outcome_okay, outcome_error));
+  endtask
+
+  task automatic sweep_apb_reset(input logic with_core);
+    int core_cycles;
+    int apb_cycles;
+    measure_access(core_cycles, apb_cycles);
+    outcome_okay = 0;
+    outcome_error = 0;
+    for (int write = 0; write < 2; write++) begin
+      for (int offset = 0; offset <= apb_cycles + 2; offset++) begin
+        access_under_apb_reset(write[0], offset, with_core);
+      end
+    end
+    note($sformatf("APB reset (core reset too: %0d) across APB accesses: %0d ended before it, %0d dropped",
+                   with_core, outcome_okay, outcome_error));
+  endtask
+
+  // ==========================================================================
+  // workload: reference set at the longest read latency
+  // ==========================================================================
+
+  task automatic test_workload();
+    longint span;
+    real    rate;
+    load_cases("ref");
+    set_fabric(READ_LATENCY, READ_LATENCY, 100, 0);
+    start_with_reset();
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    for (int k = 0; k < case_count; k++) begin
+      submit(k, k % 2);
+    end
+    wait_idle("workload");
+    span = last_beat_cycle - first_accept_cycle + 1;
+    rate = real'(total_ok) * 65536.0 / real'(span) / real'(LANES);
+    report_page_times();
+    $display("FIGURE bytes_per_cycle_per_lane %0.3f", rate);
+    $display("FIGURE cycles %0d", span);
+    $display("FIGURE traffic_start_ns %0.1f", first_accept_time);
+    $display("FIGURE traffic_end_ns %0.1f", last_beat_time);
+    check_registers("workload");
+  endtask
+
+  // ==========================================================================
+  // directed: offsets, alignments and hazard streams
+  // ==========================================================================
+
+  task automatic test_directed();
+    int order [$];
+    int pick;
+    int value;
+    load_cases("directed");
+    set_fabric(1, 96, 75, 10);
+    desc_gap_percent = 20;
+    if (seed % 2 == 1) begin
+      set_fill(0, 1, 70, 0, 0);
+      set_fill(1, 2, 0, 10, 300);
+    end else begin
+      set_fill(0, 2, 0, 10, 300);
+      set_fill(1, 1, 60, 0, 0);
+    end
+    start_with_reset();
+    write_irq_enable(32'h3);
+    if (seed > 1) begin
+      write_ctrl(CTRL_RESET | 32'h2);
+    end
+
+    // Longest pages first, so the run ends soon after its slowest page; later
+    // seeds shuffle the order of the rest
+    for (int k = 0; k < case_count; k++) begin
+      order.push_back(k);
+    end
+    for (int i = 1; i < case_count; i++) begin
+      for (int j = i; j > 0 && case_cycles[order[j-1]] < case_cycles[order[j]]; j--) begin
+        value = order[j];
+        order[j] = order[j-1];
+        order[j-1] = value;
+      end
+    end
+    if (seed > 1) begin
+      for (int k = case_count - 1; k > 2; k--) begin
+        pick = 2 + random_below(k - 1);
+        value = order[k];
+        order[k] = order[pick];
+        order[pick] = value;
+      end
+    end
+    for (int k = 0; k < case_count; k++) begin
+      submit(order[k], random_below(2));
+    end
+    wait_idle("directed");
+    check_registers("directed");
+  endtask
+
+  // ==========================================================================
+  // errors: every error code, read errors, aborts with reads outstanding
+  // ==========================================================================
+
+  task automatic test_errors();
+    int page;
+    int first;
+    int decode_errors [$];
+    load_cases("errors");
+    prepare_lists();
+    require_lists("errors");
+    set_fabric(1, 96, 80, 10);
+    desc_gap_percent = 10;
+    set_fill(0, 1, 75, 0, 0);
+    set_fill(1, 2, 0, 10, 200);
+    start_with_reset();
+    write_irq_enable(32'h3);
+    if (seed > 1) begin
+      write_ctrl(CTRL_RESET | 32'h2);
+    end
+
+    // Every page of the set in order
+    for (int k = 0; k < case_count; k++) begin
+      submit(k, random_below(2));
+    end
+    wait_idle("errors: case set");
+    check_registers("errors: case set");
+
+    // Read error on each stream of a page that runs alone
+    for (int stream = 0; stream < 4; stream++) begin
+      submit_page(quick_good(seed + stream), random_below(2), stream, random_below(2));
+      wait_idle($sformatf("errors: read error on stream %0d", stream));
+      check_registers($sformatf("errors: read error on stream %0d", stream));
+    end
+
+    // Aborts with the full read credit out at the longest latency, each
+    // lane holding its next page when it aborts
+    set_fabric(READ_LATENCY, READ_LATENCY, 100, 0);
+    desc_gap_percent = 0;
+    set_fill(0, 0, 100, 0, 0);
+    set_fill(1, 0, 100, 0, 0);
+    decode_errors.delete();
+    for (int k = 0; k < error_cases.size(); k++) begin
+      if (case_status[error_cases[k]] != 1) begin
+        decode_errors.push_back(error_cases[k]);
+      end
+    end
+    if (decode_errors.size() == 0) begin
+      decode_errors = error_cases;
+    end
+    first = page_count;
+    for (int i = 0; i < LANES; i++) begin
+      if (i % 2 == 0) begin
+        submit_page(quick_good(i + seed), i % 2, 1 + (i / 2 + seed) % 3, 0);
+      end else begin
+        submit(decode_errors[(i / 2 + 4 * seed) % decode_errors.size()], i % 2);
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      submit(quick_good(i), (i + 1) % 2);
+    end
+    wait_idle("errors: aborts at full read credit");
+    check_distinct_lanes(first, "errors: first pages on idle lanes");
+    check_distinct_lanes(first + LANES, "errors: second pages");
+    for (int i = 0; i < LANES; i++) begin
+      page = page_next_on_lane[first + i];
+      if (page < 0) begin
+        fail($sformatf("no page followed aborted page %0d on lane %0d", first + i, page_lane[first + i]));
+      end else if (page_expect_status[page] != STATUS_OK || page_status_seen[page] != STATUS_OK
+                   || page_mismatches[page] != 0) begin
+        fail($sformatf("page %0d after aborted page %0d on lane %0d did not decode correctly",
+                       page, first + i, page_lane[first + i]));
+      end else begin
+        note($sformatf("lane %0d: page %0d aborted with status %0d in cycle %0d, then page %0d (accepted in cycle %0d) decoded correctly",
+                       page_lane[first + i], first + i, page_status_seen[first + i], page_done_cycle[first + i],
+                       page, page_accept_cycle[page]));
+      end
+    end
+    check_registers("errors: aborts");
+  endtask
+
+  // ==========================================================================
+  // backpressure: one port held while the other runs, full queues
+  // ==========================================================================
+
+  task automatic test_backpressure();
+    int     other;
+    int     first;
+    int     accepted_start;
+    int     limit;
+    int     expected;
+    longint start;
+    logic   ready_seen;
+    logic [31:0] rdata;
+    logic        error;
+    load_cases("errors");
+    prepare_lists();
+    require_lists("backpressure");
+    set_fabric(1, 80, 90, 5);
+    start_with_reset();
+    write_ctrl(CTRL_RESET | 32'h2);
+
+    for (int held = 0; held < 2; held++) begin
+      other = 1 - held;
+      set_fill(held, 3, 0, 0, 0);
+      set_fill(other, 1, 80, 0, 0);
+      first = page_count;
+      limit = 10000;
+      for (int i = 0; i < LANES; i++) begin
+        submit(quick_good(i), (i % 2 == 0) ? held : other);
+        limit = limit + 3 * case_cycles[quick_good(i)];
+      end
+      start = cycle;
+      while (pages_open_on_port(other, first) > 0 && cycle - start < longint'(limit)) begin
+        @(negedge clk_core);
+      end
+      if (pages_open_on_port(other, first) > 0) begin
+        fail($sformatf("fill%0d pages held back while fill%0d was stalled", other, held));
+      end else begin
+        note($sformatf("fill%0d finished its pages in %0d cycles with fill%0d stalled", other, cycle - start, held));
+      end
+      set_fill(held, 1, 85, 0, 0);
+      wait_idle($sformatf("backpressure: fill%0d held", held));
+    end
+
+    // Every lane holding two pages and the queue full
+    set_fill(0, 3, 0, 0, 0);
+    set_fill(1, 3, 0, 0, 0);
+    accepted_start = accepted_total;
+    expected = LANES * LANE_SLOTS + QUEUE_DEPTH;
+    for (int i = 0; i < expected + 4; i++) begin
+      submit(quick_good(i), random_below(2));
+    end
+    wait_core(2000);
+    if (accepted_total - accepted_start != expected) begin
+      fail($sformatf("%0d descriptors accepted with both fill ports stalled, expected %0d",
+                     accepted_total - accepted_start, expected));
+    end
+    ready_seen = 1'b0;
+    repeat (200) begin
+      @(negedge clk_core);
+      ready_seen = ready_seen | desc_ready;
+    end
+    if (ready_seen) begin
+      fail("desc_ready high with the descriptor queue full");
+    end
+    apb_read(REG_STATUS, rdata, error);
+    if (error || rdata[18:8] !== {3'(QUEUE_DEPTH), LANES_PRESENT} || rdata[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h with the queue full and every lane holding pages", rdata));
+    end
+    set_fill(0, 2, 0, 20, 300);
+    set_fill(1, 1, 85, 0, 0);
+    wait_idle("backpressure: queue full");
+    check_registers("backpressure");
+  endtask
+
+  // ==========================================================================
+  // core_reset: core reset alone in mid traffic, descriptors around it
+  // ==========================================================================
+
+  task automatic test_core_reset();
+    longint beats_before;
+    int     aborted_before;
+    int     accepted_before;
+    load_cases("errors");
+    prepare_lists();
+    require_lists("core_reset");
+    set_fabric(1, 80, 85, 10);
+    set_fill(0, 1, 80, 0, 0);
+    set_fill(1, 2, 0, 10, 150);
+    start_with_reset();
+    write_irq_enable(32'h3);
+
+    // Reset in mid traffic with descriptors still offered
+    for (int i = 0; i < LANES * LANE_SLOTS + QUEUE_DEPTH + 6; i++) begin
+      if (i % 3 == 0) begin
+        submit(quick_error(i), random_below(2));
+      end else begin
+        submit(quick_good(i), random_below(2));
+      end
+    end
+    beats_before = fill_beats[0] + fill_beats[1];
+    while (fill_beats[0] + fill_beats[1] - beats_before < 300) begin
+      @(negedge clk_core);
+    end
+    if (live_count == 0) begin
+      fail("no page in flight at the core reset");
+    end
+    aborted_before = total_aborted;
+    core_reset_then_access(CORE_RESET_MIN + 8, "core reset in mid traffic");
+    note($sformatf("core reset in mid traffic aborted %0d pages", total_aborted - aborted_before));
+    wait_idle("core reset: traffic after the reset");
+    check_registers("core reset: traffic after the reset");
+
+    // A descriptor offered in each cycle around the assertion
+    for (int offset = -4; offset <= 4; offset++) begin
+      fork
+        begin
+          wait_core(8 + offset);
+          submit(quick_error(offset + 4), random_below(2));
+        end
+        begin
+          wait_core(8);
+          core_reset_then_access(CORE_RESET_MIN, $sformatf("descriptor %0d cycles from the assertion", offset));
+        end
+      join
+      wait_idle($sformatf("core reset: descriptor %0d cycles from the assertion", offset));
+    end
+
+    // A descriptor offered in each cycle around the release
+    for (int offset = -4; offset <= 14; offset++) begin
+      accepted_before = accepted_total;
+      fork
+        core_reset_then_access(CORE_RESET_MIN, $sformatf("descriptor %0d cycles from the release", offset));
+        begin
+          wait_core(1 + CORE_RESET_MIN + offset);
+          submit(quick_error(offset + 4), random_below(2));
+        end
+      join
+      wait_idle($sformatf("core reset: descriptor %0d cycles from the release", offset));
+      if (accepted_total != accepted_before + 1) begin
+        fail($sformatf("descriptor offered %0d cycles from the release was not accepted once", offset));
+      end
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      submit(quick_good(i), i % 2);
+    end
+    wait_idle("core reset: final pages");
+    check_registers("core reset: final pages");
+  endtask
+
+  // ==========================================================================
+  // apb: registers, interrupts, collisions, resets across accesses
+  // ==========================================================================
+
+  task automatic test_apb();
+    logic [31:0] rdata;
+    logic        error;
+    logic [11:0] unmapped [8];
+    logic [7:0]  mask;
+    int          lane;
+    int          first;
+    int          ok_before;
+    int          err_before;
+    int          sum_ok;
+    int          sum_err;
+    int          waited;
+    int          after_start;
+    int          after_end;
+    longint      w1c_start;
+    longint      w1c_end;
+    longint      write_start;
+    longint      write_end;
+    logic        ready_seen;
+    logic [1:0]  status_bits;
+    load_cases("errors");
+    prepare_lists();
+    require_lists("apb");
+    set_fabric(1, 64, 90, 5);
+    set_fill(0, 1, 85, 0, 0);
+    set_fill(1, 1, 85, 0, 0);
+    start_with_reset();
+
+    // Reset values
+    unmapped[0] = 12'h020;
+    unmapped[1] = 12'h024;
+    unmapped[2] = 12'h03C;
+    unmapped[3] = 12'h040;
+    unmapped[4] = 12'h104;
+    unmapped[5] = 12'h400;
+    unmapped[6] = 12'h804;
+    unmapped[7] = 12'hFFC;
+    apb_expect(REG_ID, ID_VALUE, "ID");
+    apb_expect(REG_CTRL, CTRL_RESET, "CTRL");
+    apb_expect(REG_STATUS, 32'd0, "STATUS");
+    apb_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS");
+    apb_expect(REG_IRQ_ENABLE, 32'd0, "IRQ_ENABLE");
+    apb_expect(REG_PAGES_OK, 32'd0, "PAGES_OK");
+    apb_expect(REG_PAGES_ERR, 32'd0, "PAGES_ERR");
+    apb_expect(REG_LAST_ERROR, 32'd0, "LAST_ERROR");
+    for (int i = 0; i < 8; i++) begin
+      apb_expect(unmapped[i], 32'd0, "an unmapped address");
+    end
+    if (irq !== 1'b0) begin
+      fail("irq high after reset");
+    end
+
+    // Writes, read-only registers and unmapped addresses
+    write_ctrl(32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, CTRL_FIELDS, "CTRL after writing ones");
+    write_ctrl(32'h0000_A502);
+    apb_expect(REG_CTRL, 32'h0000_A502 & CTRL_FIELDS, "CTRL");
+    wait_core(8);
+    ready_seen = 1'b0;
+    repeat (40) begin
+      @(negedge clk_core);
+      ready_seen = ready_seen | desc_ready;
+    end
+    if (ready_seen) begin
+      fail("desc_ready high with CTRL.ENABLE clear");
+    end
+    write_ctrl(CTRL_RESET);
+    waited = 0;
+    while (!desc_ready && waited < 40) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    if (!desc_ready) begin
+      fail("desc_ready low with CTRL.ENABLE set and the queue empty");
+    end
+    write_irq_enable(32'hFFFF_FFFF);
+    apb_expect(REG_IRQ_ENABLE, 32'h3, "IRQ_ENABLE after writing ones");
+    write_irq_enable(32'h0);
+    apb_write(REG_ID, 32'h1234_5678);
+    apb_write(REG_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_LAST_ERROR, 32'hFFFF_FFFF);
+    apb_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    apb_write(REG_PAGES_OK, 32'h0000_0005);
+    apb_write(REG_PAGES_ERR, 32'h0000_0007);
+    for (int i = 0; i < 8; i++) begin
+      apb_write(unmapped[i], random32());
+      apb_expect(unmapped[i], 32'd0, "an unmapped address after a write");
+    end
+    apb_expect(REG_ID, ID_VALUE, "ID after a write");
+    check_registers("apb: writes");
+
+    // Interrupt from each cause, enable and W1C
+    write_irq_enable(32'h1);
+    submit(quick_good(0), 0);
+    wait_idle("apb: one good page");
+    settle_irq("PAGE_DONE enabled");
+    apb_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after a good page");
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    settle_irq("W1C of the other bit");
+    apb_write(REG_IRQ_STATUS, 32'h1);
+    irq_done_seen = 1'b0;
+    settle_irq("W1C of PAGE_DONE");
+    write_irq_enable(32'h2);
+    submit(quick_error(0), 1);
+    wait_idle("apb: one error page");
+    settle_irq("PAGE_ERROR enabled");
+    write_irq_enable(32'h0);
+    settle_irq("interrupts disabled");
+    apb_expect(REG_IRQ_STATUS, 32'h2, "IRQ_STATUS after an error page");
+    write_irq_enable(32'h3);
+    settle_irq("interrupts enabled again");
+    apb_write(REG_IRQ_STATUS, 32'h3);
+    irq_err_seen = 1'b0;
+    settle_irq("W1C of both bits");
+    check_registers("apb: interrupts");
+
+    // Lane mask
+    lane = random_below(LANES);
+    write_ctrl({16'd0, 8'(1 << lane), 8'h01});
+    first = page_count;
+    for (int i = 0; i < 3; i++) begin
+      submit(quick_error(i), i % 2);
+    end
+    wait_idle("apb: one lane enabled");
+    mask = 8'(random32()) | 8'(1 << lane);
+    mask[(lane + 4) % LANES] = 1'b0;
+    write_ctrl({16'd0, mask, 8'h01});
+    for (int i = 0; i < 8; i++) begin
+      submit(quick_error(i), i % 2);
+    end
+    submit(quick_good(0), 1);
+    wait_idle("apb: lane mask");
+    for (int page = first; page < page_count; page++) begin
+      if (page < first + 3 && page_lane[page] != lane) begin
+        fail($sformatf("page %0d went to lane %0d with LANE_MASK %h", page, page_lane[page], 8'(1 << lane)));
+      end
+      if (page >= first + 3 && (page_lane[page] < 0 || !mask[page_lane[page]])) begin
+        fail($sformatf("page %0d went to lane %0d with LANE_MASK %h", page, page_lane[page], mask));
+      end
+    end
+
+    // CTRL.ENABLE cleared with descriptors queued
+    lane = random_below(LANES);
+    write_ctrl({16'd0, 8'(1 << lane), 8'h01});
+    set_fabric(300, 300, 100, 0);
+    first = page_count;
+    for (int i = 0; i < 4; i++) begin
+      submit(quick_error(i), i % 2);
+    end
+    wait_accepted(accepted_total + 4, 200, "apb: queue behind one lane");
+    write_ctrl({16'd0, 8'(1 << lane), 8'h00});
+    waited = 0;
+    while ((page_state[first] != STATE_DONE || page_state[first + 1] != STATE_DONE) && waited < 5000) begin
+      @(negedge clk_core);
+      waited = waited + 1;
+    end
+    wait_core(1500);
+    if (page_state[first] != STATE_DONE || page_state[first + 1] != STATE_DONE) begin
+      fail("pages given to the lane did not end with CTRL.ENABLE clear");
+    end
+    if (page_first_ar_cycle[first + 2] >= 0 || page_first_ar_cycle[first + 3] >= 0) begin
+      fail("a queued descriptor started with CTRL.ENABLE clear");
+    end
+    if (desc_ready) begin
+      fail("desc_ready high with CTRL.ENABLE clear");
+    end
+    apb_read(REG_STATUS, rdata, error);
+    if (error || rdata[18:8] !== {3'd2, 8'h00}) begin
+      fail($sformatf("STATUS %h with two descriptors queued and CTRL.ENABLE clear", rdata));
+    end
+    set_fabric(1, 64, 90, 5);
+    write_ctrl({16'd0, 8'(1 << lane), 8'h01});
+    wait_idle("apb: queue released");
+    write_ctrl(CTRL_RESET);
+    check_registers("apb: lane mask and enable");
+
+    // PAGES_ERR read back to back while error pages end every few cycles, so
+    // that some reads meet a count in the same cycle. A read has no effect,
+    // so the values only grow and the last equals every page counted.
+    err_before = total_err;
+    sum_err = 0;
+    for (int i = 0; i < 240; i++) begin
+      submit(quick_error(i), random_below(2));
+    end
+    while (!bench_idle()) begin
+      apb_read(REG_PAGES_ERR, rdata, error);
+      if (int'(rdata) < sum_err) begin
+        fail($sformatf("PAGES_ERR fell from %0d to %0d under reads", sum_err, rdata));
+      end
+      sum_err = int'(rdata);
+    end
+    wait_core(32);
+    apb_read(REG_PAGES_ERR, rdata, error);
+    if (int'(rdata) != pages_err_count) begin
+      fail($sformatf("PAGES_ERR %0d after reads during traffic, expected %0d", rdata, pages_err_count));
+    end
+    check_registers("apb: PAGES_ERR read under traffic");
+
+    // Counters and IRQ_STATUS polled while pages end
+    write_irq_enable(32'h3);
+    ok_before = total_ok;
+    err_before = total_err;
+    sum_ok = 0;
+    sum_err = 0;
+    w1c_start = cycle;
+    w1c_end = cycle;
+    for (int i = 0; i < 40; i++) begin
+      submit(quick_error(i), random_below(2));
+    end
+    submit(quick_good(0), 0);
+    submit(quick_good(1), 1);
+    while (!bench_idle()) begin
+      apb_read(REG_PAGES_ERR, rdata, error);
+      if (int'(rdata) < sum_err) begin
+        fail($sformatf("PAGES_ERR fell from %0d to %0d under reads", sum_err, rdata));
+      end
+      sum_err = int'(rdata);
+      apb_read(REG_PAGES_OK, rdata, error);
+      if (int'(rdata) < sum_ok) begin
+        fail($sformatf("PAGES_OK fell from %0d to %0d under reads", sum_ok, rdata));
+      end
+      sum_ok = int'(rdata);
+      w1c_start = cycle;
+      apb_write(REG_IRQ_STATUS, 32'h3);
+      w1c_end = cycle;
+    end
+    wait_core(32);
+    apb_read(REG_PAGES_ERR, rdata, error);
+    sum_err = int'(rdata);
+    apb_read(REG_PAGES_OK, rdata, error);
+    sum_ok = int'(rdata);
+    if (sum_err != pages_err_count || sum_ok != pages_ok_count) begin
+      fail($sformatf("counters %0d ok and %0d errors after reads during traffic, expected %0d and %0d",
+                     sum_ok, sum_err, pages_ok_count, pages_err_count));
+    end
+    apb_read(REG_IRQ_STATUS, rdata, error);
+    status_bits = rdata[1:0];
+    if (last_ok_end_cycle > w1c_end + 64 && !status_bits[0]) begin
+      fail("PAGE_DONE lost: a page ended after the last W1C");
+    end
+    if (last_ok_end_cycle < w1c_start && status_bits[0]) begin
+      fail("PAGE_DONE set after a W1C that followed every good page");
+    end
+    if (last_err_end_cycle > w1c_end + 64 && !status_bits[1]) begin
+      fail("PAGE_ERROR lost: a page ended after the last W1C");
+    end
+    if (last_err_end_cycle < w1c_start && status_bits[1]) begin
+      fail("PAGE_ERROR set after a W1C that followed every error page");
+    end
+    irq_done_seen = status_bits[0];
+    irq_err_seen = status_bits[1];
+    settle_irq("after the W1C under traffic");
+    apb_write(REG_IRQ_STATUS, 32'h3);
+    irq_done_seen = 1'b0;
+    irq_err_seen = 1'b0;
+    check_registers("apb: counters read under traffic");
+
+    // Counter write while pages end
+    first = page_count;
+    for (int i = 0; i < 24; i++) begin
+      submit(quick_error(i), random_below(2));
+    end
+    err_before = total_err;
+    while (total_err - err_before < 8) begin
+      @(negedge clk_core);
+    end
+    write_start = cycle;
+    apb_write(REG_PAGES_ERR, random32());
+    write_end = cycle;
+    wait_idle("apb: counter write under traffic");
+    after_start = 0;
+    after_end = 0;
+    for (int page = first; page < page_count; page++) begin
+      if (page_done_cycle[page] >= write_start) begin
+        after_start = after_start + 1;
+      end
+      if (page_done_cycle[page] > write_end + 64) begin
+        after_end = after_end + 1;
+      end
+    end
+    apb_read(REG_PAGES_ERR, rdata, error);
+    if (error || int'(rdata) < after_end || int'(rdata) > after_start) begin
+      fail($sformatf("PAGES_ERR %0d after a clear under traffic, expected %0d to %0d", rdata, after_end, after_start));
+    end
+    pages_err_count = int'(rdata);
+    check_registers("apb: counter write under traffic");
+
+    // APB reset alone in mid traffic
+    write_ctrl(CTRL_RESET | 32'h2);
+    write_irq_enable(32'h3);
+    for (int i = 0; i < 8; i++) begin
+      if (i % 2 == 0) begin
+        submit(quick_good(i), i % 2);
+      end else begin
+        submit(quick_error(i), i % 2);
+      end
+    end
+    wait_core(600);
+    apb_reset_then_access(APB_RESET_MIN + 2, "APB reset in mid traffic");
+    apb_expect(REG_CTRL, reg_ctrl, "CTRL after an APB reset");
+    apb_expect(REG_IRQ_ENABLE, reg_irq_enable, "IRQ_ENABLE after an APB reset");
+    wait_idle("apb: APB reset in mid traffic");
+    check_registers("apb: APB reset in mid traffic");
+
+    // Core reset in each cycle of an APB read and write
+    sweep_core_reset(CORE_RESET_MIN + 4);
+    submit(quick_good(0), 0);
+    submit(quick_error(0), 1);
+    wait_idle("apb: after core resets across accesses");
+    check_registers("apb: after core resets across accesses");
+  endtask
+
+  // ==========================================================================
+  // min_reset: resets at their minimum lengths from a random start
+  // ==========================================================================
+
+  task automatic min_reset_traffic(input string phase);
+    for (int i = 0; i < 5; i++) begin
+      if (i == 2) begin
+        submit(quick_good(i), random_below(2));
+      end else begin
+        submit(quick_error(i), random_below(2));
+      end
+    end
+    wait_idle(phase);
+  endtask
+
+  task automatic test_min_reset();
+    load_cases("errors");
+    prepare_lists();
+    require_lists("min_reset");
+    set_fabric(1, 64, 90, 5);
+    set_fill(0, 1, 85, 0, 0);
+    set_fill(1, 1, 85, 0, 0);
+
+    // The clocks run with both resets high, so the design starts as it powers up
+    wait_core(random_range(12, 40));
+    core_reset_pulse(CORE_RESET_MIN);
+    min_reset_traffic("min_reset: core reset alone from the start state");
+    apb_reset_then_access(APB_RESET_MIN, "min_reset: APB reset alone from the start state");
+    check_registers("min_reset: APB reset alone");
+    write_ctrl(CTRL_RESET | 32'h2);
+
+    both_resets(CORE_RESET_MIN, APB_RESET_MIN);
+    apb_expect(REG_ID, ID_VALUE, "ID after both resets");
+    min_reset_traffic("min_reset: both resets");
+    check_registers("min_reset: both resets");
+
+    // Core reset alone at its minimum in mid traffic
+    write_ctrl(CTRL_RESET | 32'h2);
+    for (int i = 0; i < 8; i++) begin
+      submit(quick_good(i), random_below(2));
+    end
+    wait_core(random_range(600, 1500));
+    core_reset_then_access(CORE_RESET_MIN, "min_reset: core reset in mid traffic");
+    wait_idle("min_reset: core reset in mid traffic");
+    min_reset_traffic("min_reset: after the core reset in mid traffic");
+    check_registers("min_reset: core reset in mid traffic");
+
+    // Resets at their minimum in each cycle of an APB transfer
+    sweep_core_reset(CORE_RESET_MIN);
+    sweep_apb_reset(1'b0);
+    sweep_apb_reset(1'b1);
+    min_reset_traffic("min_reset: after the sweeps");
+    check_registers("min_reset: after the sweeps");
+  endtask
+
+  // No descriptor lost: every page ended, or was aborted by a core reset
+  task automatic check_every_page();
+    for (int page = 0; page < page_count; page++) begin
+      if (page_state[page] != STATE_DONE && page_state[page] != STATE_ABORTED) begin
+        fail($sformatf("page %0d (case %s/%0d) never ended", page, case_set, page_case[page]));
+      end
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "directed":     test_directed();
+      "errors":       test_errors();
+      "backpressure": test_backpressure();
+      "core_reset":   test_core_reset();
+      "apb":          test_apb();
+      "min_reset":    test_min_reset();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+  endtask
+
+  initial begin
+    bench_ready = 1'b0;
+    initialize();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    random_state = {32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15, 32'h85EB_CA6B ^ 32'(test_name.len())};
+    for (int i = 0; i < 8; i++) begin
+      void'(random32());
+    end
+    $display("BENCH START test %s seed %0d clk_core period %0.3f ns", test_name, seed, period_ns);
+    bench_ready = 1'b1;
+    fork
+      run_core_clock();
+      run_apb_clock();
+    join_none
+    run_test();
+    check_every_page();
+    end_run();
+  end
+
+endmodule
