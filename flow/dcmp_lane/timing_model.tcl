@@ -1,0 +1,24 @@
+# ============================================================================
+# timing_model.tcl : lane Liberty model for one corner
+# ============================================================================
+
+# One corner is loaded per session (FLOW_CORNERS), because with several the
+# model of the fast corner takes the slow clock-to-output. The constraints
+# are read as for the lane's views (lane_views): they keep the arcs of both
+# modes and leave out set_driving_cell, which the model would otherwise
+# count into every arc.
+source [file join [file dirname [info script]] .. common stage.tcl]
+if {[llength $corners] != 1} {
+  error "a timing model is written with exactly one corner loaded"
+}
+set corner [lindex $corners 0]
+read_db [stage_input place]
+
+set lane_views 1
+read_constraints
+
+set_wire_values
+estimate_parasitics -placement
+set views [flow_env FLOW_VIEWS build/$design/views]
+file mkdir $views
+write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

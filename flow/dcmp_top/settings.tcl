@@ -1,0 +1,95 @@
+# ============================================================================
+# settings.tcl : top floorplan, grid, scan and placement settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Lane views
+# ----------------------------------------------------------------------------
+
+set block_lefs          {build/dcmp_lane/views/dcmp_lane.lef}
+set block_libs          {build/dcmp_lane/views/dcmp_lane_CORNER.lib}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set lane_master         dcmp_lane
+set lanes_per_row       4
+set aspect_ratio        2.00      ;# die width over height
+set core_margin         2.16      ;# die edge to core
+set max_channel         8.0       ;# um between the lanes of a row
+set lane_pitch_grid     0.432     ;# lane origins on the site, M3 and M5 grids
+set north_strip_height  10.80     ;# AXI port registers and their queue
+set south_strip_height  32.40     ;# fill port registers and their queues, two ports of 301 bits
+set lane_keepout        1.08      ;# rows kept off the lanes' pin edges
+set min_tap_row         14.0      ;# shorter row pieces beside a macro get no tap
+set tap_distance        25
+
+# Strips by port prefix, and the registers that the RTL keeps beside the
+# port registers (the queues behind them)
+set north_ports         {m_axi_*}
+set south_ports         {fill0_* fill1_*}
+set north_registers     {*.north_* *axi*.out_* *axi*.r_ready_shown* open_north*}
+set south_registers     {*.south_* *concentrator*.out_* open_south*}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west_ports          {desc_* apb_* irq clk_core rst_core_n pclk presetn scan_*}
+set clock_port          clk_core
+set pin_layers_vertical   {M5}
+set pin_layers_horizontal {M4}
+set pin_corner_space    10.0
+
+# ----------------------------------------------------------------------------
+# Layers and wires
+# ----------------------------------------------------------------------------
+
+set signal_layers       M2-M7
+set clock_layers        M6-M7
+set clock_wire_layer    M7
+set top_signal_layer    M7
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps in the spine and strips as in the lane, M7 straps
+# over everything down onto the lanes' M6 pins, and the M8/M9 mesh that the
+# bumps feed.
+set grid_pin_layer      M9
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_strap            {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
+set m6_strap            {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
+set m7_strap            {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap            {width 1.6   spacing 1.6   pitch 25.0 offset 5.0}
+set m9_strap            {width 1.6   spacing 1.6   pitch 25.0 offset 5.0}
+set m6_m7_cut_pitch     0.078     ;# V6 spacing, which the default via arrays break
+set m8_m9_cut_pitch     0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chain k below the lane count runs through top flip-flops and then the
+# four chains of lane k; one more chain takes the rest of the clk_core
+# flip-flops and the last the pclk ones.
+set scan_block_master   dcmp_lane
+set scan_block_chains   4
+set scan_core_clock     clk_core
+set scan_other_clock    pclk
+set scan_in_port        scan_in
+set scan_out_port       scan_out
+set scan_enable_port    scan_en
+set scan_exclude        {}        ;# by name, beside the synchronizer stages found by query
+set scan_slice          4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.50
+set place_repair_timing 1         ;# setup repair after design repair
+set timing_target_ns    -0.056
