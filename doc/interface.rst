@@ -126,7 +126,7 @@ are defined. An address not listed reads 0 and ignores writes with
 Offset  Name        Access  Reset       Fields
 ======  ==========  ======  ==========  ==========================================================
 0x000   ID          RO      0x44430100  Block identifier and version
-0x004   CTRL        RW      0x0000FF01  [0] ENABLE, [1] GATE_EN, [15:8] LANE_MASK
+0x004   CTRL        RW      0x00003F01  [0] ENABLE, [1] GATE_EN, [15:8] LANE_MASK
 0x008   STATUS      RO      0           [0] BUSY, [15:8] lanes holding a page, [18:16] queue depth
 0x00C   IRQ_STATUS  W1C     0           [0] PAGE_DONE, [1] PAGE_ERROR
 0x010   IRQ_ENABLE  RW      0           [0] PAGE_DONE, [1] PAGE_ERROR
@@ -135,7 +135,8 @@ Offset  Name        Access  Reset       Fields
 0x01C   LAST_ERROR  RO      0           [2:0] status, [10:8] lane of the last error page
 ======  ==========  ======  ==========  ==========================================================
 
-``LANE_MASK`` resets to all ones for the lanes present (0xFF01 for eight).
+``LANE_MASK`` resets to all ones for the lanes present, and its bits for
+absent lanes read 0, so CTRL resets to 0x00003F01 with six lanes.
 ``PAGE_DONE`` is set by a page that ends with status 0 and ``PAGE_ERROR`` by
 one that ends with an error. ``BUSY`` is high while a descriptor is queued, a
 lane holds a page, or the concentrator holds lines or beats. Byte strobes are

@@ -15,8 +15,13 @@ fill ports of the adjacent texture cache slices. It is built from ``LANES``
 identical lanes (``dcmp_lane``, hardened, instances ``u_lane0`` upwards),
 each of which decodes one page at a time, and a top level (``dcmp_top``) that
 dispatches pages, reads memory for all lanes and concentrates their output.
-Every lane must sustain 4 bytes a cycle on the reference page set at 2:1, so
-eight lanes give 32 bytes a cycle at 900 MHz. The kit is ASAP7 with the
+Every lane must sustain 4 bytes a cycle on the reference page set at 2:1.
+
+The lane count ``LANES`` (6 to 8) was set once, after the first synthesis, to
+bring the whole design nearest 232,000 cells. A lane synthesized to 38,978
+cells and the top to 35,371 of its own at six lanes, so six lanes give about
+269,000 cells, seven about 312,000 and eight about 354,000 (runs/, run 001).
+``LANES`` is 6, and the block's target is 24 bytes a cycle at 900 MHz. The kit is ASAP7 with the
 automotive long-life grade applied (section 7).
 
 The ports, registers and handshakes are given in the interface document. The
@@ -195,7 +200,7 @@ reference model computes both sides for every page of the reference set
 (section 6).
 
 2.10 Idle clock gating
---------------------
+----------------------
 
 With ``CTRL.GATE_EN`` set, the decode half's clock stops while the lane holds
 no page and has no beat outstanding. The input registers, the page slots, the

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module dcmp_top #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // Clocks and resets
   input  logic             clk_core,
