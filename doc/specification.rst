@@ -20,7 +20,7 @@ Every lane must sustain 4 bytes a cycle on the reference page set at 2:1.
 The lane count ``LANES`` (6 to 8) was set once, after the first synthesis, to
 bring the whole design nearest 232,000 cells. A lane synthesized to 38,978
 cells and the top to 35,371 of its own at six lanes, so six lanes give about
-269,000 cells, seven about 312,000 and eight about 354,000 (runs/, run 001).
+269,000 cells, seven about 312,000 and eight about 354,000 (run 001 of the run records).
 ``LANES`` is 6, and the block's target is 24 bytes a cycle at 900 MHz. The kit is ASAP7 with the
 automotive long-life grade applied (section 7).
 

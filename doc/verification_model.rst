@@ -1,287 +1,0 @@
-.. ===========================================================================
-.. verification_model.rst : reference model, page set and their figures
-.. ===========================================================================
-
-===================================
-6. Reference model and page set
-===================================
-
-The reference model in ``model/`` is a Python 3 implementation of the format
-document and of the cycle model of the specification, section 2.9. It encodes
-pages, decodes them bit-exactly with every error check of the format document,
-section 6, predicts each page's decode time in cycles, and generates the
-reference page set and the test cases of ``tests/cases``. It uses the standard
-library and numpy only.
-
-Every figure in this section was produced by the command below from the
-repository root. The same command writes the test cases, byte for byte the
-same on every run, in about 35 seconds on two processes::
-
-    python3 model/make_cases.py --report
-
-The self-test of the model runs with ``python3 -m model.selftest``. It
-round-trips random pages and the reference set through the encoder and the
-decoder and compares the decoder's statistics with the encoder's, checks the
-codes and tables, checks the coverage of the directed pages, and decodes one
-broken page for every error check of the decoder. Its negative checks confirm
-that a wrong expected byte, a wrong statistic and a flipped literal bit are
-caught. All 84 checks pass, in about 50 seconds on two processes.
-
-6.1 Model
-=========
-
-The model's files are listed below.
-
-========================  ===================================================================
-File                      Content
-========================  ===================================================================
-``dcmp_format.py``        Format constants, bit writer and reader, code descriptions, canonical codes, both lookup tables as the table builder writes them
-``dcmp_encoder.py``       Length-limited codes, match finder, cost-weighted parse, page writer, explicit page builder
-``dcmp_decoder.py``       Page decoder, error checks in decoding order, statistics
-``dcmp_cycles.py``        Cycle model
-``pageset.py``            Content classes and the reference page set
-``make_cases.py``         Reference, directed and error sets for the testbench, and these figures
-``selftest.py``           Round trips, table checks, and every error case on a broken page
-========================  ===================================================================
-
-6.2 Cycle model
-===============
-
-The cycle model counts the two sides of the specification, section 2.9, and
-takes the larger. A match of length ``n`` at offset ``d`` counts
-``ceil(n / min(16, d))`` pieces. The constants are below. The table-build and
-page-start figures are estimates until the testbench measures them on the RTL,
-and they are held as named constants (``BUILD_CYCLES``, ``PAGE_START_CYCLES``)
-so that the prediction follows the measurement.
-
-===========================  =======  ==========================================
-Constant                     Value    Side
-===========================  =======  ==========================================
-Literal                      1        Output
-Match piece                  1        Output
-Table build, each chunk      260      Output and token
-Page start                   20       Output
-Token                        2        Token
-Target, 4 bytes a cycle      16,384   Both (65,536 bytes a page)
-===========================  =======  ==========================================
-
-6.3 Encoder
-===========
-
-Codes are built by package-merge, limited to 10 bits, and are always complete.
-An alphabet with one used symbol gets a second symbol of length 1, and an
-empty one gets two. A count byte holds at most 255, so a flat code of 256
-literals at 8 bits is written as one 7-bit, 253 8-bit and two 9-bit codes.
-
-Matches are found on exact four-byte hash chains, 24 links deep, within
-16,384 bytes, together with the fixed offsets 16, 32, 48 and 64. Offsets below
-16 and from 16 up are kept on separate fronts of length against offset,
-because a short offset costs more pieces.
-
-The parse is a forward minimum-cost search over each chunk. Its cost is the
-coded bits plus ``lambda_out`` times the output-side cycles (one a literal,
-one a piece) plus ``lambda_tok`` times the token-side cycles (two a token).
-A literal run longer than 261 bytes is split into tokens without a match, and
-a match longer than 1,047 bytes into several tokens. The parse runs twice on
-each chunk, the second time with the code lengths of the first. Chunks are
-32,768 bytes, two a page.
-
-The weights are raised step by step through 0, 0.25, 0.5, 1, 2, 4, 8, 16 and
-64, each on the side that is over 16,384 cycles, and the first pair that meets
-the target is kept. A page that cannot meet it keeps the last pair, which
-has the heaviest weights.
-
-6.4 Decoding order of the checks
-================================
-
-The decoder stops at the first error in the order below, which the format
-document leaves partly open. Every error page of ``tests/cases`` holds exactly
-one fault, so the testbench does not depend on this order.
-
-=====  ==================================================  ==========================
-Step   Check                                               Status
-=====  ==================================================  ==========================
-1      Page header beyond the source length                OVERRUN
-2      MAGIC, NCHK = 0, OLEN                               BAD_HEADER
-3      Chunk header beyond the source length               OVERRUN
-4      CLEN of 0 or over 32,768                            BAD_HEADER
-5      A segment of the chunk beyond the source length     OVERRUN
-6      Chunk lengths passing 65,536                        LEN_MISMATCH
-7      Literal code description, then the token one:       OVERRUN, BAD_CODE, OVERRUN
-       counts cut short, code not complete or over 256
-       symbols, symbols cut short
-8      For each token, its bits past the token stream      OVERRUN
-9      OC = 15 with a match                                BAD_OFFSET
-10     Literal run and match passing CLEN                  LEN_MISMATCH
-11     Offset over 16,384, then offset before page start   BAD_OFFSET
-12     Each literal of the run, its bits past its stream   OVERRUN
-13     After the last chunk, lengths short of 65,536       LEN_MISMATCH
-=====  ==================================================  ==========================
-
-A chunk ends at the token that brings its output to CLEN, and the rest of its
-streams is never read. A code description whose bytes pass the stated length
-of its stream is treated as an overrun. The token table stores
-``T = L + OC + lbits + mbits`` for the unusable class-15 symbols with a match
-as well, which reaches 43 and fits the 6-bit field.
-
-6.5 Content classes
-===================
-
-The reference set models the tiles of a streamed texture pool, 64 KB of
-decoded content a page. Images are composed from a smooth gradient (a
-bilinear 4 by 4 random grid), a repeated 32 by 32 detail tile (bricks, a
-weave, or random texels), Gaussian noise, a quantization step of 4, and flat
-rectangles that stand for atlas padding. The block formats use
-bounding-box endpoints, and a block may take the encoding of its left or
-upper neighbour or of one of the last 32 distinct blocks when its squared
-error grows by at most the tolerance per texel, as rate-distortion tuned
-texture encoders do. The classes are listed below.
-
-================  ===============  ==============================================================
-Class             Tile             Content
-================  ===============  ==============================================================
-``bc1``           512 x 256        BC1 blocks of 8 bytes, RGB565 endpoints, 2-bit indices, tolerance 60
-``bc7``           256 x 256        BC7 mode 6 blocks of 16 bytes, 7-bit RGBA endpoints, 4-bit indices, tolerance 100
-``bc5-normal``    256 x 256        BC5 blocks of 16 bytes, normal x and y from a height field, tolerance 20
-``rgba8``         128 x 128        RGBA8 texels, opaque
-``rgba8-normal``  128 x 128        RGBA8 normal map from a height field, opaque
-``mask``          256 x 256        8-bit masks of soft-edged discs with noise inside, quantized to steps of 8
-================  ===============  ==============================================================
-
-The pages, their seeds and their settings are listed below. Each page is
-generated from ``numpy.random.default_rng(seed)``. Unless listed otherwise, an
-image has a gradient weight of 0.8, brick detail at a weight of 0.3, noise of
-0.02 on a scale of 0 to 1, two flat rectangles, and a height scale of 8 for
-normal maps.
-
-=======================  ================  =====  ==============================================
-Page                     Class             Seed   Settings beyond the class
-=======================  ================  =====  ==============================================
-bc1-bricks               ``bc1``           101    Brick detail
-bc1-weave                ``bc1``           102    Weave detail
-bc1-atlas                ``bc1``           103    Brick detail, six flat rectangles
-bc7-bricks               ``bc7``           201    Brick detail
-bc7-weave                ``bc7``           202    Weave detail
-bc7-atlas                ``bc7``           203    Brick detail, six flat rectangles
-bc5-normal-bricks        ``bc5-normal``    301    Brick detail, height 3, four flat rectangles
-bc5-normal-weave         ``bc5-normal``    302    Weave detail, height 8
-rgba8-ui                 ``rgba8``         401    Gradient only, six flat rectangles
-rgba8-gradient           ``rgba8``         402    Gradient only, two flat rectangles
-rgba8-noise              ``rgba8``         403    Random detail tile, noise 0.05
-rgba8-normal-bricks      ``rgba8-normal``  501    Brick detail
-rgba8-normal-weave       ``rgba8-normal``  502    Weave detail
-mask-shapes              ``mask``          601    12 discs, radius 10 to 60, edge 4
-mask-soft                ``mask``          602    12 discs, edge 12, noise 0.05
-mask-dense               ``mask``          603    40 discs, radius 4 to 24
-=======================  ================  =====  ==============================================
-
-The content was tuned, with the format left as it is, until the ratio of the
-set lay between 1.9:1 and 2.1:1.
-
-6.6 Figures of the reference set
-================================
-
-The figures of each page are listed below. Bytes is the compressed length
-with headers and padding, and Lit % the share of the 65,536 output bytes
-that are literals. Output and Token are the two sides of the cycle model, and
-B/cycle is 65,536 divided by the larger. Weights gives ``lambda_out`` and
-``lambda_tok`` of the parse.
-
-===================  ====  =======  =====  =====  ======  ======  ======  ======  =======  =======
-Page                 Seed    Bytes  Ratio  Lit %  Tokens  Pieces  Output   Token  B/cycle  Weights
-===================  ====  =======  =====  =====  ======  ======  ======  ======  =======  =======
-bc1-bricks            101   48,256   1.36   68.6   2,414   2,824  48,337   5,348     1.36     64/0
-bc1-weave             102   46,272   1.42   72.3   1,043   1,700  49,630   2,606     1.32     64/0
-bc1-atlas             103   34,816   1.88   49.2   1,750   3,191  35,984   4,020     1.82     64/0
-bc7-bricks            201   46,272   1.42   62.9   2,448   3,344  45,099   5,416     1.45     64/0
-bc7-weave             202   46,016   1.42   63.6   2,161   3,104  45,307   4,842     1.45     64/0
-bc7-atlas             203   30,528   2.15   41.5   1,490   3,496  31,244   3,500     2.10     64/0
-bc5-normal-bricks     301   53,312   1.23   81.9     352     844  55,060   1,224     1.19     64/0
-bc5-normal-weave      302   54,464   1.20   83.4     346     759  55,934   1,212     1.17     64/0
-rgba8-ui              401   14,080   4.65   19.1   2,808   5,662  18,739   6,136     3.50     64/0
-rgba8-gradient        402   22,592   2.90   27.1   5,610   7,571  25,852  11,740     2.54     64/0
-rgba8-noise           403   31,104   2.11   55.7   2,969   3,922  40,945   6,458     1.60     64/0
-rgba8-normal-bricks   501   25,920   2.53   11.2   8,464   9,220  17,085  17,448     3.76    64/64
-rgba8-normal-weave    502   24,192   2.71    9.3   8,338   8,881  15,530  17,196     3.81    64/64
-mask-shapes           601   11,968   5.48    8.8   3,672   6,582  12,896   7,864     5.08   0.25/0
-mask-soft             602   18,368   3.57   12.8   5,336   7,293  16,247  11,192     4.03      8/0
-mask-dense            603   11,648   5.63   10.5   2,713   5,809  13,205   5,946     4.96   0.25/0
-===================  ====  =======  =====  =====  ======  ======  ======  ======  =======  =======
-
-The figures of the whole set are below. Stream bits count the coded bits and
-the code description at the head of each stream. The last two rows apply the
-bound of section 6.7 at the set's mean costs.
-
-=============================================  =========
-Figure                                             Value
-=============================================  =========
-Decoded bytes                                  1,048,576
-Compressed bytes, headers and padding            519,808
-Compression ratio                                2.017:1
-Literal share                                      42.4%
-Tokens                                            51,914
-Match pieces                                      74,202
-Mean stream bits a literal                           7.0
-Mean stream bits a token                            19.3
-Mean headers and padding a page                      390
-Pages within 16,384 cycles                       3 of 16
-Bytes a cycle, lowest page                          1.17
-Bytes a cycle, mean of the pages                    2.57
-Bytes a cycle, whole set                            1.98
-Largest page within the target at these costs     26,432
-Lowest ratio within the target at these costs     2.48:1
-=============================================  =========
-
-The match lengths of the set are distributed as below.
-
-============  =======  =========  =============
-Match length  Matches  % matches  % match bytes
-============  =======  =========  =============
-4 to 7         42,374       82.2           35.3
-8 to 15         5,425       10.5            8.5
-16 to 23        1,605        3.1            4.6
-24 to 63          560        1.1            3.6
-64 to 255       1,269        2.5           29.5
-256 to 1,047      287        0.6           18.5
-============  =======  =========  =============
-
-The match offsets of the set are distributed as below.
-
-===============  =======  =========  =============
-Offset           Matches  % matches  % match bytes
-===============  =======  =========  =============
-1 to 15            4,986        9.7            4.8
-16 to 63           3,581        7.0           17.0
-64 to 255          3,799        7.4            5.0
-256 to 1,023      11,269       21.9           23.7
-1,024 to 4,095    11,887       23.1           27.4
-4,096 to 16,384   15,998       31.1           22.1
-===============  =======  =========  =============
-
-6.7 Throughput at 2:1
-=====================
-
-The reference set does not meet 4 bytes a cycle at 2:1. Only the three mask
-pages meet 16,384 cycles, and the set as a whole decodes at 1.98 bytes a
-cycle by the cycle model. The two RGBA8 normal maps reach 3.76 and 3.81 bytes
-a cycle and are held by both sides at once. Every other page is held by the
-output side, mostly by its literals. The block-compressed pages have 41% to
-83% literals, because their endpoint and index bits rarely repeat exactly, and
-they decode at 1.17 to 2.10 bytes a cycle.
-
-The limit follows from the format and the lane. With two chunks a page that
-meets 16,384 cycles has at most 7,932 tokens and at most 15,844 literals and
-pieces, and every match takes at least one piece, so its literal share is
-below 24%. Its compressed size is largest with 7,932 tokens and 7,912
-literals. At the set's mean costs that is about 26,400 bytes, so a page needs
-about 2.5:1 to reach 4 bytes a cycle. A set at 2:1 has most of its pages below
-that ratio. Neither the format nor the set was changed to fit.
-
-6.8 Test cases
-==============
-
-``tests/cases`` holds the reference set (16 pages), a directed set (9 pages)
-and an error set (18 error pages, each followed by a good page). Every good
-page carries its cycle-model prediction in the index, so that the testbench
-can compare its measured cycles with it. The contents and file formats are
-described in the folder's own README.
