@@ -329,25 +329,52 @@ def check_lane_macros(report, design, masters, settings):
     report.figure("macros_not_fixed", str(len(fixed)), not fixed)
 
 
+def rtl_lanes(path="rtl/dcmp_top.sv"):
+    with open(path) as handle:
+        match = re.search(r"parameter\s+int\s+LANES\s*=\s*(\d+)", handle.read())
+    return int(match.group(1))
+
+
 def check_top_lanes(report, floorplan, placed, masters, settings, clock_pin):
     lanes = sorted(macros(floorplan, masters), key=lambda item: (item[1]["y"], item[1]["x"]))
     die = floorplan["die"]
     middle = (die[1] + die[3]) / 2
+    count = rtl_lanes()
+    per_row = (count + 1) // 2
     wrong = [name for name, lane in lanes if lane["orient"] != ("N" if lane["y"] < middle else "FS")]
-    report.figure("lanes_placed", str(len(lanes)), len(lanes) == 2 * int(settings["lanes_per_row"]))
+    report.figure("lanes_placed", str(len(lanes)), len(lanes) == count, f"LANES = {count} of the RTL")
     report.figure("lanes_wrongly_oriented", str(len(wrong)), not wrong, "south row R0, north row MX")
 
+    # Two rows, the north one above the south one, with their lanes in the
+    # same columns and both ending at the east edge of the core
     rows = defaultdict(list)
     for name, lane in lanes:
         rows[round(lane["y"], 2)].append(box_of(lane, masters))
+    shape = [len(boxes) for _, boxes in sorted(rows.items())]
+    columns = [sorted(round(box[0], 3) for box in boxes) for _, boxes in sorted(rows.items())]
+    aligned = len(columns) == 2 and columns[0] == columns[1]
+    report.figure("lane_rows", " ".join(str(n) for n in shape), shape == [per_row, per_row] and aligned,
+                  f"2 rows of {per_row}, columns aligned")
+    core_east = die[2] - float(settings["core_margin"])
+    core_west = die[0] + float(settings["core_margin"])
+    east_gap = core_east - max(box[2] for boxes in rows.values() for box in boxes)
+    column = min(box[0] for boxes in rows.values() for box in boxes) - core_west
+    report.figure("rows_to_core_east_um", f"{east_gap:.3f}", abs(east_gap) < 0.5, "rows end at the core's east edge")
+    report.figure("west_column_um", f"{column:.3f}", column < 0.01 or column >= float(settings["min_tap_row"]),
+                  f"none, or at least {settings['min_tap_row']} um")
+
     channels = []
     for boxes in rows.values():
         boxes.sort()
         for left, right in zip(boxes, boxes[1:]):
             channels.append((left[2], left[1], right[0], left[3]))
-    widest = max(c[2] - c[0] for c in channels)
+    widest = max(c[2] - c[0] for c in channels) if channels else 0.0
     report.figure("channel_width_um", f"{widest:.3f}", widest <= float(settings["max_channel"]) + 1e-6,
                   f"at most {settings['max_channel']} um")
+    blocked = [c for c in channels if any(b[0] <= c[0] + 1e-3 and b[2] >= c[2] - 1e-3 and b[1] <= c[1] + 1e-3
+                                          and b[3] >= c[3] - 1e-3 for b in floorplan["blockages"])]
+    report.figure("channels_blocked", f"{len(blocked)} of {len(channels)}", len(blocked) == len(channels),
+                  "placement blockage over each")
     if placed:
         inside = [name for name, cell in std_cells(placed, masters)
                   if cell["x"] is not None and any(overlaps(box_of(cell, masters), c) for c in channels)]
@@ -359,10 +386,22 @@ def check_top_lanes(report, floorplan, placed, masters, settings, clock_pin):
     inside_spine = south_top <= clock_pin["y"] <= north_bottom and pin_side(clock_pin, die) == "west"
     report.figure("clock_pin_y_um", f"{clock_pin['y']:.2f}", inside_spine, "west edge, at the spine")
 
+    # The strips span the core along its north and south edges, beyond the
+    # rows of lanes
     if placed:
-        for region, box in placed["regions"].items():
-            report.figure(f"region_{region}", "present")
-        report.figure("strip_fences", str(len(placed["regions"])), len(placed["regions"]) == 2, "north and south")
+        regions = placed["regions"]
+        core_north = die[3] - float(settings["core_margin"])
+        core_south = die[1] + float(settings["core_margin"])
+        north = regions.get("north_strip")
+        south = regions.get("south_strip")
+        north_ok = north is not None and abs(north[3] - core_north) < 0.01 and north[1] >= max(
+            box_of(lane, masters)[3] for _, lane in lanes) - 0.01
+        south_ok = south is not None and abs(south[1] - core_south) < 0.01 and south[3] <= min(
+            lane["y"] for _, lane in lanes) + 0.01
+        report.figure("north_strip_um", f"{north[3] - north[1]:.3f}" if north else "missing", north_ok,
+                      "at the north edge, above the lanes")
+        report.figure("south_strip_um", f"{south[3] - south[1]:.3f}" if south else "missing", south_ok,
+                      "at the south edge, below the lanes")
 
 
 def check_layers(report, settings):
@@ -543,7 +582,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as the lane abstract")
     parser.add_argument("--lane-chains", help="the lane's chain list, for the top's chain lengths")
     parser.add_argument("--negative", action="store_true",
-                        help="turn the clock pin and one macro wrong on purpose; passes only if the check then fails")
+                        help="turn the clock pin and one macro or lane wrong on purpose; passes only if the check then fails")
     args = parser.parse_args()
 
     level = args.level
@@ -558,12 +597,18 @@ def main():
     masters = read_lef(lefs + args.lef)
 
     mutate = None
-    if args.negative:
+    if args.negative and level == "dcmp_lane":
         def mutate(text):
             text = re.sub(r"(- clk_core \+ NET clk_core.*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))",
                           lambda m: f"{m.group(1)}{int(m.group(2)) // 3} {m.group(3)}{m.group(4)}", text, count=1, flags=re.S)
             return re.sub(r"(fakeram_256x128 \+ FIXED \( -?\d+ -?\d+ \) )(N|FN)", r"\1S", text, count=1)
         print("negative test: clk_core moved off its place and one window bank turned R180")
+    elif args.negative:
+        def mutate(text):
+            text = re.sub(r"(- clk_core \+ NET clk_core.*?\+ (?:FIXED|PLACED) \( )(-?\d+) (-?\d+)( \))",
+                          lambda m: f"{m.group(1)}{m.group(2)} {int(m.group(3)) // 3}{m.group(4)}", text, count=1, flags=re.S)
+            return re.sub(r"(dcmp_lane \+ (?:FIXED|PLACED) \( -?\d+ -?\d+ \) )FS", r"\1N", text, count=1)
+        print("negative test: clk_core moved below the spine and one lane of the north row turned R0")
 
     floorplan = read_def(floorplan_def, mutate)
     placed = read_def(placed_def, mutate) if os.path.exists(placed_def) else None

@@ -15,106 +15,7 @@ proc um {value} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the lane's size
-# ----------------------------------------------------------------------------
-
-set lanes [insts_in_order $lane_master]
-set lane_count [llength $lanes]
-set rows_of_lanes [expr {($lane_count + $lanes_per_row - 1) / $lanes_per_row}]
-if {$rows_of_lanes != 2} {
-  error "the floorplan holds two rows of lanes, and $lane_count lanes need $rows_of_lanes"
-}
-set lane_width  [um [[[ord::get_db] findMaster $lane_master] getWidth]]
-set lane_height [um [[[ord::get_db] findMaster $lane_master] getHeight]]
-
-# Lanes stand on a pitch of the grid that keeps their pins on track, with a
-# channel of at most the allowed width between them
-set lane_pitch  [expr {floor(($lane_width + $max_channel) / $lane_pitch_grid) * $lane_pitch_grid}]
-set channel     [expr {$lane_pitch - $lane_width}]
-set core_width  [expr {($lanes_per_row - 1) * $lane_pitch + $lane_width}]
-set core_width  [expr {ceil($core_width / $lane_pitch_grid) * $lane_pitch_grid}]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-
-# The height follows from the 2:1 outline. What the rows of lanes and the
-# strips leave is the spine, on whole rows.
-set row_height  [row_height]
-set die_height  [expr {round($die_width / $aspect_ratio / (2 * $row_height)) * 2 * $row_height}]
-set core_height [expr {$die_height - 2 * $core_margin}]
-set spine       [expr {$core_height - 2 * $lane_height - $north_strip_height - $south_strip_height}]
-
-puts "Outline derivation"
-puts [format "  lane                   %10.3f x %.3f um, %d lanes in 2 rows" $lane_width $lane_height $lane_count]
-puts [format "  lane pitch             %10.3f um, channel %.3f um" $lane_pitch $channel]
-puts [format "  die                    %10.3f x %.3f um at %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "  strips                 %10.3f um north, %.3f um south" $north_strip_height $south_strip_height]
-puts [format "  spine                  %10.3f um" $spine]
-
-set core_x0 $core_margin
-set core_y0 $core_margin
-set core_x1 [expr {$core_margin + $core_width}]
-set core_y1 [expr {$core_margin + $core_height}]
-initialize_floorplan \
-  -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
-  -site      asap7sc7p5t
-source $platform_dir/openRoad/make_tracks.tcl
-
-# ----------------------------------------------------------------------------
-# Lanes
-# ----------------------------------------------------------------------------
-
-# The first row of lanes stands on the south strip with its pins up; the
-# second row is mirrored (MX) under the north strip, so that the pin edges
-# of both rows face the spine.
-set south_row_y [expr {$core_y0 + $south_strip_height}]
-set spine_y0    [expr {$south_row_y + $lane_height}]
-set spine_y1    [expr {$spine_y0 + $spine}]
-set north_row_y $spine_y1
-set index 0
-foreach lane $lanes {
-  set column [expr {$index % $lanes_per_row}]
-  set x [expr {$core_x0 + $column * $lane_pitch}]
-  if {$index < $lanes_per_row} {
-    place_macro -macro_name [$lane getName] -location [list $x $south_row_y] -orientation R0 -exact
-  } else {
-    place_macro -macro_name [$lane getName] -location [list $x $north_row_y] -orientation MX -exact
-  }
-  set_macro_halo -macro_name [$lane getName] -halo [list 0 $lane_keepout]
-  puts [format "  %-24s %-3s %9.3f %9.3f" [$lane getName] [$lane getOrient] $x [expr {$index < $lanes_per_row ? $south_row_y : $north_row_y}]]
-  incr index
-}
-
-# ----------------------------------------------------------------------------
-# Rows, channels and taps
-# ----------------------------------------------------------------------------
-
-set tap_master TAPCELL_ASAP7_75t_L
-cut_rows -endcap_master $tap_master -halo_width_x 0 -halo_width_y $lane_keepout
-
-# The channels between lanes carry wires only. Their row pieces are too
-# short for a tap, so they are removed and the channels blocked.
-foreach row [$block getRows] {
-  if {[[$row getBBox] dx] < $min_tap_row * $dbu} {
-    odb::dbRow_destroy $row
-  }
-}
-for {set column 1} {$column < $lanes_per_row} {incr column} {
-  set x0 [expr {$core_x0 + $column * $lane_pitch - $channel}]
-  set x1 [expr {$x0 + $channel}]
-  foreach y [list $south_row_y $north_row_y] {
-    create_blockage -region [list $x0 $y $x1 [expr {$y + $lane_height}]]
-  }
-}
-
-tapcell \
-  -distance       $tap_distance \
-  -tapcell_master $tap_master \
-  -endcap_master  $tap_master \
-  -halo_width_x   0 \
-  -halo_width_y   $lane_keepout
-
-# ----------------------------------------------------------------------------
-# Strips
+# Strip cells
 # ----------------------------------------------------------------------------
 
 # A strip holds the boundary registers of its ports (the flip-flop behind a
@@ -216,7 +117,233 @@ proc strip_cells {port_patterns register_patterns} {
   return [dict values $members]
 }
 
-proc fence {name port_patterns register_patterns box} {
+proc cells_area {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set area [expr {$area + [master_area [$inst getMaster]]}]
+  }
+  return $area
+}
+
+proc signal_ports {patterns} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [matches [$bterm getName] $patterns]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set north_cells [strip_cells $north_ports $north_registers]
+set south_cells [strip_cells $south_ports $south_registers]
+set top_cells   {}
+foreach inst [$block getInsts] {
+  if {[is_std_cell $inst]} {
+    lappend top_cells $inst
+  }
+}
+set north_area [cells_area $north_cells]
+set south_area [cells_area $south_cells]
+set spine_area [expr {[cells_area $top_cells] - $north_area - $south_area}]
+
+# ----------------------------------------------------------------------------
+# Lane rows
+# ----------------------------------------------------------------------------
+
+# Two rows of lanes, the north one mirrored. Lanes stand on a pitch of the
+# grid that keeps their pins on track, with a channel of at most the allowed
+# width between them.
+set lanes         [insts_in_order $lane_master]
+set lane_count    [llength $lanes]
+set lanes_per_row [expr {($lane_count + 1) / 2}]
+set lane_width    [um [[[ord::get_db] findMaster $lane_master] getWidth]]
+set lane_height   [um [[[ord::get_db] findMaster $lane_master] getHeight]]
+set lane_pitch    [expr {floor(($lane_width + $max_channel) / $lane_pitch_grid) * $lane_pitch_grid}]
+set channel       [expr {$lane_pitch - $lane_width}]
+set rows_width    [expr {($lanes_per_row - 1) * $lane_pitch + $lane_width}]
+set rows_width    [expr {ceil($rows_width / $lane_pitch_grid - 1e-9) * $lane_pitch_grid}]
+set row_height    [row_height]
+set height_step   [expr {2 * $row_height}]
+
+proc round_up {value step} {
+  return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Spine and strip heights
+# ----------------------------------------------------------------------------
+
+# Wires run east and west only in the spine and the strips, since the lanes
+# take M1 to M6 and M7 runs north and south. Their tracks are those of the
+# horizontal layers above the cells' own M2, less the power straps.
+set tracks_per_um 0.0
+foreach layer $cross_layers {
+  set pitch [um [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  set free 1.0
+  set strap_name [string tolower $layer]_strap
+  if {[info exists $strap_name]} {
+    set strap [set $strap_name]
+    set free [expr {1.0 - 2 * ([dict get $strap width] + [dict get $strap spacing]) / [dict get $strap pitch]}]
+  }
+  set tracks_per_um [expr {$tracks_per_um + $free / $pitch}]
+}
+set wires_per_um [expr {$tracks_per_um * $route_share}]
+
+# Nets on the lanes' pins are shared by every lane (the page command and the
+# read bus) or belong to one lane (requests, lines, status). The shared
+# units stand at the middle of the spine, so its busiest cut carries every
+# shared net and the own nets of the lanes beyond the middle column.
+set lanes_of_net {}
+set clock_net [[$block findBTerm $clock_port] getNet]
+foreach lane $lanes {
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq $clock_net || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {![dict exists $lanes_of_net [$net getName]] || [$lane getName] ni [dict get $lanes_of_net [$net getName]]} {
+      dict lappend lanes_of_net [$net getName] [$lane getName]
+    }
+  }
+}
+set shared_nets 0
+set own_nets    0
+foreach {net names} $lanes_of_net {
+  if {[llength $names] > 1} {
+    incr shared_nets
+  } else {
+    incr own_nets
+  }
+}
+set own_per_lane [expr {int(ceil(double($own_nets) / $lane_count))}]
+set cut_lanes    [expr {2 * ($lanes_per_row / 2)}]
+set spine_wires  [expr {$shared_nets + $own_per_lane * $cut_lanes}]
+set spine_route  [expr {$spine_wires / $wires_per_um}]
+
+# The cells of the spine, with the scan flip-flops and repair buffers that
+# placement adds, at the density at which the placer spreads them
+set spine_fill   [expr {$spine_area * $cell_growth / $place_density / $rows_width}]
+set spine        [round_up [expr {max($spine_route, $spine_fill)}] $height_step]
+
+# A strip carries its ports' bits along the die from where they cross the
+# lane row, half of them to each side of the spine's middle
+proc strip_height {ports area} {
+  set route [expr {[signal_ports $ports] / 2.0 / $::wires_per_um}]
+  set fill  [expr {$area * $::cell_growth / $::place_density / $::rows_width}]
+  return [list [round_up [expr {max($route, $fill)}] $::height_step] [signal_ports $ports] $route $fill]
+}
+lassign [strip_height $north_ports $north_area] north_strip_height north_bits north_route north_fill
+lassign [strip_height $south_ports $south_area] south_strip_height south_bits south_route south_fill
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The height is the sum of the rows of lanes, the spine and the strips. A
+# 2:1 outline is then wider than the rows of lanes, and the spine's west
+# end (APB registers, descriptor queue, west pins) takes a column of the
+# difference beside them. Where the lanes alone are wider than that, the
+# spine grows instead.
+set die_height [expr {2 * $core_margin + $south_strip_height + 2 * $lane_height + $spine + $north_strip_height}]
+set column     [expr {round(($aspect_ratio * $die_height - 2 * $core_margin - $rows_width) / $lane_pitch_grid) * $lane_pitch_grid}]
+if {$column < $min_tap_row} {
+  set column 0.0
+  set grow [round_up [expr {max(0.0, ($rows_width + 2 * $core_margin) / $aspect_ratio - $die_height)}] $height_step]
+  set spine [expr {$spine + $grow}]
+  set die_height [expr {$die_height + $grow}]
+}
+set die_width   [expr {2 * $core_margin + $column + $rows_width}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+
+puts "Outline derivation"
+puts [format "  lane                   %10.3f x %.3f um, %d lanes in 2 rows of %d" $lane_width $lane_height $lane_count $lanes_per_row]
+puts [format "  lane pitch             %10.3f um, channel %.3f um, rows %.3f um wide" $lane_pitch $channel $rows_width]
+puts [format "  east-west tracks       %10.2f per um on %s, %.2f wires per um at %.0f%%" $tracks_per_um $cross_layers $wires_per_um [expr {100 * $route_share}]]
+puts [format "  lane nets              %10d shared, %d own per lane, %d lanes beyond the middle" $shared_nets $own_per_lane $cut_lanes]
+puts [format "  spine by wires         %10.3f um for %d wires at the busiest cut" $spine_route $spine_wires]
+puts [format "  spine by cells         %10.3f um for %.1f um2 x %.2f at density %.2f" $spine_fill $spine_area $cell_growth $place_density]
+puts [format "  north strip            %10.3f um: %d port bits %.3f um, %.1f um2 of cells %.3f um" $north_strip_height $north_bits $north_route $north_area $north_fill]
+puts [format "  south strip            %10.3f um: %d port bits %.3f um, %.1f um2 of cells %.3f um" $south_strip_height $south_bits $south_route $south_area $south_fill]
+puts [format "  spine                  %10.3f um" $spine]
+puts [format "  die height             %10.3f um = 2 x %.3f + %.3f + 2 x %.3f + %.3f + %.3f" $die_height $core_margin $south_strip_height $lane_height $spine $north_strip_height]
+puts [format "  west column            %10.3f um, for a width of %.3f x %.3f" $column $aspect_ratio $die_height]
+puts [format "  die                    %10.3f x %.3f um at %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] \
+  -site      asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Lanes
+# ----------------------------------------------------------------------------
+
+# The first row of lanes stands on the south strip with its pins up; the
+# second row is mirrored (MX) under the north strip, so that the pin edges
+# of both rows face the spine. Both rows end at the east edge of the core.
+set rows_x0     [expr {$core_x0 + $column}]
+set south_row_y [expr {$core_y0 + $south_strip_height}]
+set spine_y0    [expr {$south_row_y + $lane_height}]
+set spine_y1    [expr {$spine_y0 + $spine}]
+set north_row_y $spine_y1
+set index 0
+foreach lane $lanes {
+  set x [expr {$rows_x0 + ($index % $lanes_per_row) * $lane_pitch}]
+  if {$index < $lanes_per_row} {
+    set y $south_row_y
+    set orient R0
+  } else {
+    set y $north_row_y
+    set orient MX
+  }
+  place_macro -macro_name [$lane getName] -location [list $x $y] -orientation $orient -exact
+  set_macro_halo -macro_name [$lane getName] -halo [list 0 $lane_keepout]
+  puts [format "  %-24s %-3s %9.3f %9.3f" [$lane getName] [$lane getOrient] $x $y]
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Rows, channels and taps
+# ----------------------------------------------------------------------------
+
+set tap_master TAPCELL_ASAP7_75t_L
+cut_rows -endcap_master $tap_master -halo_width_x 0 -halo_width_y $lane_keepout
+
+# The channels between lanes carry wires only. Their row pieces are too
+# short for a tap, so they are removed and the channels blocked.
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < $min_tap_row * $dbu} {
+    odb::dbRow_destroy $row
+  }
+}
+for {set column_index 1} {$column_index < $lanes_per_row} {incr column_index} {
+  set x0 [expr {$rows_x0 + $column_index * $lane_pitch - $channel}]
+  set x1 [expr {$x0 + $channel}]
+  foreach y [list $south_row_y $north_row_y] {
+    create_blockage -region [list $x0 $y $x1 [expr {$y + $lane_height}]]
+  }
+}
+
+tapcell \
+  -distance       $tap_distance \
+  -tapcell_master $tap_master \
+  -endcap_master  $tap_master \
+  -halo_width_x   0 \
+  -halo_width_y   $lane_keepout
+
+# ----------------------------------------------------------------------------
+# Strips
+# ----------------------------------------------------------------------------
+
+# Each strip spans the core, the west column included
+proc fence {name cells box} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set region [odb::dbRegion_create $block $name]
@@ -224,15 +351,14 @@ proc fence {name port_patterns register_patterns box} {
   lassign $box x0 y0 x1 y1
   odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
   set group [odb::dbGroup_create $region $name]
-  set cells [strip_cells $port_patterns $register_patterns]
   foreach inst $cells {
     $group addInst $inst
   }
   figure ${name}_cells [llength $cells]
 }
 
-fence north_strip $north_ports $north_registers [list $core_x0 [expr {$core_y1 - $north_strip_height}] $core_x1 $core_y1]
-fence south_strip $south_ports $south_registers [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_strip_height}]]
+fence north_strip $north_cells [list $core_x0 [expr {$core_y1 - $north_strip_height}] $core_x1 $core_y1]
+fence south_strip $south_cells [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_strip_height}]]
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -249,7 +375,11 @@ figure die_height_um         [format %.3f $die_height]
 figure aspect_ratio          [format %.3f [expr {$die_width / $die_height}]]
 figure lane_pitch_um         [format %.3f $lane_pitch]
 figure channel_um            [format %.3f $channel]
+figure west_column_um        [format %.3f $column]
 figure spine_height_um       [format %.3f $spine]
 figure spine_y_um            [format "%.3f %.3f" $spine_y0 $spine_y1]
+figure spine_cut_wires       $spine_wires
+figure north_strip_um        [format %.3f $north_strip_height]
+figure south_strip_um        [format %.3f $south_strip_height]
 report_cell_figures
 save_stage floorplan

@@ -14,16 +14,22 @@ set block_libs          {build/dcmp_lane/views/dcmp_lane_CORNER.lib}
 # ----------------------------------------------------------------------------
 
 set lane_master         dcmp_lane
-set lanes_per_row       4
 set aspect_ratio        2.00      ;# die width over height
 set core_margin         2.16      ;# die edge to core
 set max_channel         8.0       ;# um between the lanes of a row
 set lane_pitch_grid     0.432     ;# lane origins on the site, M3 and M5 grids
-set north_strip_height  10.80     ;# AXI port registers and their queue
-set south_strip_height  32.40     ;# fill port registers and their queues, two ports of 301 bits
 set lane_keepout        1.08      ;# rows kept off the lanes' pin edges
 set min_tap_row         14.0      ;# shorter row pieces beside a macro get no tap
 set tap_distance        25
+
+# Spine and strip heights follow from the wires that run east and west in
+# them and from their cells. The eight-lane top, with a spine of 70.74 um,
+# routed globally without overflow with 1,254 wires, 52% of the M4 and M6
+# tracks, at the busiest cut of its spine. Scan and repair took its cells
+# from 6,837 to 12,041 um2.
+set cross_layers        {M4 M6}   ;# east-west layers above the cells' M2
+set route_share         0.52      ;# of those tracks, for wires across the spine
+set cell_growth         1.80      ;# placed over synthesized cell area
 
 # Strips by port prefix, and the registers that the RTL keeps beside the
 # port registers (the queues behind them)
