@@ -73,6 +73,12 @@ CI_FLOW     ?= synth-lane synth-top
 # The flow's stage targets, for both levels
 include flow/stages.mk
 
+# Project checks that the sign-off command does not make
+include tools/sim_checks.mk
+include scripts/signoff/checks.mk
+include scripts/scan/scan.mk
+include scripts/xprop/xprop.mk
+
 # ============================================================================
 # Levels
 # ============================================================================
