@@ -122,7 +122,8 @@ SIM := $(BUILD)/sim
 
 # The kit's SRAM model ORs a write into the old word. The run-time copies
 # write the word as the macro does.
-SIM_MODELS := $(SIM)/fakeram_256x128.v $(SIM)/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v
+SIM_MODELS := $(SIM)/fakeram_256x128.v $(SIM)/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v \
+              tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
 
 .PHONY: sim sim-models sim-build
 

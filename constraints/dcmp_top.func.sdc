@@ -105,11 +105,6 @@ set_output_delay {*}$apb_outside -min 0           $apb_outputs
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
 
-# The resets reach the outputs only through the scan-mode bypass of their
-# synchronizers, which scan_mode holds off in this mode. Synthesis builds
-# each bypass as one cell with a consensus term, through which the timer
-# cannot see the held select.
-set_false_path -from [get_ports {rst_core_n presetn}] -to [all_outputs]
 
 
 # Crossings

@@ -76,15 +76,6 @@ to     = ["u_*reset_sync.stage*"]
 modes  = ["func"]
 reason = "asserted asynchronously and released by a reset synchronizer in each clock that they reset"
 
-# Synthesis builds each synchronizer's scan-mode bypass as one cell with a
-# consensus term, so the raw reset stays on a pin of it although scan_mode
-# holds the bypass off in functional mode
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "presetn"]
-modes  = ["func"]
-reason = "the scan-mode bypass of the reset synchronizers, which scan_mode holds off in functional mode"
-
 # APB request, pclk to clk_core
 [[crossing]]
 scheme = "synchroniser"

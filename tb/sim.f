@@ -16,5 +16,7 @@
 --top-module dcmp_tb
 -Mdir build/bench/obj
 tb/models/ICGx1_ASAP7_75t_L.v
+tb/models/INVx1_ASAP7_75t_L.v
+tb/models/AO22x1_ASAP7_75t_L.v
 build/bench/fakeram_256x128.v
 build/bench/fakeram_256x64.v

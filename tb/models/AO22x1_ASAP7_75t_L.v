@@ -1,0 +1,15 @@
+// ============================================================================
+// AO22x1_ASAP7_75t_L.v : simulation model of the kit's AND-OR gate
+// ============================================================================
+
+module AO22x1_ASAP7_75t_L (
+  input  wire A1,
+  input  wire A2,
+  input  wire B1,
+  input  wire B2,
+  output wire Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
+
+endmodule
