@@ -73,9 +73,6 @@ foreach module [dict get $options blackbox] {
   read_rtl -blackbox $module
 }
 
-# The reset synchronizers stay modules of their own, so that the paths
-# through their scan-mode bypass can be named below
-set_keep_hierarchy dcmp_reset_sync*
 
 # Registers keep the source's names and stay one to one, so that the layout
 # can be proved against the RTL register by register
@@ -87,18 +84,13 @@ set_design_rules -same_polarity
 link_design
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
+# The reset synchronizers' scan-mode bypass stays as instantiated
+set_dont_touch [get_cells -quiet -hierarchical *u_bypass_*]
+
 # Constraints of the functional mode, with the grade of the slow corner
 set grade_corners slow
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
-# gatesyn carries case analysis only to the pins that a port drives, so it
-# would time the asynchronous resets through the synchronizers' scan-mode
-# bypass, which scan_mode holds off. Those paths are cut for synthesis
-# alone.
-set bypassed [get_ports -quiet {rst_core_n presetn}]
-if {[llength $bypassed]} {
-  set_false_path -from $bypassed -through [get_pins *_reset_sync/rst_out_n]
-}
 
 # ============================================================================
 # Synthesis
