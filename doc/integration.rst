@@ -10,7 +10,7 @@ Stonecrop-DCMP integration notes
 ===============
 
 The block is handed over as the views below, all built by ``make`` from this
-repository (section 6 of the README lists the targets).
+repository by the targets that the README lists.
 
 ==============================  ==========================================================
 View                            Content

@@ -22,7 +22,7 @@ bring the whole design nearest 232,000 cells. A lane synthesized to 38,978
 cells and the top to 35,371 of its own at six lanes, so six lanes give about
 269,000 cells, seven about 312,000 and eight about 354,000 (run 001 of the run records).
 ``LANES`` is 6, and the block's target is 24 bytes a cycle at 900 MHz. The kit is ASAP7 with the
-automotive long-life grade applied (section 7).
+automotive long-life grade applied (section 6).
 
 The ports, registers and handshakes are given in the interface document. The
 compressed format, its error cases and its status codes are given in the
@@ -197,7 +197,7 @@ A page's decode time is set by the slower of two sides.
 At 4 bytes a cycle a 64 KB page has 16,384 cycles, so with two chunks it can
 hold at most about 7,900 tokens and about 15,800 literals and pieces. The
 reference model computes both sides for every page of the reference set
-(section 6).
+(section 7).
 
 2.10 Idle clock gating
 ----------------------
@@ -322,7 +322,85 @@ the last reset stage behind the port has released. Each lane reports
 to ready lanes. The reset pipeline and the minimum reset lengths are given in
 the interface document (section 5).
 
-6. Reference model and page set
+6. Grade, floorplan and physical plan
+=====================================
+
+6.1 Grade
+---------
+
+The automotive long-life grade is applied to the stock kit by one script
+(``constraints/grade.tcl``), which every SDC sources and which only tightens.
+The derates are listed below. Each sits on top of the 5% OCV that is applied
+early and late to every cell and net. In sign-off one corner is loaded at a
+time, so the derates are exact. In multi-corner flow sessions the larger of
+the loaded corners' derates is used. The SRAM views are typical only and get
+10%, so figures that rest on them are estimates.
+
+==================  ======  ===================  ===========
+Derate              Corner  Applies to           Late value
+==================  ======  ===================  ===========
+OCV                 All     Cells and nets       1.05
+Aging, setup        SS      Every cell delay     1.05 x 1.05
+Aging, hold         FF      Capture-clock cells  1.05 x 1.03
+Typical-only views  All     SRAM macros          1.10
+==================  ======  ===================  ===========
+
+Maximum transition is 80 ps on data nets and 50 ps on clock nets.
+
+6.2 Lane floorplan
+------------------
+
+Utilization counts standard cells and macros over the core, at the
+floorplan, before scan, clock tree and repair. The first synthesis gave
+5,613.9 um2 of cells, and the six macros take 7,022.4 um2, so 56% needs a
+core of 22,565 um2. At 1.4:1, with a 2.16 um margin, the core is 178.416 by
+126.36 um (468 rows, 22,544.6 um2) and the die 182.736 by 130.680 um.
+
+The six SRAMs stand on the south edge, away from the pins. Both table SRAMs
+are stacked at the west end, pins facing east, beside the aligners and
+decoders, so that the second cycle of the symbol loop is short. The four
+window banks follow in facing pairs, so that the rotator and hazard logic
+stand in the 31.6 um channels between them. Every signal pin is on the north
+edge on M5, grouped by prefix, with ``clk_core`` at its middle.
+
+6.3 Top floorplan
+-----------------
+
+The six lanes stand in two rows of three, landscape, at a pitch of 190.512
+um, which leaves channels of 7.776 um. Placement is blocked in the channels,
+since their rows would be shorter than the tap rule allows. The north row is
+mirrored (MX), so that both rows' pin edges face the spine. The heights are
+derived as below.
+
+===========  ===============================  ============================================================
+Region       Height                           Derivation
+===========  ===============================  ============================================================
+Spine        45.90 um                         808 wires at the busiest cut, at 17.8 wires a um (52% of the
+                                              M4 and M6 tracks, the share that routed at eight lanes)
+North strip  9.18 um                          Half of the 326 AXI bits on its south edge
+South strip  17.28 um                         Half of the 604 fill-port bits on its north edge
+Lane rows    261.36 um Two rows of 130.68 um
+===========  ===============================  ============================================================
+
+With the margins the die is 338.04 um high. Three lanes a row are 563.76 um
+wide, so a 2:1 outline adds a west column of 108 um at the spine's west end,
+which holds the APB registers, the descriptor queue and the west pins. The
+die is 676.080 by 338.040 um. AXI pins are on the north edge, fill-port pins
+on the south edge, and descriptors, APB, clocks, resets and scan on the west
+edge, with ``clk_core`` at the height of the spine.
+
+6.4 Layers and power
+--------------------
+
+Signals route on M1 to M6 in the lane and on M1 to M7 at the top, and M8 and
+M9 carry power at the top. The lane's grid ends in M6 straps, which are its
+power pins. The top's M8 and M9 mesh reaches the lanes through M7. Every
+clock net above the leaf buffers routes on M5 and M6 in the lane and on M6
+and M7 at the top. Static IR drop is at most 1% in the lane and 2% at the
+top, 3% in total per rail. For IR analysis each 256x128 macro is budgeted at
+2.0 mW and each 256x64 at 1.2 mW.
+
+7. Reference model and page set
 ===============================
 
 The reference model (``model/``) holds the encoder, the decoder, the cycle
