@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dcmp_axi_read #(
-  parameter int LANES = 8
+  parameter  int LANES   = 8,
+  localparam int COLUMNS = (LANES + 1) / 2
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -34,11 +35,11 @@ module dcmp_axi_read #(
   input  logic [1:0]       rq_stream [LANES],
   output logic [LANES-1:0] rq_credit,
 
-  // Read beats to the lanes
-  output logic [LANES-1:0] rd_valid,
-  output logic [255:0]     rd_data,
-  output logic [1:0]       rd_stream,
-  output logic             rd_err
+  // Read beats to the lanes, one copy for each column of lanes
+  output logic [LANES-1:0]   rd_valid,
+  output logic [255:0]       rd_data [COLUMNS],
+  output logic [1:0]         rd_stream [COLUMNS],
+  output logic [COLUMNS-1:0] rd_err
 );
 
   // Request as it travels: address bits 39:6, lane, stream
@@ -228,7 +229,7 @@ module dcmp_axi_read #(
 
   assign accepted = r_valid_n && r_ready_shown;
 
-  // Spine: one shared beat register, a valid for each lane
+  // Spine: a valid for each lane
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= '0;
@@ -239,12 +240,26 @@ module dcmp_axi_read #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accepted) begin
-      rd_data   <= r_data_n;
-      rd_stream <= r_id_n[1:0];
-      rd_err    <= (r_resp_n != 2'b00);
+  // The beat register has a copy for each column of lanes, placed in the
+  // spine between the column's south and north lane, so that a scan flop
+  // drives only the two lanes facing it. A single copy for all lanes must
+  // drive wires across the whole die and misses the cycle. The copies load
+  // in every cycle, because a lane takes a beat only with its rd_valid, and
+  // an enable would have to reach every copy from the north strip.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    logic [255:0] beat_data;
+    logic [1:0]   beat_stream;
+    logic         beat_err;
+
+    always_ff @(posedge clk) begin
+      beat_data   <= r_data_n;
+      beat_stream <= r_id_n[1:0];
+      beat_err    <= (r_resp_n != 2'b00);
     end
+
+    assign rd_data[c]   = beat_data;
+    assign rd_stream[c] = beat_stream;
+    assign rd_err[c]    = beat_err;
   end
 
   // ==========================================================================

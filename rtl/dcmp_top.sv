@@ -182,15 +182,18 @@ module dcmp_top #(
   logic [LANES-1:0] lane_st_done;
   logic [2:0]       lane_st_status [LANES];
 
-  // Read requests and beats
-  logic [LANES-1:0] lane_rq_valid;
-  logic [33:0]      lane_rq_addr [LANES];
-  logic [1:0]       lane_rq_stream [LANES];
-  logic [LANES-1:0] lane_rq_credit;
-  logic [LANES-1:0] rd_valid;
-  logic [255:0]     rd_data;
-  logic [1:0]       rd_stream;
-  logic             rd_err;
+  // Read requests and beats. Lane k stands in column k mod COLUMNS of the
+  // two rows, and each column has its own copy of the beat.
+  localparam int COLUMNS = (LANES + 1) / 2;
+
+  logic [LANES-1:0]   lane_rq_valid;
+  logic [33:0]        lane_rq_addr [LANES];
+  logic [1:0]         lane_rq_stream [LANES];
+  logic [LANES-1:0]   lane_rq_credit;
+  logic [LANES-1:0]   rd_valid;
+  logic [255:0]       rd_data [COLUMNS];
+  logic [1:0]         rd_stream [COLUMNS];
+  logic [COLUMNS-1:0] rd_err;
 
   // Lines
   logic [LANES-1:0] lane_ln_valid;
@@ -387,9 +390,9 @@ module dcmp_top #(
     .rq_stream   (lane_rq_stream[0]),
     .rq_credit   (lane_rq_credit[0]),
     .rd_valid    (rd_valid[0]),
-    .rd_data     (rd_data),
-    .rd_stream   (rd_stream),
-    .rd_err      (rd_err),
+    .rd_data     (rd_data[0]),
+    .rd_stream   (rd_stream[0]),
+    .rd_err      (rd_err[0]),
     .ln_valid    (lane_ln_valid[0]),
     .ln_data     (lane_ln_data[0]),
     .ln_addr     (lane_ln_addr[0]),
@@ -420,9 +423,9 @@ module dcmp_top #(
     .rq_stream   (lane_rq_stream[1]),
     .rq_credit   (lane_rq_credit[1]),
     .rd_valid    (rd_valid[1]),
-    .rd_data     (rd_data),
-    .rd_stream   (rd_stream),
-    .rd_err      (rd_err),
+    .rd_data     (rd_data[1]),
+    .rd_stream   (rd_stream[1]),
+    .rd_err      (rd_err[1]),
     .ln_valid    (lane_ln_valid[1]),
     .ln_data     (lane_ln_data[1]),
     .ln_addr     (lane_ln_addr[1]),
@@ -453,9 +456,9 @@ module dcmp_top #(
     .rq_stream   (lane_rq_stream[2]),
     .rq_credit   (lane_rq_credit[2]),
     .rd_valid    (rd_valid[2]),
-    .rd_data     (rd_data),
-    .rd_stream   (rd_stream),
-    .rd_err      (rd_err),
+    .rd_data     (rd_data[2]),
+    .rd_stream   (rd_stream[2]),
+    .rd_err      (rd_err[2]),
     .ln_valid    (lane_ln_valid[2]),
     .ln_data     (lane_ln_data[2]),
     .ln_addr     (lane_ln_addr[2]),
@@ -486,9 +489,9 @@ module dcmp_top #(
     .rq_stream   (lane_rq_stream[3]),
     .rq_credit   (lane_rq_credit[3]),
     .rd_valid    (rd_valid[3]),
-    .rd_data     (rd_data),
-    .rd_stream   (rd_stream),
-    .rd_err      (rd_err),
+    .rd_data     (rd_data[3 % COLUMNS]),
+    .rd_stream   (rd_stream[3 % COLUMNS]),
+    .rd_err      (rd_err[3 % COLUMNS]),
     .ln_valid    (lane_ln_valid[3]),
     .ln_data     (lane_ln_data[3]),
     .ln_addr     (lane_ln_addr[3]),
@@ -519,9 +522,9 @@ module dcmp_top #(
     .rq_stream   (lane_rq_stream[4]),
     .rq_credit   (lane_rq_credit[4]),
     .rd_valid    (rd_valid[4]),
-    .rd_data     (rd_data),
-    .rd_stream   (rd_stream),
-    .rd_err      (rd_err),
+    .rd_data     (rd_data[4 % COLUMNS]),
+    .rd_stream   (rd_stream[4 % COLUMNS]),
+    .rd_err      (rd_err[4 % COLUMNS]),
     .ln_valid    (lane_ln_valid[4]),
     .ln_data     (lane_ln_data[4]),
     .ln_addr     (lane_ln_addr[4]),
@@ -552,9 +555,9 @@ module dcmp_top #(
     .rq_stream   (lane_rq_stream[5]),
     .rq_credit   (lane_rq_credit[5]),
     .rd_valid    (rd_valid[5]),
-    .rd_data     (rd_data),
-    .rd_stream   (rd_stream),
-    .rd_err      (rd_err),
+    .rd_data     (rd_data[5 % COLUMNS]),
+    .rd_stream   (rd_stream[5 % COLUMNS]),
+    .rd_err      (rd_err[5 % COLUMNS]),
     .ln_valid    (lane_ln_valid[5]),
     .ln_data     (lane_ln_data[5]),
     .ln_addr     (lane_ln_addr[5]),
@@ -586,9 +589,9 @@ module dcmp_top #(
       .rq_stream   (lane_rq_stream[6]),
       .rq_credit   (lane_rq_credit[6]),
       .rd_valid    (rd_valid[6]),
-      .rd_data     (rd_data),
-      .rd_stream   (rd_stream),
-      .rd_err      (rd_err),
+      .rd_data     (rd_data[6 % COLUMNS]),
+      .rd_stream   (rd_stream[6 % COLUMNS]),
+      .rd_err      (rd_err[6 % COLUMNS]),
       .ln_valid    (lane_ln_valid[6]),
       .ln_data     (lane_ln_data[6]),
       .ln_addr     (lane_ln_addr[6]),
@@ -621,9 +624,9 @@ module dcmp_top #(
       .rq_stream   (lane_rq_stream[7]),
       .rq_credit   (lane_rq_credit[7]),
       .rd_valid    (rd_valid[7]),
-      .rd_data     (rd_data),
-      .rd_stream   (rd_stream),
-      .rd_err      (rd_err),
+      .rd_data     (rd_data[7 % COLUMNS]),
+      .rd_stream   (rd_stream[7 % COLUMNS]),
+      .rd_err      (rd_err[7 % COLUMNS]),
       .ln_valid    (lane_ln_valid[7]),
       .ln_data     (lane_ln_data[7]),
       .ln_addr     (lane_ln_addr[7]),

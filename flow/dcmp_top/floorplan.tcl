@@ -190,10 +190,12 @@ foreach layer $cross_layers {
 }
 set wires_per_um [expr {$tracks_per_um * $route_share}]
 
-# Nets on the lanes' pins are shared by every lane (the page command and the
-# read bus) or belong to one lane (requests, lines, status). The shared
-# units stand at the middle of the spine, so its busiest cut carries every
-# shared net and the own nets of the lanes beyond the middle column.
+# Nets on the lanes' pins are shared by every lane (the page command), by
+# the two lanes of one column (the column's copy of the read bus) or belong
+# to one lane (requests, lines, status). The shared units stand at the
+# middle of the spine, so its busiest cut carries every shared net, the
+# column nets once, because the spine feeds the column copies with one bus,
+# and the own nets of the lanes beyond the middle column.
 set lanes_of_net {}
 set clock_net [[$block findBTerm $clock_port] getNet]
 foreach lane $lanes {
@@ -207,18 +209,28 @@ foreach lane $lanes {
     }
   }
 }
+set column_of {}
+set index 0
+foreach lane $lanes {
+  dict set column_of [$lane getName] [expr {$index % $lanes_per_row}]
+  incr index
+}
 set shared_nets 0
+set column_nets 0
 set own_nets    0
 foreach {net names} $lanes_of_net {
-  if {[llength $names] > 1} {
+  set columns [lsort -unique [lmap name $names {dict get $column_of $name}]]
+  if {[llength $columns] > 1} {
     incr shared_nets
+  } elseif {[llength $names] > 1} {
+    incr column_nets
   } else {
     incr own_nets
   }
 }
 set own_per_lane [expr {int(ceil(double($own_nets) / $lane_count))}]
 set cut_lanes    [expr {2 * ($lanes_per_row / 2)}]
-set spine_wires  [expr {$shared_nets + $own_per_lane * $cut_lanes}]
+set spine_wires  [expr {$shared_nets + int(ceil(double($column_nets) / $lanes_per_row)) + $own_per_lane * $cut_lanes}]
 set spine_route  [expr {$spine_wires / $wires_per_um}]
 
 # The cells of the spine, with the scan flip-flops and repair buffers that
@@ -261,7 +273,7 @@ puts "Outline derivation"
 puts [format "  lane                   %10.3f x %.3f um, %d lanes in 2 rows of %d" $lane_width $lane_height $lane_count $lanes_per_row]
 puts [format "  lane pitch             %10.3f um, channel %.3f um, rows %.3f um wide" $lane_pitch $channel $rows_width]
 puts [format "  east-west tracks       %10.2f per um on %s, %.2f wires per um at %.0f%%" $tracks_per_um $cross_layers $wires_per_um [expr {100 * $route_share}]]
-puts [format "  lane nets              %10d shared, %d own per lane, %d lanes beyond the middle" $shared_nets $own_per_lane $cut_lanes]
+puts [format "  lane nets              %10d shared, %d of one column, %d own per lane, %d lanes beyond the middle" $shared_nets $column_nets $own_per_lane $cut_lanes]
 puts [format "  spine by wires         %10.3f um for %d wires at the busiest cut" $spine_route $spine_wires]
 puts [format "  spine by cells         %10.3f um for %.1f um2 x %.2f at density %.2f" $spine_fill $spine_area $cell_growth $place_density]
 puts [format "  north strip            %10.3f um: %d port bits %.3f um, %.1f um2 of cells %.3f um" $north_strip_height $north_bits $north_route $north_area $north_fill]
@@ -313,8 +325,10 @@ foreach lane $lanes {
 # Rows, channels and taps
 # ----------------------------------------------------------------------------
 
+# The rows of the west column stop short of the lanes as well, since their
+# M1 and M2 rails reached a nanometre into the lanes' obstructions there.
 set tap_master TAPCELL_ASAP7_75t_L
-cut_rows -endcap_master $tap_master -halo_width_x 0 -halo_width_y $lane_keepout
+cut_rows -endcap_master $tap_master -halo_width_x $lane_keepout -halo_width_y $lane_keepout
 
 # The channels between lanes carry wires only. Their row pieces are too
 # short for a tap, so they are removed and the channels blocked.
@@ -335,7 +349,7 @@ tapcell \
   -distance       $tap_distance \
   -tapcell_master $tap_master \
   -endcap_master  $tap_master \
-  -halo_width_x   0 \
+  -halo_width_x   $lane_keepout \
   -halo_width_y   $lane_keepout
 
 # ----------------------------------------------------------------------------

@@ -9,6 +9,7 @@ set -e
 build=build/top/unit
 tests=${*:-"tb_concentrator tb_apb_regs tb_top tb_top_6"}
 status=0
+cells="tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v"
 
 mkdir -p "$build"
 
@@ -19,7 +20,7 @@ for test in $tests; do
     tb_concentrator)
       sources="rtl/dcmp_concentrator.sv" ;;
     tb_apb_regs)
-      sources="rtl/dcmp_apb_regs.sv rtl/dcmp_sync.sv rtl/dcmp_reset_sync.sv" ;;
+      sources="rtl/dcmp_apb_regs.sv rtl/dcmp_sync.sv rtl/dcmp_reset_sync.sv $cells" ;;
     tb_top|tb_top_6)
       # The lane model stands in for dcmp_lane
       top=tb_top
@@ -27,7 +28,7 @@ for test in $tests; do
       sources="tb/unit/top/tb_top_pkg.sv tb/unit/top/lane_model.sv
                rtl/dcmp_top.sv rtl/dcmp_dispatch.sv rtl/dcmp_axi_read.sv
                rtl/dcmp_concentrator.sv rtl/dcmp_apb_regs.sv
-               rtl/dcmp_sync.sv rtl/dcmp_reset_sync.sv" ;;
+               rtl/dcmp_sync.sv rtl/dcmp_reset_sync.sv $cells" ;;
     *) echo "unknown test $test"; exit 2 ;;
   esac
   verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style $options \
