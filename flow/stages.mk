@@ -1,5 +1,5 @@
 # ============================================================================
-# stages.mk : floorplan, grid, scan and placement stages of both levels
+# stages.mk : physical stages of both levels, floorplan to GDS
 # ============================================================================
 
 # Each stage reads build/LEVEL/PREVIOUS.odb and writes build/LEVEL/STAGE.odb,
@@ -18,17 +18,54 @@ $(eval $(call pnr_stage,lane,scan_swap,flow/common/scan_swap.tcl,$(LANE_FLOW)/se
 $(eval $(call pnr_stage,lane,scan_stitch,flow/common/scan_stitch.tcl,$(LANE_FLOW)/settings.tcl $(BUILD)/dcmp_lane/scan_swap.odb,lane-scan_swap))
 $(eval $(call pnr_stage,lane,place,flow/common/place.tcl,$(LANE_FLOW)/settings.tcl $(BUILD)/dcmp_lane/scan_stitch.odb,lane-scan_stitch))
 
-# Views for the top: the abstract, and one timing model per corner, each
-# written in a session of its own with that corner alone
-$(eval $(call pnr_stage,lane,abstract,$(LANE_FLOW)/abstract.tcl,$(BUILD)/dcmp_lane/place.odb,lane-place))
+# Clock tree and timing repair, global and detailed routing with fill,
+# then the extracted timing of the final layout at each corner, each in a
+# session of its own with that corner alone
+$(eval $(call pnr_stage,lane,cts,flow/common/cts.tcl,$(LANE_FLOW)/settings.tcl $(BUILD)/dcmp_lane/place.odb,lane-place))
+$(eval $(call pnr_stage,lane,route,flow/common/route.tcl,$(LANE_FLOW)/settings.tcl tools/route_hook.tcl $(BUILD)/dcmp_lane/cts.odb,lane-cts))
 
-.PHONY: lane-views $(addprefix lane-model-,$(CORNERS))
+.PHONY: lane-report $(addprefix lane-report-,$(CORNERS))
+lane-report: $(addprefix lane-report-,$(CORNERS))
+
+$(addprefix lane-report-,$(CORNERS)): lane-report-%: lane-route
+	$(STAGE) $(BUILD)/dcmp_lane/report_$* flow/common/report.tcl $(BUILD)/dcmp_lane/final.odb \
+	    $(FLOW_COMMON) $(SDC_lane) -- \
+	    env FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* $(call pnr_command,flow/common/report.tcl)
+
+# The final layout in GDS: the routed DEF with the kit's cells merged in by
+# KLayout, with the platform's layer map and the LEFs of the layout. The
+# kit's SRAMs have no layout and stay as their abstracts.
+KLAYOUT    ?= klayout
+LANE_LEFS   = $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram_256x64.lef
+LANE_GDS_IN = $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: lane-gds
+lane-gds: lane-route
+	$(STAGE) $(BUILD)/dcmp_lane/gds $(BUILD)/dcmp_lane/final.def -- sh -c '\
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	      --output $(BUILD)/dcmp_lane/final.lyt --lef-files $(LANE_LEFS) --reference-dir $(BUILD)/dcmp_lane && \
+	  GDS_ALLOW_EMPTY="fakeram.*" $(KLAYOUT) -zz -rd design_name=dcmp_lane -rd in_def=$(BUILD)/dcmp_lane/final.def \
+	      -rd in_files="$(LANE_GDS_IN)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/dcmp_lane/final.lyt \
+	      -rd out_file=$(BUILD)/dcmp_lane/final.gds -r $(FLOW_HOME)/util/def2stream.py'
+
+# Views for the top, from the final layout: the abstract, and one timing
+# model per corner on that corner's extracted parasitics, each written in
+# a session of its own with that corner alone
+LANE_FINAL = env FLOW_INPUT=$(BUILD)/dcmp_lane/final.odb
+
+.PHONY: lane-abstract lane-views $(addprefix lane-model-,$(CORNERS))
 lane-views: lane-abstract $(addprefix lane-model-,$(CORNERS))
 
-$(addprefix lane-model-,$(CORNERS)): lane-model-%: lane-place
-	$(STAGE) $(BUILD)/dcmp_lane/model_$* $(LANE_FLOW)/timing_model.tcl $(BUILD)/dcmp_lane/place.odb \
-	    $(FLOW_COMMON) $(SDC_lane) -- \
-	    env FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* $(call pnr_command,$(LANE_FLOW)/timing_model.tcl)
+lane-abstract: lane-route
+	$(STAGE) $(BUILD)/dcmp_lane/abstract $(LANE_FLOW)/abstract.tcl $(BUILD)/dcmp_lane/final.odb -- \
+	    $(LANE_FINAL) FLOW_DESIGN=dcmp_lane $(call pnr_command,$(LANE_FLOW)/abstract.tcl)
+
+$(addprefix lane-model-,$(CORNERS)): lane-model-%: lane-report-%
+	$(STAGE) $(BUILD)/dcmp_lane/model_$* $(LANE_FLOW)/timing_model.tcl $(BUILD)/dcmp_lane/final.odb \
+	    $(BUILD)/dcmp_lane/report_$*.spef $(FLOW_COMMON) $(SDC_lane) -- \
+	    $(LANE_FINAL) FLOW_SPEF=$(BUILD)/dcmp_lane/report_$*.spef FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* \
+	    $(call pnr_command,$(LANE_FLOW)/timing_model.tcl)
 
 # ============================================================================
 # Top
@@ -36,11 +73,40 @@ $(addprefix lane-model-,$(CORNERS)): lane-model-%: lane-place
 
 TOP_LANE_VIEWS := lane-abstract lane-model-SS lane-scan_stitch
 
-$(eval $(call pnr_stage,top,floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/synth.v $(LANE_LEF) $(LANE_LIB),synth-top $(TOP_LANE_VIEWS)))
+$(eval $(call pnr_stage,top,floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(BUILD)/dcmp_top/synth.v $(LANE_LEF) $(LANE_LIB),synth-top $(TOP_LANE_VIEWS)))
 $(eval $(call pnr_stage,top,pdn,$(TOP_FLOW)/pdn.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/floorplan.odb,top-floorplan))
 $(eval $(call pnr_stage,top,scan_swap,flow/common/scan_swap.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/pdn.odb,top-pdn))
-$(eval $(call pnr_stage,top,scan_stitch,flow/common/scan_stitch.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/scan_swap.odb $(BUILD)/dcmp_lane/scan_stitch.chains,top-scan_swap))
-$(eval $(call pnr_stage,top,place,flow/common/place.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/scan_stitch.odb,top-scan_stitch))
+$(eval $(call pnr_stage,top,scan_stitch,flow/common/scan_stitch.tcl,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(BUILD)/dcmp_top/scan_swap.odb $(BUILD)/dcmp_lane/scan_stitch.chains,top-scan_swap))
+
+# The top's placement adds the repair buffers that stand in a strip to it,
+# ahead of legal placement
+$(eval $(call pnr_stage,top,place,$(TOP_FLOW)/place.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/scan_stitch.odb,top-scan_stitch))
+
+# The floorplan check's negative run on the top moves the clock pin off the
+# spine and turns one lane of the north row, and passes only if the check
+# then fails
+.PHONY: check-floorplan-negative-top
+check-floorplan-negative-top: top-place
+	$(PYTHON) scripts/check_floorplan.py --level dcmp_top --lef $(LANE_LEF) --negative
+
+# Clock tree and timing repair, then global and detailed routing with fill,
+# by the lane's stages on the top's settings. The tree reads the lane's
+# slow and fast models, whose clock tree paths it balances against the top's
+# own flip-flops.
+TOP_LANE_CORNER_VIEWS := $(LANE_VIEWS)/dcmp_lane_SS.lib $(LANE_VIEWS)/dcmp_lane_FF.lib
+
+$(eval $(call pnr_stage,top,cts,flow/common/cts.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/place.odb $(TOP_LANE_CORNER_VIEWS),top-place lane-model-FF))
+$(eval $(call pnr_stage,top,route,flow/common/route.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/cts.odb,top-cts))
+
+# The extracted timing of the final layout at each corner, each in a
+# session of its own with that corner alone
+.PHONY: top-final $(addprefix top-final-,$(CORNERS))
+top-final: $(addprefix top-final-,$(CORNERS))
+
+$(addprefix top-final-,$(CORNERS)): top-final-%: top-route lane-model-%
+	$(STAGE) $(BUILD)/dcmp_top/report_$* flow/common/report.tcl $(BUILD)/dcmp_top/final.odb \
+	    $(LANE_VIEWS)/dcmp_lane_$*.lib $(FLOW_COMMON) $(SDC_top) -- \
+	    env FLOW_DESIGN=dcmp_top FLOW_CORNERS=$* $(call pnr_command,flow/common/report.tcl)
 
 # ============================================================================
 # Checks and pictures
@@ -75,7 +141,7 @@ pictures: lane-place top-place
 # Levels and CI
 # ============================================================================
 
-lane: lane-place lane-views
+lane: lane-gds lane-views
 top: top-place
 
 EARLY_lane := $(BUILD)/dcmp_lane/place.def

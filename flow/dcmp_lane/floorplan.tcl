@@ -126,7 +126,10 @@ foreach column $macro_columns {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     align_pins $inst $macro_align_x [expr {$joint ne "channel"}]
     set_macro_halo -macro_name $name -halo [list $macro_keepout $macro_keepout]
-    set y [expr {$y + $height}]
+
+    # Stacked tables keep a gap: a pin 0.048 um from the obstruction of the
+    # SRAM below breaks the 0.072 um wide-metal spacing on M4
+    set y [expr {$y + $height + $macro_keepout}]
   }
   set queue($master) [lrange $queue($master) $count end]
   set x [expr {[[$inst getBBox] xMax] / double($dbu)}]

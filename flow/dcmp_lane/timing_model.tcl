@@ -14,11 +14,22 @@ if {[llength $corners] != 1} {
 set corner [lindex $corners 0]
 read_db [stage_input place]
 
+# The routed lane's model takes that corner's extracted parasitics, and its
+# port budgets follow the built tree. The parasitics are read again after
+# the constraints, which set the port loads.
+set spef [flow_env FLOW_SPEF ""]
+set ::clock_tree_built [expr {$spef ne ""}]
 set lane_views 1
+if {$spef ne ""} {
+  read_spef $spef
+}
 read_constraints
-
 set_wire_values
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 set views [flow_env FLOW_VIEWS build/$design/views]
 file mkdir $views
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib

@@ -1,0 +1,41 @@
+# ============================================================================
+# repair.tcl : port buffers and design repair in every mode
+# ============================================================================
+
+# Sign-off wants a buffer at every input port that switches. An input whose
+# net reaches no buffer or delay cell, as hold repair leaves most of them,
+# gets a buffer in front of all its loads.
+proc buffer_input_ports {cell} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set bare [llength [$net getITerms]]
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match HB* $master]} {
+        set bare 0
+      }
+    }
+    if {$bare} {
+      insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
+      incr count
+    }
+  }
+  return $count
+}
+
+# The constraints hold the scan enable and the scan mode constant in each
+# mode, and design repair leaves a constant net alone. The scan enable's
+# net to every flip-flop then stayed unbuffered, far over the slew limit,
+# which sign-off checks on every net. Design repair therefore runs with the
+# case analysis lifted, and the constraints are read again after it.
+proc repair_design_every_mode {estimate} {
+  unset_case_analysis [all_inputs]
+  repair_design
+  read_constraints
+  set_wire_values
+  estimate_parasitics $estimate
+}

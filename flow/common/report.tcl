@@ -1,0 +1,100 @@
+# ============================================================================
+# report.tcl : extracted timing of the final layout, one corner
+# ============================================================================
+
+# One corner is loaded per session (FLOW_CORNERS), as in sign-off, so the
+# grade's derates are those of that corner alone
+source [file join [file dirname [info script]] stage.tcl]
+if {[llength $corners] != 1} {
+  error "the final report is written with exactly one corner loaded"
+}
+set corner [lindex $corners 0]
+read_db [stage_input final]
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# The port budgets follow the built tree, so the parasitics come first.
+# They are read again after the constraints, which set the port loads.
+set prefix [stage_output report_$corner]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $prefix.spef
+read_spef $prefix.spef
+set ::clock_tree_built 1
+read_constraints
+set_wire_values
+read_spef $prefix.spef
+
+# ----------------------------------------------------------------------------
+# Timing
+# ----------------------------------------------------------------------------
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+figure setup_wns_ns_$corner [format %.4f [expr {[worst_slack -max] / 1000.0}]]
+figure setup_tns_ns_$corner [format %.4f [expr {[total_negative_slack -max] / 1000.0}]]
+figure hold_wns_ns_$corner  [format %.4f [expr {[worst_slack -min] / 1000.0}]]
+figure hold_tns_ns_$corner  [format %.4f [expr {[total_negative_slack -min] / 1000.0}]]
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+# Sign-off checks the slew and load of every net, constant ones too
+unset_case_analysis [all_inputs]
+with_output_to_variable limits {report_check_types -max_slew -max_capacitance -violators}
+puts $limits
+figure slew_and_load_violations [regexp -all {VIOLATED} $limits]
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+# Slew at every pin that a clock reaches, and latency and skew over the
+# flip-flops, midway between early and late
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  error "no rising clock arrival at [get_full_name $pin]"
+}
+
+set worst_slew 0.0
+set worst_pin ""
+set arrivals {}
+set sram_arrivals {}
+foreach pin [get_pins -hierarchical *] {
+  if {![llength [get_property $pin clocks]]} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+  if {[get_property $pin is_register_clock]} {
+    set master [get_property [$pin instance] ref_name]
+    if {$master in $sram_masters} {
+      lappend sram_arrivals [clock_arrival $pin]
+    } elseif {[regexp {_ASAP7_75t_} $master]} {
+      lappend arrivals [clock_arrival $pin]
+    }
+  }
+}
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+figure clock_slew_max_ps_$corner    [format %.1f $worst_slew]
+puts "worst clock slew at $worst_pin"
+figure clock_latency_min_ps_$corner  [format %.1f [tcl::mathfunc::min {*}$arrivals]]
+figure clock_latency_mean_ps_$corner [format %.1f $mean]
+figure clock_latency_max_ps_$corner  [format %.1f [tcl::mathfunc::max {*}$arrivals]]
+figure clock_skew_ps_$corner         [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+if {[llength $sram_arrivals]} {
+  figure sram_clock_lead_max_ps_$corner [format %.1f [expr {$mean - [tcl::mathfunc::min {*}$sram_arrivals]}]]
+}
+
+set out [open $prefix.figures w]
+foreach {name value} $stage_figures {
+  puts $out [format "%-28s %s" $name $value]
+}
+close $out
