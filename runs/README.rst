@@ -1,0 +1,32 @@
+.. ===========================================================================
+.. README.rst : table of runs
+.. ===========================================================================
+
+==========================
+Stonecrop-DCMP run records
+==========================
+
+Each run that decided something has a record in this folder. The table gives
+the last figures of each run at SS (setup) and FF (hold), from the flow's own
+reports unless the record names a sign-off run. Placement figures use ideal
+clocks. Cell area counts standard cells without taps and fill.
+
+=====  ========  ==================  ===========  =========  ======  ========  ====  ==========
+Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  DRC   Area (um2)
+=====  ========  ==================  ===========  =========  ======  ========  ====  ==========
+001    lane      Synthesis           -27.3        -228.7     --      --        --    5,613.9
+001    top (8)   Synthesis           -108.4       -465.8     --      --        --    6,837.2
+003    lane      Placement           +66.7        0          --      0         --    7,494.1
+003    top (8)   Placement           +4.2         0          --      0         --    12,041
+004    top (6)   Placement           +95.7        0          --      0         --    10,465
+004    top (6)   Routing (trial)     -0.3         -0.3       +4.2    0         0     --
+005    lane      Sign-off            +54.6        0          +7.3    0         1     7,614.3
+=====  ========  ==================  ===========  =========  ======  ========  ====  ==========
+
+The records are below.
+
+* 001: first synthesis and the choice of six lanes.
+* 002: lane throughput at 2:1, predicted and measured.
+* 003: first placement of both levels, the top at eight lanes.
+* 004: top placement at six lanes.
+* 005: lane clock tree, routing and first sign-off.
