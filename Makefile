@@ -24,7 +24,7 @@ DESIGN_lane := dcmp_lane
 DESIGN_top  := dcmp_top
 SDC_lane    := constraints/dcmp_lane.func.sdc constraints/dcmp_lane.shift.sdc constraints/grade.tcl
 SDC_top     := constraints/dcmp_top.func.sdc constraints/dcmp_top.shift.sdc \
-               constraints/dcmp_top.crossings.sdc constraints/grade.tcl
+               constraints/dcmp_top.crossings.sdc constraints/dcmp_top.unread.sdc constraints/grade.tcl
 
 # Sources, as each level's design description lists them
 design_field = $(shell $(PYTHON) -c 'import json, sys; \
@@ -125,7 +125,7 @@ SIM := $(BUILD)/sim
 SIM_MODELS := $(SIM)/fakeram_256x128.v $(SIM)/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v \
               tb/models/INVx1_ASAP7_75t_L.v tb/models/AO22x1_ASAP7_75t_L.v
 
-.PHONY: sim sim-models sim-build
+.PHONY: sim sim-models sim-build sim-misses
 
 sim-models:
 	mkdir -p $(SIM)
@@ -144,6 +144,24 @@ sim-build: sim-models
 	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) \
 	    --x-initial unique --x-assign unique \
 	    --top-module dcmp_tb --Mdir $(SIM)/obj -o dcmp_tb $(SIM_MODELS) $(TOP_RTL) $(BENCH)
+
+# Runs that fail on the RTL and stay in the bench as listed misses
+# (signoff/pending), outside the sign-off lists until the RTL is mended
+BENCH_MISSES := +test=read_errors
+
+sim-misses: sim-build
+	mkdir -p $(SIM)/logs
+	@failed=0; \
+	for run in $(BENCH_MISSES); do \
+	  name=$$(echo $$run | tr -d + | tr ',=' '__'); \
+	  timeout 600 $(SIM)/obj/dcmp_tb +verilator+seed+1 $$run +period_ns=1.111 > $(SIM)/logs/$$name.log 2>&1; \
+	  if grep -q -E 'BENCH FAIL|%(Error|Fatal)|Assertion failed' $(SIM)/logs/$$name.log; then \
+	    echo "FAIL $$run (listed miss), see $(SIM)/logs/$$name.log"; failed=1; \
+	  else \
+	    echo "PASS $$run"; \
+	  fi; \
+	done; \
+	exit $$failed
 
 # Each run as sign-off starts it, with the first clock's period last. A run
 # passes when its last line, leaving out the simulator's report and the

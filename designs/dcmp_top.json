@@ -62,7 +62,9 @@
       "+test=backpressure",
       "+test=core_reset",
       "+test=apb",
-      "+test=min_reset"
+      "+test=min_reset",
+      "+test=lanes",
+      "+test=faults"
     ]
   },
   "spec": "doc/specification.rst",

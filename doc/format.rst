@@ -162,8 +162,9 @@ Code  Name          Cause
 
 A length mismatch in the chunk lengths is reported when decoding reaches the
 chunk that passes 65,536, or after the last chunk when the sum falls short.
-Headers count as segments for the source-length rule, so a page whose
-``desc_len`` is under 64 ends with OVERRUN. A code description whose bytes
+Headers count as segments for the source-length rule, and the length is
+rounded up to 64 bytes, so only a page whose ``desc_len`` is 0 ends with
+OVERRUN for its page header. A code description whose bytes
 pass the stated length of its stream is an overrun. Where one page holds
 several faults, the first in the order of the reference model's checks
 (verification document, section 6.4) is reported.

@@ -28,13 +28,27 @@ module dcmp_tb;
   localparam int BEAT_DEPTH     = 64;
   localparam int MAX_ERRORS     = 100;
 
+  // Pages built by the bench lie in the upper half of both images
+  localparam int BUILT_SOURCE   = SOURCE_WORDS / 2;
+  localparam int BUILT_EXPECT   = EXPECT_WORDS / 2;
+  localparam int BUILD_BYTES    = 1 << 18;
+  localparam int STREAM_BYTES   = 1 << 16;
+  localparam int PAGE_BYTES     = 65536;
+
   localparam int STATE_PLANNED  = 0;
   localparam int STATE_LIVE     = 1;
   localparam int STATE_DONE     = 2;
   localparam int STATE_ABORTED  = 3;
 
-  localparam int STATUS_OK        = 0;
-  localparam int STATUS_BUS_ERROR = 6;
+  localparam int STATUS_OK           = 0;
+  localparam int STATUS_OVERRUN      = 3;
+  localparam int STATUS_BAD_OFFSET   = 4;
+  localparam int STATUS_LEN_MISMATCH = 5;
+  localparam int STATUS_BUS_ERROR    = 6;
+
+  // Cycle model of the specification, section 2.9
+  localparam int MODEL_BUILD      = 260;
+  localparam int MODEL_PAGE_START = 20;
 
   localparam logic [11:0] REG_ID         = 12'h000;
   localparam logic [11:0] REG_CTRL       = 12'h004;
@@ -193,8 +207,31 @@ module dcmp_tb;
   logic [255:0] source_mem    [SOURCE_WORDS];
   logic [255:0] expect_mem    [EXPECT_WORDS];
   logic [31:0]  index_mem     [INDEX_WORDS];
+  int           case_prefix   [MAX_CASES];
   int           good_cases    [$];
   int           error_cases   [$];
+
+  // Page builder
+  logic [7:0]   build_bytes   [BUILD_BYTES];
+  int           build_size;
+  logic [7:0]   build_output  [PAGE_BYTES];
+  int           build_position;
+  logic [7:0]   stream_data   [3][STREAM_BYTES];
+  int           stream_bytes  [3];
+  logic [7:0]   stream_acc    [3];
+  int           stream_acc_bits [3];
+  int           code_length   [2][256];
+  logic [9:0]   code_value    [2][256];
+  int           code_count    [2][10];
+  logic [7:0]   code_list     [2][256];
+  int           code_listed   [2];
+  int           chunk_literals;
+  int           build_chunks;
+  int           build_tokens;
+  int           build_pieces;
+  int           build_literal_total;
+  int           built_source_next;
+  int           built_expect_next;
 
   // Page instances
   int           page_count;
@@ -344,9 +381,9 @@ module dcmp_tb;
   // ==========================================================================
 
   // Every stop goes through one process, so the summary exists once
-  task automatic end_run();
+  function automatic void end_run();
     end_requested = 1'b1;
-  endtask
+  endfunction
 
   always @(posedge end_requested) begin
     run_ended = 1'b1;
@@ -361,12 +398,12 @@ module dcmp_tb;
     $finish;
   end
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     error_count = error_count + 1;
     if (error_count <= MAX_ERRORS) begin
       $display("BENCH ERROR %0t cycle %0d: %s", $realtime, cycle, message);
     end
-  endtask
+  endfunction
 
   always @(error_count) begin
     if (error_count >= MAX_ERRORS && !end_requested) begin
@@ -375,9 +412,9 @@ module dcmp_tb;
     end
   end
 
-  task automatic note(input string message);
+  function automatic void note(input string message);
     $display("BENCH NOTE  %0t cycle %0d: %s", $realtime, cycle, message);
-  endtask
+  endfunction
 
   // ==========================================================================
   // Case set
@@ -391,6 +428,8 @@ module dcmp_tb;
     logic [255:0] marker;
     directory = {"tests/cases/", name, "/"};
     case_set  = name;
+    built_source_next = BUILT_SOURCE;
+    built_expect_next = BUILT_EXPECT;
     marker    = {8{32'hA5C3_0F69}};
     good_cases.delete();
     error_cases.delete();
@@ -410,8 +449,9 @@ module dcmp_tb;
       case_status[k] = int'(index_mem[3 + 5*k]);
       case_expect[k] = index_mem[4 + 5*k] * PAGE_BEATS;
       case_cycles[k] = int'(index_mem[5 + 5*k]);
+      case_prefix[k] = -1;
       if (case_src[k][5:0] != 6'd0 || case_len[k] == 0 || case_len[k] > 32'hFFFFF
-          || ((case_src[k] + case_len[k] + 63) >> 5) > SOURCE_WORDS || case_status[k] > 6) begin
+          || ((case_src[k] + case_len[k] + 63) >> 5) > BUILT_SOURCE || case_status[k] > 6) begin
         fail($sformatf("case %s/%0d has a bad index entry", name, k));
         end_run();
         return;
@@ -425,7 +465,7 @@ module dcmp_tb;
         error_cases.push_back(k);
       end
     end
-    if (expect_words > EXPECT_WORDS) begin
+    if (expect_words > BUILT_EXPECT) begin
       fail($sformatf("case set %s needs %0d expected words", name, expect_words));
       end_run();
       return;
@@ -466,6 +506,452 @@ module dcmp_tb;
         end
       end
     end
+  endfunction
+
+  // ==========================================================================
+  // Pages built by the bench
+  // ==========================================================================
+
+  // The bench writes its own pages in the layout of the format document where
+  // the case sets hold no example: particular code tables, tokens and faults.
+  // A recipe lists the page's chunks and tokens in a plan, one function then
+  // writes the streams, and the page joins the loaded set as one more case
+  // with its decoded bytes, its status, the bytes decoded before its error
+  // and its count by the cycle model.
+
+  // Bits of one stream, first bit in bit 7 of each byte
+  function automatic void put_bits(input int stream, input logic [31:0] value, input int count);
+    logic [39:0] bits;
+    int          held;
+    bits = {32'd0, stream_acc[stream]};
+    held = stream_acc_bits[stream] + count;
+    bits = (bits << count) | 40'(value & 32'((33'd1 << count) - 33'd1));
+    while (held >= 8) begin
+      held = held - 8;
+      if (stream_bytes[stream] >= STREAM_BYTES) begin
+        fail("built stream longer than the bench holds");
+        return;
+      end
+      stream_data[stream][stream_bytes[stream]] = 8'(bits >> held);
+      stream_bytes[stream] = stream_bytes[stream] + 1;
+    end
+    stream_acc[stream] = 8'(bits & ((40'd1 << held) - 40'd1));
+    stream_acc_bits[stream] = held;
+  endfunction
+
+  // Codes: table 0 literals, table 1 tokens
+  function automatic void code_clear(input int table_index);
+    for (int s = 0; s < 256; s++) begin
+      code_length[table_index][s] = 0;
+    end
+  endfunction
+
+  // Canonical order (format document, section 3): shorter codes first, each
+  // length in ascending symbol value, codes counted up from all zeros
+  function automatic void code_finish(input int table_index);
+    int         kraft;
+    int         previous;
+    int         length;
+    logic [9:0] code;
+    kraft = 0;
+    code_listed[table_index] = 0;
+    for (int l = 1; l <= 10; l++) begin
+      code_count[table_index][l-1] = 0;
+      for (int s = 0; s < 256; s++) begin
+        if (code_length[table_index][s] == l) begin
+          code_list[table_index][code_listed[table_index]] = 8'(s);
+          code_listed[table_index] = code_listed[table_index] + 1;
+          code_count[table_index][l-1] = code_count[table_index][l-1] + 1;
+          kraft = kraft + (1 << (10 - l));
+        end
+      end
+    end
+    if (kraft != 1024) begin
+      fail($sformatf("built code %0d is not complete (Kraft sum %0d)", table_index, kraft));
+    end
+    code = 10'd0;
+    previous = 0;
+    for (int i = 0; i < code_listed[table_index]; i++) begin
+      length = code_length[table_index][code_list[table_index][i]];
+      if (i > 0) begin
+        code = (code + 10'd1) << (length - previous);
+      end
+      code_value[table_index][code_list[table_index][i]] = code;
+      previous = length;
+    end
+  endfunction
+
+  function automatic void put_code(input int stream, input int table_index, input int symbol);
+    if (code_length[table_index][symbol] == 0) begin
+      fail($sformatf("built page uses symbol %h outside code %0d", symbol, table_index));
+      return;
+    end
+    put_bits(stream, 32'(code_value[table_index][symbol]), code_length[table_index][symbol]);
+  endfunction
+
+  function automatic int random_literal();
+    return int'(code_list[0][random_below(code_listed[0])]);
+  endfunction
+
+  // A literal of the chunk: even ones on stream A, odd ones on stream B
+  function automatic void put_literal(input int symbol);
+    put_code(chunk_literals % 2, 0, symbol);
+    chunk_literals = chunk_literals + 1;
+    build_output[build_position % PAGE_BYTES] = 8'(symbol);
+    build_position = build_position + 1;
+    build_literal_total = build_literal_total + 1;
+  endfunction
+
+  // One token (format document, section 5). Its literals are drawn from the
+  // literal code and its match is copied. A token that is not applied is
+  // written to the stream and leaves the output alone.
+  function automatic void put_token(input int symbol, input int offset, input int run, input int length,
+                                    input logic apply);
+    int offset_class;
+    int run_class;
+    int match_class;
+    int step;
+    offset_class = symbol >> 4;
+    run_class    = (symbol >> 2) & 3;
+    match_class  = symbol & 3;
+    if (run_class != run_class_of(run) || match_class != match_class_of(length)
+        || (match_class != 0 && offset_class != offset_class_of(offset))) begin
+      fail($sformatf("built token %h does not hold offset %0d, run %0d and length %0d", symbol, offset, run, length));
+    end
+    put_code(2, 1, symbol);
+    if (match_class != 0) begin
+      put_bits(2, 32'(offset - (1 << offset_class)), offset_class);
+    end
+    put_bits(2, 32'(run - ((run_class == 3) ? 6 : 2)), (run_class == 3) ? 8 : ((run_class == 2) ? 2 : 0));
+    put_bits(2, 32'(length - ((match_class == 3) ? 24 : ((match_class == 2) ? 8 : 4))),
+             (match_class == 3) ? 10 : ((match_class == 2) ? 4 : ((match_class == 1) ? 2 : 0)));
+    build_tokens = build_tokens + 1;
+    if (!apply) begin
+      return;
+    end
+    for (int i = 0; i < run; i++) begin
+      put_literal(random_literal());
+    end
+    if (match_class != 0) begin
+      for (int i = 0; i < length; i++) begin
+        build_output[build_position] = build_output[build_position - offset];
+        build_position = build_position + 1;
+      end
+      step = (offset < 16) ? offset : 16;
+      build_pieces = build_pieces + (length + step - 1) / step;
+    end
+  endfunction
+
+  // Chunk header and segments. A stated length of 0 is the stream's own
+  // length, one above 0 is taken as it is, and one below 0 is added to the
+  // stream's own length, so that a fault can cut a stream short. Bytes past
+  // a stated length are zero.
+  function automatic void put_chunk(input int clen, input int stated_a, input int stated_b, input int stated_t);
+    int stated [3];
+    int extent;
+    stated[0] = stated_a;
+    stated[1] = stated_b;
+    stated[2] = stated_t;
+    for (int x = 0; x < 3; x++) begin
+      if (stream_acc_bits[x] != 0) begin
+        put_bits(x, 32'd0, 8 - stream_acc_bits[x]);
+      end
+      if (stated[x] <= 0) begin
+        stated[x] = stream_bytes[x] + stated[x];
+      end
+    end
+    if (build_size + 64 + 3 * (STREAM_BYTES + 64) > BUILD_BYTES) begin
+      fail("built page longer than the bench holds");
+      return;
+    end
+    for (int i = 0; i < 64; i++) begin
+      build_bytes[build_size + i] = 8'd0;
+    end
+    for (int b = 0; b < 4; b++) begin
+      build_bytes[build_size + b]      = 8'(clen >> (8 * b));
+      build_bytes[build_size + 4 + b]  = 8'(stated[0] >> (8 * b));
+      build_bytes[build_size + 8 + b]  = 8'(stated[1] >> (8 * b));
+      build_bytes[build_size + 12 + b] = 8'(stated[2] >> (8 * b));
+    end
+    build_size = build_size + 64;
+    for (int x = 0; x < 3; x++) begin
+      extent = int'(round_up_64(40'(stated[x])));
+      for (int i = 0; i < extent; i++) begin
+        build_bytes[build_size + i] = (i < stated[x] && i < stream_bytes[x]) ? stream_data[x][i] : 8'd0;
+      end
+      build_size = build_size + extent;
+    end
+    build_chunks = build_chunks + 1;
+  endfunction
+
+  // Plan of a page
+  localparam int PLAN_CHUNK   = 0;
+  localparam int PLAN_TOKEN   = 1;
+  localparam int PLAN_LITERAL = 2;
+  localparam int PLAN_END     = 3;
+  localparam int PLAN_SOURCE  = 4;
+
+  typedef struct packed {
+    logic [2:0]  kind;
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    logic        apply;
+  } plan_step_t;
+
+  plan_step_t plan [$];
+  int         plan_position;
+  int         plan_chunk_base;
+
+  function automatic void plan_clear();
+    plan.delete();
+    plan_position = 0;
+    plan_chunk_base = 0;
+  endfunction
+
+  function automatic void plan_add(input int kind, input int a, input int b, input int c, input int d,
+                                   input logic apply);
+    plan_step_t item;
+    item.kind  = 3'(kind);
+    item.a     = 32'(a);
+    item.b     = 32'(b);
+    item.c     = 32'(c);
+    item.d     = 32'(d);
+    item.apply = apply;
+    plan.push_back(item);
+  endfunction
+
+  function automatic void plan_chunk();
+    plan_chunk_base = plan_position;
+    plan_add(PLAN_CHUNK, 0, 0, 0, 0, 1'b1);
+  endfunction
+
+  function automatic void plan_token(input int symbol, input int offset, input int run, input int length,
+                                     input logic apply);
+    plan_add(PLAN_TOKEN, symbol, offset, run, length, apply);
+    if (apply) begin
+      plan_position = plan_position + run + ((symbol & 3) != 0 ? length : 0);
+    end
+  endfunction
+
+  function automatic void plan_literal(input int symbol);
+    plan_add(PLAN_LITERAL, symbol, 0, 0, 0, 1'b1);
+    plan_position = plan_position + 1;
+  endfunction
+
+  function automatic void plan_end(input int clen, input int stated_a, input int stated_b, input int stated_t);
+    plan_add(PLAN_END, clen, stated_a, stated_b, stated_t, 1'b1);
+  endfunction
+
+  // Token classes
+  function automatic int run_class_of(input int run);
+    if (run <= 1) begin
+      return run;
+    end else if (run <= 5) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  function automatic int match_class_of(input int length);
+    if (length == 0) begin
+      return 0;
+    end else if (length <= 7) begin
+      return 1;
+    end else if (length <= 23) begin
+      return 2;
+    end
+    return 3;
+  endfunction
+
+  function automatic int offset_class_of(input int offset);
+    int oc;
+    oc = 0;
+    while ((2 << oc) <= offset) begin
+      oc = oc + 1;
+    end
+    return oc;
+  endfunction
+
+  function automatic void plan_sequence(input int offset, input int run, input int length);
+    int symbol;
+    symbol = run_class_of(run) << 2;
+    if (length != 0) begin
+      symbol = symbol | (offset_class_of(offset) << 4) | match_class_of(length);
+    end
+    plan_token(symbol, offset, run, length, 1'b1);
+  endfunction
+
+  // Matches at one offset up to a page position
+  function automatic void plan_copies_at(input int target, input int offset);
+    int length;
+    while (plan_position < target) begin
+      length = target - plan_position;
+      if (length > 1047) begin
+        length = (length - 1047 >= 24) ? 1047 : length - 24;
+      end
+      plan_token((offset_class_of(offset) << 4) | 3, offset, 0, length, 1'b1);
+    end
+  endfunction
+
+  function automatic void plan_copies(input int target);
+    plan_copies_at(target, 16);
+  endfunction
+
+  // Chunk of pseudo-random tokens up to its length, in the mixed token
+  // code. Matches reach back 16 to 31 bytes, or 2 to 15 bytes.
+  function automatic void plan_random_chunk(input int clen);
+    int left;
+    int pick;
+    int run;
+    int length;
+    int offset;
+    plan_chunk();
+    left = clen;
+    while (left > 0) begin
+      pick = random_below(100);
+      run = 0;
+      length = 0;
+      offset = 16 + random_below(16);
+      if (plan_position < 32) begin
+        run = (left < 32) ? left : 32;
+      end else if (pick < 35 && left >= 24) begin
+        length = random_range(24, (left < 1047) ? left : 1047);
+      end else if (pick < 45 && left >= 6) begin
+        run = random_range(6, (left < 40) ? left : 40);
+      end else if (pick < 55 && left >= 8) begin
+        run = 1;
+        length = random_range(4, 7);
+      end else if (pick < 65 && left >= 29) begin
+        run = random_range(2, 5);
+        length = random_range(24, (left - run < 200) ? left - run : 200);
+      end else if (pick < 70) begin
+        plan_token(8'hE4, 0, 1, 0, 1'b1);
+        left = left - 1;
+        continue;
+      end else if (pick < 75) begin
+        plan_token(8'hF4, 0, 1, 0, 1'b1);
+        left = left - 1;
+        continue;
+      end else if (pick < 80) begin
+        plan_token(8'h00, 0, 0, 0, 1'b1);
+        continue;
+      end else if (pick < 92 && left >= 24) begin
+        offset = random_range(2, 15);
+        length = random_range(24, (left < 64) ? left : 64);
+      end else begin
+        run = 1;
+      end
+      plan_sequence(offset, run, length);
+      left = left - run - length;
+    end
+    plan_end(clen, 0, 0, 0);
+  endfunction
+
+  // A chunk of literals and copies only, around a fault
+  function automatic void plan_plain_chunk(input int clen);
+    plan_chunk();
+    if (plan_position == 0) begin
+      plan_token(8'h0C, 0, 32, 0, 1'b1);
+    end
+    plan_copies(plan_chunk_base + clen);
+    plan_end(clen, 0, 0, 0);
+  endfunction
+
+  // Writes the planned page and adds it to the loaded set. A good page keeps
+  // its output, an error page the bytes decoded before its error (prefix).
+  // A source length of 0 is the page's own.
+  function automatic void write_page(input int status, input int prefix, input int length, output int case_index);
+    int         chunks;
+    int         model_output;
+    int         model_token;
+    plan_step_t item;
+    logic [255:0] word;
+    for (int i = 0; i < 64; i++) begin
+      build_bytes[i] = 8'd0;
+    end
+    build_size = 64;
+    build_position = 0;
+    build_chunks = 0;
+    build_tokens = 0;
+    build_pieces = 0;
+    build_literal_total = 0;
+    chunks = 0;
+    for (int i = 0; i < plan.size(); i++) begin
+      item = plan[i];
+      case (int'(item.kind))
+        PLAN_CHUNK: begin
+          for (int x = 0; x < 3; x++) begin
+            stream_bytes[x] = 0;
+            stream_acc[x] = 8'd0;
+            stream_acc_bits[x] = 0;
+          end
+          chunk_literals = 0;
+          for (int t = 0; t < 2; t++) begin
+            for (int l = 0; l < 10; l++) begin
+              put_bits(2 * t, 32'(code_count[t][l]), 8);
+            end
+            for (int k = 0; k < code_listed[t]; k++) begin
+              put_bits(2 * t, 32'(code_list[t][k]), 8);
+            end
+          end
+        end
+        PLAN_TOKEN: begin
+          put_token(int'(item.a), int'(item.b), int'(item.c), int'(item.d), item.apply);
+        end
+        PLAN_LITERAL: begin
+          put_literal(int'(item.a));
+        end
+        PLAN_END: begin
+          put_chunk(int'(item.a), int'(item.b), int'(item.c), int'(item.d));
+          chunks = chunks + 1;
+        end
+        default: begin
+          length = build_size;
+        end
+      endcase
+    end
+
+    // Page header
+    build_bytes[0] = 8'h44;
+    build_bytes[1] = 8'h43;
+    build_bytes[2] = 8'h4D;
+    build_bytes[3] = 8'h50;
+    build_bytes[4] = 8'(chunks);
+    build_bytes[10] = 8'h01;
+
+    // Case entry
+    case_index = case_count;
+    if (case_count >= MAX_CASES || built_source_next + (build_size + 31) / 32 + 2 > SOURCE_WORDS
+        || built_expect_next + PAGE_BEATS > EXPECT_WORDS) begin
+      fail("more built pages than the bench holds");
+      end_run();
+      return;
+    end
+    for (int w = 0; w < (build_size + 31) / 32; w++) begin
+      for (int b = 0; b < 32; b++) begin
+        word[8*b +: 8] = (32*w + b < build_size) ? build_bytes[32*w + b] : 8'd0;
+      end
+      source_mem[built_source_next + w] = word;
+    end
+    for (int w = 0; w < PAGE_BEATS; w++) begin
+      for (int b = 0; b < 32; b++) begin
+        word[8*b +: 8] = (32*w + b < build_position) ? build_output[32*w + b] : 8'd0;
+      end
+      expect_mem[built_expect_next + w] = word;
+    end
+    model_output = build_literal_total + build_pieces + MODEL_BUILD * build_chunks + MODEL_PAGE_START;
+    model_token  = 2 * build_tokens + MODEL_BUILD * build_chunks;
+    case_src[case_index]    = 32'(built_source_next * 32);
+    case_len[case_index]    = 32'((length > 0) ? length : build_size);
+    case_status[case_index] = status;
+    case_expect[case_index] = 32'(built_expect_next);
+    case_cycles[case_index] = (status == STATUS_OK) ? ((model_output > model_token) ? model_output : model_token) : 0;
+    case_prefix[case_index] = (status == STATUS_OK) ? -1 : prefix;
+    built_source_next = built_source_next + 2 * ((build_size + 63) / 64);
+    built_expect_next = built_expect_next + PAGE_BEATS;
+    case_count = case_count + 1;
   endfunction
 
   // ==========================================================================
@@ -954,6 +1440,7 @@ module dcmp_tb;
     int          page;
     int          other;
     int          beat;
+    int          prefix;
     logic [39:0] expected_address;
     logic [255:0] expected_data;
     fill_beats[port] = fill_beats[port] + 1;
@@ -990,7 +1477,11 @@ module dcmp_tb;
     end
 
     // Data beat
+    // Data before an error is the page's own output (format document,
+    // section 6), so a good page read with an error keeps its expected
+    // data, and a built error page sends no byte from its error onwards.
     beat = page_beats[page];
+    prefix = case_prefix[page_case[page]];
     expected_address = page_dst[page] + 40'(32 * beat);
     if (beat >= PAGE_BEATS) begin
       fail($sformatf("page %0d: data beat at %h after its 2,048 beats", page, address));
@@ -999,7 +1490,11 @@ module dcmp_tb;
     if (address != expected_address) begin
       fail($sformatf("page %0d: data beat %0d at %h, expected %h", page, beat, address, expected_address));
     end
-    if (page_expect_status[page] == STATUS_OK) begin
+    if (page_expect_status[page] != STATUS_OK && prefix >= 0 && 32 * (beat + 1) > prefix) begin
+      fail($sformatf("page %0d (case %s/%0d, lane %0d) sent data beat %0d, beyond the %0d bytes decoded before its error",
+                     page, case_set, page_case[page], page_lane[page], beat, prefix));
+    end
+    if (case_status[page_case[page]] == STATUS_OK || prefix >= 0) begin
       expected_data = expect_mem[int'(case_expect[page_case[page]]) + beat];
       if (data != expected_data) begin
         page_mismatches[page] = page_mismatches[page] + 1;
@@ -2086,7 +2581,8 @@ module dcmp_tb;
     start_with_reset();
     write_irq_enable(32'h3);
 
-    // Reset in mid traffic with descriptors still offered
+    // Reset in mid traffic with descriptors still offered, once a good and
+    // an error page have ended, so that the reset has counters to clear
     for (int i = 0; i < LANES * LANE_SLOTS + QUEUE_DEPTH + 6; i++) begin
       if (i % 3 == 0) begin
         submit(quick_error(i), random_below(2));
@@ -2095,7 +2591,7 @@ module dcmp_tb;
       end
     end
     beats_before = fill_beats[0] + fill_beats[1];
-    while (fill_beats[0] + fill_beats[1] - beats_before < 300) begin
+    while (fill_beats[0] + fill_beats[1] - beats_before < 300 || pages_ok_count == 0 || pages_err_count == 0) begin
       @(negedge clk_core);
     end
     if (live_count == 0) begin
@@ -2516,6 +3012,412 @@ module dcmp_tb;
     check_registers("min_reset: after the sweeps");
   endtask
 
+  // ==========================================================================
+  // Built pages
+  // ==========================================================================
+
+  // Literal code of lengths 1, 2 and 3
+  function automatic void literal_code_short();
+    code_clear(0);
+    code_length[0][8'h41] = 1;
+    code_length[0][8'h42] = 2;
+    code_length[0][8'h43] = 3;
+    code_length[0][8'h44] = 3;
+    code_finish(0);
+  endfunction
+
+  // Token code with no code of 6 bits, two of 7 bits and four of 8 bits, and
+  // tokens without a match in offset classes 14 and 15
+  function automatic void token_code_mixed();
+    code_clear(1);
+    code_length[1][8'h43] = 1;
+    code_length[1][8'h0C] = 2;
+    code_length[1][8'h45] = 3;
+    code_length[1][8'h4B] = 4;
+    code_length[1][8'h04] = 5;
+    code_length[1][8'hE4] = 7;
+    code_length[1][8'hF4] = 7;
+    code_length[1][8'h00] = 8;
+    code_length[1][8'h13] = 8;
+    code_length[1][8'h23] = 8;
+    code_length[1][8'h33] = 8;
+    code_finish(1);
+  endfunction
+
+  // Token code of the fault pages, with far offsets and offset class 15
+  function automatic void token_code_faults();
+    code_clear(1);
+    code_length[1][8'h43] = 1;
+    code_length[1][8'h0C] = 2;
+    code_length[1][8'h04] = 5;
+    code_length[1][8'h45] = 5;
+    code_length[1][8'h4B] = 5;
+    code_length[1][8'h52] = 5;
+    code_length[1][8'h63] = 5;
+    code_length[1][8'h93] = 5;
+    code_length[1][8'hE3] = 5;
+    code_length[1][8'hF3] = 5;
+    code_finish(1);
+  endfunction
+
+  // Built page kinds
+  localparam int BUILT_TWO_CHUNKS = 0;
+  localparam int BUILT_DENSE      = 1;
+  localparam int BUILT_FAULT      = 2;
+  localparam int BUILT_FAR        = 3;
+  localparam int FAULT_PAGES      = 8;
+
+  // Plans a page and writes it. The variant is the fault of a fault page
+  // and the number of chunks of a page of far copies. Each fault page holds
+  // one fault, and its error position is the number of bytes decoded before
+  // the faulty token or literal.
+  function automatic void make_page(input int kind, input int variant, output int case_index, output string name);
+    int status;
+    int prefix;
+    literal_code_short();
+    plan_clear();
+    status = STATUS_OK;
+    prefix = -1;
+    name = "";
+    if (kind == BUILT_TWO_CHUNKS) begin
+      token_code_mixed();
+      name = "two chunks";
+      plan_random_chunk(32768);
+      plan_random_chunk(32768);
+    end else if (kind == BUILT_FAR) begin
+      // Copies from 72 bytes back in equal chunks, so that pages of the
+      // same bytes in different numbers of chunks differ by their builds
+      token_code_faults();
+      name = $sformatf("far copies in %0d chunks", variant);
+      for (int c = 0; c < variant; c++) begin
+        plan_chunk();
+        if (c == 0) begin
+          plan_token(8'h0C, 0, 128, 0, 1'b1);
+        end
+        plan_copies_at((PAGE_BYTES / variant) * (c + 1), 72);
+        plan_end(PAGE_BYTES / variant, 0, 0, 0);
+      end
+    end else if (kind == BUILT_DENSE) begin
+      // The first chunk is dense in tokens, so that a long read latency
+      // starves the token stream
+      token_code_faults();
+      name = "dense tokens";
+      plan_chunk();
+      plan_token(8'h0C, 0, 64, 0, 1'b1);
+      while (plan_position < 12000) begin
+        plan_token(8'h52, 32 + random_below(32), 0, random_range(8, 23), 1'b1);
+      end
+      plan_copies(32768);
+      plan_end(32768, 0, 0, 0);
+      plan_plain_chunk(32768);
+    end else begin
+      token_code_faults();
+      case (variant)
+        0: begin
+          // Found at the end of an odd line, the second of a beat, after
+          // literals that leave the lane its line credits
+          name = "offset before the page start";
+          plan_chunk();
+          plan_token(8'h0C, 0, 32, 0, 1'b1);
+          plan_copies(320);
+          plan_token(8'h0C, 0, 31, 0, 1'b1);
+          prefix = plan_position;
+          plan_token(8'h93, 512, 0, 24, 1'b0);
+          plan_end(32768, 0, 0, 0);
+          plan_plain_chunk(32768);
+          status = STATUS_BAD_OFFSET;
+        end
+        1: begin
+          name = "offset over 16,384";
+          plan_chunk();
+          plan_token(8'h0C, 0, 32, 0, 1'b1);
+          plan_copies(20000);
+          prefix = plan_position;
+          plan_token(8'hE3, 16389, 0, 24, 1'b0);
+          plan_end(32768, 0, 0, 0);
+          plan_plain_chunk(32768);
+          status = STATUS_BAD_OFFSET;
+        end
+        2: begin
+          // The last literal of stream B is the first bit past its stated
+          // length of 3 bytes, and only copies follow
+          name = "literal past the end of stream B";
+          plan_chunk();
+          plan_token(8'h0C, 0, 18, 0, 1'b0);
+          for (int k = 0; k < 18; k++) begin
+            plan_literal((k % 2 == 0) ? random_literal() : ((k == 17) ? 8'h41 : 8'h44));
+          end
+          prefix = 17;
+          plan_copies(32768);
+          plan_end(32768, 0, -1, 0);
+          plan_plain_chunk(32768);
+          status = STATUS_OVERRUN;
+        end
+        3: begin
+          name = "literal code counts past the end of stream A";
+          plan_chunk();
+          plan_token(8'h0C, 0, 32, 0, 1'b1);
+          plan_copies(32768);
+          plan_end(32768, 9, 0, 0);
+          plan_plain_chunk(32768);
+          prefix = 0;
+          status = STATUS_OVERRUN;
+        end
+        4: begin
+          name = "token code symbols past the end of the token stream";
+          plan_plain_chunk(32768);
+          prefix = plan_position;
+          plan_chunk();
+          plan_copies(65536);
+          plan_end(32768, 0, 0, 10 + code_listed[1] - 1);
+          status = STATUS_OVERRUN;
+        end
+        5: begin
+          // Offset class 15 holds offsets from 32,768
+          name = "offset class 15 with a match";
+          plan_chunk();
+          plan_token(8'h0C, 0, 31, 0, 1'b1);
+          prefix = plan_position;
+          plan_token(8'hF3, 32768, 0, 24, 1'b0);
+          plan_end(32768, 0, 0, 0);
+          plan_plain_chunk(32768);
+          status = STATUS_BAD_OFFSET;
+        end
+        6: begin
+          name = "token passing the length of the last chunk";
+          plan_plain_chunk(32768);
+          plan_chunk();
+          plan_copies(65500);
+          plan_token(8'h0C, 0, 28, 0, 1'b1);
+          prefix = plan_position;
+          plan_token(8'h43, 16, 0, 24, 1'b0);
+          plan_end(32768, 0, 0, 0);
+          status = STATUS_LEN_MISMATCH;
+        end
+        default: begin
+          // The source length ends where the second chunk header starts
+          name = "chunk header past the source length";
+          plan_plain_chunk(32768);
+          prefix = plan_position;
+          plan_add(PLAN_SOURCE, 0, 0, 0, 0, 1'b1);
+          plan_plain_chunk(32768);
+          status = STATUS_OVERRUN;
+        end
+      endcase
+    end
+    write_page(status, prefix, 0, case_index);
+  endfunction
+
+  // Each chunk costs one table build (specification, sections 2.3 and
+  // 2.9), 260 cycles, with a quarter more for the flush between chunks. The
+  // cost is found per lane from two pages of the same bytes in 2 and in
+  // FAR_CHUNKS chunks.
+  localparam int FAR_CHUNKS = 16;
+
+  task automatic check_chunk_cost(input int first_two, input int first_many, input string phase);
+    int     few;
+    int     many;
+    longint cost;
+    for (int i = 0; i < LANES; i++) begin
+      few = first_two + i;
+      many = first_many;
+      while (many < first_many + LANES && page_lane[many] != page_lane[few]) begin
+        many = many + 1;
+      end
+      if (many == first_many + LANES || page_state[few] != STATE_DONE || page_state[many] != STATE_DONE) begin
+        fail($sformatf("%s: lane %0d has no pair of pages to compare", phase, page_lane[few]));
+        continue;
+      end
+      cost = ((page_done_cycle[many] - page_first_ar_cycle[many]) - (page_done_cycle[few] - page_first_ar_cycle[few]))
+             / (FAR_CHUNKS - 2);
+      note($sformatf("%s: lane %0d takes %0d cycles a chunk", phase, page_lane[few], cost));
+      if (cost > longint'(MODEL_BUILD) * 5 / 4) begin
+        fail($sformatf("%s: lane %0d takes %0d cycles a chunk, over %0d", phase, page_lane[few], cost,
+                       MODEL_BUILD * 5 / 4));
+      end
+    end
+  endtask
+
+  // A page given to a lane behind another has its header read before the
+  // page ahead of it has ended (specification, section 2.2). A page accepted
+  // as the one ahead ends may reach its lane only then, and is not judged.
+  task automatic check_prefetch(input int first, input int last, input string phase);
+    int page;
+    for (int other = first; other < last; other++) begin
+      page = page_next_on_lane[other];
+      if (page < first || page >= last || page_accept_cycle[page] + 400 > page_done_cycle[other]) begin
+        continue;
+      end
+      note($sformatf("%s: page %0d on lane %0d read its header %0d cycles before page %0d ahead of it ended",
+                     phase, page, page_lane[page], page_done_cycle[other] - page_first_ar_cycle[page], other));
+      if (page_first_ar_cycle[page] + 100 > page_done_cycle[other]) begin
+        fail($sformatf("%s: page %0d on lane %0d read its header in cycle %0d, too late for page %0d ahead of it, which ended in cycle %0d",
+                       phase, page, page_lane[page], page_first_ar_cycle[page], other, page_done_cycle[other]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // lanes: built pages on every lane, header prefetch, table build time
+  // ==========================================================================
+
+  task automatic test_lanes();
+    int    pages [4];
+    int    built;
+    string name;
+    int    first;
+    int    first_two;
+    load_cases("errors");
+    prepare_lists();
+    require_lists("lanes");
+    set_fabric(READ_LATENCY, READ_LATENCY, 100, 0);
+    set_fill(0, 0, 100, 0, 0);
+    set_fill(1, 0, 100, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      make_page((i < 2) ? BUILT_TWO_CHUNKS : BUILT_FAR, (i == 2) ? 2 : FAR_CHUNKS, built, name);
+      pages[i] = built;
+    end
+    start_with_reset();
+    write_ctrl(CTRL_RESET | 32'h2);
+    write_irq_enable(32'h1);
+
+    // Three pages a lane: the first on each idle lane, the second behind
+    // it, and the third given to each lane as its first page ends, so that
+    // both page slots of every lane hold a page queued behind another
+    first = page_count;
+    for (int i = 0; i < 3 * LANES; i++) begin
+      submit(pages[i % 2], i % 2);
+    end
+    wait_idle("lanes: three pages a lane");
+    check_distinct_lanes(first, "lanes: first pages");
+    check_distinct_lanes(first + LANES, "lanes: second pages");
+    check_prefetch(first, page_count, "lanes: three pages a lane");
+
+    // The same bytes in 2 and in 16 chunks on every lane
+    first_two = page_count;
+    for (int i = 0; i < LANES; i++) begin
+      submit(pages[2], i % 2);
+    end
+    wait_idle("lanes: far copies in two chunks");
+    first = page_count;
+    for (int i = 0; i < LANES; i++) begin
+      submit(pages[3], i % 2);
+    end
+    wait_idle("lanes: far copies in 16 chunks");
+    check_distinct_lanes(first_two, "lanes: far copies in two chunks");
+    check_distinct_lanes(first, "lanes: far copies in 16 chunks");
+    check_chunk_cost(first_two, first, "lanes: table builds");
+    check_registers("lanes");
+  endtask
+
+  // ==========================================================================
+  // faults: built fault pages on every lane, read errors, long latency
+  // ==========================================================================
+
+  task automatic test_faults();
+    int    fault_case [FAULT_PAGES];
+    string fault_name [FAULT_PAGES];
+    int    good;
+    int    dense;
+    int    far;
+    int    built;
+    string name;
+    int    first;
+    int    lane;
+    load_cases("errors");
+    prepare_lists();
+    require_lists("faults");
+    for (int f = 0; f < FAULT_PAGES + 3; f++) begin
+      make_page((f < FAULT_PAGES) ? BUILT_FAULT : ((f == FAULT_PAGES) ? BUILT_TWO_CHUNKS
+                                                   : ((f == FAULT_PAGES + 1) ? BUILT_DENSE : BUILT_FAR)),
+                (f < FAULT_PAGES) ? f : FAR_CHUNKS, built, name);
+      if (f < FAULT_PAGES) begin
+        fault_case[f] = built;
+        fault_name[f] = name;
+      end else if (f == FAULT_PAGES) begin
+        good = built;
+      end else if (f == FAULT_PAGES + 1) begin
+        dense = built;
+      end else begin
+        far = built;
+      end
+    end
+    set_fabric(1, 96, 85, 10);
+    set_fill(0, 0, 100, 0, 0);
+    set_fill(1, 0, 100, 0, 0);
+    start_with_reset();
+    write_irq_enable(32'h3);
+    if (seed > 1) begin
+      write_ctrl(CTRL_RESET | 32'h2);
+    end
+
+    // Each fault on every lane, with the fill ports ready so that a lane
+    // meets its fault holding line credits
+    for (int f = 0; f < FAULT_PAGES; f++) begin
+      first = page_count;
+      for (int i = 0; i < LANES; i++) begin
+        submit(fault_case[f], i % 2);
+      end
+      wait_idle($sformatf("faults: %s", fault_name[f]));
+      check_distinct_lanes(first, $sformatf("faults: %s", fault_name[f]));
+    end
+
+    // Read error on the header of a page queued behind another on its lane
+    set_fill(0, 1, 80, 0, 0);
+    set_fill(1, 2, 0, 10, 200);
+    lane = random_below(LANES);
+    write_ctrl({16'd0, 8'(1 << lane), 8'h01});
+    submit(good, 0);
+    submit_page(good, 1, 0, random_below(2));
+    submit(good, 0);
+    wait_idle("faults: read error on a queued page's header");
+    write_ctrl(CTRL_RESET);
+
+    // Read error on a later chunk header, which a read latency longer than
+    // a table build delivers while the chunk before it decodes
+    set_fabric(300, 300, 100, 0);
+    submit_page(far, 0, 0, 2 * (3 + random_below(8)));
+    wait_idle("faults: read error in mid page");
+
+    // Read latency far beyond the buffers' reach
+    set_fabric(250, 350, 100, 0);
+    submit(dense, 0);
+    submit(dense, 1);
+    wait_idle("faults: long read latency");
+    set_fabric(1, 96, 85, 10);
+
+    // One error page alone, so that LAST_ERROR names its lane
+    submit(quick_error(seed), 1);
+    wait_idle("faults: last page");
+    check_registers("faults");
+  endtask
+
+  // ==========================================================================
+  // read_errors: read errors at any beat of a page
+  // ==========================================================================
+
+  // A read error may arrive while the page decodes any of its streams, and
+  // ends the page with BUS_ERROR and its data correct up to that point
+  task automatic test_read_errors();
+    load_cases("errors");
+    prepare_lists();
+    require_lists("read_errors");
+    set_fabric(1, 64, 90, 5);
+    set_fill(0, 1, 85, 0, 0);
+    set_fill(1, 1, 85, 0, 0);
+    start_with_reset();
+    write_irq_enable(32'h3);
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < LANES; i++) begin
+        submit_page(quick_good(i + round), i % 2, 1 + (i + round) % 3, 10 + random_below(40));
+      end
+      wait_idle($sformatf("read_errors: round %0d", round));
+    end
+    submit(quick_error(seed), 1);
+    wait_idle("read_errors: last page");
+    check_registers("read_errors");
+  endtask
+
   // No descriptor lost: every page ended, or was aborted by a core reset
   task automatic check_every_page();
     for (int page = 0; page < page_count; page++) begin
@@ -2534,6 +3436,9 @@ module dcmp_tb;
       "core_reset":   test_core_reset();
       "apb":          test_apb();
       "min_reset":    test_min_reset();
+      "lanes":        test_lanes();
+      "faults":       test_faults();
+      "read_errors":  test_read_errors();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
