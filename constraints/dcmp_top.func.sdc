@@ -41,6 +41,12 @@ set_load 5 [all_outputs]
 set_load 3 [get_ports {fill0_* fill1_*} -filter "direction == output"]
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+
+source [file join [file dirname [info script]] dcmp_top.unread.sdc]
+
+# ============================================================================
 # clk_core ports
 # ============================================================================
 
@@ -48,11 +54,14 @@ set core_outside [at_mean_arrival clk_core]
 
 # AXI4 read manager and page descriptors, far fabric
 set far_budget   610
-set far_inputs   [get_ports {m_axi_* desc_*} -filter "direction == input"]
+set far_unread   [unread_inputs [get_ports {m_axi_* desc_*} -filter "direction == input"]]
+set far_inputs   [read_inputs [get_ports {m_axi_* desc_*} -filter "direction == input"]]
 set far_outputs  [get_ports {m_axi_* desc_*} -filter "direction == output"]
 
 set_input_delay  {*}$core_outside -max $far_budget $far_inputs
 set_input_delay  {*}$core_outside -min 0           $far_inputs
+set_input_delay  -clock clk_core  -max $far_budget $far_unread
+set_input_delay  -clock clk_core  -min 0           $far_unread
 set_output_delay {*}$core_outside -max $far_budget $far_outputs
 set_output_delay {*}$core_outside -min 0           $far_outputs
 
@@ -68,11 +77,21 @@ set_output_delay {*}$core_outside -min 0            $fill_outputs
 
 # Scan
 # scan_in reaches only scan inputs, which scan_en holds off in this mode, so
-# it takes the budget of its neighbours on the west edge.
-set_input_delay  {*}$core_outside -max $far_budget [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0           [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $far_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0           [get_ports scan_out*]
+# it takes the budget of its neighbours on the west edge. Each chain's ports
+# take the clock of its flip-flops, as in shift mode: the last chain holds
+# the pclk flip-flops and the others the clk_core ones.
+set scan_last [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < $scan_last} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+
+set_input_delay  {*}$core_outside -max $far_budget [get_ports $core_scan_in]
+set_input_delay  {*}$core_outside -min 0           [get_ports $core_scan_in]
+set_output_delay {*}$core_outside -max $far_budget [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -min 0           [get_ports $core_scan_out]
 
 # scan_out carries no data while scan_en is low, and the chains are timed
 # in shift mode.
@@ -86,13 +105,25 @@ set apb_outside [at_mean_arrival pclk]
 
 # APB
 set apb_budget  5000
-set apb_inputs  [get_ports {apb_*} -filter "direction == input"]
+set apb_unread  [unread_inputs [get_ports {apb_*} -filter "direction == input"]]
+set apb_inputs  [read_inputs [get_ports {apb_*} -filter "direction == input"]]
 set apb_outputs [get_ports {apb_* irq} -filter "direction == output"]
 
 set_input_delay  {*}$apb_outside -max $apb_budget $apb_inputs
 set_input_delay  {*}$apb_outside -min 0           $apb_inputs
+set_input_delay  -clock pclk     -max $apb_budget $apb_unread
+set_input_delay  -clock pclk     -min 0           $apb_unread
 set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0           $apb_outputs
+
+# Scan chain of the pclk flip-flops
+set apb_scan_in  [get_ports "scan_in\[$scan_last\]"]
+set apb_scan_out [get_ports "scan_out\[$scan_last\]"]
+
+set_input_delay  {*}$apb_outside -max $far_budget $apb_scan_in
+set_input_delay  {*}$apb_outside -min 0           $apb_scan_in
+set_output_delay {*}$apb_outside -max $far_budget $apb_scan_out
+set_output_delay {*}$apb_outside -min 0           $apb_scan_out
 
 # ============================================================================
 # Resets and clock-domain crossings
@@ -104,8 +135,6 @@ set_output_delay {*}$apb_outside -min 0           $apb_outputs
 # pin and get no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n presetn}]
 set_false_path -hold -from [get_ports {rst_core_n presetn}]
-
-
 
 # Crossings
 source [file join [file dirname [info script]] dcmp_top.crossings.sdc]

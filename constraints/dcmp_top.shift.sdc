@@ -45,6 +45,12 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+
+source [file join [file dirname [info script]] dcmp_top.unread.sdc]
+
+# ============================================================================
 # Ports
 # ============================================================================
 
@@ -62,20 +68,28 @@ for {set chain 0} {$chain < $scan_last} {incr chain} {
 set apb_chain [list "scan_in\[$scan_last\]" "scan_out\[$scan_last\]"]
 
 # clk_core ports
-set core_inputs  [get_ports [concat {m_axi_* desc_* fill0_* fill1_* scan_en scan_mode} $core_chains] -filter "direction == input"]
+set core_ports   [get_ports [concat {m_axi_* desc_* fill0_* fill1_* scan_en scan_mode} $core_chains] -filter "direction == input"]
+set core_inputs  [read_inputs $core_ports]
+set core_unread  [unread_inputs $core_ports]
 set core_outputs [get_ports [concat {m_axi_* desc_* fill0_* fill1_*} $core_chains] -filter "direction == output"]
 
 set_input_delay  {*}$core_outside -max $shift_budget $core_inputs
 set_input_delay  {*}$core_outside -min 0             $core_inputs
+set_input_delay  -clock clk_core  -max $shift_budget $core_unread
+set_input_delay  -clock clk_core  -min 0             $core_unread
 set_output_delay {*}$core_outside -max $shift_budget $core_outputs
 set_output_delay {*}$core_outside -min 0             $core_outputs
 
 # pclk ports
-set apb_inputs  [get_ports [concat {apb_*} $apb_chain] -filter "direction == input"]
+set apb_ports   [get_ports [concat {apb_*} $apb_chain] -filter "direction == input"]
+set apb_inputs  [read_inputs $apb_ports]
+set apb_unread  [unread_inputs $apb_ports]
 set apb_outputs [get_ports [concat {apb_* irq} $apb_chain] -filter "direction == output"]
 
 set_input_delay  {*}$apb_outside -max $shift_budget $apb_inputs
 set_input_delay  {*}$apb_outside -min 0             $apb_inputs
+set_input_delay  -clock pclk     -max $shift_budget $apb_unread
+set_input_delay  -clock pclk     -min 0             $apb_unread
 set_output_delay {*}$apb_outside -max $shift_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0             $apb_outputs
 

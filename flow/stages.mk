@@ -80,7 +80,7 @@ $(eval $(call pnr_stage,top,scan_stitch,flow/common/scan_stitch.tcl,$(TOP_FLOW)/
 
 # The top's placement adds the repair buffers that stand in a strip to it,
 # ahead of legal placement
-$(eval $(call pnr_stage,top,place,$(TOP_FLOW)/place.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/scan_stitch.odb,top-scan_stitch))
+$(eval $(call pnr_stage,top,place,$(TOP_FLOW)/place.tcl,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/steps.tcl $(BUILD)/dcmp_top/scan_stitch.odb,top-scan_stitch))
 
 # The floorplan check's negative run on the top moves the clock pin off the
 # spine and turns one lane of the north row, and passes only if the check
@@ -90,13 +90,15 @@ check-floorplan-negative-top: top-place
 	$(PYTHON) scripts/check_floorplan.py --level dcmp_top --lef $(LANE_LEF) --negative
 
 # Clock tree and timing repair, then global and detailed routing with fill,
-# by the lane's stages on the top's settings. The tree reads the lane's
-# slow and fast models, whose clock tree paths it balances against the top's
-# own flip-flops.
+# by the lane's stages on the top's settings and steps (legal placement off
+# the lane rows, the clock trunk). The tree reads the lane's slow and fast
+# models, whose clock tree paths it balances against the top's own
+# flip-flops.
 TOP_LANE_CORNER_VIEWS := $(LANE_VIEWS)/dcmp_lane_SS.lib $(LANE_VIEWS)/dcmp_lane_FF.lib
+TOP_STEPS             := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/steps.tcl
 
-$(eval $(call pnr_stage,top,cts,flow/common/cts.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/place.odb $(TOP_LANE_CORNER_VIEWS),top-place lane-model-FF))
-$(eval $(call pnr_stage,top,route,flow/common/route.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/cts.odb,top-cts))
+$(eval $(call pnr_stage,top,cts,flow/common/cts.tcl,$(TOP_STEPS) $(BUILD)/dcmp_top/place.odb $(TOP_LANE_CORNER_VIEWS),top-place lane-model-FF))
+$(eval $(call pnr_stage,top,route,flow/common/route.tcl,$(TOP_STEPS) tools/route_hook.tcl $(BUILD)/dcmp_top/cts.odb,top-cts))
 
 # The extracted timing of the final layout at each corner, each in a
 # session of its own with that corner alone
@@ -105,8 +107,27 @@ top-final: $(addprefix top-final-,$(CORNERS))
 
 $(addprefix top-final-,$(CORNERS)): top-final-%: top-route lane-model-%
 	$(STAGE) $(BUILD)/dcmp_top/report_$* flow/common/report.tcl $(BUILD)/dcmp_top/final.odb \
-	    $(LANE_VIEWS)/dcmp_lane_$*.lib $(FLOW_COMMON) $(SDC_top) -- \
+	    $(LANE_VIEWS)/dcmp_lane_$*.lib $(TOP_STEPS) $(FLOW_COMMON) $(SDC_top) -- \
 	    env FLOW_DESIGN=dcmp_top FLOW_CORNERS=$* $(call pnr_command,flow/common/report.tcl)
+
+# The final layout in GDS, as the lane's: the routed DEF with the kit's
+# cells and the lane's own layout merged in for the six lane instances. The
+# lane's GDS is read without its copies of the kit's cells, and with its
+# via cells renamed (lane_gds.py).
+TOP_LEFS   = $(LANE_LEFS) $(LANE_LEF)
+TOP_GDS_IN = $(LANE_GDS_IN) $(BUILD)/dcmp_top/lane_merge.gds
+
+.PHONY: top-gds
+top-gds: top-route lane-gds
+	$(STAGE) $(BUILD)/dcmp_top/gds $(BUILD)/dcmp_top/final.def $(BUILD)/dcmp_lane/final.gds $(LANE_LEF) \
+	    $(TOP_FLOW)/lane_gds.py -- sh -c '\
+	  $(KLAYOUT) -zz -rd in_file=$(BUILD)/dcmp_lane/final.gds -rd out_file=$(BUILD)/dcmp_top/lane_merge.gds \
+	      -rd design_name=dcmp_lane -r $(TOP_FLOW)/lane_gds.py && \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	      --output $(BUILD)/dcmp_top/final.lyt --lef-files $(TOP_LEFS) --reference-dir $(BUILD)/dcmp_top && \
+	  GDS_ALLOW_EMPTY="fakeram.*" $(KLAYOUT) -zz -rd design_name=dcmp_top -rd in_def=$(BUILD)/dcmp_top/final.def \
+	      -rd in_files="$(TOP_GDS_IN)" -rd seal_file= -rd layer_map= -rd tech_file=$(BUILD)/dcmp_top/final.lyt \
+	      -rd out_file=$(BUILD)/dcmp_top/final.gds -r $(FLOW_HOME)/util/def2stream.py'
 
 # ============================================================================
 # Checks and pictures
@@ -142,7 +163,7 @@ pictures: lane-place top-place
 # ============================================================================
 
 lane: lane-gds lane-views
-top: top-place
+top: top-gds top-final
 
 EARLY_lane := $(BUILD)/dcmp_lane/place.def
 EQUIV_lane := $(BUILD)/dcmp_lane/place.v

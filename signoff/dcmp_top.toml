@@ -48,11 +48,12 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
-# The hardened lane, by the views that its own layout writes
+# The hardened lane, by the abstract and timing views that its own layout
+# writes and by the GDS of that layout
 [[macro]]
 name = "dcmp_lane"
 lef  = "build/dcmp_lane/views/dcmp_lane.lef"
-gds  = "build/dcmp_lane/views/dcmp_lane.gds"
+gds  = "build/dcmp_lane/final.gds"
 lib  = { slow = "build/dcmp_lane/views/dcmp_lane_SS.lib", typical = "build/dcmp_lane/views/dcmp_lane_TT.lib", fast = "build/dcmp_lane/views/dcmp_lane_FF.lib" }
 
 # ============================================================================

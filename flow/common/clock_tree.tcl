@@ -80,3 +80,34 @@ proc clock_tree_nets {} {
   }
   return $nets
 }
+
+# Delay of a hardened block's own tree at one corner, from its timing
+# model: the longest clock tree path, at the slew at its pin, which stands
+# for the block's flip-flops within the block's own skew
+proc block_tree_delay {pin corner} {
+  set lib [flow_env FLOW_EXTRA_LIB_$corner [string map [list CORNER $corner] $::block_libs]]
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"} $text -> template values]
+      || ![regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template] $text -> index]} {
+    error "no clock tree path in $lib"
+  }
+  set slews  [split $index ,]
+  set delays [split $values ,]
+  set slew [get_property $pin slew_max]
+  for {set at 1} {$at < [llength $slews] - 1 && [lindex $slews $at] < $slew} {incr at} {}
+  set s0 [lindex $slews [expr {$at - 1}]]
+  set s1 [lindex $slews $at]
+  set d0 [lindex $delays [expr {$at - 1}]]
+  set d1 [lindex $delays $at]
+  return [expr {$d0 + ($d1 - $d0) * ($slew - $s0) / ($s1 - $s0)}]
+}
+
+proc spread {values} {
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}

@@ -13,6 +13,20 @@ open_stage place
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# Fences that the level's settings keep through placement only
+if {[info exists placement_fences]} {
+  foreach name $placement_fences {
+    set group [$block findGroup $name]
+    if {$group ne "NULL"} {
+      odb::dbGroup_destroy $group
+    }
+    set region [$block findRegion $name]
+    if {$region ne "NULL"} {
+      odb::dbRegion_destroy $region
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
@@ -30,12 +44,25 @@ set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_S
 set clock_max_skew     30
 set clock_buffer_span  80
 
+# A level's settings may keep the tree to the stronger buffers
+if {[info exists clock_tree_buffers]} {
+  set clock_buffers $clock_tree_buffers
+}
+
+# A level with a trunk of its own (steps.tcl) has the tree built on the
+# trunk's last net and on the other clocks' pins
+set tree_roots {}
+if {[info commands build_clock_trunk] ne ""} {
+  set tree_roots [list -clk_nets [build_clock_trunk]]
+}
+
 clock_tree_synthesis \
   -root_buf                 $clock_root_buffer \
   -buf_list                 $clock_buffers \
   -max_skew                 $clock_max_skew \
   -distance_between_buffers $clock_buffer_span \
-  -apply_ndr                none
+  -apply_ndr                none \
+  {*}$tree_roots
 
 # Every clock net above the leaf buffers routes on the clock layers, and
 # the router gives the clock layers only to nets that reach no clock pin of
@@ -52,6 +79,91 @@ dict for {name entry} [clock_tree_nets] {
   }
 }
 figure clock_nets_split $mixed
+
+# A hardened block's clock pin is the root of the block's own tree, so its
+# net is a trunk net and routes on the clock layers. Such a pin gets a
+# buffer of its own where its net reaches other sinks.
+set block_clock_pins {}
+dict for {name entry} [clock_tree_nets] {
+  lassign $entry net tree_loads sinks
+  foreach iterm $sinks {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [$master getName] ni $sram_masters} {
+      lappend block_clock_pins $iterm
+    }
+  }
+}
+foreach iterm $block_clock_pins {
+  if {[llength [[$iterm getNet] getITerms]] > 2} {
+    insert_buffer -buffer_cell [lindex $clock_buffers end-1] -load_pins [list [get_full_name [sta_pin $iterm]]] \
+      -buffer_name clkbuf_block -net_name clknet_block
+  }
+}
+figure block_clock_pins [llength $block_clock_pins]
+
+# Where the level's settings give a slew aim, every net above the leaf
+# buffers whose slew at SS passes clock_resize_ps gets the strongest buffer
+# as driver, and a net over the aim that has one already gets another
+# halfway to its loads. Long branches, as those across a row of lanes, came
+# out of the tree with weaker drivers or over 100 um of wire. A new buffer
+# lengthens its branch, so the aim is the higher figure.
+proc clock_nets_over {limit} {
+  set found {}
+  dict for {name entry} [clock_tree_nets] {
+    lassign $entry net tree_loads sinks
+    set driver [net_driver $net]
+    if {![llength $tree_loads] || $driver eq ""} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      set slew [expr {max($slew, [get_property [sta_pin $iterm] slew_max])}]
+    }
+    if {$slew > $limit && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      lappend found $net
+    }
+  }
+  return $found
+}
+
+if {[info exists clock_slew_aim_ps]} {
+  set strongest [lindex $clock_buffers end]
+  set resized 0
+  set halved 0
+  for {set round 0} {$round < 2} {incr round} {
+    estimate_parasitics -placement
+    foreach net [clock_nets_over $clock_resize_ps] {
+      set inst [[net_driver $net] getInst]
+      if {[[$inst getMaster] getName] ne $strongest} {
+        replace_cell [get_cells [$inst getName]] $strongest
+        incr resized
+      }
+    }
+    estimate_parasitics -placement
+    foreach net [clock_nets_over $clock_slew_aim_ps] {
+      set inst [[net_driver $net] getInst]
+      if {[[$inst getMaster] getName] ne $strongest} {
+        continue
+      }
+      set x 0.0
+      set y 0.0
+      set loads [lsearch -all -inline -not [$net getITerms] [net_driver $net]]
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        set x [expr {$x + $load_x / double([llength $loads])}]
+        set y [expr {$y + $load_y / double([llength $loads])}]
+      }
+      lassign [$inst getLocation] driver_x driver_y
+      set middle [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+      insert_buffer -net [$net getName] -buffer_cell $strongest -location $middle \
+        -buffer_name clkbuf_half -net_name clknet_half
+      incr halved
+    }
+    legal_placement
+  }
+  figure clock_drivers_resized $resized
+  figure clock_nets_halved     $halved
+}
 
 # ----------------------------------------------------------------------------
 # SRAM clock lead
@@ -189,6 +301,89 @@ foreach clock_pin $srams {
 figure sram_clock_branches $sram_branches
 
 # ----------------------------------------------------------------------------
+# Block clock lead
+# ----------------------------------------------------------------------------
+
+# A hardened block's clock pin must lead the level's flip-flops by the
+# delay of the block's own tree, which its timing model gives. The tree
+# builder balances the pin only in part, since the model's shortest clock
+# path (the block's early SRAM clocks) counts as much as its longest. Each
+# block's own buffer therefore takes its clock from the net up the tree,
+# passing buffers only, that brings the block's flip-flops nearest the
+# mean of the level's own at SS. The buffer, the strongest, stands halfway
+# between that net's driver and the block's pin, and a choice that would
+# leave a clock pin of the nets it touches over the level's slew aim is not
+# taken.
+set block_leads 0
+if {[llength $block_clock_pins]} {
+  estimate_parasitics -placement
+  set level_means {}
+  dict for {name entry} [clock_tree_nets] {
+    lassign $entry net tree_loads sinks
+    foreach iterm $sinks {
+      set pin [sta_pin $iterm]
+      if {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin is_register_clock]} {
+        dict lappend level_means [get_name [lindex [get_property $pin clocks] 0]] [clock_arrival $pin SS]
+      }
+    }
+  }
+  dict for {clock arrivals} $level_means {
+    dict set level_means $clock [mean $arrivals]
+  }
+
+  foreach iterm $block_clock_pins {
+    set pin     [sta_pin $iterm]
+    set target  [expr {[dict get $level_means [get_name [lindex [get_property $pin clocks] 0]]] - [block_tree_delay $pin SS]}]
+    set own_net [$iterm getNet]
+    set buffer  [[net_driver $own_net] getInst]
+    replace_cell [get_cells [$buffer getName]] [lindex $clock_buffers end]
+    set buffer  [$block findInst [$buffer getName]]
+    set input   [tree_input $buffer]
+    set pin_box [$iterm getBBox]
+    set start   [$input getNet]
+    set home    [$buffer getLocation]
+    set best    $start
+    set best_location $home
+    set best_miss [expr {abs([clock_arrival $pin SS] - $target)}]
+    set net     $start
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[tree_input [$driver getInst]] getNet]
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set location [list [expr {($driver_x + [$pin_box xMin]) / 2}] [expr {($driver_y + [$pin_box yMin]) / 2}]]
+      $input disconnect
+      $input connect $net
+      $buffer setLocation {*}$location
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin SS]
+      set slew [worst_clock_slew [list $net $own_net]]
+      puts [format "%s from %s: %.1f ps against %.1f, clock slew %.1f ps" [get_full_name $pin] [$net getName] $arrival $target $slew]
+      if {$slew <= $clock_slew_aim_ps && abs($arrival - $target) < $best_miss} {
+        set best $net
+        set best_location $location
+        set best_miss [expr {abs($arrival - $target)}]
+      }
+      if {$arrival < $target} {
+        break
+      }
+    }
+    $input disconnect
+    $input connect $best
+    $buffer setLocation {*}$best_location
+    if {$best ne $start} {
+      incr block_leads
+    }
+    estimate_parasitics -placement
+    puts [format "%s: clock from %s, %.1f ps from its aim at SS" [get_full_name $pin] [$best getName] $best_miss]
+  }
+  legal_placement
+}
+figure block_clock_leads $block_leads
+
+# ----------------------------------------------------------------------------
 # Short trunk nets
 # ----------------------------------------------------------------------------
 
@@ -227,7 +422,7 @@ foreach entry [short_trunk_loads] {
   lassign [$inst getLocation] x y
   $inst setLocation [expr {$x + $offset}] $y
 }
-detailed_placement
+legal_placement
 figure short_trunk_nets_left [llength [short_trunk_loads]]
 
 # ----------------------------------------------------------------------------
@@ -263,7 +458,7 @@ set cells_hold [llength [$block getInsts]]
 
 # Most inputs have a hold buffer now, and the rest get a port buffer
 figure port_buffers [buffer_input_ports BUFx4_ASAP7_75t_L]
-detailed_placement
+legal_placement
 optimize_mirroring
 check_placement -verbose
 figure setup_repair_cells [expr {$cells_setup - $cells_before}]
@@ -283,10 +478,17 @@ check_constraints cts
 
 estimate_parasitics -placement
 
+# Tree pins by clock: flip-flops, SRAMs and the clock pins of hardened
+# blocks, whose own trees the blocks' timing models give
+proc pin_clock {pin} {
+  return [get_name [lindex [get_property $pin clocks] 0]]
+}
+
 set tree [clock_tree_nets]
 set tree_cells 0
 set register_pins {}
 set sram_pins {}
+set block_pins {}
 set clock_pins {}
 dict for {name entry} $tree {
   lassign $entry net tree_loads sinks
@@ -297,45 +499,70 @@ dict for {name entry} $tree {
   foreach iterm $sinks {
     set pin [sta_pin $iterm]
     lappend clock_pins $pin
-    if {[[[$iterm getInst] getMaster] getName] in $sram_masters} {
-      lappend sram_pins $pin
-    } elseif {![[[$iterm getInst] getMaster] isBlock] && [get_property $pin is_register_clock]} {
-      lappend register_pins $pin
+    set master [[$iterm getInst] getMaster]
+    if {[$master getName] in $sram_masters} {
+      dict lappend sram_pins [pin_clock $pin] $pin
+    } elseif {[$master isBlock]} {
+      dict lappend block_pins [pin_clock $pin] $pin
+    } elseif {[get_property $pin is_register_clock]} {
+      dict lappend register_pins [pin_clock $pin] $pin
     }
   }
 }
 figure clock_tree_cells $tree_cells
 
-# Latency and skew over the flip-flops, and the SRAMs' lead on their mean
+# Latency and skew over each clock's flip-flops, the SRAMs' lead on their
+# mean, and each block's clock pin, whose arrival with the block's own tree
+# gives the skew through the hierarchy
 foreach scene {SS FF} {
-  set arrivals [lmap pin $register_pins {clock_arrival $pin $scene}]
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  figure clock_latency_min_ps_$scene  [format %.1f [tcl::mathfunc::min {*}$arrivals]]
-  figure clock_latency_mean_ps_$scene [format %.1f $mean]
-  figure clock_latency_max_ps_$scene  [format %.1f [tcl::mathfunc::max {*}$arrivals]]
-  figure clock_skew_ps_$scene         [format %.1f [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
-  set leads [lmap pin $sram_pins {expr {$mean - [clock_arrival $pin $scene]}}]
-  if {[llength $leads]} {
-    figure sram_clock_lead_min_ps_$scene [format %.1f [tcl::mathfunc::min {*}$leads]]
-    figure sram_clock_lead_max_ps_$scene [format %.1f [tcl::mathfunc::max {*}$leads]]
-    if {[tcl::mathfunc::max {*}$leads] > $sram_lead_bound_ps} {
-      error "an SRAM clock leads the flip-flops by more than $sram_lead_bound_ps ps at $scene"
+  dict for {clock pins} $register_pins {
+    set arrivals [lmap pin $pins {clock_arrival $pin $scene}]
+    set mean [mean $arrivals]
+    figure ${clock}_latency_min_ps_$scene  [format %.1f [tcl::mathfunc::min {*}$arrivals]]
+    figure ${clock}_latency_mean_ps_$scene [format %.1f $mean]
+    figure ${clock}_latency_max_ps_$scene  [format %.1f [tcl::mathfunc::max {*}$arrivals]]
+    figure ${clock}_skew_ps_$scene         [format %.1f [spread $arrivals]]
+    if {[dict exists $sram_pins $clock]} {
+      set leads [lmap pin [dict get $sram_pins $clock] {expr {$mean - [clock_arrival $pin $scene]}}]
+      figure ${clock}_sram_lead_min_ps_$scene [format %.1f [tcl::mathfunc::min {*}$leads]]
+      figure ${clock}_sram_lead_max_ps_$scene [format %.1f [tcl::mathfunc::max {*}$leads]]
+      if {[tcl::mathfunc::max {*}$leads] > $sram_lead_bound_ps} {
+        error "an SRAM clock of $clock leads the flip-flops by more than $sram_lead_bound_ps ps at $scene"
+      }
+    }
+    if {[dict exists $block_pins $clock]} {
+      set leads {}
+      set inside {}
+      foreach pin [dict get $block_pins $clock] {
+        set arrival [clock_arrival $pin $scene]
+        set delay [block_tree_delay $pin $scene]
+        lappend leads [expr {$mean - $arrival}]
+        lappend inside [expr {$arrival + $delay}]
+        puts [format "%s %s: clock pin at %.1f ps, its flip-flops at %.1f ps" $scene [get_full_name $pin] $arrival [expr {$arrival + $delay}]]
+      }
+      figure ${clock}_block_pin_lead_min_ps_$scene [format %.1f [tcl::mathfunc::min {*}$leads]]
+      figure ${clock}_block_pin_lead_max_ps_$scene [format %.1f [tcl::mathfunc::max {*}$leads]]
+      figure ${clock}_block_latency_min_ps_$scene  [format %.1f [tcl::mathfunc::min {*}$inside]]
+      figure ${clock}_block_latency_max_ps_$scene  [format %.1f [tcl::mathfunc::max {*}$inside]]
+      figure ${clock}_hierarchy_skew_ps_$scene     [format %.1f [spread [concat $arrivals $inside]]]
     }
   }
 }
 
-# Slew at every pin of the tree, worst of the corners loaded
-set worst_slew 0.0
-set worst_pin ""
+# Slew at every pin of each clock's tree, worst of the corners loaded
+set worst_slews {}
 foreach pin $clock_pins {
+  set clock [pin_clock $pin]
   set slew [get_property $pin slew_max]
-  if {$slew > $worst_slew} {
-    set worst_slew $slew
-    set worst_pin [get_full_name $pin]
+  if {![dict exists $worst_slews $clock] || $slew > [lindex [dict get $worst_slews $clock] 0]} {
+    dict set worst_slews $clock [list $slew [get_full_name $pin]]
   }
 }
-figure clock_slew_max_ps [format %.1f $worst_slew]
-puts "worst clock slew at $worst_pin"
+dict for {clock worst} $worst_slews {
+  lassign $worst slew pin
+  figure ${clock}_slew_max_ps [format %.1f $slew]
+  puts "worst slew of $clock at $pin"
+}
 
 report_cell_figures
 report_timing_figures

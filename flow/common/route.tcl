@@ -24,11 +24,16 @@ set block [ord::get_db_block]
 # 4 um on M2 to M4 where the tracks over the pin were taken. The router's
 # own rule for a net's layers, which the tools' hook gives, holds the
 # trunk to the clock layers on its way into the pins as well.
+# A hardened block's clock pin is the root of the block's own tree, so the
+# net into it counts as a trunk net.
 source tools/route_hook.tcl
 set trunk_nets {}
 dict for {name entry} [clock_tree_nets] {
   lassign $entry net tree_loads sinks
-  if {[llength $tree_loads]} {
+  set block_sinks [lmap iterm $sinks {
+    expr {[[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] ni $sram_masters}
+  }]
+  if {[llength $tree_loads] || 1 in $block_sinks} {
     lappend trunk_nets $name
   }
 }
@@ -43,6 +48,9 @@ figure trunk_nets [llength $trunk_nets]
 # leaf buffers its clock layers (set_wire_values). The route must end
 # without overflow, so congestion stops the stage here.
 set layer_adjustment 0.25
+if {[info exists route_layer_adjustment]} {
+  set layer_adjustment $route_layer_adjustment
+}
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file [stage_output route].congestion.rpt
 
@@ -72,7 +80,7 @@ if {[worst_slack -max] < 0} {
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement
+legal_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file [stage_output route].congestion.rpt
 
@@ -107,6 +115,25 @@ if {[file exists $drc_report]} {
   close $channel
 }
 figure router_violations $violations
+
+# Where the level's settings ask for it, slew, load and timing are repaired
+# once more on the extracted wires, and the repair's cells are routed. At
+# the top a wire in the crowded spine, routed on the lower layers, broke the
+# slew limit after extraction.
+if {[info exists route_repair_extracted] && $route_repair_extracted} {
+  repair_extracted_routes $platform_dir/rcx_patterns.rules $hold_margin_ps $drc_report
+  set violations 0
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    while {[gets $channel line] >= 0} {
+      if {[string match "violation type*" [string trim $line]]} {
+        incr violations
+      }
+    }
+    close $channel
+  }
+  figure router_violations_repaired $violations
+}
 report_cell_figures
 
 # ----------------------------------------------------------------------------

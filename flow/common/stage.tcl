@@ -106,6 +106,9 @@ proc set_wire_values {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
   set_wire_rc -clock -layer $::clock_wire_layer
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  if {[info exists ::estimate_by_extraction_rules] && $::estimate_by_extraction_rules} {
+    set_extraction_rules_file $::platform_dir/rcx_patterns.rules
+  }
 }
 
 proc open_stage {previous} {
@@ -207,6 +210,20 @@ proc save_stage {stage} {
 }
 
 set stage_figures {}
+
+# ----------------------------------------------------------------------------
+# Legal placement
+# ----------------------------------------------------------------------------
+
+# A level whose rows need more than the legalizer gives, and its own steps
+# around the clock tree, defines them in flow/LEVEL/steps.tcl
+proc legal_placement {} {
+  detailed_placement
+}
+
+if {[file exists $flow_dir/$design/steps.tcl]} {
+  source $flow_dir/$design/steps.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Small helpers

@@ -57,6 +57,19 @@ set clock_layers        M6-M7
 set clock_wire_layer    M7
 set top_signal_layer    M7
 
+# Estimates follow the kit's extraction rules. The plain wire values price
+# every wire at the average of the signal layers, so that the long wires
+# across a row of lanes, which run on the upper layers, seemed to break the
+# slew limit, and repair put buffers on most of them, over the lanes.
+set estimate_by_extraction_rules 1
+
+# Global routing keeps a share of every signal layer free. At 0.25 the
+# top's global route left 29 edges over capacity, at 0.15 none.
+set route_layer_adjustment 0.15
+
+# Repair once more on the extracted wires of the detailed route
+set route_repair_extracted 1
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -99,3 +112,24 @@ set scan_slice          4.0
 set place_density       0.50
 set place_repair_timing 1         ;# setup repair after design repair
 set timing_target_ns    -0.056
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The strips' fences hold their registers through placement. Kept for the
+# tree, they left the strips' leaf buffers out on the lane rows' edges, with
+# clock slews of up to 288 ps.
+set placement_fences    {north_strip south_strip}
+
+# Trunk from the clock pin along the spine to the middle of the die, and the
+# slew that the tree's nets are held to at SS, below the 50 ps limit by a
+# reserve for routing
+set clock_trunk_buffer  BUFx16f_ASAP7_75t_SL
+set clock_trunk_span    85.0      ;# um between trunk buffers
+set clock_slew_aim_ps   46.0
+set clock_resize_ps     46.0      ;# slew above which a tree net gets the strongest driver
+
+# The tree's own buffers, the two strongest, so that the branches across a
+# row of lanes keep their edges without buffers added after the tree
+set clock_tree_buffers  {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
