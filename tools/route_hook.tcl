@@ -1,5 +1,5 @@
 # ============================================================================
-# route_hook.tcl : the router's own command for per-net layers
+# route_hook.tcl : the router's own commands for layers and repair
 # ============================================================================
 
 # laypnr keeps a net's wire, pin access included, within the layers that
@@ -8,4 +8,11 @@ proc hold_net_layers {nets layers} {
   if {[llength $nets]} {
     set_net_routing -layers $layers $nets
   }
+}
+
+# laypnr repairs slew, load and timing on the extracted wires of a detailed
+# route, and routes its changes. OpenROAD has no such command.
+proc repair_extracted_routes {rules hold_margin drc_report} {
+  repair_routed_timing -extract_args "-ext_model_file $rules" -hold_margin $hold_margin \
+    -route_args [list -output_drc $drc_report]
 }
