@@ -59,3 +59,21 @@ The decisions taken on the way are below.
 * Hold padding. With any margin, hold repair padded every endpoint that met
   narrowly, 1,395 to 1,489 delay cells for about 1 ps at FF. It now repairs
   only real misses: 53,912 to 52,517 cells, FF hold 8.6 to 7.5 ps.
+
+After the gap between the table SRAMs the lane was rebuilt (``make lane``)
+and signed off again with ``--record``. Every check passed but the
+throughput goal, which is pending. The main figures of that run are below,
+and ``runs/signoff.csv`` holds all of them.
+
+=====================  ===================  ============================
+Figure                 Value                Note
+=====================  ===================  ============================
+Setup slack, SS        +59.6 ps
+Hold slack, FF         +2.6 ps              Flat timing can take 4 to 6 ps
+Clock skew             14.8 ps
+Router markers         0
+IR drop                0.48%                Limit 1% in the lane
+Power                  43.1 mW              Workload run, TT
+Mutants                93.3%, 85% control
+Lines, branches        98.4%, 97.6%
+=====================  ===================  ============================

@@ -15,22 +15,22 @@ models, so the figures below are estimates for paths inside a lane.
 The trial of run 004 used copies of the lane's stage scripts. Its faults
 and the fixes now in the flow are below.
 
-==========================================================  ==========================================================
-Fault in the trial                                          Fix
-==========================================================  ==========================================================
-The tree stage took the lanes' clock pins for SRAMs and     SRAMs by their masters, figures by clock, lane pins as
-stopped on the SRAM lead bound; figures mixed both clocks   blocks whose own tree delay comes from the lane's model
-Strip fences kept for the tree: leaf buffers out on the     Fences released after placement (``placement_fences``)
+=========================================================  =======================================================
+Fault in the trial                                         Fix
+=========================================================  =======================================================
+The tree stage took the lanes' clock pins for SRAMs and    SRAMs by their masters, figures by clock, lane pins as
+stopped on the SRAM lead bound; figures mixed both clocks  blocks whose own tree delay comes from the lane's model
+Strip fences kept for the tree: leaf buffers out on the    Fences released after placement (``placement_fences``)
 lane rows' edges, clock slew up to 288 ps
-Tree and route stages legalized without the top's rule      ``legal_placement`` of the top's steps in every stage,
-and estimated with plain wire values                        estimates by the extraction rules in every stage
-Unread inputs (33) became unconstrained path ends after     Their delays count from the clock edge at the pin,
-the tree                                                    without a reference pin (``dcmp_top.unread.sdc``)
-``scan_in[7]`` to the ``pclk`` scan inputs, timed under     The ``pclk`` chain's ports take ``pclk`` in functional
-the crossing bound with the tree's latency, -294 ps         mode too, as in shift mode, so no crossing is left
-Global route with 29 edges over capacity at 0.25            0.15 at the top (``route_layer_adjustment``)
-One clock pin at 50.9 ps                                    Spine trunk, strong tree buffers (below)
-==========================================================  ==========================================================
+Tree and route stages legalized without the top's rule     ``legal_placement`` of the top's steps in every stage,
+and estimated with plain wire values                       estimates by the extraction rules in every stage
+Unread inputs (33) became unconstrained path ends after    Their delays count from the clock edge at the pin,
+the tree                                                   without a reference pin (``dcmp_top.unread.sdc``)
+``scan_in[7]`` to the ``pclk`` scan inputs, timed under    The ``pclk`` chain's ports take ``pclk`` in functional
+the crossing bound with the tree's latency, -294 ps        mode too, as in shift mode, so no crossing is left
+Global route with 29 edges over capacity at 0.25           0.15 at the top (``route_layer_adjustment``)
+One clock pin at 50.9 ps                                   Spine trunk, strong tree buffers (below)
+=========================================================  =======================================================
 
 The unread inputs are ``m_axi_rlast``, ``apb_penable``, ``apb_pprot``,
 ``apb_paddr[1:0]``, ``apb_pstrb[3:2]`` and 24 bits of ``apb_pwdata``, the
@@ -43,17 +43,17 @@ The clock tree decisions are below, each from the tree stage's estimates
 at SS, the first three on the placement of run 004 and the rest on this
 run's.
 
-==================================================  ========  =========  =========  ==========
-Tree                                                Skew      Hierarchy  Max slew   Hold cells
-==================================================  ========  =========  =========  ==========
-Stock tree from the pin (trial of run 004)          52.7      --         69.5       1,521
-Trunk to the middle, first buffer 85 um from pin    33.0      66.1       52.9       3,687
-First buffer beside the pin                         25.0      52.8       70.2       --
-Nets over 42 ps halved by a buffer                  59.7      75.5       48.4       --
-Same, lanes taken from higher tree nets             76.4      103.2      50.4       --
-Aim 46 ps, lane buffers halfway to their net        53.3      96.3       45.9       --
-Tree of the two strongest buffers only (kept)       21.6      59.0       46.7       1,980
-==================================================  ========  =========  =========  ==========
+================================================  ====  =========  ========  ==========
+Tree                                              Skew  Hierarchy  Max slew  Hold cells
+================================================  ====  =========  ========  ==========
+Stock tree from the pin (trial of run 004)        52.7  --         69.5      1,521
+Trunk to the middle, first buffer 85 um from pin  33.0  66.1       52.9      3,687
+First buffer beside the pin                       25.0  52.8       70.2      --
+Nets over 42 ps halved by a buffer                59.7  75.5       48.4      --
+Same, lanes taken from higher tree nets           76.4  103.2      50.4      --
+Aim 46 ps, lane buffers halfway to their net      53.3  96.3       45.9      --
+Tree of the two strongest buffers only (kept)     21.6  59.0       46.7      1,980
+================================================  ====  =========  ========  ==========
 
 The hierarchy column is the spread over the top's flip-flops and each
 lane's pin arrival plus the longest clock tree path of the lane's model.
@@ -94,19 +94,19 @@ power, macros, crossings, DRC, LVS, structure, coverage and mutants.
 Routing, IR drop, levels and the goals had not ended when this record was
 written. The failing items known when this record was written are below.
 
-===========  ===========================================================  =============================================
-Check        Item                                                         Cause, as far as known
-===========  ===========================================================  =============================================
-electrical   ``slew/func/SS``: 5 pins over, worst ``_40150_/A`` 101.6 ps   Sign-off's extraction reads about 7 ps more
-             (80 ps), 4 to 5 pins at TT and FF                            slew than the flow's on long spine wires
-electrical   ``slew/shift/SS``: 207 pins, worst ``fill1_data[213]``       Shift mode loads every output with 5 fF,
-             102.3 ps                                                     against 3 fF on the fill ports in func mode
-electrical   ``port_buffers``: ``apb_pready`` meets logic unbuffered      Output ports get no buffer in the flow
-equiv, rtl   ``macros``: ``u_lane0..5/scan_in[0]`` differ                 Stitched scan chains into the lanes, which
-                                                                          ``[[inserted]]`` does not name
-gatesim      18 of 18 runs: lane assertions at 1 ns (``dcmp_line_asm``    Lane RTL checks fire before the reset has
-             line 206, ``dcmp_token_seq`` line 624)                       reached the lanes in the netlist simulation
-===========  ===========================================================  =============================================
+==========  ===========================================================  ===========================================
+Check       Item                                                         Cause, as far as known
+==========  ===========================================================  ===========================================
+electrical  ``slew/func/SS``: 5 pins over, worst ``_40150_/A`` 101.6 ps  Sign-off's extraction reads about 7 ps more
+            (80 ps), 4 to 5 pins at TT and FF                            slew than the flow's on long spine wires
+electrical  ``slew/shift/SS``: 207 pins, worst ``fill1_data[213]``       Shift mode loads every output with 5 fF,
+            102.3 ps                                                     against 3 fF on the fill ports in func mode
+electrical  ``port_buffers``: ``apb_pready`` meets logic unbuffered      Output ports get no buffer in the flow
+equiv, rtl  ``macros``: ``u_lane0..5/scan_in[0]`` differ                 Stitched scan chains into the lanes, which
+                                                                         ``[[inserted]]`` does not name
+gatesim     18 of 18 runs: lane assertions at 1 ns (``dcmp_line_asm``    Lane RTL checks fire before the reset has
+            line 206, ``dcmp_token_seq`` line 624)                       reached the lanes in the netlist simulation
+==========  ===========================================================  ===========================================
 
 The project's clock-slew script, on sign-off's parasitics of the same
 layout, read 56.1 ps at SS, 53.3 ps at TT and 53.0 ps at FF (four tree pins

@@ -21,6 +21,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 004    top (6)   Placement           +95.7        0          --      0         --    10,465
 004    top (6)   Routing (trial)     -0.3         -0.3       +4.2    0         0     --
 005    lane      Sign-off            +54.6        0          +7.3    0         1     7,614.3
+005    lane      Sign-off, rebuilt   +59.6        0          +2.6    0         0     7,613.6
+006    top (6)   Sign-off            +13.5        0          +8.7    0         0     10,197
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -30,3 +32,4 @@ The records are below.
 * 003: first placement of both levels, the top at eight lanes.
 * 004: top placement at six lanes.
 * 005: lane clock tree, routing and first sign-off.
+* 006: top clock tree, routing, GDS and first sign-off.
