@@ -15,9 +15,11 @@ level; the open items are listed in `signoff/pending` and below.
 
 ## Targets and measured results
 
-Figures from the commit that last touched this table; the lane's from its
-whole sign-off run (runs, run 005 and `runs/signoff.csv`), the top's from its
-first whole sign-off run and the flow's reports (run 006).
+The lane's figures come from its whole sign-off run (run 005) on the layout
+built at commit f5bbb80 with the bench of commit 8aabd1d; later commits
+changed the flow's common scripts only for the top, and the lane has not been
+rebuilt on them. The top's figures come from its first whole sign-off run and
+the flow's reports at commit 7c8f947 (run 006).
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
