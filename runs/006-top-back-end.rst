@@ -91,8 +91,9 @@ The first whole sign-off of the top (``signoff run signoff/dcmp_top.toml
 -j 6``) ran on this layout. Slack passed in every mode and corner (39
 items), as did constrained, exceptions, sdc, clocks, placement, grid,
 power, macros, crossings, DRC, LVS, structure, coverage and mutants.
-Routing, IR drop, levels and the goals had not ended when this record was
-written. The failing items known when this record was written are below.
+The run stopped after the sdc check, about 55 minutes in, without a
+verdict, so routing, antenna, IR drop, levels and the goals of the top were
+not judged and count as failed until a whole run reports them. The failing items known when this record was written are below.
 
 ==========  ===========================================================  ===========================================
 Check       Item                                                         Cause, as far as known

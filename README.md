@@ -30,7 +30,7 @@ the flow's reports at commit 7c8f947 (run 006).
 | Clock slew, every clock-tree pin | 50 ps | 42.6 ps at SS (project script) | 56.1 ps at SS on 4 pins (project script): open |
 | Data slew | 80 ps | passes (sign-off electrical) | 101.6 ps on 5 pins at SS: open |
 | Non-leaf clock wire on allowed layers | 100% | 100% on M5-M6 | 100% on M6-M7 |
-| Static IR drop | 1% lane, 2% top, 3% total | 0.48% | see the top's sign-off run |
+| Static IR drop | 1% lane, 2% top, 3% total | 0.48% | not judged: the top's run stopped first |
 | SLVT share | 25% of cells | 3.1% | 3.7% (placed) |
 | Lane outline | near 1.4:1 at 56% | 1.40:1, 56.05% | -- |
 | Top outline | near 2:1, channels <= 8 um | -- | 2.000:1, 7.776 um channels |
@@ -69,7 +69,8 @@ Open (each in `signoff/pending` where a check fails):
   (data slew on spine wires and in shift mode, an unbuffered `apb_pready`),
   equiv and rtl (scan chains into the lanes not named as inserted) and
   gatesim (lane assertions before reset), and its clock tree reads 56.1 ps
-  against 50 (run 006).
+  against 50 (run 006). That run stopped after its sdc check without a
+  verdict, so routing, IR drop, levels and goals of the top are not judged.
 - The project's flat timing, skew through the hierarchy and IR sum have not
   run on both levels together. The lane's hold at FF is +2.6 ps, inside the
   4 to 6 ps that flat timing can take off.
