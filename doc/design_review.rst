@@ -52,6 +52,6 @@ R-2    serious   Ports unmasked at the synchronizer's release accept a          
 R-3    serious   A page aborted before its first line has no beat to carry                                   The lane sends a status line, and the concentrator empties the      Bench run ``errors`` (every error page)
                  ``last``, and one aborted after an odd line leaves half a beat                              lane's pair register and sends one status beat
 R-4    serious   A read error returns zeros that decode as valid literals, so a                              ``rd_err`` carried with every beat, BUS_ERROR added to the error    Bench run ``errors`` (RRESP injection)
-                 wrong page ends with good status                                                            cases                                                               and ``faults``; ``read_errors`` (mid page)
-                                                                                                                                                                                 fails and is listed as open
+                 wrong page ends with good status                                                            cases; the copy half halts as the decode half                       and ``faults``; ``read_errors`` (mid page)
+                                                                                                             ends the page, before its FIFOs empty
 =====  ========  ==========================================================================================  ==================================================================  ============================================

@@ -240,6 +240,7 @@ page_port      dec   1      Fill port of the current page, held until ``page_end
 chunk_done     copy  1      Pulse: the chunk's last operation is issued, nothing more is popped
 copy_err       copy  1      Pulse: the copy half found an error and holds, with ``copy_err_code``
 copy_err_code  copy  3      BAD_OFFSET, LEN_MISMATCH or OVERRUN
+halt           dec   1      Pulse: the decode half has ended the page; the copy half stops issuing and popping
 abort          dec   1      Pulse: drop the page and send a status line, with ``abort_status``
 abort_status   dec   3      Status code of the page
 page_end       copy  1      Pulse: the page's last line or its status line has left on ``ln_``
@@ -250,7 +251,12 @@ aligner to its next segment and builds the next chunk's tables before the next
 ``chunk_start``. After ``copy_err`` the copy half issues nothing until
 ``abort``. The decode half never aborts a page whose last chunk has brought it
 to 65,536 bytes, sends the next page's first ``chunk_start`` only after
-``page_end``, and ignores a pop in the cycle of an abort. ``ln_last`` is sent
+``page_end``, and ignores a pop in the cycle of an abort. When the decode
+half ends a page on an error, it sends ``halt`` in the next cycle, one cycle
+before its symbol FIFOs empty: the copy half then clears its queues and issues
+and pops nothing more, so a pop already registered still finds its entry and
+none meets an emptied FIFO. A page halted in this way ends with its error
+status, never with ``ln_last`` and good status. ``ln_last`` is sent
 only when the last chunk reaches 65,536 bytes, so a page whose chunks end
 short is ended by the decode half's LEN_MISMATCH abort. The decode half sends ``abort`` for its own errors and for
 ``copy_err``, in decoding order, and frees the page slot after ``page_end``

@@ -49,6 +49,10 @@ Run               Content                                                       
                   a core reset in each cycle of an APB read and of a write
 ``min_reset``     Both resets at their minimum lengths, alone and together, from a random     2.0 s
                   start, and in each cycle of an APB transfer
+``lanes``         Pages built by the bench on every lane, header prefetch, table build time   0.7 s
+``faults``        Fault pages built by the bench on every lane, read errors, long latency     0.7 s
+``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.3 s
+                  followed by good pages on the same lane
 ================  ==========================================================================  =====
 
 The workload run prints ``FIGURE bytes_per_cycle_per_lane``: the block's

@@ -458,6 +458,7 @@ module dcmp_lane (
     .chunk_done     (chunk_done),
     .copy_err       (copy_err),
     .copy_err_code  (copy_err_code),
+    .halt           (align_flush),
     .abort          (abort),
     .issue_valid    (issue_valid),
     .issue_match    (issue_match),

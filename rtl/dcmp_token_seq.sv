@@ -33,6 +33,7 @@ module dcmp_token_seq (
   output logic        chunk_done,
   output logic        copy_err,
   output logic [2:0]  copy_err_code,
+  input  logic        halt,
   input  logic        abort,
 
   // Operations to the copy engine
@@ -78,8 +79,11 @@ module dcmp_token_seq (
   logic flush;
 
   // The chunk's queues are empty at its end, so the stages behind them are
-  // cleared a cycle later, in the cycle of chunk_done.
-  assign flush = abort || raise_error || chunk_done;
+  // cleared a cycle later, in the cycle of chunk_done. A halt comes from the
+  // decode half in the cycle after it decides to abort the page, one cycle
+  // before its symbol FIFOs empty: the pops that it blocks would meet those
+  // FIFOs empty, and the pop already registered still finds its entry.
+  assign flush = abort || halt || raise_error || chunk_done;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || abort) begin
@@ -91,6 +95,8 @@ module dcmp_token_seq (
     end else if (raise_error) begin
       chunk_active <= 1'b0;
       error_hold   <= 1'b1;
+    end else if (halt) begin
+      chunk_active <= 1'b0;
     end else if (chunk_end) begin
       chunk_active <= 1'b0;
     end

@@ -92,6 +92,7 @@ module tb_copy;
     .chunk_done     (chunk_done),
     .copy_err       (copy_err),
     .copy_err_code  (copy_err_code),
+    .halt           (1'b0),
     .abort          (abort),
     .issue_valid    (issue_valid),
     .issue_match    (issue_match),

@@ -46,7 +46,8 @@ Closed:
   review cases (R-1 to R-4) fixed in the design and covered by bench runs.
 - Reference model and page set before the RTL; full RTL of every unit at six
   lanes (`LANES = 6`, set from the first synthesis, run 001).
-- Testbench written from the specification: nine runs pass; mutants (top 26
+- Testbench written from the specification: ten runs pass, the mid-page read
+  errors among them; mutants (top 26
   of 30 and 18 of 20, lane 30 of 30 and 18 of 20) and coverage (over 98% of
   lines and branches) pass at both levels.
 - Both levels synthesized and proved equal to their RTL, floorplanned by
@@ -62,9 +63,6 @@ Open (each in `signoff/pending` where a check fails):
   a cycle caps a 2:1 page of the reference set; the four-line credit queue
   also halves long far matches to about 8 bytes a cycle. Both need a change
   of architecture with its review.
-- The bench run `+test=read_errors` fails on the RTL (a pop of an empty FIFO
-  after a read error in mid page) and is kept out of the sign-off lists until
-  the RTL is mended.
 - The top is routed to GDS; its first whole sign-off fails electrical
   (data slew on spine wires and in shift mode, an unbuffered `apb_pready`),
   equiv and rtl (scan chains into the lanes not named as inserted) and
