@@ -3445,6 +3445,20 @@ module dcmp_tb;
     endcase
   endtask
 
+  // The design's own assertions judge states that follow a reset. A
+  // register that starts at a random value before the first reset is no
+  // design state, and the reset reaches the lanes only some cycles after
+  // rst_core_n falls, so the assertions are off from time zero until the
+  // first core reset is released. That reset lasts at least CORE_RESET_MIN
+  // cycles, longer than the whole reset pipeline, so every stage has been
+  // cleared by then. Later resets leave them on.
+  initial begin
+    $assertoff;
+    @(negedge rst_core_n);
+    @(posedge rst_core_n);
+    $asserton;
+  end
+
   initial begin
     bench_ready = 1'b0;
     initialize();
