@@ -14,5 +14,5 @@ proc hold_net_layers {nets layers} {
 # route, and routes its changes. OpenROAD has no such command.
 proc repair_extracted_routes {rules hold_margin drc_report} {
   repair_routed_timing -extract_args "-ext_model_file $rules" -hold_margin $hold_margin \
-    -route_args [list -output_drc $drc_report]
+    -design_args [repair_design_margins] -route_args [list -output_drc $drc_report]
 }
