@@ -62,9 +62,9 @@ lib  = { slow = "build/dcmp_lane/views/dcmp_lane_SS.lib", typical = "build/dcmp_
 
 [[inserted]]
 hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the top's flip-flops into each lane's scan inputs"
 
 # ============================================================================
 # Clock-domain crossings

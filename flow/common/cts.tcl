@@ -456,8 +456,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin_ps
 set cells_hold [llength [$block getInsts]]
 
-# Most inputs have a hold buffer now, and the rest get a port buffer
+# Most inputs have a hold buffer now, and the rest get a port buffer, as
+# does every output that logic drives
 figure port_buffers [buffer_input_ports BUFx4_ASAP7_75t_L]
+figure output_port_buffers [buffer_output_ports BUFx4_ASAP7_75t_L]
 legal_placement
 optimize_mirroring
 check_placement -verbose

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 open_stage scan_stitch
 
 # ----------------------------------------------------------------------------
@@ -11,7 +12,7 @@ open_stage scan_stitch
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_margins]
 if {$place_repair_timing} {
   repair_timing -setup
 }

@@ -2,6 +2,16 @@
 # repair.tcl : port buffers and design repair in every mode
 # ============================================================================
 
+# Design repair keeps the share of each slew limit in hand that the level's
+# settings give (repair_slew_margin_pct), for what sign-off's extraction of
+# the routed wires reads above the flow's.
+proc repair_design_margins {} {
+  if {[info exists ::repair_slew_margin_pct]} {
+    return [list -slew_margin $::repair_slew_margin_pct]
+  }
+  return {}
+}
+
 # Sign-off wants a buffer at every input port that switches. An input whose
 # net reaches no buffer or delay cell, as hold repair leaves most of them,
 # gets a buffer in front of all its loads.
@@ -34,8 +44,35 @@ proc buffer_input_ports {cell} {
 # case analysis lifted, and the constraints are read again after it.
 proc repair_design_every_mode {estimate} {
   unset_case_analysis [all_inputs]
-  repair_design
+  repair_design {*}[repair_design_margins]
   read_constraints
   set_wire_values
   estimate_parasitics $estimate
+}
+
+# Sign-off also wants a buffer between the logic and every output port. An
+# output whose net is driven by anything other than a buffer or a tie cell
+# gets one in front of the port.
+proc buffer_output_ports {cell} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master] || [string match TIE* $master]} {
+          set buffered 1
+        }
+      }
+    }
+    if {!$buffered && [llength [$net getITerms]]} {
+      insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
+      incr count
+    }
+  }
+  return $count
 }

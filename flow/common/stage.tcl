@@ -94,6 +94,11 @@ proc read_constraints {} {
   foreach sdc [flow_env FLOW_SDC "constraints/$::design.func.sdc"] {
     read_sdc $sdc
   }
+  # Where the modes load the outputs differently, the flow repairs for the
+  # largest load (flow_output_load_ff in the level's settings)
+  if {[info exists ::flow_output_load_ff]} {
+    set_load $::flow_output_load_ff [all_outputs]
+  }
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *ASRH*}
 }
 

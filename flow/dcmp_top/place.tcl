@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] .. common stage.tcl]
+source [file join [file dirname [info script]] .. common repair.tcl]
 open_stage scan_stitch
 set block [ord::get_db_block]
 
@@ -12,7 +13,7 @@ set block [ord::get_db_block]
 
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
-repair_design
+repair_design {*}[repair_design_margins]
 if {$place_repair_timing} {
   repair_timing -setup
 }

@@ -70,6 +70,16 @@ set route_layer_adjustment 0.15
 # Repair once more on the extracted wires of the detailed route
 set route_repair_extracted 1
 
+# Design repair keeps a quarter of the 80 ps data slew limit in hand. On the
+# long wires of the spine sign-off's extraction read up to 101.6 ps where the
+# flow's, after its repair on the extracted wires, read under 80 (run 006).
+set repair_slew_margin_pct 25
+
+# Shift mode loads every output with 5 fF, functional mode the fill ports
+# with 3 fF; the flow repairs and times for 5 fF on every output, so that
+# the fill ports' drivers hold the slew limit in both modes.
+set flow_output_load_ff 5.0
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -124,7 +134,11 @@ set placement_fences    {north_strip south_strip}
 
 # Trunk from the clock pin along the spine to the middle of the die, and the
 # slew that the tree's nets are held to at SS, below the 50 ps limit by a
-# reserve for routing
+# reserve for routing. At this aim the flow's extraction read 49.1 ps at
+# most and sign-off's 56.1 ps (run 006). Lower aims, splits of branch nets
+# by side, moved drivers and shorter spans between the tree builder's
+# buffers all left 47 to 73 ps on some net, and most raised the skew (run
+# 007).
 set clock_trunk_buffer  BUFx16f_ASAP7_75t_SL
 set clock_trunk_span    85.0      ;# um between trunk buffers
 set clock_slew_aim_ps   46.0
