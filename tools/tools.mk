@@ -28,3 +28,12 @@ pnr_command = $(LAYPNR) -no_init -no_splash -exit -threads $(THREADS) $(1)
 # $(call equiv_command,DESIGN,NETLIST,CLOCKS,BLACK_BOXES,RTL)
 equiv_command = env GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
     sh tools/equiv.sh $(1) $(2) "$(3)" "$(4)" -- $(5)
+
+# ============================================================================
+# Project checks
+# ============================================================================
+
+# The project's checks run their timing Tcl in the router, which takes the
+# same commands as OpenSTA's sta and reads both levels flat in a fraction of
+# its time
+CHECK_STA ?= $(LAYPNR)
