@@ -204,10 +204,21 @@ CI_CHECKS ?= lock,design,bench
 
 .PHONY: signoff signoff-ci signoff-early ci
 
-# Whole runs, the lane first, since the top reads its views and its verdict
+# Whole runs, the lane first, since the top reads its views and its verdict,
+# then the project's own checks on what both runs leave: clock slew, clock
+# layers, skew through the hierarchy, flat timing, SLVT share, IR sum,
+# floorplan, the scan shift and the four-state simulation. Every step runs
+# when one before it fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 6
+
 signoff: lane top
-	$(SIGNOFF) run signoff/dcmp_lane.toml
-	$(SIGNOFF) run signoff/dcmp_top.toml
+	@failed=0; \
+	$(SIGNOFF) run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	$(SIGNOFF) run signoff/dcmp_top.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	for check in checks check-floorplan scan xprop; do \
+	  $(MAKE) -k $$check || { echo "FAILED: make $$check"; failed=1; }; \
+	done; \
+	exit $$failed
 
 # Mutants are drawn at the top, whose RTL holds every module, lanes included
 signoff-ci:

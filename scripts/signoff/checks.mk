@@ -51,11 +51,11 @@ check-clock-layers:
 # ============================================================================
 
 check-skew:
-	$(PYTHON) $(CHECKS)/skew_hierarchy.py $(FLAT_LEVELS) --sdc constraints/dcmp_top.func.sdc \
+	STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/skew_hierarchy.py $(FLAT_LEVELS) --sdc constraints/dcmp_top.func.sdc \
 	    --threads $(CHECK_THREADS) --work $(BUILD)/checks/skew_hierarchy
 
 check-flat-timing:
-	$(PYTHON) $(CHECKS)/flat_timing.py $(FLAT_LEVELS) \
+	STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/flat_timing.py $(FLAT_LEVELS) \
 	    --sdc func=constraints/dcmp_top.func.sdc --sdc shift=constraints/dcmp_top.shift.sdc \
 	    --threads $(CHECK_THREADS) --work $(BUILD)/checks/flat_timing
 
