@@ -5,6 +5,10 @@
 include = "signoff/dcmp_top.limits.toml"
 design  = "designs/dcmp_top.json"
 
+# The top simulates and checks six lanes within its netlist and layout, so
+# every tool gets twice its usual time
+patience = 2
+
 [files]
 synth = "build/dcmp_top/synth.v"
 def   = "build/dcmp_top/final.def"

@@ -69,6 +69,9 @@ figure groute_hold_wns_ns  [format %.4f [expr {[worst_slack -min] / 1000.0}]]
 # hold narrowly, 1,395 delay cells for 1 ps at FF after extraction. A
 # margin just under 0 turns that padding off.
 set hold_margin_ps -0.1
+if {[info exists route_hold_margin_ps]} {
+  set hold_margin_ps $route_hold_margin_ps
+}
 
 global_route -start_incremental
 repair_design_every_mode -global_routing

@@ -70,6 +70,14 @@ set route_layer_adjustment 0.15
 # Repair once more on the extracted wires of the detailed route
 set route_repair_extracted 1
 
+# OpenROAD's extraction with each via cut priced, as sign-off extracts,
+# read the top's hold at FF 15 ps worse than the router's own extraction
+# (run 007), so hold repair on the routed layout keeps that in hand. The
+# same reading put the edges of long nets across a lane row up to 40 ps
+# slower; wide wires on them, as an ECO on that reading, made them slower
+# still (run 007), and they stand open.
+set route_hold_margin_ps 16.0
+
 # Design repair keeps a quarter of the 80 ps data slew limit in hand. On the
 # long wires of the spine sign-off's extraction read up to 101.6 ps where the
 # flow's, after its repair on the extracted wires, read under 80 (run 006).
