@@ -220,10 +220,11 @@ signoff: lane top
 	done; \
 	exit $$failed
 
-# Mutants are drawn at the top, whose RTL holds every module, lanes included
+# Coverage and mutants are judged at the top, whose RTL holds every
+# module, lanes included
 signoff-ci:
 	$(SIGNOFF) run signoff/dcmp_lane.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/dcmp_lane.ci
-	$(SIGNOFF) run signoff/dcmp_top.toml --only $(CI_CHECKS),mutants -j $(THREADS) --out $(BUILD)/signoff/dcmp_top.ci
+	$(SIGNOFF) run signoff/dcmp_top.toml --only $(CI_CHECKS),coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/dcmp_top.ci
 
 signoff-early: synth-lane synth-top
 	$(SIGNOFF) run signoff/dcmp_lane.toml --early $(EARLY_lane)

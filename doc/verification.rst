@@ -79,7 +79,9 @@ Top units  ``sh tb/unit/top/run.sh``                   Concentrator, APB registe
 =======================
 
 Coverage and mutants are judged by the sign-off command on the testbench's
-runs. Their figures are given in the run records.
+runs, at the top, whose RTL holds every module. Continuous integration runs
+both on every change (``make signoff-ci``). Their figures are given in the
+run records.
 
 5. Project sign-off checks
 ==========================
@@ -105,7 +107,10 @@ ir_sum          Static drop of both levels added per rail  3%      --
 
 Every timing script reads one corner per timing session, with the kit's LVT
 and SLVT Liberty and the SRAM views of that corner, the level's SDC of each
-mode with its grade derates, clocks propagated and on-chip variation.
+mode with its grade derates, clocks propagated and on-chip variation. The
+flat timing and the skew run in the router's timer, which takes OpenSTA's
+commands and reads both levels flat in under a minute a corner; the clock
+slew and clock layer scripts run in OpenROAD.
 
 The clock tree is every pin that a clock reaches: clock ports, the inputs and
 outputs of buffers, inverters, gates and muxes, and register and macro clock
