@@ -157,7 +157,7 @@ Code  Name          Cause
 3     OVERRUN       A symbol whose bits pass the end of its stream, or a segment beyond the source length
 4     BAD_OFFSET    ``OC = 15``, an offset over 16,384, or an offset before the page start
 5     LEN_MISMATCH  A token passing ``CLEN``, or chunk lengths that do not sum to 65,536
-6     BUS_ERROR     A read beat for the page returned with ``RRESP`` other than OKAY
+6     BUS_ERROR     A read beat for the page returned with ``RRESP`` other than OKAY before it ended
 ====  ============  =====================================================================================
 
 A length mismatch in the chunk lengths is reported when decoding reaches the

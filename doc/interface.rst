@@ -93,7 +93,9 @@ different IDs. ``m_axi_rready`` is high whenever the core is out of reset,
 because a lane requests only what its buffers can hold. When several lanes
 request in one cycle, the read manager grants them in round-robin order, one
 request a cycle. A beat with ``m_axi_rresp`` other than OKAY ends the page
-that requested it with BUS_ERROR.
+that requested it with BUS_ERROR, unless the page has already decoded its
+65,536 bytes when the beat arrives: such a beat holds only bytes past the
+end of the streams that the page used, and the page ends as decoded.
 
 2.3 Fill ports
 --------------

@@ -824,12 +824,17 @@ module dcmp_fetch (
   // line left in the meantime had all the data that it used, and ends good.
   logic drained;
   logic send_abort;
+  logic page_ended;
 
+  // The page's last line may leave in the very cycle that the page drains,
+  // before page_end_seen has taken it: the page then ends good, and no
+  // status line follows its last line.
+  assign page_ended = page_end_seen || page_end;
   assign drained    = (decode_state == D_DRAIN) && !outstanding_any && !flush_q;
-  assign send_abort = drained && !page_end_seen;
+  assign send_abort = drained && !page_ended;
 
   assign free_slot = ((decode_state == D_END) && aligners_idle && page_end_seen)
-                  || (drained && page_end_seen)
+                  || (drained && page_ended)
                   || ((decode_state == D_ABORT) && page_end_seen);
 
   assign cq_pop = (decode_state == D_IDLE) && !enter_abort && head_ready;
