@@ -65,10 +65,10 @@ lib  = { slow = "build/dcmp_lane/views/dcmp_lane_SS.lib", typical = "build/dcmp_
 # ============================================================================
 
 [[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane*/scan_in*"]
+hold   = { scan_en = 0, "u_lane*/scan_in[0]" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the top's flip-flops into each lane's scan inputs"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement, through the top's flip-flops into each lane's first scan input, which the RTL ties to the top's scan input; with scan_en at 0 no lane reads it"
 
 # ============================================================================
 # Clock-domain crossings

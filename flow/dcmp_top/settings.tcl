@@ -94,14 +94,17 @@ set flow_output_load_ff 5.0
 
 # Rails and M5/M6 straps in the spine and strips as in the lane, M7 straps
 # over everything down onto the lanes' M6 pins, and the M8/M9 mesh that the
-# bumps feed.
+# bumps feed. With M8 straps every 25 um the static drop read 2.57% on VDD
+# and 2.61% on VSS, at a lane of the south row, against 2% (run 007); M8
+# carries no signal, and straps every 12.5 um halve the way to the M7
+# straps over the lanes.
 set grid_pin_layer      M9
 set rail_width          0.018
 set rail_pitch          0.54
 set m5_strap            {width 0.12  spacing 0.072 pitch 5.4  offset 0.300}
 set m6_strap            {width 0.288 spacing 0.096 pitch 5.4  offset 0.513}
 set m7_strap            {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-set m8_strap            {width 1.6   spacing 1.6   pitch 25.0 offset 5.0}
+set m8_strap            {width 1.6   spacing 1.6   pitch 12.5 offset 5.0}
 set m9_strap            {width 1.6   spacing 1.6   pitch 25.0 offset 5.0}
 set m6_m7_cut_pitch     0.078     ;# V6 spacing, which the default via arrays break
 set m8_m9_cut_pitch     0.114
