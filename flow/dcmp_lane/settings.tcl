@@ -78,3 +78,8 @@ set scan_exclude        {}        ;# by name, beside the synchronizer stages fou
 set place_density       0.62
 set place_repair_timing 1         ;# setup repair after design repair
 set timing_target_ns    -0.056
+
+# Hold repair on the global routes keeps 6 ps in hand. Repaired to 0 there,
+# the lane read -0.3 ps at FF after detailed routing (run 007); the flat
+# reading at the top also takes a few ps more from a lane's hold.
+set route_hold_margin_ps 6.0
