@@ -460,6 +460,7 @@ set cells_hold [llength [$block getInsts]]
 # does every output that logic drives
 figure port_buffers [buffer_input_ports BUFx4_ASAP7_75t_L]
 figure output_port_buffers [buffer_output_ports BUFx4_ASAP7_75t_L]
+figure output_port_delays [delay_output_ports]
 legal_placement
 optimize_mirroring
 check_placement -verbose

@@ -76,3 +76,41 @@ proc buffer_output_ports {cell} {
   }
   return $count
 }
+
+# Where the level's settings name output ports (output_delay_ports) and a
+# delay cell (output_delay_cell), each such port's buffer gets the delay
+# cell ahead of it. At the top the outputs' budgets count from the mean
+# clock arrival of every register, the lanes' included, which lies later
+# than the clock of the north strip's registers, and the repair on the
+# routed layout, with two corners loaded, read their hold at FF 25 ps
+# better than a session of that corner alone (run 007).
+proc delay_output_ports {} {
+  if {![info exists ::output_delay_ports]} {
+    return 0
+  }
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $::output_delay_ports {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        insert_buffer -buffer_cell $::output_delay_cell -load_pins [list [$inst getName]/A] \
+          -buffer_name port_delay -net_name port_delay_net
+        incr count
+      }
+    }
+  }
+  return $count
+}

@@ -123,7 +123,14 @@ figure router_violations $violations
 # once more on the extracted wires, and the repair's cells are routed. At
 # the top a wire in the crowded spine, routed on the lower layers, broke the
 # slew limit after extraction.
+# The port budgets follow the built tree, so the constraints are read again
+# on the extracted wires first, as the final reports read them: taken from
+# the global routes, the tree's mean latency left the top's output ports
+# 7.8 ps short of hold at FF after the repair (run 007).
 if {[info exists route_repair_extracted] && $route_repair_extracted} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_constraints
+  set_wire_values
   repair_extracted_routes $platform_dir/rcx_patterns.rules $hold_margin_ps $drc_report
   set violations 0
   if {[file exists $drc_report]} {

@@ -78,6 +78,11 @@ set route_repair_extracted 1
 # still (run 007), and they stand open.
 set route_hold_margin_ps 16.0
 
+# The read port's outputs, which the north strip's registers drive, get a
+# delay cell ahead of their port buffer (repair.tcl)
+set output_delay_ports  {m_axi_*}
+set output_delay_cell   HB2xp67_ASAP7_75t_L
+
 # Design repair keeps a quarter of the 80 ps data slew limit in hand. On the
 # long wires of the spine sign-off's extraction read up to 101.6 ps where the
 # flow's, after its repair on the extracted wires, read under 80 (run 006).
