@@ -183,7 +183,10 @@ until every read beat that it has outstanding has arrived, discards those
 beats and any headers fetched for the queued page, sends the status line and
 frees the page slot. The queued page then starts from its page header, which
 is fetched again. A lane never has beats outstanding when it frees a slot
-after an abort, so a stale beat cannot reach the next page.
+after an abort, so a stale beat cannot reach the next page. A page whose last
+line leaves while the lane drains, the last cycle of the drain included, had
+every byte that it used and ends good, with no status line after its last
+line.
 
 2.9 Cycle model
 ---------------

@@ -81,7 +81,8 @@ Top units  ``sh tb/unit/top/run.sh``                   Concentrator, APB registe
 Coverage and mutants are judged by the sign-off command on the testbench's
 runs, at the top, whose RTL holds every module. Continuous integration runs
 both on every change (``make signoff-ci``). Their figures are given in the
-run records.
+run records; run 007 gives each surviving mutant of its draw with the reason
+why no run at the ports catches it.
 
 5. Project sign-off checks
 ==========================
