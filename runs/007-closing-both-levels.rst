@@ -218,7 +218,54 @@ every path, but the tree builder's result moved with each change, and no
 variant held every net under the 43 ps that sign-off's extraction leaves
 room for. The kept tree stays open on the clock slew target.
 
-4. Second whole sign-off of the top
-===================================
+4. Whole sign-off of the top
+============================
 
-(figures below)
+The first whole run of the top in this session (layout of commit 04a2e46,
+on the first lane of this run) ended SIGNOFF FAIL: slack passed in every
+mode and corner (setup +11.2 ps, hold +15.0 ps), as did DRC, LVS, routing,
+power, clocks and crossings. It failed on stale pending rows (gatesim and
+routing, which now passed), on the missing record row, and was open on
+equiv and rtl (the lane scan pins under ``[[inserted]]`` named no port; a
+separate ``--only rtl`` run with the pins held at 0 then passed in 95 s), on
+electrical (12 pins, above) and on IR drop, 2.57% on VDD and 2.61% on VSS
+against 2% at a lane of the south row.
+
+Then the fetch fix, the lane rebuilt with its hold margin, M8 straps every
+12.5 um in place of 25, and delay cells ahead of the read port's output
+buffers. With the new lane the flow's one-corner report had read hold at FF
+-7.8 ps on ``m_axi`` outputs, whose budgets count from the mean clock arrival
+of every register, lanes included; the two-corner routed repair read them
+25 ps better. Reading the constraints again on the extracted route before
+that repair changed nothing; the delay cells gave +8.3 ps. One router marker
+remains in the flow's report: M6 spacing between the top's VDD and the
+obstruction of ``u_lane2`` at its south edge; sign-off's routing, DRC and
+LVS passed on this layout.
+
+The second whole run (``signoff run signoff/dcmp_top.toml --record -j 7``,
+layout of commit a989cba) ended SIGNOFF FAIL on one item: the IR check
+passed (1.94% at most) and so failed only its stale pending row, which is
+now removed. 25 checks passed, among them slack (setup +4.6 ps, hold
++16.5 ps), equiv, rtl, gatesim, DRC, LVS, routing and power (291.3 mW).
+Open: electrical, 21 pins over 80 ps at SS, worst ``rebuffer24117/A`` at
+105.5 ps, all ends of nets across a lane row; levels, while the lane's
+verdict is open; and the throughput goal. The run has not been repeated
+with the row removed.
+
+The project's checks on what the last runs of both levels left:
+
+==============  =====================================  =======
+Check           Figure                                 Verdict
+==============  =====================================  =======
+flat_timing     Setup +16.0 ps SS, hold +8.7 ps FF     pass
+skew_hierarchy  58.3 ps SS, 52.8 ps FF                 pass
+clock_slew      Lane 40.8 ps, top 46.5 ps at SS        pass
+clock_layers    100% at both levels                    pass
+slvt_share      2.85%                                  pass
+ir_sum          2.291% VDD, 2.309% VSS                 pass
+scan            4 and 8 chains shift their lengths     pass
+xprop           No control output unknown after reset  pass
+==============  =====================================  =======
+
+The top's clock tree on this layout, built as in run 006, met the clock
+slew limit that the variants of section 3 missed on the earlier lane.

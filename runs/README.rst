@@ -23,6 +23,9 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 005    lane      Sign-off            +54.6        0          +7.3    0         1     7,614.3
 005    lane      Sign-off, rebuilt   +59.6        0          +2.6    0         0     7,613.6
 006    top (6)   Sign-off            +13.5        0          +8.7    0         0     10,197
+007    lane      Sign-off            +62.0        0          +8.7    0         0     7,729.0
+007    top (6)   Sign-off (first)    +11.2        0          +15.0   0         0     10,411
+007    top (6)   Sign-off (second)   +4.6         0          +16.5   0         0     10,906
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -33,3 +36,5 @@ The records are below.
 * 004: top placement at six lanes.
 * 005: lane clock tree, routing and first sign-off.
 * 006: top clock tree, routing, GDS and first sign-off.
+* 007: RTL fixes and freeze, lane re-closed, top repairs, whole sign-off of
+  both levels and the project's checks.
