@@ -151,7 +151,7 @@ sim-build: sim-models
 
 # Runs that fail on the RTL and stay in the bench as listed misses
 # (signoff/pending), outside the sign-off lists until the RTL is mended
-BENCH_MISSES := +test=cycles +test=drain
+BENCH_MISSES := +test=cycles
 
 sim-misses: sim-build
 	mkdir -p $(SIM)/logs

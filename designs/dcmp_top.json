@@ -64,7 +64,7 @@
       "+test=apb",
       "+test=min_reset",
       "+test=lanes",
-      "+test=faults", "+test=read_errors"
+      "+test=faults", "+test=read_errors", "+test=drain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,13 +93,20 @@ give both outcomes.
 
 On the RTL of commit 95be745 ten runs pass and two fail. The cycles run
 finds 9 of its 16 pages outside the tolerance, and its ratios run from 1.015
-to 1.276. The two failing runs stay in the bench as listed misses, run by
-``make sim-misses`` and listed in the pending list, outside the sign-off
-run lists, since coverage and mutants are measured only while every listed
-run passes. The drain run fails at the step where the drain ends one cycle before
-the last line leaves: the abort reaches the line assembler in the cycle in
-which the last line leaves, and the page sends its good last beat and then
-a status beat.
+to 1.276. It stays in the bench as a listed miss, run by ``make sim-misses``
+and listed in the pending list, outside the sign-off run lists, since
+coverage and mutants are measured only while every listed run passes.
+
+The drain run failed on the RTL up to commit cf2984e at the step where the
+drain ends in the very cycle in which the last line leaves: the abort
+reached the line assembler one cycle later, with the line already gone, and
+the page sent its good last beat and then a status beat. The line assembler
+now takes no abort in the cycle after a page's last line (its ``page_end``
+high), and the fetch ends such a page good in that cycle; with that change
+all eleven runs of ``make sim`` pass. The drain run's five steps end
+with status BUS_ERROR at the first two and with status 0 from the third,
+the step that failed before, each with no beat after the page's last. The
+drain run is in the sign-off run lists.
 
 The directed run's far-match pages hold back-to-back matches at offsets of
 64 to 400 that keep the lane's write queue full as a line arrives, the case

@@ -829,13 +829,21 @@ module dcmp_fetch (
   // The page's last line may leave in the very cycle that the page drains,
   // before page_end_seen has taken it: the page then ends good, and no
   // status line follows its last line.
-  assign page_ended = page_end_seen || page_end;
-  assign drained    = (decode_state == D_DRAIN) && !outstanding_any && !flush_q;
-  assign send_abort = drained && !page_ended;
+  // The line may also leave in the cycle that the drain ends, so that its
+  // page_end arrives together with the abort, one cycle later: the line
+  // assembler then takes no abort (page_end high), and the page ends good
+  // in that cycle (abort_met_end).
+  logic abort_met_end;
+
+  assign page_ended    = page_end_seen || page_end;
+  assign drained       = (decode_state == D_DRAIN) && !outstanding_any && !flush_q;
+  assign send_abort    = drained && !page_ended;
+  assign abort_met_end = (decode_state == D_ABORT) && abort && page_end;
 
   assign free_slot = ((decode_state == D_END) && aligners_idle && page_end_seen)
                   || (drained && page_ended)
-                  || ((decode_state == D_ABORT) && page_end_seen);
+                  || ((decode_state == D_ABORT) && page_end_seen)
+                  || abort_met_end;
 
   assign cq_pop = (decode_state == D_IDLE) && !enter_abort && head_ready;
   assign sq_pop = cq_pop;
@@ -952,7 +960,7 @@ module dcmp_fetch (
     end else begin
       st_done <= free_slot;
       if (free_slot) begin
-        st_status <= (decode_state == D_ABORT) ? abort_code : STATUS_OK;
+        st_status <= ((decode_state == D_ABORT) && !abort_met_end) ? abort_code : STATUS_OK;
       end
     end
   end

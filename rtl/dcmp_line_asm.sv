@@ -62,7 +62,10 @@ module dcmp_line_asm (
   // An abort is taken in any state but the status state: the partial line,
   // the write queue and the pipeline are dropped, and one status line ends
   // the page. An abort before the page's first chunk takes the destination
-  // from page_dst and page_port as they stand.
+  // from page_dst and page_port as they stand. An abort that arrives in the
+  // cycle after the page's last line left (page_end high) comes from a drain
+  // that ended in the cycle that line left, before the fetch could see it:
+  // the page has ended good, and the abort is not taken.
   page_state_t page_state;
   logic        page_begin;
   logic        abort_taken;
@@ -74,7 +77,7 @@ module dcmp_line_asm (
   logic [2:0]  ln_credit_count;
 
   assign page_begin  = chunk_start && chunk_first && !abort;
-  assign abort_taken = abort && page_state != PAGE_STATUS;
+  assign abort_taken = abort && page_state != PAGE_STATUS && !page_end;
   assign line_send   = merge_valid && merge_line_end && page_state == PAGE_OPEN && !abort;
   assign status_send = page_state == PAGE_STATUS && ln_credit_count != 3'd0;
 
