@@ -213,12 +213,15 @@ CI_CHECKS ?= lock,design,bench
 # layers, skew through the hierarchy, flat timing, SLVT share, IR sum,
 # floorplan, the scan shift and the four-state simulation. Every step runs
 # when one before it fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews the table of sign-off figures
+# (runs/signoff.csv) from both runs, after a change that moves them.
 SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 
 signoff: lane top views
 	@failed=0; \
-	$(SIGNOFF) run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS) || failed=1; \
-	$(SIGNOFF) run signoff/dcmp_top.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	$(SIGNOFF) run signoff/dcmp_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
+	$(SIGNOFF) run signoff/dcmp_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || failed=1; \
 	for check in checks check-floorplan scan xprop; do \
 	  $(MAKE) -k $$check || { echo "FAILED: make $$check"; failed=1; }; \
 	done; \

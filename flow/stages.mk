@@ -125,7 +125,12 @@ TOP_STEPS             := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/steps.tcl
 $(eval $(call pnr_stage,top,cts,flow/common/cts.tcl,$(TOP_STEPS) $(BUILD)/dcmp_top/place.odb $(TOP_LANE_CORNER_VIEWS),top-place lane-model-FF))
 $(eval $(call pnr_stage,top,route,flow/common/route.tcl,$(TOP_STEPS) tools/route_hook.tcl $(BUILD)/dcmp_top/cts.odb,top-cts))
 $(eval $(call extract_stage,top,routed,top-route))
-$(eval $(call pnr_stage,top,eco,flow/common/eco.tcl,$(TOP_STEPS) tools/route_hook.tcl $(BUILD)/dcmp_top/routed.odb $(BUILD)/dcmp_top/routed.spef,top-extract_routed))
+
+# The top's clock nets are mended on sign-off's parasitics in a stage of
+# their own, and extracted again, ahead of the repair of slew, load and hold
+$(eval $(call pnr_stage,top,eco_clock,flow/common/eco_clock.tcl,$(TOP_STEPS) tools/route_hook.tcl $(BUILD)/dcmp_top/routed.odb $(BUILD)/dcmp_top/routed.spef,top-extract_routed))
+$(eval $(call extract_stage,top,clocked,top-eco_clock))
+$(eval $(call pnr_stage,top,eco,flow/common/eco.tcl,$(TOP_STEPS) tools/route_hook.tcl $(BUILD)/dcmp_top/clocked.odb $(BUILD)/dcmp_top/clocked.spef,top-extract_clocked))
 $(eval $(call extract_stage,top,final,top-eco))
 
 # The extracted timing of the final layout at each corner, each in a

@@ -13,16 +13,19 @@ source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 source tools/route_hook.tcl
-open_stage routed
+source [file join [file dirname [info script]] eco_common.tcl]
+
+# A level whose settings give a clock slew aim has its clock nets mended
+# first, in a stage of their own (eco_clock.tcl), and its layout read
+# again by the extraction, so that this repair sees the new latencies
+set from routed
+if {[info exists eco_clock_slew_aim_ps]} {
+  set from clocked
+}
+open_stage $from
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-set spef [flow_env FLOW_SPEF build/$design/routed.spef]
-
-proc read_parasitics {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
+set spef [flow_env FLOW_SPEF build/$design/$from.spef]
 
 # The port budgets follow the built tree, so the parasitics come first
 read_parasitics $spef
@@ -80,6 +83,13 @@ set hold_margin_ps -0.1
 if {[info exists eco_hold_margin_ps]} {
   set hold_margin_ps $eco_hold_margin_ps
 }
+# On the top's ECO of run 009 the setup repair left +0.1 ps in its own
+# reading and the final extraction read -4.6 ps, on inputs whose hold
+# cells it had made smaller: a level may keep a setup margin
+set setup_margin_ps 0.0
+if {[info exists eco_setup_margin_ps]} {
+  set setup_margin_ps $eco_setup_margin_ps
+}
 set limits [limit_violations]
 set hold   [worst_slack -min]
 set mixed  [mixed_input_ports]
@@ -93,23 +103,6 @@ figure eco_setup_wns_ns_before     [format %.4f [expr {[worst_slack -max] / 1000
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-
-# Each net's pins before the repair, so that the nets whose pins change or
-# move lose their wires and are routed again
-proc net_pins {block} {
-  set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-      continue
-    }
-    set places {}
-    foreach iterm [$net getITerms] {
-      lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation] [[$iterm getInst] getMaster]
-    }
-    dict set pins [$net getName] [lsort $places]
-  }
-  return $pins
-}
 
 if {$limits > 0 || $hold < $hold_margin_ps || [llength $mixed] > 0} {
   set before [net_pins $block]
@@ -129,49 +122,21 @@ if {$limits > 0 || $hold < $hold_margin_ps || [llength $mixed] > 0} {
 
   # A port buffer ahead of hold cells cost the fill ports' ready inputs
   # 40 ps of setup at SS (run 008), so setup is repaired after hold where
-  # it misses
-  if {[worst_slack -max] < 0} {
-    repair_timing -setup
+  # it misses, or falls under the level's margin for the wires that the
+  # nets routed again will have. Hold is then repaired once more where
+  # setup repair took it under its margin, without giving setup away.
+  if {[worst_slack -max] < $setup_margin_ps} {
+    repair_timing -setup -setup_margin $setup_margin_ps
+    if {[worst_slack -min] < $hold_margin_ps} {
+      repair_timing -hold -hold_margin $hold_margin_ps
+    }
   }
   legal_placement
   check_placement -verbose
 
-  set after [net_pins $block]
-  set rerouted 0
-  dict for {name places} $after {
-    if {![dict exists $before $name] || [dict get $before $name] ne $places} {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr rerouted
-    }
-  }
-  figure eco_nets_rerouted $rerouted
-  global_route -end_incremental
+  reroute_changed $block $before eco
 
-  lassign [split $signal_layers -] bottom_layer top_layer
-  set drc_report [stage_output eco].drc.rpt
-  detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -output_drc           $drc_report \
-    -verbose              1
-  set violations 0
-  if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    while {[gets $channel line] >= 0} {
-      if {[string match "violation type*" [string trim $line]]} {
-        incr violations
-      }
-    }
-    close $channel
-  }
-  figure router_violations_eco $violations
-
-  filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  global_connect
-  check_placement -verbose
+  refill
 } else {
   figure eco_nets_rerouted 0
 }

@@ -160,6 +160,19 @@ set clock_trunk_span    85.0      ;# um between trunk buffers
 set clock_slew_aim_ps   46.0
 set clock_resize_ps     46.0      ;# slew above which a tree net gets the strongest driver
 
+# A scripted ECO on the routed layout (eco_clock.tcl) buffers every clock
+# net above the leaves whose slew at SS passes this aim on the extracted
+# parasitics, 6 ps under the 50 ps limit, for the nets that it routes
+# again, which are read only by the next extraction. On run 007's tree the
+# flow's extraction and the project's clock slew check on sign-off's
+# parasitics both read 46.5 ps (run 008).
+set eco_clock_slew_aim_ps 44.0
+
+# Setup that the ECO's repair keeps in hand at SS (eco.tcl), for the nets
+# that it routes again: its own reading stood 4.7 ps over the final
+# extraction's on the AXI read inputs (run 009)
+set eco_setup_margin_ps 8.0
+
 # The tree's own buffers, the two strongest, so that the branches across a
 # row of lanes keep their edges without buffers added after the tree
 set clock_tree_buffers  {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
