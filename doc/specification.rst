@@ -25,15 +25,15 @@ run records). ``LANES`` is 6, and the block's target is 24 bytes a cycle at
 900 MHz. The kit is ASAP7 with the automotive long-life grade applied
 (section 6).
 
-The planned size at six lanes, from the last synthesis, is given below. It
-holds 36 SRAMs, six in each lane.
+The planned size at six lanes, from the synthesis of the release run (run
+009), is given below. It holds 36 SRAMs, six in each lane.
 
 =====  ==========  =========  ===========  ===============
 Level  Instances   Cells      Flip-flops   Cells in all
 =====  ==========  =========  ===========  ===============
-Lane   6           39,062     9,193        234,372
-Top    1           36,091     11,431       36,091
-Block                                      270,463
+Lane   6           38,963     9,193        233,778
+Top    1           36,139     11,431       36,139
+Block                                      269,917
 =====  ==========  =========  ===========  ===============
 
 Both levels are larger than the plan's estimates of 27,000 and 16,000 cells
@@ -42,8 +42,8 @@ flip-flops (the stream buffers and the headers fetched ahead), the copy
 engine 859 and the table builder 588. At the top the concentrator holds
 8,703 (four lines of each lane and five beats of each port) and the read
 manager 1,687. The kit's scan flip-flop has no enable, so a register with an
-enable takes a 2:1 multiplexer (``AO32x1``) beside its flip-flop: 8,455 of
-the lane's cells and 4,644 of the top's. Nothing was added or taken out to
+enable takes a 2:1 multiplexer (``AO32x1``) beside its flip-flop: 8,493 of
+the lane's cells and 4,638 of the top's. Nothing was added or taken out to
 reach a size.
 
 The ports, registers and handshakes are given in the interface document. The
@@ -438,7 +438,18 @@ Signals route on M1 to M6 in the lane and on M1 to M7 at the top, and M8 and
 M9 carry power at the top. The lane's grid ends in M6 straps, which are its
 power pins. The top's M8 and M9 mesh reaches the lanes through M7. Every
 clock net above the leaf buffers routes on M5 and M6 in the lane and on M6
-and M7 at the top. Static IR drop is at most 1% in the lane and 2% at the
+and M7 at the top.
+
+The top's tree is built on the placement's estimate, which read the longest
+tree nets up to 11 ps faster than the extracted layout. After routing,
+every clock net above the leaves whose slew at SS passes 44 ps on the
+extracted layout gets a buffer halfway to its loads, and the layout is
+extracted again before the last repair. The 6 ps under the 50 ps limit
+are kept for the nets that this step routes again. Data nets are repaired
+to 75% of their limit on the flow's estimates, since sign-off's extraction
+read the spine's long wires up to 22 ps slower than the flow.
+
+Static IR drop is at most 1% in the lane and 2% at the
 top, 3% in total per rail. For IR analysis each 256x128 macro is budgeted at
 2.0 mW and each 256x64 at 1.2 mW.
 

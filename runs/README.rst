@@ -27,6 +27,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 007    top (6)   Sign-off (first)    +11.2        0          +15.0   0         0     10,411
 007    top (6)   Sign-off (second)   +4.6         0          +16.5   0         0     10,906
 008    top (6)   Sign-off            +4.6         0          +16.5   0         0     10,908
+009    lane      Sign-off (release)  +67.5        0          +9.1    0         0     7,779.9
+009    top (6)   Sign-off (release)  +4.7         0          +6.6    0         0     10,587
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -42,3 +44,6 @@ The records are below.
 * 008: the top's data slew taken to its cause, extraction and ECO stages,
   the lane's loss against the cycle model, new bench checks, whole sign-off
   of the top.
+* 009: the drain fix, the top's clock slew repaired on the extracted
+  layout, and the release run of version 1.0: ``make signoff`` from a clean
+  checkout, whole sign-off of both levels and the project's checks.
