@@ -9,10 +9,10 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-The block is handed over as the files below, which ``make views`` builds
-from the routed databases of both levels into ``build/handoff/``. It builds
-the levels first, and ``make signoff`` runs it. None of these files is
-committed.
+Release 1.0 of the block (commit c0a8431, run 009) is handed over as the
+files below, which ``make views`` builds from the routed databases of both
+levels into ``build/handoff/``. It builds the levels first, and ``make
+signoff`` runs it. None of these files is committed.
 
 ===============================  ==============================================================
 File                             Content
@@ -76,8 +76,8 @@ another checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ========================
 
 The figures of this section and the next come from the top's layout that
-run 007 signed off (layout of commit a989cba, the sign-off's copy of
-``final.def``). The die is 676.080 by 338.040 um (2.000:1), and the core
+the sign-off of run 009 read (layout of commit c0a8431, the sign-off's copy
+of ``final.def``). The die is 676.080 by 338.040 um (2.000:1), and the core
 is inset by 2.160 um on every side. The six lanes stand in two rows of three
 at a pitch of 190.512 um, with channels of 7.776 um in which placement is
 blocked. The south row stands as drawn and the north row is mirrored, so
@@ -126,37 +126,38 @@ ends of the edge.
 =====  ========================================  =====  =====  =================================
 Edge   Pins                                      Layer  Count  Span (um)
 =====  ========================================  =====  =====  =================================
-North  AR channel                                M5     41     282.540 to 316.620
-       AR constants (``arlen``, ``arsize``,      M5     19     10.092 to 39.756
+North  AR channel                                M5     41     282.828 to 314.796
+       AR constants (``arlen``, ``arsize``,      M5     19     10.092 to 47.436
        ``arburst``, ``araddr[5:0]``)
-       ``m_axi_rready``                          M5     1      226.476
-       R channel (``rvalid``, ``rdata``,         M5     264    280.620 to 314.508 (198), 409.356
-       ``rid``, ``rresp``)                                     to 488.748 (66)
+       ``m_axi_rready``                          M5     1      222.348
+       R channel (``rvalid``, ``rdata``,         M5     264    281.388 to 315.468 (175), 415.500
+       ``rid``, ``rresp``)                                     to 489.708 (89)
        ``m_axi_rlast`` (not read)                M5     1      665.868
-South  Fill port 0                               M5     298    283.308 to 420.492
-       Fill port 1                               M5     298    323.820 to 333.036 (17), 421.164
-                                                               to 525.996 (281)
-       ``fill0_addr[3:0]``, ``fill1_addr[3:0]``  M5     8      38.604 to 39.276
+South  Fill port 0                               M5     298    239.628 to 340.044 (190), 393.900
+                                                               to 484.044 (108)
+       Fill port 1                               M5     298    296.268 to 341.580 (68), 377.868
+                                                               to 524.748 (230)
+       ``fill0_addr[3:0]``, ``fill1_addr[3:0]``  M5     8      46.380 to 47.052
        (constant)
-West   Descriptors                               M4     103    156.300 to 192.972
-       APB and ``irq``                           M4     57     167.532 to 180.972
+West   Descriptors                               M4     103    163.308 to 198.156
+       APB and ``irq``                           M4     57     169.644 to 182.220
        APB inputs not read                       M4     32     10.284 to 11.532 (14), 324.972 to
                                                                326.604 (18)
        ``clk_core``                              M4     1      173.052
-       ``pclk``                                  M4     1      175.884
-       ``presetn``                               M4     1      181.164
-       ``rst_core_n``                            M4     1      181.548
-       ``scan_en``                               M4     1      136.236
-       ``scan_mode``                             M4     1      176.460
-       ``scan_in``                               M4     8      10.092 to 196.140
+       ``pclk``                                  M4     1      175.308
+       ``presetn``                               M4     1      183.948
+       ``rst_core_n``                            M4     1      191.532
+       ``scan_en``                               M4     1      135.948
+       ``scan_mode``                             M4     1      179.724
+       ``scan_in``                               M4     8      10.092 to 196.236
        ``scan_out``                              M4     8      149.868 to 196.332
 =====  ========================================  =====  =====  =================================
 
 The handshake pins of the ports stand inside their groups: ``desc_valid`` at
-y 177.228 and ``desc_ready`` at 178.188, ``m_axi_arvalid`` at x 308.172 and
-``m_axi_arready`` at 307.980, ``m_axi_rvalid`` at 310.476, ``fill0_valid``
-and ``fill0_ready`` at 399.852 and 399.948, and ``fill1_valid`` and
-``fill1_ready`` at 479.916 and 480.108.
+y 174.924 and ``desc_ready`` at 174.060, ``m_axi_arvalid`` at x 303.948 and
+``m_axi_arready`` at 303.756, ``m_axi_rvalid`` at 315.468, ``fill0_valid``
+and ``fill0_ready`` at 290.508 and 290.412, and ``fill1_valid`` and
+``fill1_ready`` at 377.868 and 378.060.
 
 4. Clocks and modes
 ===================
@@ -191,24 +192,24 @@ section 6 intact.
 ==============================  ============  ========  ========  =====================
 Figure                          SS            TT        FF        Source
 ==============================  ============  ========  ========  =====================
-``clk_core`` mean arrival at    676.1 ps      533.1 ps  471.3 ps  Top sign-off, run 007
+``clk_core`` mean arrival at    640.8 ps      504.3 ps  445.5 ps  Top sign-off, run 009
 the top's port registers
-``pclk`` mean arrival at the    48.5 ps       36.6 ps   31.1 ps   Top sign-off, run 007
+``pclk`` mean arrival at the    49.6 ps       37.4 ps   31.8 ps   Top sign-off, run 009
 top's port registers
-``clk_core`` spread over 1,029  16.7 ps       15.6 ps   16.5 ps   Top sign-off, run 007
+``clk_core`` spread over 1,028  23.3 ps       14.6 ps   14.4 ps   Top sign-off, run 009
 port registers
-Skew over the 66,526            58.3 ps       --        52.8 ps   Project check
+Skew over the 66,526            72.2 ps       --        58.3 ps   Project check
 flip-flops of both levels                                         ``skew_hierarchy``,
-                                                                  run 007
-Slew at every clock-tree pin    46.5 ps top,  --        --        Project check
-(limit 50 ps)                   40.8 ps lane                      ``clock_slew``, run
-                                                                  007
+                                                                  run 009
+Slew at every clock-tree pin    43.3 ps top,  --        --        Project check
+(limit 50 ps)                   39.4 ps lane                      ``clock_slew``, run
+                                                                  009
 ==============================  ============  ========  ========  =====================
 
 Scan chains are given in the interface document, section 1. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
 chains never mix clocks and never end on a synchronizer's first stage. The
-run 007 layouts hold 8 chains at the top and 4 in each lane, and each shifts
+run 009 layouts hold 8 chains at the top and 4 in each lane, and each shifts
 its length in the project's scan simulation.
 
 5. Resets
@@ -320,19 +321,19 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.373% (2.61 mV)  0.370% (2.59 mV)  Lane sign-off, run 007
-Top                        2%     1.918% (13.4 mV)  1.939% (13.6 mV)  Top sign-off, run 007, worst in
+Lane                       1%     0.397% (2.78 mV)  0.365% (2.55 mV)  Lane sign-off, run 009
+Top                        2%     1.913% (13.4 mV)  1.934% (13.5 mV)  Top sign-off, run 009, worst in
                                                                       u_lane5
-Both levels added          3%     2.291%            2.309%            Project check ``ir_sum``, run 007
-Power, workload run at TT  --     291.3 mW          --                Top sign-off, run 007, each lane
-                                                                      at its own 43.08 mW
+Both levels added          3%     2.310%            2.299%            Project check ``ir_sum``, run 009
+Power, workload run at TT  --     290.0 mW          --                Top sign-off, run 009, each lane
+                                                                      at its own 42.98 mW
 =========================  =====  ================  ================  =================================
 
 9. Lane abstract
 ================
 
 The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing view
-per corner, built with the lane's layout of run 007. The abstract is 182.736
+per corner, built with the lane's layout of run 009. The abstract is 182.736
 by 130.680 um. It holds the 589 signal pins, all on the north edge on M5 as
 rectangles of 0.024 by 0.084 um, and the two supply pins, each 24 horizontal
 M6 straps of 0.288 um from x 2.160 to 180.576 um. Its obstructions cover the
@@ -395,13 +396,13 @@ are estimates.
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +62.0 ps  +4.6 ps         Sign-off of each level, run 007
-Hold, func at FF              +8.7 ps   +16.5 ps        Sign-off of each level, run 007
-Setup at SS, flat             --        +16.0 ps        Project check ``flat_timing``, run
-                                                        007
-Hold at FF, flat              --        +8.7 ps         Project check ``flat_timing``, run
-                                                        007
-Worst data slew at SS (limit  70.2 ps   105.5 ps, open  Sign-off of each level, run 007
+Setup, func at SS             +67.5 ps  +4.7 ps         Sign-off of each level, run 009
+Hold, func at FF              +9.1 ps   +6.6 ps         Sign-off of each level, run 009
+Setup at SS, flat             --        +13.7 ps        Project check ``flat_timing``, run
+                                                        009
+Hold at FF, flat              --        -3.3 ps, fail   Project check ``flat_timing``, run
+                                                        009
+Worst data slew at SS (limit  64.6 ps   105.7 ps, open  Sign-off of each level, run 009
 80 ps)
 ============================  ========  ==============  ==================================
 
@@ -413,14 +414,25 @@ The design is not signed off. The open items are those of
 
 ::
 
-    dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.625 bytes a cycle a lane against 4.0: the reference set at 2.017:1 holds 42% literals at one literal a cycle, so the model predicts 1.98 (run 002); needs a change of architecture
-    dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.625 bytes a cycle a lane against 4.0, the same bench as the lane's (run 002)
-    dcmp_top:electrical  slew over 80 ps on 21 pins at SS in each mode (worst rebuffer24117/A 105.5 ps), the far ends of nets of 134 to 140 um across a lane row on M7, which sign-off's extraction, with each via cut priced, reads up to 40 ps slower than the router's; no repeater can stand over the lanes (run 007)
+    dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.625 bytes a cycle a lane against 4.0 (1.862 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan, the cycle-weighed parse, line credits and token queue (reviewed, TR-1 to TR-5, not yet in RTL, 1.952 in a scratch trial, run 008)
+    dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.625 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002 and 008)
+    dcmp_top:electrical  slew over 80 ps at SS on nets of 134 to 140 um across a lane row (run 007: 21 pins, worst 105.5 ps): some run down the channels on M5, others on M7 between neighbours (two thirds of 36 fF coupling); rules for those nets alone were tried and missed (run 008); they need a floorplan that spreads the crossings
+    bench_cycles  make sim-misses, run cycles: 9 of 16 reference pages take 5.5% to 27.6% more cycles than the cycle model, against 5% (line credit waits, token supply, table builds; run 008)
 
-The top's last whole sign-off (run 007) ended with SIGNOFF FAIL only on a
-pending row for IR drop that its new grid no longer needed. The row has been
-removed, and the run has not been repeated. Its electrical check also
-reports ``port_buffers``: ``fill0_ready`` and ``fill1_ready`` meet logic with
-no buffer between, which the pending row of the same check does not name.
-The top's ``levels`` check stays open while the lane's verdict is open on the
-throughput goal.
+The release run of version 1.0 (run 009) ended SIGNOFF OPEN at both levels.
+The lane passed 27 checks and is open only on the throughput goal. The top
+passed 26 checks and is open on three. Its electrical check finds data slew
+over 80 ps on 9 pins at SS in each mode, the worst at ``_40594_/A`` with
+105.7 ps at SS, 101.5 ps at TT and 99.6 ps at FF. Its ``levels`` check
+stays open while the lane's verdict is open, and its throughput goal is
+open on the same bench as the lane's.
+
+The project's own checks of the same run passed on clock slew, clock layers,
+skew through the hierarchy, SLVT share, the IR sum, the floorplan, the scan
+shift and the four-state simulation. Flat timing failed on hold at FF, at
+-3.3 ps in both modes (total -6.1 ps) on two paths from ``m_axi_rdata``
+inputs to the read manager's registers. The top's sign-off, which times the
+lanes by their views, read hold at FF +6.6 ps at worst. The flat hold miss
+is listed with the open items of the README and the release notes, outside
+``signoff/pending``, since the sign-off command does not run the project's
+checks.
