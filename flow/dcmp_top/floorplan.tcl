@@ -230,58 +230,60 @@ foreach {net names} $lanes_of_net {
 }
 set own_per_lane [expr {int(ceil(double($own_nets) / $lane_count))}]
 set cut_lanes    [expr {2 * ($lanes_per_row / 2)}]
-set spine_wires  [expr {$shared_nets + int(ceil(double($column_nets) / $lanes_per_row)) + $own_per_lane * $cut_lanes}]
+
+# The strips stand at the ends of the west column, so that no wire of theirs
+# crosses a row of lanes. Their port bits run along the spine to the column
+# and pass its busiest cut as well.
+set north_bits   [signal_ports $north_ports]
+set south_bits   [signal_ports $south_ports]
+set spine_wires  [expr {$shared_nets + int(ceil(double($column_nets) / $lanes_per_row)) + $own_per_lane * $cut_lanes + $north_bits + $south_bits}]
 set spine_route  [expr {$spine_wires / $wires_per_um}]
 
 # The cells of the spine, with the scan flip-flops and repair buffers that
 # placement adds, at the density at which the placer spreads them
 set spine_fill   [expr {$spine_area * $cell_growth / $place_density / $rows_width}]
-set spine        [round_up [expr {max($spine_route, $spine_fill)}] $height_step]
-
-# A strip carries its ports' bits along the die from where they cross the
-# lane row, half of them to each side of the spine's middle
-proc strip_height {ports area} {
-  set route [expr {[signal_ports $ports] / 2.0 / $::wires_per_um}]
-  set fill  [expr {$area * $::cell_growth / $::place_density / $::rows_width}]
-  return [list [round_up [expr {max($route, $fill)}] $::height_step] [signal_ports $ports] $route $fill]
-}
-lassign [strip_height $north_ports $north_area] north_strip_height north_bits north_route north_fill
-lassign [strip_height $south_ports $south_area] south_strip_height south_bits south_route south_fill
+set spine_need   [round_up [expr {max($spine_route, $spine_fill)}] $height_step]
 
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
 
-# The height is the sum of the rows of lanes, the spine and the strips. A
-# 2:1 outline is then wider than the rows of lanes, and the spine's west
-# end (APB registers, descriptor queue, west pins) takes a column of the
-# difference beside them. Where the lanes alone are wider than that, the
-# spine grows instead.
-set die_height [expr {2 * $core_margin + $south_strip_height + 2 * $lane_height + $spine + $north_strip_height}]
-set column     [expr {round(($aspect_ratio * $die_height - 2 * $core_margin - $rows_width) / $lane_pitch_grid) * $lane_pitch_grid}]
-if {$column < $min_tap_row} {
-  set column 0.0
-  set grow [round_up [expr {max(0.0, ($rows_width + 2 * $core_margin) / $aspect_ratio - $die_height)}] $height_step]
-  set spine [expr {$spine + $grow}]
-  set die_height [expr {$die_height + $grow}]
-}
+# The outline goal fixes the die at the aspect ratio. The spine takes the
+# height that the two rows of lanes leave, and a 2:1 outline is then wider
+# than the rows, so the west column takes the difference beside them.
+set spine       [expr {floor((sqrt($die_area_goal / $aspect_ratio) - 2 * $core_margin - 2 * $lane_height) / $height_step + 1e-9) * $height_step}]
+set die_height  [expr {2 * $core_margin + 2 * $lane_height + $spine}]
+set column      [expr {round(($aspect_ratio * $die_height - 2 * $core_margin - $rows_width) / $lane_pitch_grid) * $lane_pitch_grid}]
 set die_width   [expr {2 * $core_margin + $column + $rows_width}]
 set core_width  [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$die_height - 2 * $core_margin}]
+set cut_share   [expr {$spine_wires / ($tracks_per_um * $spine)}]
+if {$spine < $spine_need} {
+  puts [format "WARNING: the spine of %.3f um is under the %.3f um that its busiest cut and cells ask for" $spine $spine_need]
+}
+
+# A strip fills the column's width, and its height follows from its cells
+set column_rows [expr {$column - $lane_keepout}]
+proc strip_height {area} {
+  return [round_up [expr {$area * $::cell_growth / $::place_density / $::column_rows}] $::height_step]
+}
+set north_strip_height [strip_height $north_area]
+set south_strip_height [strip_height $south_area]
 
 puts "Outline derivation"
 puts [format "  lane                   %10.3f x %.3f um, %d lanes in 2 rows of %d" $lane_width $lane_height $lane_count $lanes_per_row]
 puts [format "  lane pitch             %10.3f um, channel %.3f um, rows %.3f um wide" $lane_pitch $channel $rows_width]
 puts [format "  east-west tracks       %10.2f per um on %s, %.2f wires per um at %.0f%%" $tracks_per_um $cross_layers $wires_per_um [expr {100 * $route_share}]]
 puts [format "  lane nets              %10d shared, %d of one column, %d own per lane, %d lanes beyond the middle" $shared_nets $column_nets $own_per_lane $cut_lanes]
+puts [format "  strip port bits        %10d north, %d south, all along the spine" $north_bits $south_bits]
 puts [format "  spine by wires         %10.3f um for %d wires at the busiest cut" $spine_route $spine_wires]
 puts [format "  spine by cells         %10.3f um for %.1f um2 x %.2f at density %.2f" $spine_fill $spine_area $cell_growth $place_density]
-puts [format "  north strip            %10.3f um: %d port bits %.3f um, %.1f um2 of cells %.3f um" $north_strip_height $north_bits $north_route $north_area $north_fill]
-puts [format "  south strip            %10.3f um: %d port bits %.3f um, %.1f um2 of cells %.3f um" $south_strip_height $south_bits $south_route $south_area $south_fill]
-puts [format "  spine                  %10.3f um" $spine]
-puts [format "  die height             %10.3f um = 2 x %.3f + %.3f + 2 x %.3f + %.3f + %.3f" $die_height $core_margin $south_strip_height $lane_height $spine $north_strip_height]
+puts [format "  spine                  %10.3f um left by the outline goal, %.0f%% of its tracks at the busiest cut" $spine [expr {100 * $cut_share}]]
+puts [format "  die height             %10.3f um = 2 x %.3f + 2 x %.3f + %.3f" $die_height $core_margin $lane_height $spine]
 puts [format "  west column            %10.3f um, for a width of %.3f x %.3f" $column $aspect_ratio $die_height]
-puts [format "  die                    %10.3f x %.3f um at %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
+puts [format "  north strip            %10.3f um of the column for %.1f um2 of cells" $north_strip_height $north_area]
+puts [format "  south strip            %10.3f um of the column for %.1f um2 of cells" $south_strip_height $south_area]
+puts [format "  die                    %10.3f x %.3f um at %.3f:1, %.0f um2" $die_width $die_height [expr {$die_width / $die_height}] [expr {$die_width * $die_height}]]
 
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -297,11 +299,11 @@ source $platform_dir/openRoad/make_tracks.tcl
 # Lanes
 # ----------------------------------------------------------------------------
 
-# The first row of lanes stands on the south strip with its pins up; the
-# second row is mirrored (MX) under the north strip, so that the pin edges
+# The first row of lanes stands on the core's south edge with its pins up;
+# the second row is mirrored (MX) at the north edge, so that the pin edges
 # of both rows face the spine. Both rows end at the east edge of the core.
 set rows_x0     [expr {$core_x0 + $column}]
-set south_row_y [expr {$core_y0 + $south_strip_height}]
+set south_row_y $core_y0
 set spine_y0    [expr {$south_row_y + $lane_height}]
 set spine_y1    [expr {$spine_y0 + $spine}]
 set north_row_y $spine_y1
@@ -356,7 +358,6 @@ tapcell \
 # Strips
 # ----------------------------------------------------------------------------
 
-# Each strip spans the core, the west column included
 proc fence {name cells box} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -371,8 +372,21 @@ proc fence {name cells box} {
   figure ${name}_cells [llength $cells]
 }
 
-fence north_strip $north_cells [list $core_x0 [expr {$core_y1 - $north_strip_height}] $core_x1 $core_y1]
-fence south_strip $south_cells [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $south_strip_height}]]
+set column_x1 [expr {$rows_x0 - $lane_keepout}]
+fence north_strip $north_cells [list $core_x0 [expr {$core_y1 - $north_strip_height}] $column_x1 $core_y1]
+fence south_strip $south_cells [list $core_x0 $core_y0 $column_x1 [expr {$core_y0 + $south_strip_height}]]
+
+# The lanes reach the core's north and south edges. A wire from the spine
+# could still run over a lane on M7 and along the die's margin to a strip
+# pin, where no repeater stands, so the margins beside the rows are closed
+# to the horizontal signal layers.
+foreach y [list [list 0 $core_y0] [list $core_y1 $die_height]] {
+  lassign $y y0 y1
+  foreach layer $margin_blocked_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($rows_x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($y1 * $dbu)}]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -393,6 +407,7 @@ figure west_column_um        [format %.3f $column]
 figure spine_height_um       [format %.3f $spine]
 figure spine_y_um            [format "%.3f %.3f" $spine_y0 $spine_y1]
 figure spine_cut_wires       $spine_wires
+figure spine_cut_track_pct   [format %.1f [expr {100 * $cut_share}]]
 figure north_strip_um        [format %.3f $north_strip_height]
 figure south_strip_um        [format %.3f $south_strip_height]
 report_cell_figures

@@ -14,6 +14,7 @@ set block_libs          {build/dcmp_lane/views/dcmp_lane_CORNER.lib}
 # ----------------------------------------------------------------------------
 
 set lane_master         dcmp_lane
+set die_area_goal       228550.0  ;# um2, the outline goal
 set aspect_ratio        2.00      ;# die width over height
 set core_margin         2.16      ;# die edge to core
 set max_channel         8.0       ;# um between the lanes of a row
@@ -21,6 +22,7 @@ set lane_pitch_grid     0.432     ;# lane origins on the site, M3 and M5 grids
 set lane_keepout        1.08      ;# rows kept off the lanes' pin edges
 set min_tap_row         14.0      ;# shorter row pieces beside a macro get no tap
 set tap_distance        25
+set margin_blocked_layers {M2 M4 M6}
 
 # Spine and strip heights follow from the wires that run east and west in
 # them and from their cells. The eight-lane top, with a spine of 70.74 um,
@@ -32,7 +34,8 @@ set route_share         0.52      ;# of those tracks, for wires across the spine
 set cell_growth         1.80      ;# placed over synthesized cell area
 
 # Strips by port prefix, and the registers that the RTL keeps beside the
-# port registers (the queues behind them)
+# port registers (the queues behind them). The strips stand at the north
+# and south ends of the west column, under their pins.
 set north_ports         {m_axi_*}
 set south_ports         {fill0_* fill1_*}
 set north_registers     {*.north_* *axi*.out_* *axi*.r_ready_shown* open_north*}
