@@ -9,9 +9,10 @@
 # with the extract stage's parasitics, and every clock net above the leaves
 # whose slew at SS passes the level's aim (eco_clock_slew_aim_ps) gets a
 # buffer, the strongest of the tree's, halfway between its driver and the
-# middle of its loads. The changed nets are routed again, and the layout
-# goes through the extraction once more before the repair of slew, load
-# and hold (eco.tcl), which then sees the new latencies.
+# middle of its loads, or two, one for each half of its loads. The changed
+# nets are routed again, and the layout goes through the extraction once
+# more before the repair of slew, load and hold (eco.tcl), which then sees
+# the new latencies.
 set ::env(FLOW_CORNERS) SS
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
@@ -52,6 +53,39 @@ proc clock_nets_over_aim {aim} {
   return [list $found $worst]
 }
 
+# A net with several loads spread around its driver is split across the
+# wider spread of its loads, and each half gets a buffer of its own at its
+# centre: on the top a single buffer halfway to seven leaf buffers over
+# 40 um took the net from 49.8 ps to no better than 49.4 ps (run 010).
+proc centre_of {iterms} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    set x [expr {$x + $load_x / double($dbu) / [llength $iterms]}]
+    set y [expr {$y + $load_y / double($dbu) / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+
+proc load_halves {loads} {
+  if {[llength $loads] < 4} {
+    return [list $loads]
+  }
+  set places {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend places [list $iterm $x $y]
+  }
+  set xs [lmap place $places {lindex $place 1}]
+  set ys [lmap place $places {lindex $place 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
 lassign [clock_nets_over_aim $eco_clock_slew_aim_ps] over worst
 figure eco_clock_slew_max_ps_before [format %.1f $worst]
 figure eco_clock_nets_over_aim      [llength $over]
@@ -63,15 +97,17 @@ if {[llength $over] > 0} {
   foreach net $over {
     set driver [net_driver $net]
     set loads [lsearch -all -inline -not [$net getITerms] $driver]
-    set x 0.0
-    set y 0.0
-    foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] load_x load_y
-      set x [expr {$x + $load_x / double([llength $loads])}]
-      set y [expr {$y + $load_y / double([llength $loads])}]
+    set halves [load_halves $loads]
+    if {[llength $halves] == 2} {
+      foreach half $halves {
+        insert_buffer -load_pins [lmap iterm $half {sta_pin $iterm}] -buffer_cell [lindex $clock_tree_buffers end] \
+          -location [centre_of $half] -buffer_name clkbuf_eco -net_name clknet_eco
+      }
+      continue
     }
+    lassign [centre_of $loads] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    set middle [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+    set middle [list [expr {($x + $driver_x / double($dbu)) / 2.0}] [expr {($y + $driver_y / double($dbu)) / 2.0}]]
     insert_buffer -net [$net getName] -buffer_cell [lindex $clock_tree_buffers end] -location $middle \
       -buffer_name clkbuf_eco -net_name clknet_eco
   }
