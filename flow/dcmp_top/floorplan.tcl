@@ -376,13 +376,14 @@ set column_x1 [expr {$rows_x0 - $lane_keepout}]
 fence north_strip $north_cells [list $core_x0 [expr {$core_y1 - $north_strip_height}] $column_x1 $core_y1]
 fence south_strip $south_cells [list $core_x0 $core_y0 $column_x1 [expr {$core_y0 + $south_strip_height}]]
 
-# The lanes reach the core's north and south edges. A wire from the spine
-# could still run over a lane on M7 and along the die's margin to a strip
-# pin, where no repeater stands, so the margins beside the rows are closed
-# to the horizontal signal layers.
+# The lanes reach the core's north and south edges. The die's margins
+# beside the rows are closed to the horizontal signal layers, so that no
+# wire from the spine can run over a lane on M7 and along a margin to a
+# strip pin, where no repeater stands. Without them no net took that way,
+# but the top placed otherwise and lost 10 ps of setup (run 010).
 foreach y [list [list 0 $core_y0] [list $core_y1 $die_height]] {
   lassign $y y0 y1
-  foreach layer $margin_blocked_layers {
+  foreach layer $margin_layers {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
       [expr {round($rows_x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($die_width * $dbu)}] [expr {round($y1 * $dbu)}]
   }

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # AXI on the north edge, fill ports on the south, both over the west
-# column where their strips stand, and everything else on the west. clk_core enters on the west edge at the middle of the spine, where
-# its trunk starts. The floorplan places the pins first; once the cells
+# column where their strips stand, and everything else on the west.
+# clk_core enters on the west edge at the middle of the spine, where its
+# trunk starts. The floorplan places the pins first; once the cells
 # have a first placement, the scan stage places them again beside their
 # registers.
 proc ports_matching {patterns} {

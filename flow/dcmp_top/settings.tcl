@@ -22,7 +22,7 @@ set lane_pitch_grid     0.432     ;# lane origins on the site, M3 and M5 grids
 set lane_keepout        1.08      ;# rows kept off the lanes' pin edges
 set min_tap_row         14.0      ;# shorter row pieces beside a macro get no tap
 set tap_distance        25
-set margin_blocked_layers {M2 M4 M6}
+set margin_layers       {M2 M4 M6} ;# closed beside the lane rows
 
 # Spine and strip heights follow from the wires that run east and west in
 # them and from their cells. The eight-lane top, with a spine of 70.74 um,
