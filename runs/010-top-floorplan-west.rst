@@ -11,7 +11,7 @@ net of the top crosses a row of lanes, and splits the clock ECO's buffers.
 It is a flow trial of the top alone on branch ``fp-west``. All figures come
 from the flow's own reports at four threads (``make lane top THREADS=4``),
 whose final extraction is OpenROAD's with each via cut priced, as sign-off
-extracts. The lane was rebuilt on the same commits and its figures did not
+extracts. The lane was rebuilt on the same commits and its SS report did not
 move. Sign-off was not run.
 
 1. Cause
@@ -127,7 +127,7 @@ Cell area (final)                     10,587 um2      10,682 um2      10,682 um2
 At placement, before the tree, the top read +165.4 ps of setup slack
 against +99.7 ps, 41 slew and load violators against 598, and 73 cells moved
 off the lane rows by legal placement against 536. The worst data pins at SS
-in trial 2 are repair buffers in the spine and the column.
+in trial 2 are the inputs of repair buffers.
 
 ::
 
@@ -137,8 +137,9 @@ in trial 2 are repair buffers in the spine and the column.
          60.3 load_slew31755/A
          59.7 rebuffer18696/A
 
-The known M6 marker at ``u_lane2`` is gone, since no strip strap now runs
-beside the lanes' south edge.
+The known M6 marker at ``u_lane2`` is gone. It stood between the south
+strip's M6 strap and the lane's edge, and no strip now lies under the
+lane.
 
 5. Trials
 =========
