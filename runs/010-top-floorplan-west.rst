@@ -11,8 +11,8 @@ net of the top crosses a row of lanes, and splits the clock ECO's buffers.
 It is a flow trial of the top alone on branch ``fp-west``. All figures come
 from the flow's own reports at four threads (``make lane top THREADS=4``),
 whose final extraction is OpenROAD's with each via cut priced, as sign-off
-extracts. The lane was rebuilt on the same commits and its SS report did not
-move. Sign-off was not run.
+extracts. The lane was rebuilt on the same commits and its SS report did
+not move. Sign-off was not run.
 
 1. Cause
 ========
