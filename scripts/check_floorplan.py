@@ -386,22 +386,21 @@ def check_top_lanes(report, floorplan, placed, masters, settings, clock_pin):
     inside_spine = south_top <= clock_pin["y"] <= north_bottom and pin_side(clock_pin, die) == "west"
     report.figure("clock_pin_y_um", f"{clock_pin['y']:.2f}", inside_spine, "west edge, at the spine")
 
-    # The strips span the core along its north and south edges, beyond the
-    # rows of lanes
+    # The strips stand at the north and south ends of the west column, beside
+    # the rows of lanes, so that no wire of theirs crosses a row
     if placed:
         regions = placed["regions"]
         core_north = die[3] - float(settings["core_margin"])
         core_south = die[1] + float(settings["core_margin"])
+        lanes_west = min(box_of(lane, masters)[0] for _, lane in lanes)
         north = regions.get("north_strip")
         south = regions.get("south_strip")
-        north_ok = north is not None and abs(north[3] - core_north) < 0.01 and north[1] >= max(
-            box_of(lane, masters)[3] for _, lane in lanes) - 0.01
-        south_ok = south is not None and abs(south[1] - core_south) < 0.01 and south[3] <= min(
-            lane["y"] for _, lane in lanes) + 0.01
+        north_ok = north is not None and abs(north[3] - core_north) < 0.01 and north[2] <= lanes_west + 0.01
+        south_ok = south is not None and abs(south[1] - core_south) < 0.01 and south[2] <= lanes_west + 0.01
         report.figure("north_strip_um", f"{north[3] - north[1]:.3f}" if north else "missing", north_ok,
-                      "at the north edge, above the lanes")
+                      "at the north edge of the west column")
         report.figure("south_strip_um", f"{south[3] - south[1]:.3f}" if south else "missing", south_ok,
-                      "at the south edge, below the lanes")
+                      "at the south edge of the west column")
 
 
 def check_layers(report, settings):
