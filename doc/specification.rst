@@ -411,25 +411,32 @@ edge on M5, grouped by prefix, with ``clk_core`` at its middle.
 The six lanes stand in two rows of three, landscape, at a pitch of 190.512
 um, which leaves channels of 7.776 um. Placement is blocked in the channels,
 since their rows would be shorter than the tap rule allows. The north row is
-mirrored (MX), so that both rows' pin edges face the spine. The heights are
-derived as below.
+mirrored (MX), so that both rows' pin edges face the spine, and the rows
+reach the core's north and south edges. The die is the outline goal of
+228,550 um2 at 2:1, 676.080 by 338.040 um. Three lanes a row are 563.76 um
+wide, so the outline leaves a west column of 108 um beside the rows. The
+regions are derived as below.
 
-===========  ===============================  ============================================================
-Region       Height                           Derivation
-===========  ===============================  ============================================================
-Spine        45.90 um                         808 wires at the busiest cut, at 17.8 wires a um (52% of the
-                                              M4 and M6 tracks, the share that routed at eight lanes)
-North strip  9.18 um                          Half of the 326 AXI bits on its south edge
-South strip  17.28 um                         Half of the 604 fill-port bits on its north edge
-Lane rows    261.36 um Two rows of 130.68 um
-===========  ===============================  ============================================================
+===========  ======================  ======================================================================
+Region       Size                    Derivation
+===========  ======================  ======================================================================
+Lane rows    2 x 130.68 um           The lane's outline
+Spine        72.36 um                What the rows leave, 1,738 wires at the busiest cut (70% of M4 and M6)
+West column  108.0 um wide           The 2:1 outline's width less the rows
+North strip  4.86 um of the column   AXI boundary registers, 144 um2 of cells
+South strip  52.92 um of the column  Fill-port boundary registers, 1,566 um2 of cells
+===========  ======================  ======================================================================
 
-With the margins the die is 338.04 um high. Three lanes a row are 563.76 um
-wide, so a 2:1 outline adds a west column of 108 um at the spine's west end,
-which holds the APB registers, the descriptor queue and the west pins. The
-die is 676.080 by 338.040 um. AXI pins are on the north edge, fill-port pins
-on the south edge, and descriptors, APB, clocks, resets and scan on the west
-edge, with ``clk_core`` at the height of the spine.
+The strips stand at the north and south ends of the west column, and the
+column between them holds the APB registers, the descriptor queue and the
+west pins. No net of the top crosses a row of lanes, where no repeater can
+stand: a strip net runs along the spine to the column and north or south
+inside it. The margins between the rows and the die's north and south
+edges are closed to M2, M4 and M6. The busiest cut counts every strip port
+bit and the AXI read data once more as the read bus, so its share is an
+upper bound. AXI pins are on the north edge and fill-port pins on the south
+edge, both over the west column, and descriptors, APB, clocks, resets and
+scan on the west edge, with ``clk_core`` at the height of the spine.
 
 6.4 Layers and power
 --------------------
