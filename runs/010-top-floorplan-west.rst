@@ -8,11 +8,13 @@ Run 010: the top's strips in the west column, data slew closed
 
 This run moves the top's boundary strips into the west column, so that no
 net of the top crosses a row of lanes, and splits the clock ECO's buffers.
-It is a flow trial of the top alone on branch ``fp-west``. All figures come
-from the flow's own reports at four threads (``make lane top THREADS=4``),
-whose final extraction is OpenROAD's with each via cut priced, as sign-off
-extracts. The lane was rebuilt on the same commits and its SS report did
-not move. Sign-off was not run.
+The trials ran at four threads (``make lane top THREADS=4``), and the
+flow's figures below are from its own reports, whose final extraction is
+OpenROAD's with each via cut priced, as sign-off extracts. The lane was
+rebuilt on the same commits and its SS report did not move. The chosen
+layout was then rebuilt at eight threads, the project's thread count, and
+judged by the sign-off command's electrical, slack, IR, routing and clock
+checks, run alone (section 6). No whole sign-off was run on it.
 
 1. Cause
 ========
@@ -164,15 +166,48 @@ free M7 track was not tried. It would leave 135 um wires with no repeater
 whose slew rests on the router's choice of neighbours, which run 008's
 routing rules could not fix.
 
-6. Not done in this run
+6. Eight threads and sign-off checks
+====================================
+
+Rebuilt at eight threads, the top gave trial 2's flow figures to the digit
+at every corner. The floorplan check now wants each strip at its core
+edge and west of the lanes; it passes on this layout and fails on the
+floorplan of commit c0a8431, whose strips span the core (``north_strip_um``
+and ``south_strip_um``). The sign-off command ran its electrical, slack,
+IR, routing and clock checks alone on this layout (``signoff run
+signoff/dcmp_top.toml --only electrical,slack,ir,routing,clocks``, in a
+folder of its own), with the lane's release-run views.
+
+::
+
+    FAIL  electrical   13 of 14 items passed, 2903 s
+            fail pending/*: nothing fails under the pending row dcmp_top:electrical: remove the row
+    PASS  slack        39 of 39 items passed, 2904 s
+    PASS  ir           2 of 2 items passed, 3516 s
+    PASS  clocks       16 of 16 items passed, 4553 s
+    PASS  routing      6 of 6 items passed, 4915 s
+    figures: wire_length_um=1.0173e+06 period_ns=1.111 setup_slack_ns=0.02053 hold_slack_ns=0.014627
+
+Electrical fails only on its pending row, under which nothing now fails,
+so the row is removed. The figures against the release run's sign-off of
+commit c0a8431 (run 009) are below.
+
+===========================  =================  ============
+Sign-off figure              Release (run 009)  This layout
+===========================  =================  ============
+Data pins over 80 ps at SS   9                  0
+Worst data slew at SS        105.7 ps           62.0 ps
+Setup WNS at SS              +4.7 ps            +20.5 ps
+Hold WNS at FF               +6.6 ps            +14.6 ps
+Static IR drop, VDD and VSS  1.91%, 1.93%       0.62%, 0.57%
+===========================  =================  ============
+
+The IR drop fell by two thirds, and its cause was not traced.
+
+7. Not done in this run
 =======================
 
-* Sign-off was not run on this layout, so its slew, slack, clock slew,
-  port skew, IR drop, DRC and LVS are unchecked. The IR drop may move,
-  since the south row now stands on the core's edge.
-* The floorplan check (``scripts/check_floorplan.py``) fails on the strips,
-  which it still expects along the die's north and south edges
-  (``north_strip_um`` and ``south_strip_um``); every other item passes. The
-  check, the specification's floorplan section and the README's picture
-  still describe the strips along the die.
-* The project's clock slew, skew, flat timing and scan checks were not run.
+* No whole sign-off ran on this layout: DRC, LVS, power, the bench and the
+  netlist checks, and the levels and goals checks are unjudged on it.
+* The project's clock slew, clock layer, skew, flat timing, IR sum, scan
+  and four-state checks were not run on it.
