@@ -29,6 +29,7 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 008    top (6)   Sign-off            +4.6         0          +16.5   0         0     10,908
 009    lane      Sign-off (release)  +67.5        0          +9.1    0         0     7,779.9
 009    top (6)   Sign-off (release)  +4.7         0          +6.6    0         0     10,587
+010    top (6)   Sign-off, partial   +20.5        0          +14.6   0         --    --
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -47,3 +48,6 @@ The records are below.
 * 009: the drain fix, the top's clock slew repaired on the extracted
   layout, and the release run of version 1.0: ``make signoff`` from a clean
   checkout, whole sign-off of both levels and the project's checks.
+* 010: the top's strips at the ends of the west column, so that no net
+  crosses a row of lanes, after the release; the sign-off command's
+  electrical, slack, IR, routing and clock checks on it.

@@ -8,7 +8,7 @@ one page at a time; the top (`dcmp_top`) dispatches pages, reads memory for
 all lanes and concentrates their output. The kit is ASAP7 with the automotive
 long-life grade, at 900 MHz.
 
-![Top level, six lanes in two rows of three](doc/images/dcmp_top.png)
+![Top level after run 010, six lanes in two rows of three, strips in the west column](doc/images/dcmp_top.png)
 
 **The design is not signed off.** Release 1.0 is commit c0a8431, and its
 figures come from the release run (run 009): `make signoff` on a clean
@@ -22,6 +22,15 @@ scan shift and four-state all pass. The hand-off views build and their check
 passes (VIEWS PASS). `signoff run --release` on the lane ends SIGNOFF FAIL
 on the throughput goal alone, with 28 checks passed; on the top it was not
 run (see run 009).
+
+After the release, commit f018f9e moves the top's boundary strips to the
+north and south ends of the west column, so that no net of the top crosses a
+row of lanes (run 010). On that layout the sign-off command's electrical,
+slack, IR, routing and clock checks, run alone, pass: the worst data slew at
+SS is 62.0 ps, setup +20.5 ps at SS and hold +14.6 ps at FF. The data slew
+row is no longer pending. No whole sign-off and none of the project's checks
+have run on it, so the figures below are the release's, and the picture
+above shows this later floorplan.
 
 ## Targets and measured results
 
@@ -82,7 +91,9 @@ Open (each in `signoff/pending` at the release):
   `cycles` run, in which 9 of 16 pages take more than 5% over the cycle
   model.
 - Data slew at the top: 9 pins at SS over 80 ps, worst 105.7 ps, on nets
-  of 134 to 140 um across a lane row, where no repeater can stand.
+  of 134 to 140 um across a lane row, where no repeater can stand. The
+  floorplan of run 010, after the release, ends it in the checks named
+  above; a whole sign-off and a new release remain.
 - Flat timing through both levels: hold at FF reads -3.3 ps on two paths
   from `m_axi_rdata` inputs to the read manager's registers, where the
   top's own sign-off reads +6.6 ps at FF on all paths. The port budgets
