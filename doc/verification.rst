@@ -454,6 +454,26 @@ Largest page within the target at these costs  26,432
 Lowest ratio within the target at these costs  2.48:1
 =============================================  =========
 
+The cycle weights of the parse are part of these figures. The model's
+``python3 -m model.parse_weights`` encodes every page of the set again with
+both weights at 0, so that the parse minimizes coded bits alone, and decodes
+both images against the page. The set's figures both ways are below. Without
+the weights no page meets 16,384 cycles, and the mask pages lose most,
+because their matches at offsets below 16 then take several pieces each.
+
+=====================================  ===============  ===========
+Figure                                 Weights stepped  Weights 0/0
+=====================================  ===============  ===========
+Compressed bytes, headers and padding  519,808          516,096
+Compression ratio                      2.017:1          2.032:1
+Literal share                          42.4%            46.6%
+Tokens                                 51,914           42,417
+Match pieces                           74,202           126,514
+Pages within 16,384 cycles             3 of 16          0 of 16
+Sum of page times (cycles)             529,123          624,470
+Bytes a cycle, whole set               1.98             1.68
+=====================================  ===============  ===========
+
 The match lengths of the set are distributed as below.
 
 ============  =======  =========  =============
