@@ -52,7 +52,7 @@ module dcmp_token_seq (
   input  logic [2:0]  line_free
 );
 
-  localparam int TOKEN_QUEUE_DEPTH = 4;
+  localparam int TOKEN_QUEUE_DEPTH = 8;
   localparam int LITERAL_QUEUE_DEPTH = 3;
 
   localparam logic [2:0] STATUS_OVERRUN      = 3'd3;
@@ -111,7 +111,7 @@ module dcmp_token_seq (
   // Token pop
   // A pop is registered, so the FIFO is popped at most every other cycle:
   // only then is it known to hold an entry in the cycle of the pop.
-  logic [2:0] token_queue_count;
+  logic [3:0] token_queue_count;
   logic       captured_valid;
   logic       aligned_valid;
   logic       decoded_valid;
@@ -119,7 +119,7 @@ module dcmp_token_seq (
   logic       decode_stop_set;
   logic [3:0] tokens_held;
 
-  assign tokens_held = {1'b0, token_queue_count}
+  assign tokens_held = token_queue_count
                      + {3'b000, tok_pop}
                      + {3'b000, captured_valid}
                      + {3'b000, aligned_valid}
@@ -348,24 +348,24 @@ module dcmp_token_seq (
   logic        token_queue_final  [TOKEN_QUEUE_DEPTH];
   logic        token_queue_error  [TOKEN_QUEUE_DEPTH];
   logic [2:0]  token_queue_code   [TOKEN_QUEUE_DEPTH];
-  logic [1:0]  token_queue_read_ptr;
-  logic [1:0]  token_queue_write_ptr;
+  logic [2:0]  token_queue_read_ptr;
+  logic [2:0]  token_queue_write_ptr;
   logic        token_queue_pop;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || flush) begin
-      token_queue_count     <= 3'd0;
-      token_queue_read_ptr  <= 2'd0;
-      token_queue_write_ptr <= 2'd0;
+      token_queue_count     <= 4'd0;
+      token_queue_read_ptr  <= 3'd0;
+      token_queue_write_ptr <= 3'd0;
     end else begin
       token_queue_count <= token_queue_count
-                         + {2'b00, token_queue_push}
-                         - {2'b00, token_queue_pop};
+                         + {3'b000, token_queue_push}
+                         - {3'b000, token_queue_pop};
       if (token_queue_push) begin
-        token_queue_write_ptr <= token_queue_write_ptr + 2'd1;
+        token_queue_write_ptr <= token_queue_write_ptr + 3'd1;
       end
       if (token_queue_pop) begin
-        token_queue_read_ptr <= token_queue_read_ptr + 2'd1;
+        token_queue_read_ptr <= token_queue_read_ptr + 3'd1;
       end
     end
   end
@@ -383,7 +383,7 @@ module dcmp_token_seq (
 
   // Literal pops, A and B alternately
   logic        lit_use_b;
-  logic [10:0] literals_to_pop;
+  logic [11:0] literals_to_pop;
   logic [1:0]  literal_queue_count;
   logic        literal_want;
   logic        lit_a_pop_next;
@@ -393,7 +393,7 @@ module dcmp_token_seq (
   assign literals_held = {1'b0, literal_queue_count} + {2'b00, lit_a_pop} + {2'b00, lit_b_pop};
   assign literal_want  = chunk_active
                       && !flush
-                      && literals_to_pop != 11'd0
+                      && literals_to_pop != 12'd0
                       && literals_held < 3'(LITERAL_QUEUE_DEPTH);
   assign lit_a_pop_next = literal_want && !lit_use_b && lit_a_valid && !lit_a_pop;
   assign lit_b_pop_next = literal_want && lit_use_b && lit_b_valid && !lit_b_pop;
@@ -416,13 +416,15 @@ module dcmp_token_seq (
     end
   end
 
+  // The queue and the current token can owe 261 literals each, 2,349 in
+  // all, so the count takes 12 bits
   always_ff @(posedge gated_clk) begin
     if (!rst_n || flush) begin
-      literals_to_pop <= 11'd0;
+      literals_to_pop <= 12'd0;
     end else begin
       literals_to_pop <= literals_to_pop
-                       + ((token_queue_push && !decoded_error) ? {2'b00, decoded_run} : 11'd0)
-                       - {10'd0, lit_a_pop_next || lit_b_pop_next};
+                       + ((token_queue_push && !decoded_error) ? {3'b000, decoded_run} : 12'd0)
+                       - {11'd0, lit_a_pop_next || lit_b_pop_next};
     end
   end
 
@@ -481,7 +483,7 @@ module dcmp_token_seq (
   logic [14:0] head_offset;
 
   assign head_offset     = token_queue_offset[token_queue_read_ptr];
-  assign current_load    = (!current_valid || token_end) && token_queue_count != 3'd0 && !flush;
+  assign current_load    = (!current_valid || token_end) && token_queue_count != 4'd0 && !flush;
   assign token_queue_pop = current_load;
 
   always_ff @(posedge gated_clk) begin
@@ -625,7 +627,7 @@ module dcmp_token_seq (
   // Checks
   always_ff @(posedge gated_clk) begin
     if (rst_n) begin
-      assert (!(token_queue_push && token_queue_count == 3'(TOKEN_QUEUE_DEPTH) && !token_queue_pop));
+      assert (!(token_queue_push && token_queue_count == 4'(TOKEN_QUEUE_DEPTH) && !token_queue_pop));
       assert (!(literal_queue_push && literal_queue_count == 2'(LITERAL_QUEUE_DEPTH) && !literal_queue_pop));
       assert (!(tok_pop && !tok_valid && !abort));
       assert (!(lit_a_pop && !lit_a_valid && !abort));
