@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dcmp_concentrator #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int LINE_CREDITS
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -37,9 +38,12 @@ module dcmp_concentrator #(
   output logic             busy
 );
 
-  // Line: data, address bits 39:4, port, last, status
+  // Line: data, address bits 39:4, port, last, status. A lane's queue
+  // holds as many lines as the lane has credits.
   localparam int LINE_BITS     = 169;
-  localparam int LINE_DEPTH    = 4;
+  localparam int LINE_DEPTH    = LINE_CREDITS;
+  localparam int POINTER_BITS  = $clog2(LINE_DEPTH);
+  localparam int COUNT_BITS    = $clog2(LINE_DEPTH + 1);
   // Beat: data, address bits 39:4, last, status
   localparam int BEAT_BITS     = 296;
   // A beat's credit comes back five cycles after its grant: grant, spine
@@ -64,14 +68,14 @@ module dcmp_concentrator #(
   // ==========================================================================
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [LINE_BITS-1:0] line [LINE_DEPTH];
-    logic [1:0]           write_ptr;
-    logic [1:0]           read_ptr;
-    logic [2:0]           count;
-    logic                 pair_valid;
-    logic [127:0]         pair_data;
-    logic [34:0]          pair_addr;
-    logic                 credit_q;
+    logic [LINE_BITS-1:0]    line [LINE_DEPTH];
+    logic [POINTER_BITS-1:0] write_ptr;
+    logic [POINTER_BITS-1:0] read_ptr;
+    logic [COUNT_BITS-1:0]   count;
+    logic                    pair_valid;
+    logic [127:0]            pair_data;
+    logic [34:0]             pair_addr;
+    logic                    credit_q;
 
     // Head of the queue
     logic [127:0] head_data;
@@ -84,9 +88,19 @@ module dcmp_concentrator #(
     logic         pair_load;
     logic         pop;
 
-    assign {head_data, head_addr, head_port, head_last, head_status} = line[read_ptr];
+    // Each entry is compared with the pointer, so that a depth other than a
+    // power of two leaves no read past the end, which synthesis would leave
+    // undefined and the equivalence checker could not prove.
+    always_comb begin
+      {head_data, head_addr, head_port, head_last, head_status} = '0;
+      for (int entry = 0; entry < LINE_DEPTH; entry++) begin
+        if (read_ptr == POINTER_BITS'(entry)) begin
+          {head_data, head_addr, head_port, head_last, head_status} = line[entry];
+        end
+      end
+    end
 
-    assign head_valid     = (count != 3'd0);
+    assign head_valid     = (count != '0);
     assign head_is_status = head_last && (head_status != 3'd0);
     assign pair_load      = head_valid && !pair_valid && !head_is_status;
     assign pop            = pair_load || take[k];
@@ -100,15 +114,19 @@ module dcmp_concentrator #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        write_ptr <= 2'd0;
-        read_ptr  <= 2'd0;
-        count     <= 3'd0;
+        write_ptr <= '0;
+        read_ptr  <= '0;
+        count     <= '0;
         credit_q  <= 1'b0;
       end else begin
-        write_ptr <= write_ptr + 2'(ln_valid[k]);
-        read_ptr  <= read_ptr + 2'(pop);
-        count     <= count + 3'(ln_valid[k]) - 3'(pop);
-        credit_q  <= pop;
+        if (ln_valid[k]) begin
+          write_ptr <= (write_ptr == POINTER_BITS'(LINE_DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+        end
+        if (pop) begin
+          read_ptr <= (read_ptr == POINTER_BITS'(LINE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+        end
+        count    <= count + COUNT_BITS'(ln_valid[k]) - COUNT_BITS'(pop);
+        credit_q <= pop;
       end
     end
 

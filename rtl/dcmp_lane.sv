@@ -2,7 +2,9 @@
 // dcmp_lane.sv : one decompression lane
 // ============================================================================
 
-module dcmp_lane (
+module dcmp_lane #(
+  parameter int LINE_CREDITS = 6
+) (
   input  logic         clk_core,
   input  logic         rst_n,
 
@@ -424,7 +426,9 @@ module dcmp_lane (
   logic         issue_page_end;
   logic         issue_hold;
   logic         line_reserve;
-  logic [2:0]   line_free;
+  logic         line_room;
+  logic         copy_busy;
+  logic         copy_idle;
   logic         merge_valid;
   logic [127:0] merge_data;
   logic [15:0]  merge_mask;
@@ -470,7 +474,7 @@ module dcmp_lane (
     .issue_page_end (issue_page_end),
     .issue_hold     (issue_hold),
     .line_reserve   (line_reserve),
-    .line_free      (line_free)
+    .line_room      (line_room)
   );
 
   dcmp_match_copy u_match_copy (
@@ -489,6 +493,7 @@ module dcmp_lane (
     .issue_line_end (issue_line_end),
     .issue_page_end (issue_page_end),
     .issue_hold     (issue_hold),
+    .pipeline_busy  (copy_busy),
     .merge_valid    (merge_valid),
     .merge_data     (merge_data),
     .merge_mask     (merge_mask),
@@ -498,7 +503,11 @@ module dcmp_lane (
     .line_data      (line_data)
   );
 
-  dcmp_line_asm u_line_asm (
+  assign copy_idle = !issue_valid && !copy_busy;
+
+  dcmp_line_asm #(
+    .LINE_CREDITS (LINE_CREDITS)
+  ) u_line_asm (
     .clk            (clk_core),
     .rst_n          (copy_rst_n),
     .scan_en        (scan_en),
@@ -517,7 +526,8 @@ module dcmp_lane (
     .partial_data   (partial_data),
     .line_data      (line_data),
     .line_reserve   (line_reserve),
-    .line_free      (line_free),
+    .line_room      (line_room),
+    .copy_idle      (copy_idle),
     .ln_valid       (ln_valid),
     .ln_data        (ln_data),
     .ln_addr        (ln_addr),

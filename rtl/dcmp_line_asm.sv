@@ -2,7 +2,9 @@
 // dcmp_line_asm.sv : partial line, line output by credit, status line
 // ============================================================================
 
-module dcmp_line_asm (
+module dcmp_line_asm #(
+  parameter int LINE_CREDITS
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -27,7 +29,8 @@ module dcmp_line_asm (
 
   // Line budget
   input  logic         line_reserve,
-  output logic [2:0]   line_free,
+  output logic         line_room,
+  input  logic         copy_idle,
 
   // Line output
   output logic         ln_valid,
@@ -39,7 +42,7 @@ module dcmp_line_asm (
   input  logic         ln_credit
 );
 
-  localparam logic [2:0] LINE_CREDITS = 3'd4;
+  localparam int CREDIT_BITS = $clog2(LINE_CREDITS + 1);
 
   typedef enum logic [1:0] {
     PAGE_IDLE,
@@ -66,20 +69,20 @@ module dcmp_line_asm (
   // cycle after the page's last line left (page_end high) comes from a drain
   // that ended in the cycle that line left, before the fetch could see it:
   // the page has ended good, and the abort is not taken.
-  page_state_t page_state;
-  logic        page_begin;
-  logic        abort_taken;
-  logic        line_send;
-  logic        status_send;
-  logic [35:0] page_base;
-  logic        port;
-  logic [2:0]  status;
-  logic [2:0]  ln_credit_count;
+  page_state_t            page_state;
+  logic                   page_begin;
+  logic                   abort_taken;
+  logic                   line_send;
+  logic                   status_send;
+  logic [35:0]            page_base;
+  logic                   port;
+  logic [2:0]             status;
+  logic [CREDIT_BITS-1:0] ln_credit_count;
 
   assign page_begin  = chunk_start && chunk_first && !abort;
   assign abort_taken = abort && page_state != PAGE_STATUS && !page_end;
   assign line_send   = merge_valid && merge_line_end && page_state == PAGE_OPEN && !abort;
-  assign status_send = page_state == PAGE_STATUS && ln_credit_count != 3'd0;
+  assign status_send = page_state == PAGE_STATUS && ln_credit_count != '0;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
@@ -134,29 +137,35 @@ module dcmp_line_asm (
   // Credits
   // ln_credit_count holds the concentrator's free slots. line_free also
   // subtracts the lines reserved by issued operations and not yet sent, so
-  // a line never waits for a credit inside the pipeline.
-  logic [2:0] credit_next;
+  // a line never waits for a credit inside the pipeline. An abort drops
+  // every operation in flight, and their reserved lines return with it:
+  // line_free is set to the slots that the concentrator has free.
+  logic [CREDIT_BITS-1:0] credit_next;
+  logic [CREDIT_BITS-1:0] line_free;
 
   assign credit_next = ln_credit_count
-                     - {2'b00, line_send || status_send}
-                     + {2'b00, ln_credit};
+                     - CREDIT_BITS'(line_send || status_send)
+                     + CREDIT_BITS'(ln_credit);
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n) begin
-      ln_credit_count <= LINE_CREDITS;
-      line_free       <= LINE_CREDITS;
+      ln_credit_count <= CREDIT_BITS'(LINE_CREDITS);
+      line_free       <= CREDIT_BITS'(LINE_CREDITS);
     end else begin
       ln_credit_count <= credit_next;
       if (abort_taken) begin
         line_free <= credit_next;
       end else begin
         line_free <= line_free
-                   - {2'b00, line_reserve}
-                   - {2'b00, status_send}
-                   + {2'b00, ln_credit};
+                   - CREDIT_BITS'(line_reserve)
+                   - CREDIT_BITS'(status_send)
+                   + CREDIT_BITS'(ln_credit);
       end
     end
   end
+
+  // A line reserved in the last cycle is not yet counted in line_free
+  assign line_room = line_reserve ? (line_free >= CREDIT_BITS'(2)) : (line_free != '0);
 
   // Line output
   always_ff @(posedge gated_clk) begin
@@ -205,11 +214,12 @@ module dcmp_line_asm (
   // Checks
   always_ff @(posedge gated_clk) begin
     if (rst_n) begin
-      assert (!(line_send && ln_credit_count == 3'd0));
+      assert (!(line_send && ln_credit_count == '0));
       assert (!(merge_valid && page_state != PAGE_OPEN && !abort));
       assert (!(page_begin && page_state != PAGE_IDLE));
-      assert (!(ln_credit && ln_credit_count == LINE_CREDITS));
+      assert (!(ln_credit && ln_credit_count == CREDIT_BITS'(LINE_CREDITS)));
       assert (line_free <= ln_credit_count);
+      assert (!(copy_idle && line_free != ln_credit_count));
     end
   end
 

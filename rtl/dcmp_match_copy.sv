@@ -22,6 +22,7 @@ module dcmp_match_copy (
   input  logic         issue_line_end,
   input  logic         issue_page_end,
   output logic         issue_hold,
+  output logic         pipeline_busy,
 
   // Bytes to the line assembler
   output logic         merge_valid,
@@ -381,6 +382,8 @@ module dcmp_match_copy (
   assign window_twice = {window_bytes, window_bytes};
   assign rotated      = window_twice[(7'd16 - {3'd0, merge_rotate}) * 8 +: 128];
   assign merge_data   = merge_match ? rotated : {16{merge_literal}};
+
+  assign pipeline_busy = read_valid || merge_stage_valid;
 
   assign gate_enable = chunk_start
                     || abort

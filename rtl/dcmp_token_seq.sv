@@ -49,7 +49,7 @@ module dcmp_token_seq (
 
   // Line budget
   output logic        line_reserve,
-  input  logic [2:0]  line_free
+  input  logic        line_room
 );
 
   localparam int TOKEN_QUEUE_DEPTH = 8;
@@ -514,7 +514,6 @@ module dcmp_token_seq (
   logic [4:0]  piece_len;
   logic [4:0]  operation_len;
   logic        operation_line_end;
-  logic        line_room;
   logic        slot_free;
   logic        issue_go;
   logic        issue_literal_now;
@@ -528,9 +527,6 @@ module dcmp_token_seq (
   assign piece_len          = match_beyond_step ? current_step : current_match[4:0];
   assign operation_len      = literal_turn ? 5'd1 : piece_len;
   assign operation_line_end = {1'b0, position[3:0]} + operation_len >= 5'd16;
-
-  // Lines reserved last cycle are not yet counted in line_free
-  assign line_room = line_reserve ? (line_free >= 3'd2) : (line_free != 3'd0);
 
   assign slot_free         = !issue_valid || !issue_hold;
   assign issue_go          = slot_free && chunk_active && !abort && (!operation_line_end || line_room);

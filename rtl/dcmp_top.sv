@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dcmp_top #(
-  parameter int LANES = 6
+  parameter int LANES        = 6,
+  parameter int LINE_CREDITS = 6
 ) (
   // Clocks and resets
   input  logic             clk_core,
@@ -298,7 +299,8 @@ module dcmp_top #(
   );
 
   dcmp_concentrator #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .LINE_CREDITS (LINE_CREDITS)
   ) u_concentrator (
     .clk          (clk_core),
     .rst_n        (concentrator_rst_n),
@@ -374,6 +376,9 @@ module dcmp_top #(
   // Lanes
   // ==========================================================================
 
+  // The lane is hardened with its own parameter values and placed without
+  // overrides, so its LINE_CREDITS default must equal the one above, which
+  // sizes the concentrator's line queues.
   dcmp_lane u_lane0 (
     .clk_core    (clk_core),
     .rst_n       (lane_rst_n[0]),
