@@ -46,6 +46,13 @@ enable takes a 2:1 multiplexer (``AO32x1``) beside its flip-flop: 8,493 of
 the lane's cells and 4,638 of the top's. Nothing was added or taken out to
 reach a size.
 
+The line credits and the token queue were raised after release 1.0
+(sections 2.5 and 2.7). In synthesis of commit 55e79b5 the lane has 39,011
+cells and the top 46,316, 280,382 at six lanes. The top's 10,177 further
+cells are nearly all the concentrator's two further lines of each lane:
+2,040 flip-flops with their enable multiplexers and the wider selection of
+each queue's head.
+
 The ports, registers and handshakes are given in the interface document. The
 compressed format, its error cases and its status codes are given in the
 format document.
@@ -156,6 +163,13 @@ chunk's and the page's output counts, checks each offset against 16,384 and
 the page position, checks that no token passes the chunk's length, and signals
 the end of the chunk after the operation that reaches it.
 
+Decoded tokens wait in a queue of eight entries ahead of the current token,
+so that the token decoder keeps running while a long match is split into
+pieces. The count of literals still owed to the queued and current tokens
+has 12 bits, because nine tokens can owe up to 261 literals each. An
+operation that completes a line is issued only while a line is free
+(section 2.7).
+
 2.6 Match copy
 --------------
 
@@ -173,19 +187,30 @@ The copy path has three stages.
    byte positions, and merged into the partial line.
 
 A completed line enters a write queue of three lines in flops, which is
-written oldest first into its bank when the copy engine is not reading that
-bank in that cycle. A queued line that a piece in flight has marked as a flop
-source stays in the queue until that piece has passed the merge stage. When
-the queue is full and its oldest line's bank is being read, the source stage
-holds for one cycle. When the queue is full and a line arrives, the oldest
-line is written in that cycle whatever the source stage reads, and a piece
-that would read the same bank is held, so the queue never holds four
-lines. That rule alone is not enough: with 16-byte pieces at
-offset 51 from a line boundary a line stays queued for four cycles, and the
-queue overflows while its oldest line is marked by the piece one stage
-later. The source stage therefore also holds a piece that would mark the
-oldest queued line, or the line after it, when the next cycle may find the
-queue full with a line arriving. The engine's clock is gated off while no page is active.
+written oldest first into its bank. The oldest line is written in a cycle
+in which no piece in the source stage reads its bank or marks it as a flop
+source and the piece in the read stage has not marked it. A queued line
+that a piece in flight has marked stays in the queue until that piece has
+passed the merge stage. Two rules hold a piece in the source stage for a
+cycle, so that the queue never holds four lines.
+
+1. When the queue is full and a line arrives, the oldest line is written in
+   that cycle whatever the source stage reads, and a piece that reads that
+   line's bank or marks that line is held.
+2. A piece that would mark the oldest queued line, or the line after it, is
+   held when the next cycle may find the queue full with a line arriving,
+   that is, when the piece in the read stage completes a line and the queue
+   is full, or holds two lines and takes a third.
+
+The second rule looks one cycle ahead because a mark lasts two cycles, in
+the source and the read stage. Without it, 16-byte pieces at offset 51 from
+a line boundary keep a line queued for four cycles, and the queue overflows
+while its oldest line is marked by the piece one stage later. A bank read
+lasts one cycle and gives way to the write in the cycle in which the queue
+must drain, so the first rule needs no look-ahead. Both rules can hold a
+match at an offset of 16 or more below one line a cycle, as at offset 51
+from a line boundary. The engine's clock is gated off while no page is
+active.
 
 2.7 Line assembler
 ------------------
@@ -199,6 +224,41 @@ sends one status line, whose address is the page's destination address. An
 abort can come before the page's first chunk, for example on a bad page
 header, so the destination and port are taken from the fetch unit's page
 slot and not only at a chunk start.
+
+The lane holds ``LINE_CREDITS`` line credits, 6 in the built design, one for
+each entry of its line queue in the concentrator (section 3). The parameter
+is given at ``dcmp_top``, and the lane, which is hardened without parameter
+overrides, has the same value as its default. Every line or status line sent
+spends a credit, and every ``ln_credit`` returns one. The sequencer reserves
+a line when it issues an operation that completes one, so that no line waits
+for a credit inside the copy pipeline, and the free lines are the credits
+held less the lines reserved and not yet sent. An abort drops the operations
+in flight, and the lines that they reserved return with it: the free lines
+are set to the credits held. Whenever the copy pipeline holds no operation
+the free lines equal the credits held, which an assertion in the line
+assembler checks, and once the concentrator has returned every credit both
+equal ``LINE_CREDITS``.
+
+The credit count was chosen by the cells that each cycle saved costs. The
+figures below come from the cycles run and from synthesis of both levels
+with ``LINE_CREDITS`` at each count and the token queue of eight, except at
+four credits, which is release 1.0 with a token queue of four. Cycles are
+summed over the 16 pages of the reference set, and cells over six lanes and
+the top.
+
+=======  =========  =========  ==========  ================  ===================
+Credits  Top cells  All cells  Set cycles  Pages outside 5%  Cells a cycle saved
+=======  =========  =========  ==========  ================  ===================
+4        36,139     269,917    563,213     9                 --
+6        46,316     280,382    544,271     6                 0.55
+8        53,971     288,865    540,566     2                 0.84
+12       67,701     302,409    537,065     2                 1.24
+=======  =========  =========  ==========  ================  ===================
+
+Each credit beyond six adds 3,400 to 4,100 cells to the top and saves about
+2,000 cycles or fewer. Sign-off's size check allows the top 1.5 times its
+planned 32,000 cells, and six credits are the most that pass it (45,390
+cells counted at six, 48,776 at seven).
 
 2.8 Abort
 ---------
@@ -233,7 +293,10 @@ margin is for what the model leaves out: about 200 cycles of read latency
 before an idle lane's first table build (three round trips at 64 cycles,
 1.6% of the shortest prediction), the filling of the decoders' FIFOs and of
 the sequencer and copy pipelines at each chunk start, and the path from the
-line assembler to the fill port.
+line assembler to the fill port. The margin was not sized for two further
+waits that the model leaves out: a piece that completes a line waits while
+no line is free (section 2.7), and the source stage holds a piece under the
+write queue's rules (section 2.6).
 
 2.10 Idle clock gating
 ----------------------
@@ -305,14 +368,14 @@ the page start.
 
 The top units are listed below.
 
-=================  =====================  ==========================================================================================
+=================  =====================  ============================================================================================================
 Unit               Module                 Function
-=================  =====================  ==========================================================================================
+=================  =====================  ============================================================================================================
 Page dispatcher    ``dcmp_dispatch``      Descriptor queue of four, gives each page to a ready lane in round-robin order
 AXI4 read manager  ``dcmp_axi_read``      Request queue of two a lane, round-robin grant, beats returned on a shared 256-bit bus
-Concentrator       ``dcmp_concentrator``  Line queue of four a lane, pairs lines into 32-byte beats, arbitrates onto the page's port
+Concentrator       ``dcmp_concentrator``  Line queue of ``LINE_CREDITS`` lines a lane, pairs lines into 32-byte beats, arbitrates onto the page's port
 APB registers      ``dcmp_apb_regs``      APB bridge in ``pclk``, register file in ``clk_core``, four-phase handshake
-=================  =====================  ==========================================================================================
+=================  =====================  ============================================================================================================
 
 The dispatcher gives the oldest descriptor to the next lane in round-robin
 order that holds no page, or, if every lane holds one, to the next that holds
