@@ -20,7 +20,10 @@ run checks are listed in section 6.
 
 ``dcmp_top`` has the ports below. Every port is synchronous to ``clk_core``
 except the APB port and ``irq``, which are synchronous to ``pclk``. Widths
-use the parameter ``LANES`` (6 to 8, default and built value 6).
+use the parameter ``LANES`` (6 to 8, default and built value 6). The
+parameter ``LINE_CREDITS`` (default and built value 6) gives the line
+credits of every lane and the depth of each lane's line queue in the
+concentrator (section 4).
 
 =============  ===  =======  ====================================================================
 Port           Dir  Width    Function
@@ -180,13 +183,13 @@ different lanes that share a port interleave beat by beat, in an order that
 is free. Each port takes one beat a cycle, chosen round-robin among the
 lanes whose next beat goes to it.
 
-The concentrator holds four lines of each lane and five beats of each
-port. When a port is stalled, every lane whose next line goes to it stops
-once these are full, and so do its decoders and its reads, while the beats
-already requested are still taken. A lane stopped in
-this way also holds back its later pages, whichever port they go to. Nothing
-is dropped, and every page continues in order when the port takes beats
-again.
+The concentrator holds ``LINE_CREDITS`` lines of each lane in its queue and
+one more in the lane's pair register, seven at the built value, and five
+beats of each port. When a port is stalled, every lane whose next line goes
+to it stops once these are full, and so do its decoders and its reads, while
+the beats already requested are still taken. A lane stopped in this way also
+holds back its later pages, whichever port they go to. Nothing is dropped,
+and every page continues in order when the port takes beats again.
 
 The outcomes where pages meet on the ports are below.
 
@@ -416,9 +419,10 @@ The handshakes between the lane and the top follow the rules below.
 * The top's request queue holds two requests a lane. The lane starts with two
   request credits after reset, spends one for each ``rq_valid`` and regains
   one for each ``rq_credit``.
-* The concentrator's line queue holds four lines a lane. The lane starts with
-  four line credits after reset, spends one for each ``ln_valid`` and regains
-  one for each ``ln_credit``.
+* The concentrator's line queue holds ``LINE_CREDITS`` lines a lane. The lane
+  starts with ``LINE_CREDITS`` line credits after reset, spends one for each
+  ``ln_valid`` and regains one for each ``ln_credit``. The lane is hardened
+  with its own default of ``LINE_CREDITS``, which must equal the top's.
 * A lane asks for a burst only when its stream buffer has 64 free bytes,
   counting beats still outstanding, so ``rd_valid`` has no ready.
 * A status line (``ln_last`` with a non-zero status) carries data 0 and the
