@@ -43,7 +43,7 @@ Run               Content                                                       
                   to 400 (TR-1), random latency and stalls
 ``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   3.5 s
                   64 cycles of latency followed by a page on the same lane, an abort with
-                  the next page accepted
+                  the next page accepted, read errors in mid page on every lane
 ``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   2.1 s
                   two pages
 ``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.7 s
@@ -129,14 +129,34 @@ because the netlists have no internal ports. ``make sim`` defines
 are off until the first core reset is released, as the design's own
 assertions are.
 
-===================  ===============  =============================================================
-Check                Bound to         Rule
-===================  ===============  =============================================================
-Literal pops         dcmp_token_seq   Within a chunk, literals are popped from A and B in turn from
-                                      A, never more than the literal runs of the tokens taken so
-                                      far, and exactly the runs of the chunk's tokens by
-                                      ``chunk_done``
-===================  ===============  =============================================================
+===================  =================  =============================================================
+Check                Bound to           Rule
+===================  =================  =============================================================
+Literal pops         dcmp_token_seq     Within a chunk, literals are popped from A and B in turn from
+                                        A, never more than the literal runs of the tokens taken so
+                                        far, and exactly the runs of the chunk's tokens by
+                                        ``chunk_done``
+Concentrator lines   dcmp_concentrator  The lines that a lane has placed in the concentrator and no
+                                        beat has yet taken never exceed ``LINE_CREDITS`` of
+                                        ``dcmp_top`` and the pair register. In the ``backpressure``
+                                        run every lane whose page goes to a stalled port holds
+                                        exactly that many (TR-2)
+Free line credits    dcmp_lane          While the lane holds no page, and as the status line of an
+                                        aborted page leaves, the line assembler's free line credits
+                                        equal ``LINE_CREDITS`` less the lines sent on ``ln_`` whose
+                                        credits have not come back (TR-5)
+Full write queue     dcmp_lane          The write queue, followed from the lines completed and the
+                                        lines written to the banks, never holds more than its depth
+===================  =================  =============================================================
+
+Each RTL run prints two probe lines with its summary. The first gives, in
+all and for each case of the set, the cycles in which the write queue is
+full, a line arrives and the piece in the source stage would read the bank
+of the oldest queued line, held or not, which is the case TR-1 of the
+design review. The second gives
+how often the free line credits were checked and how many aborts found
+lines reserved by operations in the copy pipeline, since only those test
+the return of reserved credits.
 
 3. Unit tests
 =============

@@ -399,6 +399,9 @@ module dcmp_tb;
 
   always @(posedge end_requested) begin
     run_ended = 1'b1;
+`ifdef DCMP_RTL_PROBES
+    report_probes();
+`endif
     $display("BENCH SUMMARY test %s seed %0d cycles %0d pages %0d ok %0d error %0d aborted %0d read bursts %0d beats %0d, fill beats %0d+%0d, errors %0d",
              test_name, seed, cycle, page_count, total_ok, total_err, total_aborted,
              ar_total, r_total, fill_beats[0], fill_beats[1], error_count);
@@ -2565,6 +2568,19 @@ module dcmp_tb;
       end
     end
     check_registers("errors: aborts");
+
+    // Read errors in mid page, so that aborts meet lines still reserved by
+    // operations in the copy pipeline
+    set_fabric(1, 64, 90, 5);
+    set_fill(0, 1, 85, 0, 0);
+    set_fill(1, 1, 85, 0, 0);
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < LANES; i++) begin
+        submit_page(quick_good(i + round + seed), i % 2, 1 + (i + round) % 3, 10 + random_below(40));
+      end
+      wait_idle($sformatf("errors: read errors in mid page, round %0d", round));
+    end
+    check_registers("errors: read errors in mid page");
   endtask
 
   // ==========================================================================
@@ -2607,6 +2623,9 @@ module dcmp_tb;
       end else begin
         note($sformatf("fill%0d finished its pages in %0d cycles with fill%0d stalled", other, cycle - start, held));
       end
+`ifdef DCMP_RTL_PROBES
+      check_line_bound(held, first, LANES, $sformatf("backpressure: fill%0d stalled", held));
+`endif
       set_fill(held, 1, 85, 0, 0);
       wait_idle($sformatf("backpressure: fill%0d held", held));
     end
@@ -2620,6 +2639,9 @@ module dcmp_tb;
       submit(quick_good(i), random_below(2));
     end
     wait_core(2000);
+`ifdef DCMP_RTL_PROBES
+    check_line_bound(-1, page_count - expected - 4, expected + 4, "backpressure: both ports stalled");
+`endif
     if (accepted_total - accepted_start != expected) begin
       fail($sformatf("%0d descriptors accepted with both fill ports stalled, expected %0d",
                      accepted_total - accepted_start, expected));
@@ -3673,6 +3695,114 @@ module dcmp_tb;
     endcase
   endtask
 
+`ifdef DCMP_RTL_PROBES
+
+  // ==========================================================================
+  // Probes of the RTL runs
+  // ==========================================================================
+
+  // Lines of each lane in the concentrator: placed by the lane and not yet
+  // taken into a beat. A take removes the head line and the line in the
+  // pair register, if it holds one.
+  int               line_credits;
+  int               lines_held [LANES];
+  logic [LANES-1:0] pair_full;
+  logic [LANES-1:0] taken;
+  logic             probes_on = 1'b0;
+
+  // Totals of the probes bound into the lanes
+  int               queue_full_bank_reads = 0;
+  int               page_queue_full_reads [MAX_PAGES];
+  int               credit_checks_idle = 0;
+  int               credit_checks_status = 0;
+  int               credit_aborts_reserved = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_pair
+    assign pair_full[lane] = dut.u_concentrator.g_lane[lane].pair_valid;
+  end
+
+  assign taken = dut.u_concentrator.take;
+
+  initial begin
+    line_credits = dut.LINE_CREDITS;
+    @(negedge rst_core_n);
+    @(posedge rst_core_n);
+    probes_on = 1'b1;
+  end
+
+  always @(negedge clk_core) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!probes_on || !dut.concentrator_rst_n || !dut.lane_rst_n[lane]) begin
+        lines_held[lane] = 0;
+      end else begin
+        lines_held[lane] = lines_held[lane] + int'(dut.lane_ln_valid[lane])
+                         - (taken[lane] ? 1 + int'(pair_full[lane]) : 0);
+        if (dut.lane_ln_valid[lane] && lines_held[lane] > line_credits + 1) begin
+          fail($sformatf("lane %0d holds %0d lines in the concentrator, more than its %0d credits and the pair register allow",
+                         lane, lines_held[lane], line_credits));
+        end
+      end
+    end
+  end
+
+  // With the port stalled long enough, every lane whose page goes to it has
+  // filled its queue and its pair register and stopped
+  task automatic check_line_bound(input int port, input int first, input int count, input string phase);
+    int               lane;
+    logic [LANES-1:0] checked;
+    checked = '0;
+    for (int page = first; page < first + count; page++) begin
+      lane = page_lane[page];
+      if ((port >= 0 && int'(page_port[page]) != port) || page_state[page] != STATE_LIVE || lane < 0
+          || checked[lane]) begin
+        continue;
+      end
+      checked[lane] = 1'b1;
+      if (lines_held[lane] != line_credits + 1 || !pair_full[lane]) begin
+        fail($sformatf("%s: lane %0d holds %0d lines in the concentrator, %0d of them in its pair register, expected %0d and 1",
+                       phase, lane, lines_held[lane], pair_full[lane], line_credits + 1));
+      end else begin
+        note($sformatf("%s: lane %0d holds %0d lines in the concentrator, one of them in its pair register",
+                       phase, lane, lines_held[lane]));
+      end
+    end
+    if (checked == '0) begin
+      fail($sformatf("%s: no lane held a page on the stalled port", phase));
+    end
+  endtask
+
+  function automatic void count_queue_full_read(input logic [39:0] dst, input logic port);
+    int page;
+    page = find_page_by_destination(int'(port), dst);
+    queue_full_bank_reads = queue_full_bank_reads + 1;
+    if (page >= 0) begin
+      page_queue_full_reads[page] = page_queue_full_reads[page] + 1;
+    end
+  endfunction
+
+  function automatic void report_probes();
+    string by_case;
+    int    count;
+    by_case = "";
+    for (int index = 0; index < case_count; index++) begin
+      count = 0;
+      for (int page = 0; page < page_count; page++) begin
+        if (page_case[page] == index) begin
+          count = count + page_queue_full_reads[page];
+        end
+      end
+      if (count > 0) begin
+        by_case = {by_case, $sformatf(" %s/%0d:%0d", case_set, index, count)};
+      end
+    end
+    $display("BENCH NOTE  probe: write queue full with a line arriving and its oldest line's bank read in %0d cycles%s",
+             queue_full_bank_reads, by_case == "" ? "" : {", by case", by_case});
+    $display("BENCH NOTE  probe: free line credits checked in %0d cycles of idle lanes and at %0d status lines, %0d aborts found lines reserved",
+             credit_checks_idle, credit_checks_status, credit_aborts_reserved);
+  endfunction
+
+`endif
+
   // The design's own assertions judge states that follow a reset. A
   // register that starts at a random value before the first reset is no
   // design state, and the reset reaches the lanes only some cycles after
@@ -3825,5 +3955,168 @@ module dcmp_literal_pop_check (
 endmodule
 
 bind dcmp_token_seq dcmp_literal_pop_check u_literal_pop_check (.*);
+
+// ============================================================================
+// Free line credits of every lane, in RTL runs only
+// ============================================================================
+
+// No line is reserved while a lane holds no page, nor once the status line
+// of an aborted page has left, so the lane's free line credits must then
+// equal LINE_CREDITS less the lines that the concentrator has not yet
+// returned, counted at the lane's own ports. The lane registers a credit
+// pulse before counting it, so a credit counts two edges after its pulse.
+// Aborts that find lines reserved are counted, since only those test the
+// return of the reserved credits.
+module dcmp_line_credit_check (
+  input logic       clk,
+  input logic       rst_n,
+  input logic       pg_valid,
+  input logic       st_done,
+  input logic       ln_valid,
+  input logic       ln_last,
+  input logic [2:0] ln_status,
+  input logic       ln_credit,
+  input logic       abort,
+  input int         line_free
+);
+
+  int   line_credits;
+  int   pages;
+  int   lines_out;
+  int   expected;
+  logic credit_delayed [2];
+
+  initial begin
+    line_credits = dcmp_tb.dut.LINE_CREDITS;
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n || !dcmp_tb.probes_on) begin
+      pages = 0;
+      lines_out = 0;
+      credit_delayed = '{1'b0, 1'b0};
+    end else begin
+      pages = pages + int'(pg_valid) - int'(st_done);
+      lines_out = lines_out + int'(ln_valid) - int'(credit_delayed[1]);
+      credit_delayed[1] = credit_delayed[0];
+      credit_delayed[0] = ln_credit;
+      expected = line_credits - lines_out;
+
+      if (abort && line_free < expected) begin
+        dcmp_tb.credit_aborts_reserved = dcmp_tb.credit_aborts_reserved + 1;
+      end
+
+      if (ln_valid && ln_last && ln_status != 3'd0) begin
+        assert (line_free == expected)
+          else $error("status line sent with %0d free line credits, expected %0d, the credits less %0d lines at the concentrator",
+                      line_free, expected, lines_out);
+        dcmp_tb.credit_checks_status = dcmp_tb.credit_checks_status + 1;
+      end else if (pages == 0) begin
+        assert (line_free == expected)
+          else $error("idle lane with %0d free line credits, expected %0d, the credits less %0d lines at the concentrator",
+                      line_free, expected, lines_out);
+        dcmp_tb.credit_checks_idle = dcmp_tb.credit_checks_idle + 1;
+      end
+    end
+  end
+
+endmodule
+
+bind dcmp_lane dcmp_line_credit_check u_line_credit_check (
+  .clk       (clk_core),
+  .rst_n     (copy_rst_n),
+  .pg_valid  (pg_valid),
+  .st_done   (st_done),
+  .ln_valid  (ln_valid),
+  .ln_last   (ln_last),
+  .ln_status (ln_status),
+  .ln_credit (ln_credit),
+  .abort     (abort),
+  .line_free (int'(u_line_asm.line_free))
+);
+
+// ============================================================================
+// Full write queue meeting a read of its oldest line's bank, in RTL runs only
+// ============================================================================
+
+// Counts the cycles in which the write queue is full, a completed line
+// arrives and the piece in the source stage would read the bank of the
+// oldest queued line, whether or not that piece is then held. The queue is
+// followed from the lines that the merge stage completes and the lines
+// written to the window banks, which are written in order, so the oldest
+// queued line is the count of lines written since the page start.
+module dcmp_write_queue_probe (
+  input logic        clk,
+  input logic        rst_n,
+  input int          queue_depth,
+  input logic        chunk_start,
+  input logic        chunk_first,
+  input logic        abort,
+  input logic        issue_valid,
+  input logic        issue_match,
+  input logic [15:0] issue_src,
+  input logic [4:0]  issue_len,
+  input logic        merge_valid,
+  input logic        merge_line_end,
+  input logic [3:0]  bank_write,
+  input logic [39:0] page_dst,
+  input logic        page_port
+);
+
+  int   queued;
+  int   written;
+  int   source_line;
+  logic spans;
+  logic first_read;
+  logic second_read;
+  logic oldest_bank_read;
+  logic arriving;
+
+  always @(negedge clk) begin
+    if (!rst_n || !dcmp_tb.probes_on || (chunk_start && chunk_first)) begin
+      queued = 0;
+      written = 0;
+    end else if (abort) begin
+      queued = 0;
+    end else begin
+      source_line = int'(issue_src[15:4]);
+      spans = int'(issue_src[3:0]) + int'(issue_len) > 16;
+      first_read = source_line < written;
+      second_read = spans && source_line + 1 < written;
+      oldest_bank_read = (first_read && source_line % 4 == written % 4)
+                      || (second_read && (source_line + 1) % 4 == written % 4);
+      arriving = merge_valid && merge_line_end;
+
+      if (issue_valid && issue_match && oldest_bank_read && arriving && queued == queue_depth) begin
+        dcmp_tb.count_queue_full_read(page_dst, page_port);
+      end
+
+      queued = queued + int'(arriving) - $countones(bank_write);
+      written = written + $countones(bank_write);
+      assert (queued >= 0 && queued <= queue_depth)
+        else $error("write queue followed to %0d lines", queued);
+    end
+  end
+
+endmodule
+
+bind dcmp_lane dcmp_write_queue_probe u_write_queue_probe (
+  .clk            (clk_core),
+  .rst_n          (copy_rst_n),
+  .queue_depth    (u_match_copy.QUEUE_DEPTH),
+  .chunk_start    (chunk_start),
+  .chunk_first    (chunk_first),
+  .abort          (abort),
+  .issue_valid    (issue_valid),
+  .issue_match    (issue_match),
+  .issue_src      (issue_src),
+  .issue_len      (issue_len),
+  .merge_valid    (merge_valid),
+  .merge_line_end (merge_line_end),
+  .bank_write     ({u_match_copy.g_bank[3].u_window.we, u_match_copy.g_bank[2].u_window.we,
+                    u_match_copy.g_bank[1].u_window.we, u_match_copy.g_bank[0].u_window.we}),
+  .page_dst       (page_dst),
+  .page_port      (page_port)
+);
 
 `endif
