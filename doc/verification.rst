@@ -141,10 +141,10 @@ Concentrator lines   dcmp_concentrator  The lines that a lane has placed in the 
                                         ``dcmp_top`` and the pair register. In the ``backpressure``
                                         run every lane whose page goes to a stalled port holds
                                         exactly that many (TR-2)
-Free line credits    dcmp_lane          While the lane holds no page, and as the status line of an
-                                        aborted page leaves, the line assembler's free line credits
-                                        equal ``LINE_CREDITS`` less the lines sent on ``ln_`` whose
-                                        credits have not come back (TR-5)
+Free lines           dcmp_lane          While the lane holds no page, and as the status line of an
+                                        aborted page leaves, the line assembler's free lines equal
+                                        ``LINE_CREDITS`` less the lines sent on ``ln_`` whose credits
+                                        have not come back (TR-5)
 Full write queue     dcmp_lane          The write queue, followed from the lines completed and the
                                         lines written to the banks, never holds more than its depth
 ===================  =================  =============================================================
@@ -153,10 +153,9 @@ Each RTL run prints two probe lines with its summary. The first gives, in
 all and for each case of the set, the cycles in which the write queue is
 full, a line arrives and the piece in the source stage would read the bank
 of the oldest queued line, held or not, which is the case TR-1 of the
-design review. The second gives
-how often the free line credits were checked and how many aborts found
-lines reserved by operations in the copy pipeline, since only those test
-the return of reserved credits.
+design review. The second gives how often the free lines were checked and
+how many aborts found lines reserved by operations in the copy pipeline,
+since only those test the return of reserved lines at an abort.
 
 3. Unit tests
 =============

@@ -2570,10 +2570,11 @@ module dcmp_tb;
     check_registers("errors: aborts");
 
     // Read errors in mid page, so that aborts meet lines still reserved by
-    // operations in the copy pipeline
+    // operations in the copy pipeline. The ports are always ready, because
+    // a lane that waits for a line credit has its pipeline empty.
     set_fabric(1, 64, 90, 5);
-    set_fill(0, 1, 85, 0, 0);
-    set_fill(1, 1, 85, 0, 0);
+    set_fill(0, 0, 100, 0, 0);
+    set_fill(1, 0, 100, 0, 0);
     for (int round = 0; round < 2; round++) begin
       for (int i = 0; i < LANES; i++) begin
         submit_page(quick_good(i + round + seed), i % 2, 1 + (i + round) % 3, 10 + random_below(40));
@@ -3797,7 +3798,7 @@ module dcmp_tb;
     end
     $display("BENCH NOTE  probe: write queue full with a line arriving and its oldest line's bank read in %0d cycles%s",
              queue_full_bank_reads, by_case == "" ? "" : {", by case", by_case});
-    $display("BENCH NOTE  probe: free line credits checked in %0d cycles of idle lanes and at %0d status lines, %0d aborts found lines reserved",
+    $display("BENCH NOTE  probe: free lines checked in %0d cycles of idle lanes and at %0d status lines, %0d aborts found lines reserved",
              credit_checks_idle, credit_checks_status, credit_aborts_reserved);
   endfunction
 
@@ -3957,12 +3958,12 @@ endmodule
 bind dcmp_token_seq dcmp_literal_pop_check u_literal_pop_check (.*);
 
 // ============================================================================
-// Free line credits of every lane, in RTL runs only
+// Free lines of every lane, in RTL runs only
 // ============================================================================
 
 // No line is reserved while a lane holds no page, nor once the status line
-// of an aborted page has left, so the lane's free line credits must then
-// equal LINE_CREDITS less the lines that the concentrator has not yet
+// of an aborted page has left, so the lane's free lines must then equal
+// LINE_CREDITS less the lines whose credits the concentrator has not yet
 // returned, counted at the lane's own ports. The lane registers a credit
 // pulse before counting it, so a credit counts two edges after its pulse.
 // Aborts that find lines reserved are counted, since only those test the
@@ -3996,25 +3997,29 @@ module dcmp_line_credit_check (
       lines_out = 0;
       credit_delayed = '{1'b0, 1'b0};
     end else begin
+
+      // Pages held and lines not yet returned
       pages = pages + int'(pg_valid) - int'(st_done);
       lines_out = lines_out + int'(ln_valid) - int'(credit_delayed[1]);
       credit_delayed[1] = credit_delayed[0];
       credit_delayed[0] = ln_credit;
       expected = line_credits - lines_out;
 
+      // Aborts that meet reserved lines
       if (abort && line_free < expected) begin
         dcmp_tb.credit_aborts_reserved = dcmp_tb.credit_aborts_reserved + 1;
       end
 
+      // Status line or idle lane
       if (ln_valid && ln_last && ln_status != 3'd0) begin
         assert (line_free == expected)
-          else $error("status line sent with %0d free line credits, expected %0d, the credits less %0d lines at the concentrator",
-                      line_free, expected, lines_out);
+          else $error("status line sent with %0d free lines, expected %0d with %0d of the %0d credits at the concentrator",
+                      line_free, expected, lines_out, line_credits);
         dcmp_tb.credit_checks_status = dcmp_tb.credit_checks_status + 1;
       end else if (pages == 0) begin
         assert (line_free == expected)
-          else $error("idle lane with %0d free line credits, expected %0d, the credits less %0d lines at the concentrator",
-                      line_free, expected, lines_out);
+          else $error("idle lane with %0d free lines, expected %0d with %0d of the %0d credits at the concentrator",
+                      line_free, expected, lines_out, line_credits);
         dcmp_tb.credit_checks_idle = dcmp_tb.credit_checks_idle + 1;
       end
     end
@@ -4079,6 +4084,8 @@ module dcmp_write_queue_probe (
     end else if (abort) begin
       queued = 0;
     end else begin
+
+      // Bank reads of the piece in the source stage
       source_line = int'(issue_src[15:4]);
       spans = int'(issue_src[3:0]) + int'(issue_len) > 16;
       first_read = source_line < written;
@@ -4087,10 +4094,12 @@ module dcmp_write_queue_probe (
                       || (second_read && (source_line + 1) % 4 == written % 4);
       arriving = merge_valid && merge_line_end;
 
+      // Full queue, line arriving, oldest line's bank read
       if (issue_valid && issue_match && oldest_bank_read && arriving && queued == queue_depth) begin
         dcmp_tb.count_queue_full_read(page_dst, page_port);
       end
 
+      // Queue after this cycle
       queued = queued + int'(arriving) - $countones(bank_write);
       written = written + $countones(bank_write);
       assert (queued >= 0 && queued <= queue_depth)
