@@ -9,7 +9,9 @@
 /* verilator lint_off DECLFILENAME */
 module dcmp_lane
   import tb_top_pkg::*;
-(
+#(
+  parameter int LINE_CREDITS = `LANE_LINE_CREDITS
+) (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         pg_valid,
@@ -85,7 +87,7 @@ module dcmp_lane
       end
       phase      = 0;
       rq_credits = 2;
-      ln_credits = 4;
+      ln_credits = LINE_CREDITS;
     end else begin
       if (pg_valid) begin
         if (slots.size() >= 2) begin
@@ -100,7 +102,7 @@ module dcmp_lane
       if (ln_credit) begin
         ln_credits++;
       end
-      if (rq_credits > 2 || ln_credits > 4) begin
+      if (rq_credits > 2 || ln_credits > LINE_CREDITS) begin
         $display("ERROR: %m holds %0d request and %0d line credits", rq_credits, ln_credits);
         model_errors++;
       end

@@ -4,10 +4,13 @@
 
 `timescale 1ps/1ps
 
-module tb_concentrator;
+module tb_concentrator #(
+  parameter int LINE_CREDITS
+) ();
 
-  localparam int LANES  = 8;
-  localparam int PERIOD = 1000;
+  localparam int LANES      = 8;
+  localparam int PERIOD     = 1000;
+  localparam int PORT_BEATS = 5;
 
   // ==========================================================================
   // Clock and device
@@ -34,7 +37,8 @@ module tb_concentrator;
   logic             busy;
 
   dcmp_concentrator #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .LINE_CREDITS (LINE_CREDITS)
   ) dut (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -119,7 +123,7 @@ module tb_concentrator;
   always @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < LANES; k++) begin
-        credits[k]    = 4;
+        credits[k]    = LINE_CREDITS;
         line_index[k] = 0;
         ln_valid[k]  <= 1'b0;
       end
@@ -128,8 +132,8 @@ module tb_concentrator;
         ln_valid[k] <= 1'b0;
         if (ln_credit[k]) begin
           credits[k]++;
-          if (credits[k] > 4) begin
-            $display("ERROR: lane %0d got more than four line credits", k);
+          if (credits[k] > LINE_CREDITS) begin
+            $display("ERROR: lane %0d got more than %0d line credits", k, LINE_CREDITS);
             errors++;
           end
         end
@@ -344,6 +348,16 @@ module tb_concentrator;
       add_page(4, 1'b0, 8, 3'd0);
     end
     repeat (2000) @(posedge clk);
+
+    // Lane 2 fills the port's beats, its pair register and its line queue,
+    // then waits with no credit
+    if (line_index[2] != 2 * PORT_BEATS + 1 + LINE_CREDITS || credits[2] != 0) begin
+      $display("ERROR: lane 2 stopped after %0d lines with %0d credits, expected %0d lines with none",
+               line_index[2], credits[2], 2 * PORT_BEATS + 1 + LINE_CREDITS);
+      errors++;
+    end else begin
+      $display("port 1 stall: lane 2 stopped after %0d lines", line_index[2]);
+    end
     if (expected[0][3].size() != 0 || expected[0][4].size() != 0 || pages[3].size() != 0) begin
       $display("ERROR: lanes 3 and 4 were held by the port 1 stall");
       errors++;

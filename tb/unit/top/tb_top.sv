@@ -326,6 +326,38 @@ module tb_top
     end
   endtask
 
+  // ==========================================================================
+  // Line credits
+  // ==========================================================================
+
+  // Lines that each lane has sent and has not yet had credited back
+  int lines_held [LANES];
+  int lines_held_most = 0;
+
+  always @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      if (fabric_reset) begin
+        lines_held[k] = 0;
+      end else begin
+        lines_held[k] += int'(dut.lane_ln_valid[k]) - int'(dut.lane_ln_credit[k]);
+        if (lines_held[k] < 0 || lines_held[k] > dut.LINE_CREDITS) begin
+          fail($sformatf("lane %0d holds %0d lines in the concentrator", k, lines_held[k]));
+        end
+        if (lines_held[k] > lines_held_most) begin
+          lines_held_most = lines_held[k];
+        end
+      end
+    end
+  end
+
+  task automatic check_credits_back(string phase);
+    for (int k = 0; k < LANES; k++) begin
+      if (lines_held[k] != 0) begin
+        fail($sformatf("%s: lane %0d has %0d line credits outstanding", phase, k, lines_held[k]));
+      end
+    end
+  endtask
+
   function automatic int pages_open();
     int total;
     total = 0;
@@ -348,6 +380,7 @@ module tb_top
       fail($sformatf("%s: %0d pages not sent, %0d open", phase, to_send - sent, pages_open()));
     end else begin
       $display("%s: done in %0d cycles", phase, cycles);
+      check_credits_back(phase);
     end
   endtask
 
@@ -457,6 +490,13 @@ module tb_top
       lane_excluded[k] = 1'b0;
     end
 
+    // The lanes are placed without overrides, so their default must be the
+    // top's, which sizes the concentrator's line queues
+    if (dut.u_lane0.LINE_CREDITS != dut.LINE_CREDITS) begin
+      fail($sformatf("lane LINE_CREDITS %0d, top LINE_CREDITS %0d", dut.u_lane0.LINE_CREDITS,
+                     dut.LINE_CREDITS));
+    end
+
     // Power-up with the port masks watched
     repeat (20) @(negedge clk);
     presetn = 1'b1;
@@ -545,6 +585,10 @@ module tb_top
     add_pages(60, 10, -1);
     run_until_done("after the core reset", 100000);
 
+    $display("at most %0d of %0d line credits outstanding", lines_held_most, dut.LINE_CREDITS);
+    if (lines_held_most != dut.LINE_CREDITS) begin
+      fail("no lane used all its line credits");
+    end
     if (model_errors != 0) begin
       fail($sformatf("lane models found %0d errors", model_errors));
     end
