@@ -2,7 +2,9 @@
 // tb_copy.sv : unit test of the lane's copy half
 // ============================================================================
 
-module tb_copy;
+module tb_copy #(
+  parameter int LINE_CREDITS
+) ();
 
   // ==========================================================================
   // Clock, reset and device under test
@@ -58,7 +60,9 @@ module tb_copy;
   logic         issue_page_end;
   logic         issue_hold;
   logic         line_reserve;
-  logic [2:0]   line_free;
+  logic         line_room;
+  logic         copy_busy;
+  logic         copy_idle;
   logic         merge_valid;
   logic [127:0] merge_data;
   logic [15:0]  merge_mask;
@@ -104,7 +108,7 @@ module tb_copy;
     .issue_page_end (issue_page_end),
     .issue_hold     (issue_hold),
     .line_reserve   (line_reserve),
-    .line_free      (line_free)
+    .line_room      (line_room)
   );
 
   dcmp_match_copy u_match_copy (
@@ -123,6 +127,7 @@ module tb_copy;
     .issue_line_end (issue_line_end),
     .issue_page_end (issue_page_end),
     .issue_hold     (issue_hold),
+    .pipeline_busy  (copy_busy),
     .merge_valid    (merge_valid),
     .merge_data     (merge_data),
     .merge_mask     (merge_mask),
@@ -132,7 +137,12 @@ module tb_copy;
     .line_data      (line_data)
   );
 
-  dcmp_line_asm u_line_asm (
+  // No operation is issued or in the copy pipeline
+  assign copy_idle = !issue_valid && !copy_busy;
+
+  dcmp_line_asm #(
+    .LINE_CREDITS (LINE_CREDITS)
+  ) u_line_asm (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -151,7 +161,8 @@ module tb_copy;
     .partial_data   (partial_data),
     .line_data      (line_data),
     .line_reserve   (line_reserve),
-    .line_free      (line_free),
+    .line_room      (line_room),
+    .copy_idle      (copy_idle),
     .ln_valid       (ln_valid),
     .ln_data        (ln_data),
     .ln_addr        (ln_addr),
@@ -587,7 +598,7 @@ module tb_copy;
   endfunction
 
   // ==========================================================================
-  // Line credits: four slots, returned at random, with stall phases
+  // Line credits: one slot a credit, returned at random, with stall phases
   // ==========================================================================
 
   int  slots_used = 0;
@@ -603,7 +614,7 @@ module tb_copy;
     if (!rst_n) begin
       used = 0;
     end
-    if (used > 4) begin
+    if (used > LINE_CREDITS) begin
       fail("line sent without a credit");
     end
     if (credit_phase == 0) begin
@@ -620,6 +631,21 @@ module tb_copy;
       ln_credit <= 1'b0;
     end
     slots_used = used;
+  end
+
+  // A busy page fills a frozen sink with a line for every credit. The check
+  // is made 150 cycles into the freeze, ahead of the abort that follows it.
+  bit freeze_fill_check = 1'b0;
+  int freeze_fill_count = 0;
+
+  always @(negedge clk) begin
+    if (freeze_fill_check && cycle == freeze_from + 150) begin
+      freeze_fill_count++;
+      if (slots_used != LINE_CREDITS) begin
+        fail($sformatf("%0d lines held in a credit stall, expected %0d", slots_used,
+                       LINE_CREDITS));
+      end
+    end
   end
 
   // ==========================================================================
@@ -893,10 +919,10 @@ module tb_copy;
         end
         if (cycle > deadline) begin
           fail("chunk does not end");
-          $display("state: active %b hold %b current %b run %0d match %0d tq %0d lq %0d to_pop %0d issue_valid %b issue_hold %b line_free %0d",
+          $display("state: active %b hold %b current %b run %0d match %0d tq %0d lq %0d to_pop %0d issue_valid %b issue_hold %b line_room %b",
                    u_token_seq.chunk_active, u_token_seq.error_hold, u_token_seq.current_valid,
                    u_token_seq.current_run, u_token_seq.current_match, u_token_seq.token_queue_count,
-                   u_token_seq.literal_queue_count, u_token_seq.literals_to_pop, issue_valid, issue_hold, line_free);
+                   u_token_seq.literal_queue_count, u_token_seq.literals_to_pop, issue_valid, issue_hold, line_room);
           $fatal(1, "hang");
         end
         @(negedge clk);
@@ -1142,6 +1168,7 @@ module tb_copy;
 
     // Abort while the sequencer waits for line credits, and while the status
     // line waits for one
+    freeze_fill_check = 1'b1;
     for (int k = 0; k < 4; k++) begin
       credit_mode = 0;
       plan_random_page(8000, 32768);
@@ -1151,6 +1178,10 @@ module tb_copy;
       if (u_line_asm.page_state != 2'd0) begin
         fail("page not idle");
       end
+    end
+    freeze_fill_check = 1'b0;
+    if (freeze_fill_count != 4) begin
+      fail($sformatf("%0d of 4 credit stalls checked", freeze_fill_count));
     end
 
     // Reset in mid page, then a page from the first cycle after the reset
