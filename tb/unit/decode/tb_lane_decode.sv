@@ -309,6 +309,25 @@ module tb_lane_decode;
   int lines_checked;
   int lines_seen;
   int credit_delay [$];
+  int lines_held = 0;
+  int lines_held_most = 0;
+
+  // Lines sent and not yet credited back never pass the lane's credits
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      lines_held = 0;
+    end else begin
+      lines_held = lines_held + int'(ln_valid) - int'(ln_credit);
+      if ((lines_held < 0) || (lines_held > u_lane.LINE_CREDITS)) begin
+        $display("FAIL: %0d lines held on the line side, the lane has %0d credits", lines_held,
+                 u_lane.LINE_CREDITS);
+        errors = errors + 1;
+      end
+      if (lines_held > lines_held_most) begin
+        lines_held_most = lines_held;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     ln_credit <= 1'b0;
@@ -657,7 +676,8 @@ module tb_lane_decode;
       $display("page %0d: status %0d, %0d cycles, model %0d", page, expected_status(page),
                end_cycle[page] - begin_cycle, page_field(page, 4));
     end
-    $display("%0d lines compared with the expected data", lines_checked);
+    $display("%0d lines compared with the expected data, at most %0d of %0d line credits outstanding",
+             lines_checked, lines_held_most, u_lane.LINE_CREDITS);
     if (errors == 0) begin
       $display("%0d passed, 0 failed", page_count);
     end else begin
