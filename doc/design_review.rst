@@ -64,25 +64,38 @@ lane and the concentrator, and the concentrator's queue of each lane, from
 four lines to twelve, and the token sequencer's queue from four entries to
 eight with a literal count of 12 bits. It was reviewed before any RTL by a
 reviewer who had no part in it and had only the requirements, the
-specification and the change. The findings are listed below. The change is
-not yet made in the RTL, so no finding is yet covered by a run at twelve
-credits.
+specification and the change. The findings are listed below.
 
-=====  ========  ==========================================================================================  ==================================================================  ============================================
-ID     Severity  Failing case                                                                                Fix                                                                 Covered by
-=====  ========  ==========================================================================================  ==================================================================  ============================================
-TR-1   serious   A 256-byte match at offset 100 from a line boundary, then a match at offset 115 with no     The first hold rule of section 2.6 looks one cycle ahead, as the    Bench run ``directed`` (far-match pages)
-                 literals: the write queue is full from cycle 5, and in cycle 17 the new match reads the     second does                                                         at four credits, not yet at twelve
-                 oldest line's bank as a line arrives, so four lines need three places
-TR-2   moderate  With port 0 stalled a lane places 12 lines (13 with the pair register) in the               The interface's concentrator depth changes with the credits         Not yet: bench run ``backpressure`` with
-                 concentrator; the interface still says four                                                                                                                     the new bound
-TR-3   moderate  The change adds about 18,200 cells (the top's own from 35,371 to about 51,600), which the   Cells stated, eight against twelve credits chosen by cells a cycle  Not yet: synthesis of the change
-                 change does not state; the queues' hold and the fallback register are not costed            saved, the missing items costed
-TR-4   minor     At offset 51 the hold rules throttle a far match, which the new text says runs a line a     The claim limited to the offsets that the rules do not throttle;    Not yet
-                 cycle; the cycle model's text leaves out credit waits and copy holds                        both causes named in section 2.9
-TR-5   minor     Credits reserved by pieces in flight at an abort have no stated return, and with twelve     The rule stated, and an assertion that the free credits equal the   Not yet
-                 credits a leak of three no longer shows in any run                                          credit count whenever the copy pipeline is empty
-=====  ========  ==========================================================================================  ==================================================================  ============================================
+The change was then made with six credits, the most that sign-off's size
+check allows at the top (specification, section 2.7), and a token queue of
+eight. The fixes and the runs that cover them are those of the built design
+at six credits (run 011).
+
+=====  ========  ============================================================  ============================================================  ==================================================
+ID     Severity  Failing case                                                  Fix                                                           Covered by
+=====  ========  ============================================================  ============================================================  ==================================================
+TR-1   serious   A 256-byte match at offset 100 from a line boundary, then a   Not taken as proposed. The RTL writes the oldest line in the  Bench run ``directed`` (far-match pages): 374
+                 match at offset 115 with no literals: the write queue is      cycle in which a line meets a full queue and holds the        cycles of the case at six credits, queue followed
+                 full from cycle 5, and in cycle 17 the new match reads the    piece, and a bank read lasts one cycle, so the first rule     to at most its depth; stops on a queue not forced
+                 oldest line's bank as a line arrives, so four lines need      needs no look-ahead. Section 2.6 states both rules as built.  to drain
+                 three places                                                  A look-ahead on reads cost 4,567 cycles of the set at eight
+                                                                               credits
+TR-2   moderate  With port 0 stalled a lane places 12 lines (13 with the pair  The concentrator's depth and the lane's credits follow        Bench run ``backpressure``: every lane at a
+                 register) in the concentrator; the interface still says four  ``LINE_CREDITS`` in the interface document                    stalled port holds exactly ``LINE_CREDITS`` lines
+                                                                                                                                             and the pair register (7); unit bench of the
+                                                                                                                                             concentrator
+TR-3   moderate  The change adds about 18,200 cells (the top's own from        Cells stated by credit count from synthesis at 4, 6, 8 and    Synthesis of both levels at each count; sign-off's
+                 35,371 to about 51,600), which the change does not state;     12 credits, and six chosen by cells a cycle saved and the     size check (run 011)
+                 the queues' hold and the fallback register are not costed     size check (sections 1 and 2.7). The RTL has no separate
+                                                                               hold or fallback register to cost
+TR-4   minor     At offset 51 the hold rules throttle a far match, which the   The claim limited to offsets that the rules do not throttle;  Specification, sections 2.6 and 2.9; bench run
+                 new text says runs a line a cycle; the cycle model's text     both waits named in section 2.9                               ``cycles`` (listed miss)
+                 leaves out credit waits and copy holds
+TR-5   minor     Credits reserved by pieces in flight at an abort have no      The return stated (section 2.7); an assertion in the line     Bench runs ``errors`` (mid-page read errors, 5
+                 stated return, and with twelve credits a leak of three no     assembler that the free lines equal the credits held          aborts with lines reserved), ``read_errors``,
+                 longer shows in any run                                       whenever the copy pipeline is empty, and a bench check of     ``drain``; fails with the reserved lines not
+                                                                               the free lines at idle and at each status line                returned
+=====  ========  ============================================================  ============================================================  ==================================================
 
 TR-1 also bears on the design as it stands. With four credits a lane sends
 at most four line-completing pieces before a gap of about eight cycles, in
@@ -104,3 +117,9 @@ pages each stop it alone. The directed pages before them met the case once,
 near cycle 86,600. The reviewed page itself, with 32 bytes at offset 115,
 fills the queue to at most two lines at four credits, because the first piece of
 that match completes a line and waits for a credit.
+
+At six credits the far-match pages of the directed run meet the case in 374
+cycles, and the bench follows the write queue from the lines completed and
+the lines written and finds it never above three lines. A copy of the RTL
+in which the oldest line is not written in that cycle stops the run near
+cycle 1,110 with the queue followed to four lines.

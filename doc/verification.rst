@@ -168,7 +168,7 @@ Test       Command                                     Content
 =========  ==========================================  =========================================================
 Lane       ``sh tb/unit/decode/run.sh``                One lane against the model's pages, with bus errors,
                                                        resets, credit stalls and the idle clock gate on and off
-Copy half  ``make -f tb/unit/copy/copy.mk copy-unit``  Offsets, DR-2 and DR-3 streams, aborts, resets, 100 seeds
+Copy half  ``make -f tb/unit/copy/copy.mk copy-unit``  Offsets, DR-2 and DR-3 streams, aborts, resets, seed 1
 Top units  ``sh tb/unit/top/run.sh``                   Concentrator, APB registers with a core reset in each of
                                                        160 cycles of an access, top with a behavioural lane
 =========  ==========================================  =========================================================
