@@ -461,6 +461,12 @@ floorplan, before scan, clock tree and repair. The first synthesis gave
 core of 22,565 um2. At 1.4:1, with a 2.16 um margin, the core is 178.416 by
 126.36 um (468 rows, 22,544.6 um2) and the die 182.736 by 130.680 um.
 
+This outline, 23,879.9 um2, was frozen at RTL freeze as the outline goal of
+at most 23,880 um2. The floorplan derives the outline from the synthesized
+area as above and caps it at the goal, so that later RTL fills the same
+outline more densely. With six line credits the cells take 5,685.9 um2 and
+the floorplan's utilization is 56.4%.
+
 The six SRAMs stand on the south edge, away from the pins. Both table SRAMs
 are stacked at the west end, pins facing east, beside the aligners and
 decoders, so that the second cycle of the symbol loop is short. The four
@@ -513,8 +519,10 @@ and M7 at the top.
 The top's tree is built on the placement's estimate, which read the longest
 tree nets up to 11 ps faster than the extracted layout. After routing,
 every clock net above the leaves whose slew at SS passes 44 ps on the
-extracted layout gets a buffer halfway to its loads, and the layout is
-extracted again before the last repair. The 6 ps under the 50 ps limit
+extracted layout gets a buffer halfway to its loads. A net whose loads
+are four or more, or spread over more than 40 um, gets one buffer for each
+half of its loads instead, since a single buffer between two far loads
+still drives both. The layout is extracted again before the last repair. The 6 ps under the 50 ps limit
 are kept for the nets that this step routes again. Data nets are repaired
 to 75% of their limit on the flow's estimates, since sign-off's extraction
 read the spine's long wires up to 22 ps slower than the flow.

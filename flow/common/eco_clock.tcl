@@ -9,7 +9,8 @@
 # with the extract stage's parasitics, and every clock net above the leaves
 # whose slew at SS passes the level's aim (eco_clock_slew_aim_ps) gets a
 # buffer, the strongest of the tree's, halfway between its driver and the
-# middle of its loads, or two, one for each half of its loads. The changed
+# middle of its loads, or two, one for each half of its loads when they
+# are four or more or spread wide. The changed
 # nets are routed again, and the layout goes through the extraction once
 # more before the repair of slew, load and hold (eco.tcl), which then sees
 # the new latencies.
@@ -69,8 +70,8 @@ proc centre_of {iterms} {
   return [list $x $y]
 }
 
-proc load_halves {loads} {
-  if {[llength $loads] < 4} {
+proc load_halves {loads split_um} {
+  if {[llength $loads] < 2} {
     return [list $loads]
   }
   set places {}
@@ -78,12 +79,29 @@ proc load_halves {loads} {
     lassign [[$iterm getInst] getLocation] x y
     lappend places [list $iterm $x $y]
   }
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set xs [lmap place $places {lindex $place 1}]
   set ys [lmap place $places {lindex $place 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set spread_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+  set spread_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {[llength $loads] < 4 && max($spread_x, $spread_y) <= $split_um} {
+    return [list $loads]
+  }
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
   set sorted [lmap place [lsort -integer -index $axis $places] {lindex $place 0}]
   set half [expr {[llength $sorted] / 2}]
   return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+# A half of one load gets its buffer halfway from the driver to that load
+proc half_place {driver half} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [centre_of $half] x y
+  if {[llength $half] > 1} {
+    return [list $x $y]
+  }
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  return [list [expr {($x + $driver_x / double($dbu)) / 2.0}] [expr {($y + $driver_y / double($dbu)) / 2.0}]]
 }
 
 lassign [clock_nets_over_aim $eco_clock_slew_aim_ps] over worst
@@ -97,11 +115,11 @@ if {[llength $over] > 0} {
   foreach net $over {
     set driver [net_driver $net]
     set loads [lsearch -all -inline -not [$net getITerms] $driver]
-    set halves [load_halves $loads]
+    set halves [load_halves $loads $eco_clock_split_um]
     if {[llength $halves] == 2} {
       foreach half $halves {
         insert_buffer -load_pins [lmap iterm $half {sta_pin $iterm}] -buffer_cell [lindex $clock_tree_buffers end] \
-          -location [centre_of $half] -buffer_name clkbuf_eco -net_name clknet_eco
+          -location [half_place $driver $half] -buffer_name clkbuf_eco -net_name clknet_eco
       }
       continue
     }

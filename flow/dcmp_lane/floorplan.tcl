@@ -40,6 +40,17 @@ set core_width  [expr {round($core_target / $core_height / $width_step) * $width
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
+# The outline goal caps the derived outline, so that RTL grown after the
+# freeze fills the frozen outline more densely instead of enlarging it.
+set outline_capped [expr {$die_width * $die_height > $die_area_goal}]
+if {$outline_capped} {
+  set rows        [expr {round((sqrt($die_area_goal / $aspect_ratio) - 2 * $core_margin) / $row_height)}]
+  set core_height [expr {$rows * $row_height}]
+  set die_height  [expr {$core_height + 2 * $core_margin}]
+  set core_width  [expr {floor(($die_area_goal / $die_height - 2 * $core_margin) / $width_step + 1e-9) * $width_step}]
+  set die_width   [expr {$core_width + 2 * $core_margin}]
+}
+
 puts "Outline derivation"
 puts [format "  standard cells         %10.1f um2" $cell_area]
 puts [format "  macros (%d)             %10.1f um2" [llength $macros] $macro_area]
@@ -47,6 +58,9 @@ puts [format "  core at %.0f%%           %10.1f um2" [expr {100 * $target_utiliz
 puts [format "  core height            %10.3f um (%d rows of %.3f), die at %.2f:1" $core_height $rows $row_height $aspect_ratio]
 puts [format "  core width             %10.3f um" $core_width]
 puts [format "  die                    %10.3f x %.3f um" $die_width $die_height]
+if {$outline_capped} {
+  puts [format "  capped at the goal of  %10.1f um2" $die_area_goal]
+}
 
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \

@@ -8,6 +8,7 @@
 
 set target_utilization  0.56      ;# cells and macros over the core
 set aspect_ratio        1.40      ;# width over height, landscape
+set die_area_goal       23880.0   ;# um2, the outline frozen at RTL freeze
 set core_margin         2.16      ;# die edge to core, on the row, site and M4 grids
 set macro_keepout       2.16      ;# rows cut around every SRAM
 set min_tap_row         14.0      ;# shorter row pieces beside a macro get no tap

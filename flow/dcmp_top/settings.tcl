@@ -171,6 +171,11 @@ set clock_resize_ps     46.0      ;# slew above which a tree net gets the strong
 # parasitics both read 46.5 ps (run 008).
 set eco_clock_slew_aim_ps 44.0
 
+# Loads of such a net spread wider than this get a buffer on each side: one
+# buffer between two tree buffers 97 um apart left the net at 50.9 ps with
+# six line credits (run 011)
+set eco_clock_split_um    40.0
+
 # Setup that the ECO's repair keeps in hand at SS (eco.tcl), for the nets
 # that it routes again: its own reading stood 4.7 ps over the final
 # extraction's on the AXI read inputs (run 009)
