@@ -9,10 +9,14 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-Release 1.0 of the block (commit c0a8431, run 009) is handed over as the
+Release 1.1 of the block (commit c3d247b, run 011) is handed over as the
 files below, which ``make views`` builds from the routed databases of both
 levels into ``build/handoff/``. It builds the levels first, and ``make
-signoff`` runs it. None of these files is committed.
+signoff`` runs it. None of these files is committed. Against release 1.0
+the lanes hold six line credits (``LINE_CREDITS``) instead of four, the
+concentrator's line queues are six lines deep, and each lane's token queue
+holds eight tokens. The ports, the modes, the constraints and the lane's
+outline are unchanged, and both layouts are new.
 
 ===============================  ==============================================================
 File                             Content
@@ -48,7 +52,9 @@ Every constraint file sources ``grade.tcl`` and the sign-off installation's
 ``/opt/signoff/sdc.tcl``. The latter is not copied, and its size and hash
 are listed in the manifest. Each row of the manifest also gives the commit
 of the checkout, whether its tree was clean, and the run that ``RUN=NAME``
-named on make's command line (``unrecorded`` by default).
+named on make's command line (``unrecorded`` by default). Run 011 named
+none, so the manifest of release 1.1 gives ``unrecorded`` with commit
+c3d247b and a clean tree.
 
 The check in ``make views`` fails on any of the faults below.
 
@@ -76,88 +82,94 @@ another checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ========================
 
 The figures of this section and the next come from the top's layout that
-the sign-off of run 009 read (layout of commit c0a8431, the sign-off's copy
+the sign-off of run 011 read (layout of commit c3d247b, the sign-off's copy
 of ``final.def``). The die is 676.080 by 338.040 um (2.000:1), and the core
 is inset by 2.160 um on every side. The six lanes stand in two rows of three
 at a pitch of 190.512 um, with channels of 7.776 um in which placement is
-blocked. The south row stands as drawn and the north row is mirrored, so
-that the pin edges of both rows face the spine. The lane origins are below.
+blocked. The rows reach the core's north, south and east edges, and a west
+column of 108.000 um stands beside them. The south row stands as drawn and
+the north row is mirrored, so that the pin edges of both rows face the
+spine. The lane origins are below.
 
 ========  ================  ===========  ============================
 Instance  Origin (um)       Orientation  Row
 ========  ================  ===========  ============================
-u_lane0   110.160, 19.440   N            South
-u_lane1   300.672, 19.440   N            South
-u_lane2   491.184, 19.440   N            South
-u_lane3   110.160, 196.020  FS           North, pin edge facing south
-u_lane4   300.672, 196.020  FS           North, pin edge facing south
-u_lane5   491.184, 196.020  FS           North, pin edge facing south
+u_lane0   110.160, 2.160    N            South
+u_lane1   300.672, 2.160    N            South
+u_lane2   491.184, 2.160    N            South
+u_lane3   110.160, 205.200  FS           North, pin edge facing south
+u_lane4   300.672, 205.200  FS           North, pin edge facing south
+u_lane5   491.184, 205.200  FS           North, pin edge facing south
 ========  ================  ===========  ============================
 
-The regions between the lanes are listed below. The strips and the spine
-hold every register and repeater of the top, and the west column holds the
-APB registers, the descriptor queue and the west pins.
+The regions of the core are listed below. Every register and repeater of
+the top stands in the spine or the west column. The boundary strips stand
+at the north and south ends of the column, under their pins, so that no
+net of the top crosses a row of lanes. The die's margins beside the lane
+rows are closed to M2, M4 and M6.
 
-==============  ====================  ============================================
-Region          Extent (um)           Content
-==============  ====================  ============================================
-South strip     y 2.160 to 19.440     Fill-port boundary registers
-South lane row  y 19.440 to 150.120   u_lane0 to u_lane2
-Spine           y 150.120 to 196.020  Dispatcher, read manager, concentrator, lane
-                                      registers
-North lane row  y 196.020 to 326.700  u_lane3 to u_lane5
-North strip     y 326.700 to 335.880  AXI boundary registers
-West column     x 2.160 to 110.160    APB registers, descriptor queue
-==============  ====================  ============================================
+==============  ==========================================  ==================================================
+Region          Extent (um)                                 Content
+==============  ==========================================  ==================================================
+South lane row  x 110.160 to 673.920, y 2.160 to 132.840    u_lane0 to u_lane2
+Spine           x 110.160 to 673.920, y 132.840 to 205.200  Read manager, concentrator with its line queues
+                                                            (``LINE_CREDITS``, six lines a lane), lane
+                                                            registers
+North lane row  x 110.160 to 673.920, y 205.200 to 335.880  u_lane3 to u_lane5
+West column     x 2.160 to 110.160, y 2.160 to 335.880      Dispatcher and descriptor queue, APB registers,
+                                                            reset synchronizers, the strips below
+South strip     x 2.160 to 109.080, y 2.160 to 57.780       Fill-port boundary registers
+North strip     x 2.160 to 109.080, y 330.480 to 335.880    AXI boundary registers
+==============  ==========================================  ==================================================
 
 3. Pin map
 ==========
 
 The block has 1,144 signal pins and two supply pins. Every signal pin is a
 rectangle of 0.024 by 0.084 um, on M5 on the north and south edges and on M4
-on the west edge, and the east edge has none. Once the cells have a first
-placement, each pin is placed beside the registers that it reaches, so the
-bits of a bus are not in order along the edge. The pins of each interface
-are given below by edge, with the span along the edge (x on the north and
-south edges, y on the west edge). Pins of constant outputs and of inputs
-that the design does not read stand apart from their interface, near the
-ends of the edge.
+on the west edge, and the east edge has none. The AXI pins on the north
+edge and the fill-port pins on the south edge stand over the west column,
+between x 10.092 and 108.972 um. Once the cells have a first placement,
+each pin is placed beside the registers that it reaches, so the bits of a
+bus are not in order along the edge. The pins of each interface are given
+below by edge, with the span of their centres along the edge (x on the
+north and south edges, y on the west edge). Pins of constant outputs and
+of inputs that the design does not read stand apart from their interface,
+near the ends of the pins' range on each edge.
 
 =====  ========================================  =====  =====  =================================
 Edge   Pins                                      Layer  Count  Span (um)
 =====  ========================================  =====  =====  =================================
-North  AR channel                                M5     41     282.828 to 314.796
-       AR constants (``arlen``, ``arsize``,      M5     19     10.092 to 47.436
+North  AR channel                                M5     41     29.676 to 57.996
+       AR constants (``arlen``, ``arsize``,      M5     19     10.092 to 18.348
        ``arburst``, ``araddr[5:0]``)
-       ``m_axi_rready``                          M5     1      222.348
-       R channel (``rvalid``, ``rdata``,         M5     264    281.388 to 315.468 (175), 415.500
-       ``rid``, ``rresp``)                                     to 489.708 (89)
-       ``m_axi_rlast`` (not read)                M5     1      665.868
-South  Fill port 0                               M5     298    239.628 to 340.044 (190), 393.900
-                                                               to 484.044 (108)
-       Fill port 1                               M5     298    296.268 to 341.580 (68), 377.868
-                                                               to 524.748 (230)
-       ``fill0_addr[3:0]``, ``fill1_addr[3:0]``  M5     8      46.380 to 47.052
+       ``m_axi_rready``                          M5     1      35.148
+       R channel (``rvalid``, ``rdata``,         M5     264    73.164 to 108.684
+       ``rid``, ``rresp``)
+       ``m_axi_rlast`` (not read)                M5     1      10.476
+South  Fill port 0                               M5     298    43.308 to 75.180
+       Fill port 1                               M5     298    75.468 to 108.972
+       ``fill0_addr[3:0]``, ``fill1_addr[3:0]``  M5     8      17.388 to 18.444
        (constant)
-West   Descriptors                               M4     103    163.308 to 198.156
-       APB and ``irq``                           M4     57     169.644 to 182.220
+West   Descriptors                               M4     103    152.268 to 180.108
+       APB and ``irq``                           M4     57     165.420 to 178.860
        APB inputs not read                       M4     32     10.284 to 11.532 (14), 324.972 to
                                                                326.604 (18)
-       ``clk_core``                              M4     1      173.052
-       ``pclk``                                  M4     1      175.308
-       ``presetn``                               M4     1      183.948
-       ``rst_core_n``                            M4     1      191.532
-       ``scan_en``                               M4     1      135.948
-       ``scan_mode``                             M4     1      179.724
-       ``scan_in``                               M4     8      10.092 to 196.236
-       ``scan_out``                              M4     8      149.868 to 196.332
+       ``clk_core``                              M4     1      169.020
+       ``pclk``                                  M4     1      172.716
+       ``presetn``                               M4     1      177.708
+       ``rst_core_n``                            M4     1      178.284
+       ``scan_en``                               M4     1      141.708
+       ``scan_mode``                             M4     1      172.812
+       ``scan_in``                               M4     8      10.092 to 205.356
+       ``scan_out``                              M4     8      132.588 to 205.452
 =====  ========================================  =====  =====  =================================
 
-The handshake pins of the ports stand inside their groups: ``desc_valid`` at
-y 174.924 and ``desc_ready`` at 174.060, ``m_axi_arvalid`` at x 303.948 and
-``m_axi_arready`` at 303.756, ``m_axi_rvalid`` at 315.468, ``fill0_valid``
-and ``fill0_ready`` at 290.508 and 290.412, and ``fill1_valid`` and
-``fill1_ready`` at 377.868 and 378.060.
+The handshake pins of the ports stand inside their groups: ``desc_valid``
+at y 173.580 and ``desc_ready`` at 174.828, ``m_axi_arvalid`` at x 34.380
+and ``m_axi_arready`` at 34.188, ``m_axi_rvalid`` at 94.284,
+``fill0_valid`` and ``fill0_ready`` at 54.732 and 54.348, and
+``fill1_valid`` and ``fill1_ready`` at 78.924 and 82.764.
 
 4. Clocks and modes
 ===================
@@ -189,28 +201,32 @@ count from the mean arrival at the block's registers, so a SoC tree that
 gives the block's neighbours the same insertion delay leaves the budgets of
 section 6 intact.
 
-==============================  ============  ========  ========  =====================
-Figure                          SS            TT        FF        Source
-==============================  ============  ========  ========  =====================
-``clk_core`` mean arrival at    640.8 ps      504.3 ps  445.5 ps  Top sign-off, run 009
+==============================  ==========  ==========  ==========  ==============================
+Figure                          SS          TT          FF          Source
+==============================  ==========  ==========  ==========  ==============================
+``clk_core`` mean arrival at    n/a         n/a         n/a         Top sign-off, run 011
 the top's port registers
-``pclk`` mean arrival at the    49.6 ps       37.4 ps   31.8 ps   Top sign-off, run 009
+``pclk`` mean arrival at the    n/a         n/a         n/a         As above
 top's port registers
-``clk_core`` spread over 1,028  23.3 ps       14.6 ps   14.4 ps   Top sign-off, run 009
-port registers
-Skew over the 66,526            72.2 ps       --        58.3 ps   Project check
-flip-flops of both levels                                         ``skew_hierarchy``,
-                                                                  run 009
-Slew at every clock-tree pin    43.3 ps top,  --        --        Project check
-(limit 50 ps)                   39.4 ps lane                      ``clock_slew``, run
-                                                                  009
-==============================  ============  ========  ========  =====================
+``clk_core`` spread over the    n/a         n/a         n/a         As above
+top's port registers
+Skew over the flip-flops of     n/a         --          n/a         Project check
+both levels                                                         ``skew_hierarchy``, run 011
+Slew at every clock-tree pin    n/a         --          --          Project check ``clock_slew``,
+(limit 50 ps)                                                       run 011
+==============================  ==========  ==========  ==========  ==============================
+
+A figure marked n/a was not available from run 011 when these notes were
+written: the top's report was not yet out and the project's checks run
+after it. The lane's own sign-off of run 011 reads a mean ``clk_core`` arrival of
+193.8 ps at SS at its port registers and 13.6 ps of skew inside the lane.
 
 Scan chains are given in the interface document, section 1. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
 chains never mix clocks and never end on a synchronizer's first stage. The
-run 009 layouts hold 8 chains at the top and 4 in each lane, and each shifts
-its length in the project's scan simulation.
+run 011 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
+each lane (2,339 or 2,340). The project's scan simulation of run 011 had
+not run when these notes were written.
 
 5. Resets
 =========
@@ -321,25 +337,29 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.397% (2.78 mV)  0.365% (2.55 mV)  Lane sign-off, run 009
-Top                        2%     1.913% (13.4 mV)  1.934% (13.5 mV)  Top sign-off, run 009, worst in
-                                                                      u_lane5
-Both levels added          3%     2.310%            2.299%            Project check ``ir_sum``, run 009
-Power, workload run at TT  --     290.0 mW          --                Top sign-off, run 009, each lane
-                                                                      at its own 42.98 mW
+Lane                       1%     0.497% (3.48 mV)  0.438% (3.06 mV)  Lane sign-off, run 011
+Top                        2%     1.95% (13.7 mV)   1.96% (13.7 mV)   Top sign-off's IR analysis, run
+                                                                      011
+Both levels added          3%     n/a               n/a               Project check ``ir_sum``, run
+                                                                      011
+Power, workload run at TT  --     295 mW            --                Top sign-off's IR analysis, run
+                                                                      011, each lane at its own
+                                                                      43.32 mW
 =========================  =====  ================  ================  =================================
 
 9. Lane abstract
 ================
 
 The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing view
-per corner, built with the lane's layout of run 009. The abstract is 182.736
-by 130.680 um. It holds the 589 signal pins, all on the north edge on M5 as
-rectangles of 0.024 by 0.084 um, and the two supply pins, each 24 horizontal
-M6 straps of 0.288 um from x 2.160 to 180.576 um. Its obstructions cover the
-whole outline on M1 to M6 and on the four threshold-voltage layers, so the
-top routes over a lane on M7 alone and meets its supply through M7 to M6
-vias. The signal pins are grouped by prefix along the edge as below.
+per corner, built with the lane's layout of run 011. The abstract has the
+outline and pins of release 1.0 and is the same file, byte for byte. It is
+182.736 by 130.680 um. It holds the 589 signal pins, all on the north edge
+on M5 as rectangles of 0.024 by 0.084 um, and the two supply pins, each 24
+horizontal M6 straps of 0.288 um from x 2.160 to 180.576 um. Its
+obstructions cover the whole outline on M1 to M6 and on the four
+threshold-voltage layers, so the top routes over a lane on M7 alone and
+meets its supply through M7 to M6 vias. The signal pins are grouped by
+prefix along the edge as below, each pin given by its west edge.
 
 ===============  =====  ==============================
 Pins             Count  Span in x (um)
@@ -387,8 +407,9 @@ constraints limit fanout.
 11. Measured figures and estimates
 ==================================
 
-The timing figures of the last whole sign-off of each level and of the
-project's checks are below. Every figure that times a path through an SRAM
+The timing figures of each level's sign-off in run 011 and of the
+project's checks are below, the top's from its timing reports, and n/a
+marks a figure that was not available from run 011. Every figure that times a path through an SRAM
 rests on the SRAMs' typical-only views with their 10% derate, and every
 top-level sign-off figure rests on the lane's timing views, so all of them
 are estimates.
@@ -396,43 +417,56 @@ are estimates.
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +67.5 ps  +4.7 ps         Sign-off of each level, run 009
-Hold, func at FF              +9.1 ps   +6.6 ps         Sign-off of each level, run 009
-Setup at SS, flat             --        +13.7 ps        Project check ``flat_timing``, run
-                                                        009
-Hold at FF, flat              --        -3.3 ps, fail   Project check ``flat_timing``, run
-                                                        009
-Worst data slew at SS (limit  64.6 ps   105.7 ps, open  Sign-off of each level, run 009
+Setup, func at SS             +57.8 ps  +27.1 ps        Sign-off of each level, run 011
+Hold, func at FF              +8.9 ps   +14.0 ps        Sign-off of each level, run 011
+Hold, func at SS              +27.6 ps  +37.7 ps        Sign-off of each level, run 011
+Setup at SS, flat             --        n/a             Project check ``flat_timing``, run
+                                                        011
+Hold at FF, flat              --        n/a             Project check ``flat_timing``, run
+                                                        011
+Worst data slew at SS (limit  67.7 ps   77.3 ps         Sign-off of each level, run 011
 80 ps)
+Cells, sign-off's size check  39,006    n/a             Sign-off of each level, run 011
 ============================  ========  ==============  ==================================
+
+The top's worst data slew at SS is the input of a repair buffer
+(``load_slew34801/A``), 2.7 ps under the limit.
 
 12. Open items
 ==============
 
 The design is not signed off. The open items are those of
-``signoff/pending``, each with its figure, as below.
+``signoff/pending`` at commit c3d247b, each with its figure, as below.
 
 ::
 
-    dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.625 bytes a cycle a lane against 4.0 (1.862 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan, the cycle-weighed parse, line credits and token queue (reviewed, TR-1 to TR-5, not yet in RTL, 1.952 in a scratch trial, run 008)
-    dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.625 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002 and 008)
-    dcmp_top:electrical  slew over 80 ps at SS on nets of 134 to 140 um across a lane row (run 007: 21 pins, worst 105.5 ps): some run down the channels on M5, others on M7 between neighbours (two thirds of 36 fF coupling); rules for those nets alone were tried and missed (run 008); they need a floorplan that spreads the crossings
-    bench_cycles  make sim-misses, run cycles: 9 of 16 reference pages take 5.5% to 27.6% more cycles than the cycle model, against 5% (line credit waits, token supply, table builds; run 008)
+    dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.637 bytes a cycle a lane against 4.0 (1.927 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan (1.625), the cycle-weighed parse (model 1.68 without it, 1.98 with it), six line credits and a token queue of eight in RTL (reviewed, TR-1 to TR-5; run 011)
+    dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.637 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008 and 011)
+    bench_cycles  make sim-misses, run cycles: 6 of 16 reference pages take 5.6% to 13.3% more cycles than the cycle model, against 5% (token supply, line credit waits; run 011)
 
-The release run of version 1.0 (run 009) ended SIGNOFF OPEN at both levels.
-The lane passed 27 checks and is open only on the throughput goal. The top
-passed 26 checks and is open on three. Its electrical check finds data slew
-over 80 ps on 9 pins at SS in each mode, the worst at ``_40594_/A`` with
-105.7 ps at SS, 101.5 ps at TT and 99.6 ps at FF. Its ``levels`` check
-stays open while the lane's verdict is open, and its throughput goal is
-open on the same bench as the lane's.
+The release run of version 1.1 (run 011) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean checkout of commit c3d247b. The lane's
+whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on its goals
+alone: the throughput goal, 1.637 bytes a cycle a lane against 4.0, which
+the pending list names. Its outline goal passes at 23,880 um2, since the
+floorplan now caps the derived outline at that goal, and the cells fill it
+to 56.4% at the floorplan.
 
-The project's own checks of the same run passed on clock slew, clock layers,
-skew through the hierarchy, SLVT share, the IR sum, the floorplan, the scan
-shift and the four-state simulation. Flat timing failed on hold at FF, at
--3.3 ps in both modes (total -6.1 ps) on two paths from ``m_axi_rdata``
-inputs to the read manager's registers. The top's sign-off, which times the
-lanes by their views, read hold at FF +6.6 ps at worst. The flat hold miss
-is listed with the open items of the README and the release notes, outside
-``signoff/pending``, since the sign-off command does not run the project's
-checks.
+The top's whole sign-off had passed every check that had reported when
+these notes were written (lock, size, structure, bench, design, coverage, RTL,
+equivalence, crossings, gate simulation, mutants, placement, power, grid,
+macros, parasitics, electrical, slack, corners, IR, clocks, exceptions,
+constrained, SDC, LVS and routing). Its DRC, levels and goals checks and
+its verdict had not reported. Its throughput goal reads the same bench as
+the lane's and its levels check stays open while the lane's verdict is
+open, so the top's verdict cannot pass.
+
+Run 011 did not give, by the time these notes were written, the top's
+report and the project's checks that read it: clock slew, clock layers,
+skew through the hierarchy, flat timing, SLVT share, the IR sum, the
+floorplan check, the scan shift and the four-state simulation. The figures
+of this document that rest on them are marked n/a. The run does not
+include the release mode of the sign-off command at either level, the
+bench's listed misses (``make sim-misses``, under which ``bench_cycles``
+stands), or the project checks' runs on their planted faults. Sign-off's
+DRC deck ran on 54 of the lane's 266 windows, as it draws them.
