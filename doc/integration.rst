@@ -204,11 +204,11 @@ section 6 intact.
 ==============================  ==========  ==========  ==========  ==============================
 Figure                          SS          TT          FF          Source
 ==============================  ==========  ==========  ==========  ==============================
-``clk_core`` mean arrival at    n/a         n/a         n/a         Top sign-off, run 011
+``clk_core`` mean arrival at    499.5 ps    391.0 ps    343.7 ps        Top sign-off, run 011
 the top's port registers
-``pclk`` mean arrival at the    n/a         n/a         n/a         As above
+``pclk`` mean arrival at the    50.1 ps     37.8 ps     32.4 ps         As above
 top's port registers
-``clk_core`` spread over the    n/a         n/a         n/a         As above
+``clk_core`` spread over the    18.9 ps     17.4 ps     17.3 ps         As above
 top's port registers
 Skew over the flip-flops of     n/a         --          n/a         Project check
 both levels                                                         ``skew_hierarchy``, run 011
@@ -426,7 +426,7 @@ Hold at FF, flat              --        n/a             Project check ``flat_tim
                                                         011
 Worst data slew at SS (limit  67.7 ps   77.3 ps         Sign-off of each level, run 011
 80 ps)
-Cells, sign-off's size check  39,006    n/a             Sign-off of each level, run 011
+Cells, sign-off's size check  39,006    45,354          Sign-off of each level, run 011
 ============================  ========  ==============  ==================================
 
 The top's worst data slew at SS is the input of a repair buffer
@@ -452,14 +452,11 @@ the pending list names. Its outline goal passes at 23,880 um2, since the
 floorplan now caps the derived outline at that goal, and the cells fill it
 to 56.4% at the floorplan.
 
-The top's whole sign-off had passed every check that had reported when
-these notes were written (lock, size, structure, bench, design, coverage, RTL,
-equivalence, crossings, gate simulation, mutants, placement, power, grid,
-macros, parasitics, electrical, slack, corners, IR, clocks, exceptions,
-constrained, SDC, LVS and routing). Its DRC, levels and goals checks and
-its verdict had not reported. Its throughput goal reads the same bench as
-the lane's and its levels check stays open while the lane's verdict is
-open, so the top's verdict cannot pass.
+The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on
+its levels check, which stays open while the lane's verdict is open, and on
+the throughput goal, which reads the same bench as the lane's. Its outline
+goal passes at 228,542 um2, and its electrical check passes with the worst
+data slew at 77.3 ps at SS.
 
 Run 011 did not give, by the time these notes were written, the top's
 report and the project's checks that read it: clock slew, clock layers,

@@ -30,6 +30,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 009    lane      Sign-off (release)  +67.5        0          +9.1    0         0     7,779.9
 009    top (6)   Sign-off (release)  +4.7         0          +6.6    0         0     10,587
 010    top (6)   Sign-off, partial   +20.5        0          +14.6   0         --    --
+011    lane      Sign-off (release)  +57.8        0          +8.9    0         0     7,866.4
+011    top (6)   Sign-off (release)  +27.1        0          +14.0   0         0     12,188
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -51,3 +53,6 @@ The records are below.
 * 010: the top's strips at the ends of the west column, so that no net
   crosses a row of lanes, after the release; the sign-off command's
   electrical, slack, IR, routing and clock checks on it.
+* 011: the third throughput attempt in RTL, six line credits and a token
+  queue of eight, with its bench checks; the lane's outline capped at its
+  goal, the clock ECO's split of wide nets; the release run of version 1.1.
