@@ -25,33 +25,32 @@ run records). ``LANES`` is 6, and the block's target is 24 bytes a cycle at
 900 MHz. The kit is ASAP7 with the automotive long-life grade applied
 (section 6).
 
-The planned size at six lanes, from the synthesis of the release run (run
-009), is given below. It holds 36 SRAMs, six in each lane.
+The planned size at six lanes, from the synthesis of the release run of
+version 1.1 (run 011), is given below. It holds 36 SRAMs, six in each lane.
 
 =====  ==========  =========  ===========  ===============
 Level  Instances   Cells      Flip-flops   Cells in all
 =====  ==========  =========  ===========  ===============
-Lane   6           38,963     9,193        233,778
-Top    1           36,139     11,431       36,139
-Block                                      269,917
+Lane   6           39,011     9,357        234,066
+Top    1           46,224     13,471       46,224
+Block                                      280,290
 =====  ==========  =========  ===========  ===============
 
 Both levels are larger than the plan's estimates of 27,000 and 16,000 cells
-because of their registers. In the lane the fetch unit holds 5,133 of the
-flip-flops (the stream buffers and the headers fetched ahead), the copy
-engine 859 and the table builder 588. At the top the concentrator holds
-8,703 (four lines of each lane and five beats of each port) and the read
-manager 1,687. The kit's scan flip-flop has no enable, so a register with an
-enable takes a 2:1 multiplexer (``AO32x1``) beside its flip-flop: 8,493 of
-the lane's cells and 4,638 of the top's. Nothing was added or taken out to
-reach a size.
+because of their registers. In release 1.0's synthesis the lane's fetch
+unit held 5,133 of the flip-flops (the stream buffers and the headers
+fetched ahead), the copy engine 859 and the table builder 588, and at the
+top the concentrator held 8,703 (four lines of each lane and five beats of
+each port) and the read manager 1,687. The kit's scan flip-flop has no
+enable, so a register with an enable takes a 2:1 multiplexer (``AO32x1``)
+beside its flip-flop: 8,493 of the lane's cells and 4,638 of the top's in
+release 1.0. Nothing was added or taken out to reach a size.
 
 The line credits and the token queue were raised after release 1.0
-(sections 2.5 and 2.7). In synthesis of commit 55e79b5 the lane has 39,011
-cells and the top 46,316, 280,382 at six lanes. The top's 10,177 further
-cells are nearly all the concentrator's two further lines of each lane:
-2,040 flip-flops with their enable multiplexers and the wider selection of
-each queue's head.
+(sections 2.5 and 2.7). The top's 10,085 further cells are nearly all the
+concentrator's two further lines of each lane: 2,040 flip-flops with their
+enable multiplexers and the wider selection of each queue's head. The lane
+gained 164 flip-flops, most of them in the token queue.
 
 The ports, registers and handshakes are given in the interface document. The
 compressed format, its error cases and its status codes are given in the
