@@ -210,15 +210,13 @@ the top's port registers
 top's port registers
 ``clk_core`` spread over the    18.9 ps     17.4 ps     17.3 ps         As above
 top's port registers
-Skew over the flip-flops of     n/a         --          n/a         Project check
+Skew over the flip-flops of     50.3 ps     --          42.8 ps      Project check
 both levels                                                         ``skew_hierarchy``, run 011
-Slew at every clock-tree pin    n/a         --          --          Project check ``clock_slew``,
+Slew at every clock-tree pin    42.2 ps     --          --          Project check ``clock_slew``,
 (limit 50 ps)                                                       run 011
 ==============================  ==========  ==========  ==========  ==============================
 
-A figure marked n/a was not available from run 011 when these notes were
-written: the top's report was not yet out and the project's checks run
-after it. The lane's own sign-off of run 011 reads a mean ``clk_core`` arrival of
+The slew figure is the top's; the lane's is 42.7 ps at SS. The lane's own sign-off of run 011 reads a mean ``clk_core`` arrival of
 193.8 ps at SS at its port registers and 13.6 ps of skew inside the lane.
 
 Scan chains are given in the interface document, section 1. In shift mode
@@ -340,7 +338,7 @@ Figure                     Limit  VDD               VSS               Source
 Lane                       1%     0.497% (3.48 mV)  0.438% (3.06 mV)  Lane sign-off, run 011
 Top                        2%     1.95% (13.7 mV)   1.96% (13.7 mV)   Top sign-off's IR analysis, run
                                                                       011
-Both levels added          3%     n/a               n/a               Project check ``ir_sum``, run
+Both levels added          3%     2.450%            2.395%            Project check ``ir_sum``, run
                                                                       011
 Power, workload run at TT  --     295 mW            --                Top sign-off's IR analysis, run
                                                                       011, each lane at its own
@@ -408,8 +406,7 @@ constraints limit fanout.
 ==================================
 
 The timing figures of each level's sign-off in run 011 and of the
-project's checks are below, the top's from its timing reports, and n/a
-marks a figure that was not available from run 011. Every figure that times a path through an SRAM
+project's checks are below, the top's from its timing reports. Every figure that times a path through an SRAM
 rests on the SRAMs' typical-only views with their 10% derate, and every
 top-level sign-off figure rests on the lane's timing views, so all of them
 are estimates.
@@ -420,9 +417,9 @@ Figure                        Lane      Top             Source
 Setup, func at SS             +57.8 ps  +27.1 ps        Sign-off of each level, run 011
 Hold, func at FF              +8.9 ps   +14.0 ps        Sign-off of each level, run 011
 Hold, func at SS              +27.6 ps  +37.7 ps        Sign-off of each level, run 011
-Setup at SS, flat             --        n/a             Project check ``flat_timing``, run
+Setup at SS, flat             --        +16.7 ps        Project check ``flat_timing``, run
                                                         011
-Hold at FF, flat              --        n/a             Project check ``flat_timing``, run
+Hold at FF, flat              --        +0.3 ps         Project check ``flat_timing``, run
                                                         011
 Worst data slew at SS (limit  67.7 ps   77.3 ps         Sign-off of each level, run 011
 80 ps)
@@ -458,11 +455,11 @@ the throughput goal, which reads the same bench as the lane's. Its outline
 goal passes at 228,542 um2, and its electrical check passes with the worst
 data slew at 77.3 ps at SS.
 
-Run 011 did not give, by the time these notes were written, the top's
-report and the project's checks that read it: clock slew, clock layers,
+The project's checks of run 011 all passed: clock slew, clock layers,
 skew through the hierarchy, flat timing, SLVT share, the IR sum, the
-floorplan check, the scan shift and the four-state simulation. The figures
-of this document that rest on them are marked n/a. The run does not
+floorplan check, the scan shift and the four-state simulation. Flat hold at
+FF passes by 0.3 ps in both modes, where the top's own sign-off reads
++14.0 ps; those paths were not traced. The run does not
 include the release mode of the sign-off command at either level, the
 bench's listed misses (``make sim-misses``, under which ``bench_cycles``
 stands), or the project checks' runs on their planted faults. Sign-off's

@@ -1,17 +1,25 @@
 .. ===========================================================================
-.. release_notes.rst : release 1.0 of the decompressor
+.. release_notes.rst : releases of the decompressor
 .. ===========================================================================
 
 ===============================
-Stonecrop-DCMP release 1.0
+Stonecrop-DCMP release notes
 ===============================
 
-Release 1.0 is the six-lane texture-page decompressor ``dcmp_top`` with
+Release 1.1 is the six-lane texture-page decompressor ``dcmp_top`` with
 its hardened lane ``dcmp_lane``, on ASAP7 with the automotive long-life
-grade at 900 MHz, at commit c0a8431. Its figures come from the release
-run (run 009), which ran ``make signoff`` on a clean checkout of that
+grade at 900 MHz, at commit c3d247b. Its figures come from the release
+run (run 011), which ran ``make signoff`` on a clean checkout of that
 commit with an empty build folder, from synthesis to GDS, the hand-off
 views, both levels' whole sign-off and the project's checks.
+
+Release 1.1 differs from release 1.0 (commit c0a8431, run 009) in three
+ways. The lane has six line credits toward the concentrator and a token
+queue of eight, the third attempt on the throughput goal (run 011). The
+top's boundary strips stand at the north and south ends of the west
+column, with the AXI and fill pins above them, so that no net of the top
+crosses a row of lanes (run 010). The top's clock ECO buffers each side of
+a clock net whose loads spread wide (run 011).
 
 1. Verdicts
 ===========
@@ -22,9 +30,9 @@ The verdicts of the release run are below.
 Run                              Verdict                  Open or failed
 ===============================  =======================  ==================================================
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
-Top, whole sign-off              SIGNOFF OPEN, 26 passed  electrical (data slew), levels, goals (throughput)
-Project checks                   8 of 9 pass              flat timing: hold -3.3 ps at FF
-Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
+Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
+Project checks                   9 of 9 pass               --
+Lane, ``signoff run --release``  not run                  see section 4
 Top, ``signoff run --release``   not run                  see section 4
 ===============================  =======================  ==================================================
 
@@ -41,14 +49,14 @@ functional mode with the grade's derates.
 ===================================  ==========================  =============================
 Figure                               Lane                        Top
 ===================================  ==========================  =============================
-Setup WNS at SS                      +67.5 ps                    +4.7 ps
-Hold WNS at FF                       +9.1 ps                     +6.6 ps
-Worst data slew at SS (limit 80 ps)  64.6 ps                     105.7 ps, 9 pins over
-Static IR drop (limits 1% and 2%)    0.40%                       1.93%
-Power, workload run at TT            43.0 mW                     290.0 mW
-Cells from synthesis                 38,963                      36,139 (269,917 at six lanes)
+Setup WNS at SS                      +57.8 ps                    +27.1 ps
+Hold WNS at FF                       +8.9 ps                     +14.0 ps
+Worst data slew at SS (limit 80 ps)  67.7 ps                     77.3 ps
+Static IR drop (limits 1% and 2%)    0.50%                       1.96%
+Power, workload run at TT            43.3 mW                     295.4 mW
+Cells from synthesis                 39,011                      46,224 (280,290 at six lanes)
 Die                                  182.736 x 130.680 um        676.080 x 338.040 um
-Bench throughput (goal 4.0)          1.625 bytes a cycle a lane  the same bench
+Bench throughput (goal 4.0)          1.637 bytes a cycle a lane  the same bench
 ===================================  ==========================  =============================
 
 2. Hand-off contents
@@ -57,7 +65,8 @@ Bench throughput (goal 4.0)          1.625 bytes a cycle a lane  the same bench
 ``make views`` builds the hand-off files from the routed databases into
 ``build/handoff/``, and ``make signoff`` runs it. None of them is
 committed. They are listed below, and the integration notes, section 1,
-describe them.
+describe them. Since release 1.0 the lane's abstract and timing views, the
+pin map of the top and every figure of the integration notes have changed.
 
 ==============================  ===========================================================
 Files                           Content
@@ -76,66 +85,59 @@ Files                           Content
 3. Open items
 =============
 
-The open items of release 1.0 are those of its pending list, each
-with its figure and cause.
+The open items of release 1.1 are those of its pending list, each with
+its figure and cause, and the project's checks that it names.
 
-* Throughput, both levels: 1.625 bytes a cycle a lane against 4.0 (1.862
+* Throughput, both levels: 1.637 bytes a cycle a lane against 4.0 (1.927
   over the sum of page times, against the cycle model's 1.982). At one
   literal a cycle, which the architecture fixes, the reference set's 42%
-  literals bound a lane near 2.36 (run 002). Three attempts were made: the
-  plan, the parse that weighs decode cycles, and line credits with a
-  deeper token queue, which is reviewed (design review, TR-1 to TR-5) and
-  gave 1.952 in a scratch trial but is not in the RTL (run 008).
-* Data slew at the top: 9 pins over 80 ps at SS in each mode (worst
-  ``_40594_/A``, 105.7 ps at SS, 101.5 ps at TT, 99.6 ps at FF), at the far
-  ends of nets of 134 to 140 um that cross a row of lanes, where no
-  repeater can stand (runs 007 and 008). The floorplan of run 010, made
-  after the release, removes every such crossing, and a sign-off of that
-  layout's electrical, slack, IR, routing and clock checks passes; it has
-  not had a whole sign-off and is not part of this release.
-* Flat timing through both levels (project check): hold at FF reads
-  -3.3 ps on two paths from ``m_axi_rdata`` inputs to the read manager's
-  registers, where the top's own sign-off reads +6.6 ps at FF. The input
-  budgets count from the mean clock arrival, which the flat reading puts
-  at 400.6 ps and the top's sign-off at 445.5 ps. The miss was not traced
-  further.
-* The bench's cycles run, a listed miss outside the sign-off lists: 9 of
-  the 16 reference pages take 5.5% to 27.6% more cycles than the cycle
-  model predicts, against the specification's 5% (line credit waits, token
-  supply and table builds, run 008).
+  literals bound a lane near 2.36 (run 002). Three attempts were made and
+  measured: the plan (1.625), the parse that weighs decode cycles (the
+  model's 1.98 over page times, 1.68 without it), and six line credits
+  with a token queue of eight in RTL (run 011). More credits pass the
+  top's size limit (48,000 cells) at seven.
+* The bench's cycles run, a listed miss outside the sign-off lists: 6 of
+  the 16 reference pages take 5.6% to 13.3% more cycles than the cycle
+  model predicts, against the specification's 5% (token supply and line
+  credit waits, run 011).
+* Flat timing through both levels (project check) passes with hold at FF
+  of +0.3 ps, against the top's own +14.0 ps.
+* Thin margins that pass: the top's worst data slew is 77.3 ps at SS
+  against 80 ps, and its IR drop 1.96% against its 2% share.
 
 Beyond the pending list, the SRAMs have only typical views, so every figure
 that times a path through an SRAM is an estimate (integration notes,
-section 11). The top's mutant draw leaves six survivors (6, 11, 14, 31,
-107 and 108). Five are equivalent at the ports and 31 moves only the cycle
-count (run 007); the literal pop check of the project's RTL runs stops
-31, and sign-off's draw, which runs without it, still counts it.
+section 11). The top's mutant draw leaves five survivors (6, 11, 14, 108 and 109), the
+same changes as release 1.0's survivors 6, 11, 14, 107 and 108, which run
+007 showed to be equivalent at the ports, and the lane's control draw
+leaves mutant 98.
 
 4. What was run and what was not
 ================================
 
-The release run (run 009) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` on a clean checkout of commit c0a8431 with an empty
+The release run (run 011) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean checkout of commit c3d247b with an empty
 build folder. It built both levels from synthesis to GDS, built and checked
 the hand-off views, ran the whole sign-off of the lane and then of the top,
 and then the project's checks: clock slew, clock layers, skew through the
 hierarchy, flat timing, SLVT share, IR sum, floorplan, scan shift and the
-four-state simulation. It started at 19:55 UTC and ended at 22:37 UTC, with an error
-from the flat timing check. The hand-off views built and their check passed.
+four-state simulation. It started at 01:59 UTC, the top's sign-off ended at
+04:32 UTC, and the project's checks ended at 04:58 UTC with every check passed (exit status 0). Two release runs before it
+were stopped: one of commit 42f52cc after its lane's sign-off, when the line
+credit change was ready, and one of commit 0cce6ae after its lane's
+sign-off failed the lane's outline goal (run 011, section 4).
 
-``signoff run --release`` ran on the lane after the release run's
-sign-offs, in a folder of its own, and ended SIGNOFF FAIL on the throughput goal alone, with 28
-checks passed, its record check among them. It was not run on the
-top: a release run of the top takes about 90 minutes, and it could not
-start until the lane's had ended, since whole sign-offs are run one at a
-time. Its outcome is not in doubt, since the top holds open items, but it
-stays to be run.
+``signoff run --release`` was not run on release 1.1 at either level. The
+top's whole sign-off took 108 minutes in this run, and a release run of the
+lane (about 47 minutes) and of the top (about 90 or more) could not end
+within the session. With the throughput goal open, neither would pass. They
+stay to be run.
 
 Not run or not judged, from the sign-off reports:
 
-* DRC ran on a sample of each die's windows (54 of the lane's 266, 463 of
-  the top's 2,312), and markers in the rules that stock blocks also break
-  are not judged. The SRAMs have no layout and count as their LEF pins.
+* DRC ran on a sample of each die's windows, and markers in the rules that
+  stock blocks also break are not judged. The SRAMs have no layout and
+  count as their LEF pins.
 * The kit has no LVS deck: the GDS's metal and vias were traced to the
   cells' pins, and no device was extracted. The top's LVS traces each lane
   to its pins only.
@@ -144,3 +146,14 @@ Not run or not judged, from the sign-off reports:
 * IR drop is static, with ideal supplies at the power pins. Glitch power is
   not in the power figures, since the activity comes from a run without
   cell delays, and the SRAMs' power is what their views state.
+
+5. Release 1.0
+==============
+
+Release 1.0 was commit c0a8431, signed off in run 009. Its lane ended
+SIGNOFF OPEN on the throughput goal alone and its top SIGNOFF OPEN on data
+slew (9 pins at SS up to 105.7 ps, on nets across a row of lanes), levels
+and the throughput goal. Of the project's checks, flat timing failed on
+hold at FF (-3.3 ps). ``signoff run --release`` ended SIGNOFF FAIL on the
+lane's throughput goal, and was not run on its top. Run 009 gives its
+figures.
