@@ -208,7 +208,10 @@ while its oldest line is marked by the piece one stage later. A bank read
 lasts one cycle and gives way to the write in the cycle in which the queue
 must drain, so the first rule needs no look-ahead. Both rules can hold a
 match at an offset of 16 or more below one line a cycle, as at offset 51
-from a line boundary. The engine's clock is gated off while no page is
+from a line boundary. A piece marks only the lines that it reads from
+flops, so a piece takes one cycle in each stage whether its source bytes
+lie in one line or span two, and the alignment of a match's source changes
+its cycles only through these two rules. The engine's clock is gated off while no page is
 active.
 
 2.7 Line assembler

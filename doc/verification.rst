@@ -52,7 +52,8 @@ Run               Content                                                       
                   a core reset in each cycle of an APB read and of a write
 ``min_reset``     Both resets at their minimum lengths, alone and together, from a random     1.4 s
                   start, and in each cycle of an APB transfer
-``lanes``         Pages built by the bench on every lane, header prefetch, table build time   0.6 s
+``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  0.6 s
+                  line copies from one and from two source lines on each lane alone
 ``faults``        Fault pages built by the bench on every lane, read errors, long latency     1.1 s
 ``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.4 s
                   followed by good pages on the same lane
@@ -121,6 +122,28 @@ run's ports as under the workload run's, which are always ready, because
 the concentrator's line queue absorbs the stalls that one lane meets. The
 figures of the case are given with TR-1 in the design review, section 3.
 
+The lanes run also holds the copy engine to one cycle a piece whatever the
+alignment of its source. The bench builds two pages of 128 literals and
+matches of whole lines, which differ only in their offset. At offset 64 each
+16-byte piece reads one source line, and at offset 72 each reads two.
+Neither offset meets a hold rule of the specification, section 2.6, and the
+cycle model gives both pages the same prediction. Each lane in turn decodes
+both pages alone, with the fill ports always ready and 64 cycles of read
+latency, and the run fails unless the two pages take the same number of
+cycles. On the RTL each page takes 7,062 cycles on every lane. That is 47% over the model's
+4,792, because six line credits do not cover the round trip through the
+concentrator, so the check compares the two pages with each other and not
+with the model. The line copies add about 1 s to the run.
+
+This check answers mutant 98 of the lane's control draw in the release run
+(run 011), which holds ``source_line == oldest_prev`` at 1 in the copy
+engine's mark of the oldest line. Every piece whose source spans two lines
+then marks the oldest queued line, so that line is not written while such a
+piece stands in the source stage, and the hold rules stop the piece
+whenever the queue fills. No byte at the ports changes, but the page at
+offset 72 takes 13,179 cycles on every lane of a copy of the RTL with that
+change, and the run fails.
+
 2.1 Checks on internal ports
 ----------------------------
 
@@ -184,7 +207,11 @@ run records; run 007 gives each surviving mutant of its draw with the reason
 why no run at the ports catches it. The literal pop check of section 2 stops
 mutant 31 of that draw (the literal count decremented every cycle) in the
 workload and directed runs of ``make sim``. Sign-off's own draw runs without
-that check, so it still counts the mutant as a survivor.
+that check, so it still counts the mutant as a survivor. The line copy check
+of the lanes run (section 2) catches mutant 98 of the lane's control draw,
+the one survivor of the lane in the release run (run 011): the lane's
+mutant check alone, on the bench with that check, caught 30 of 30 and 20 of
+20 with no survivor.
 
 5. Project sign-off checks
 ==========================

@@ -814,6 +814,19 @@ module dcmp_tb;
     plan_copies_at(target, 16);
   endfunction
 
+  // Matches of whole lines at one offset up to a page position, from a
+  // position at the start of a line
+  function automatic void plan_line_copies_at(input int target, input int offset);
+    int length;
+    while (plan_position < target) begin
+      length = target - plan_position;
+      if (length > 1040) begin
+        length = (length - 1040 >= 32) ? 1040 : length - 32;
+      end
+      plan_token((offset_class_of(offset) << 4) | 3, offset, 0, length, 1'b1);
+    end
+  endfunction
+
   // Chunk of pseudo-random tokens up to its length, in the mixed token
   // code. Matches reach back 16 to 31 bytes, or 2 to 15 bytes.
   function automatic void plan_random_chunk(input int clen);
@@ -3167,6 +3180,7 @@ module dcmp_tb;
   localparam int BUILT_FAULT      = 2;
   localparam int BUILT_FAR        = 3;
   localparam int BUILT_DRAIN      = 4;
+  localparam int BUILT_LINES      = 5;
   localparam int FAULT_PAGES      = 8;
   localparam int DRAIN_TAIL_BYTES = 128;
 
@@ -3199,6 +3213,19 @@ module dcmp_tb;
         end
         plan_copies_at((PAGE_BYTES / variant) * (c + 1), 72);
         plan_end(PAGE_BYTES / variant, 0, 0, 0);
+      end
+    end else if (kind == BUILT_LINES) begin
+      // Every piece fills one line. At an offset that is a multiple of 16
+      // its source is one line, at any other offset it spans two.
+      token_code_faults();
+      name = $sformatf("line copies at offset %0d", variant);
+      for (int c = 0; c < 2; c++) begin
+        plan_chunk();
+        if (c == 0) begin
+          plan_token(8'h0C, 0, 128, 0, 1'b1);
+        end
+        plan_line_copies_at(32768 * (c + 1), variant);
+        plan_end(32768, 0, 0, 0);
       end
     end else if (kind == BUILT_DRAIN) begin
       // Stream B of the last chunk holds no literal and is stated as 128
@@ -3373,16 +3400,42 @@ module dcmp_tb;
     end
   endtask
 
+  // Pages of 16-byte pieces at offsets 64 and 72 take the same cycles,
+  // because the copy engine reads both source lines of a piece in its one
+  // cycle and neither offset meets a hold rule (specification, sections 2.6
+  // and 2.9). The first page is at the offset of whole lines.
+  task automatic check_spanning_cost(input int first, input int lane, input string phase);
+    longint one_line;
+    longint two_lines;
+    for (int page = first; page < first + 2; page++) begin
+      if (page_state[page] != STATE_DONE || page_status_seen[page] != STATUS_OK || page_lane[page] != lane) begin
+        fail($sformatf("%s: page %0d did not end good on lane %0d", phase, page, lane));
+        return;
+      end
+    end
+    one_line = page_done_cycle[first] - page_first_ar_cycle[first];
+    two_lines = page_done_cycle[first + 1] - page_first_ar_cycle[first + 1];
+    note($sformatf("%s: lane %0d takes %0d cycles from one source line a piece and %0d from two",
+                   phase, lane, one_line, two_lines));
+    if (two_lines != one_line) begin
+      fail($sformatf("%s: lane %0d takes %0d cycles for pieces from two source lines against %0d from one",
+                     phase, lane, two_lines, one_line));
+    end
+  endtask
+
   // ==========================================================================
-  // lanes: built pages on every lane, header prefetch, table build time
+  // lanes: built pages on every lane, header prefetch, table build time,
+  // line copies
   // ==========================================================================
 
   task automatic test_lanes();
-    int    pages [4];
-    int    built;
-    string name;
-    int    first;
-    int    first_two;
+    int          pages [4];
+    int          lines [2];
+    logic [63:0] state;
+    int          built;
+    string       name;
+    int          first;
+    int          first_two;
     load_cases("errors");
     prepare_lists();
     require_lists("lanes");
@@ -3423,6 +3476,24 @@ module dcmp_tb;
     check_distinct_lanes(first_two, "lanes: far copies in two chunks");
     check_distinct_lanes(first, "lanes: far copies in 16 chunks");
     check_chunk_cost(first_two, first, "lanes: table builds");
+
+    // Line copies from one source line a piece and from two, alone on each
+    // lane in turn. Both pages get the same literals, so that they differ
+    // only in their offsets.
+    state = random_state;
+    make_page(BUILT_LINES, 64, lines[0], name);
+    random_state = state;
+    make_page(BUILT_LINES, 72, lines[1], name);
+    for (int lane = 0; lane < LANES; lane++) begin
+      write_ctrl({16'd0, 8'(1 << lane), 8'h03});
+      first = page_count;
+      submit(lines[0], lane % 2);
+      wait_idle("lanes: line copies from one source line");
+      submit(lines[1], lane % 2);
+      wait_idle("lanes: line copies from two source lines");
+      check_spanning_cost(first, lane, "lanes: line copies");
+    end
+    write_ctrl(CTRL_RESET | 32'h2);
     check_registers("lanes");
   endtask
 
