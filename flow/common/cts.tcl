@@ -300,6 +300,12 @@ foreach clock_pin $srams {
 }
 figure sram_clock_branches $sram_branches
 
+# A level with tap points of its own balances them once the trees below
+# the taps stand
+if {[info commands balance_clock_taps] ne ""} {
+  balance_clock_taps
+}
+
 # ----------------------------------------------------------------------------
 # Block clock lead
 # ----------------------------------------------------------------------------

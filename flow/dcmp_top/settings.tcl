@@ -151,17 +151,34 @@ set timing_target_ns    -0.056
 # clock slews of up to 288 ps.
 set placement_fences    {north_strip south_strip}
 
-# Trunk from the clock pin along the spine to the middle of the die, and the
-# slew that the tree's nets are held to at SS, below the 50 ps limit by a
-# reserve for routing. At this aim the flow's extraction read 49.1 ps at
-# most and sign-off's 56.1 ps (run 006). Lower aims, splits of branch nets
-# by side, moved drivers and shorter spans between the tree builder's
-# buffers all left 47 to 73 ps on some net, and most raised the skew (run
-# 007).
-set clock_trunk_buffer  BUFx16f_ASAP7_75t_SL
-set clock_trunk_span    85.0      ;# um between trunk buffers
+# Trunk from the clock pin along the spine to the centre of the branches,
+# which carry the clock to one tap for each column of lanes and one in the
+# west column (steps.tcl), and the slew that the tree's nets are held to
+# at SS, below the 50 ps limit by a reserve for routing. At this aim the
+# flow's extraction read 49.1 ps at most and sign-off's 56.1 ps (run 006).
+# Lower aims, splits of branch nets by side, moved drivers and shorter
+# spans between the tree builder's buffers all left 47 to 73 ps on some
+# net, and most raised the skew (run 007).
 set clock_slew_aim_ps   46.0
 set clock_resize_ps     46.0      ;# slew above which a tree net gets the strongest driver
+
+# The trunk's and branches' nets are bound by their wire: on the extracted
+# layout a span of 73 um read 28 ps at SS and one of 92 um 42 ps. With the
+# trunk on the branches' line, the west branches, which ran beside it,
+# arrived 9 ps after the east ones on the extracted layout, and with the
+# trunk 10.8 um to the north 5 ps after (run 012).
+set clock_trunk_buffer  BUFx16f_ASAP7_75t_SL
+set clock_trunk_span    85.0      ;# um at most between trunk and branch buffers
+set clock_trunk_offset  10.8      ;# um from the branches' line north to the trunk's
+
+# Buffers that bring each tap's registers to the aim (steps.tcl). The
+# slowest trim cell, BUFx2, adds 11 ps to one stage, which a tap with a
+# single buffer ahead of its tree needs.
+set clock_delay_step    8.0       ;# um between the buffers ahead of a tap's tree
+set clock_delay_least_ps 5.0      ;# tap earliness left without a buffer
+set clock_delay_most    12        ;# buffers ahead of one tap's tree
+set clock_trim_cells    {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                         BUFx4f_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
 # A scripted ECO on the routed layout (eco_clock.tcl) buffers every clock
 # net above the leaves whose slew at SS passes this aim on the extracted
