@@ -32,8 +32,8 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
-Lane, ``signoff run --release``  not run                  see section 4
-Top, ``signoff run --release``   not run                  see section 4
+Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
+Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
@@ -127,11 +127,12 @@ were stopped: one of commit 42f52cc after its lane's sign-off, when the line
 credit change was ready, and one of commit 0cce6ae after its lane's
 sign-off failed the lane's outline goal (run 011, section 4).
 
-``signoff run --release`` was not run on release 1.1 at either level. The
-top's whole sign-off took 108 minutes in this run, and a release run of the
-lane (about 47 minutes) and of the top (about 90 or more) could not end
-within the session. With the throughput goal open, neither would pass. They
-stay to be run.
+``signoff run --release`` ran on both levels of release 1.1 after the
+release run, on its build, each in a folder of its own: the lane from 04:32
+to 05:00 UTC and the top from 05:30 to 06:54 UTC (run 011, section 6). Both
+ended SIGNOFF FAIL. The throughput goal fails in release mode, and the
+top's levels check fails on the lane's release-mode verdict. Every other
+check of both passed, the record checks included.
 
 Not run or not judged, from the sign-off reports:
 

@@ -255,12 +255,38 @@ its limit at ``load_slew34801/A``, where run 010's layout read 62.0 ps at
 worst; the net was not traced, so the margin that the specification asks
 for at the flow's reading is not shown for it.
 
-6. Not run
+6. Release mode
+===============
+
+``signoff run --release`` ran on the release's build in a clean checkout of
+commit c3d247b, each level in a folder of its own, after the release run
+had ended: the lane from 04:32 to 05:00 UTC, and the top from 05:30 to
+06:54 UTC. A first start of the top's, at 05:18 UTC, stopped in its
+gate-level simulation when the disk filled, and was run again from the
+start once space was freed. Each ended as below. The throughput goal, open
+in a normal run, fails in release mode, and the top's levels check reads
+the lane's release-mode report, which failed. Every other check passed,
+and each record check compared its figures with the table of sign-off
+figures that the release run wrote.
+
+::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail bench_bytes_per_cycle_per_lane: 1.637 (at least 4)
+    PASS  record       66 of 66 items passed, 0 s
+    SIGNOFF FAIL dcmp_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail dcmp_lane: .../signoff-release/dcmp_lane/report.json says FAIL
+    FAIL  goals        1 of 2 items passed, 0 s
+            fail bench_bytes_per_cycle_per_lane: 1.637 (at least 4)
+    PASS  record       67 of 67 items passed, 0 s
+    SIGNOFF FAIL dcmp_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+7. Not run
 ==========
 
-``signoff run --release`` was not run on either level of release 1.1: the
-top's whole sign-off ended at 04:32 UTC, and the two release runs would
-have taken past the session's end. Flat hold at FF passes by 0.3 ps only,
-and its paths were not traced. The scripted clock tree above the
-leaves is not built; the clock ECO keeps the top's clock slew under 44 ps
-at the flow's reading instead.
+Flat hold at FF passes by 0.3 ps only, and its paths were not traced in
+this run (run 012 traces them). The scripted clock tree above the leaves
+is not built; the clock ECO keeps the top's clock slew under 44 ps at the
+flow's reading instead.

@@ -16,8 +16,9 @@ checkout with an empty build folder. The lane's whole sign-off is SIGNOFF OPEN o
 27 checks passed. The top's is SIGNOFF OPEN on the throughput goal and on
 levels (the lane's verdict is open), with 27 checks passed; its data slew,
 which release 1.0 missed, now passes. The project's nine checks all pass: clock slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR sum, floorplan, scan shift and four-state. The hand-off views build
-and their check passes (VIEWS PASS). `signoff run --release` was not run on
-release 1.1 (see run 011).
+and their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF FAIL
+at both levels on the throughput goal, and at the top on the lane's verdict
+(run 011, section 6).
 
 Release 1.1 holds the third attempt on the throughput goal in RTL, six line
 credits between each lane and the concentrator and a token queue of eight
@@ -107,10 +108,9 @@ Open (each in `signoff/pending` unless said otherwise):
 - The top's clock tree is built by the tree builder and repaired on the
   extracted layout by the clock ECO; the tree above the leaves is not yet
   drawn by script from the floorplan.
-- `signoff run --release` has not run on release 1.1 at either level. The
-  whole sign-off of the top ended at 04:32 UTC, and a release run of the lane
-  (about 47 minutes) and of the top (about 90) could not end within the
-  session; with the throughput goal open, neither would pass.
+- `signoff run --release` on release 1.1 ended SIGNOFF FAIL at both levels:
+  the throughput goal fails in release mode, and the top's levels check
+  fails on the lane's release-mode verdict (run 011, section 6).
 
 ## Hand-off views
 
