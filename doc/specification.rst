@@ -518,6 +518,21 @@ power pins. The top's M8 and M9 mesh reaches the lanes through M7. Every
 clock net above the leaf buffers routes on M5 and M6 in the lane and on M6
 and M7 at the top.
 
+The top's tree above the leaves is drawn by script from the floorplan. A
+trunk of strong buffers runs from ``clk_core`` along the spine, 10.8 um
+north of its centre line, to the centre of a binary tree of branches on
+that line. The branches end in five taps, one under each column of lanes at
+the lanes' clock pins and one a lane pitch further west, which takes the
+west column's registers. Every tap lies the same length of wire and the same
+number of buffers from the centre, and no span between buffers exceeds 85
+um. A column's tap drives a buffer for each of its two lanes and the root of
+the tree below it, which the tree builder builds over the registers of the
+column's part of the spine. Once the trees stand, buffers ahead of each tap's
+tree and slower cells in them bring every tap's registers to the later of
+the latest tap's mean arrival and the middle of the lanes' flip-flops at
+SS. Each lane's clock pin then leads the top's registers by the lane's own
+tree delay, from the lane's timing view.
+
 The top's tree is built on the placement's estimate, which read the longest
 tree nets up to 11 ps faster than the extracted layout. After routing,
 every clock net above the leaves whose slew at SS passes 44 ps on the
