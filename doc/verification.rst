@@ -35,37 +35,37 @@ the simulator on one thread.
 ================  ==========================================================================  =====
 Run               Content                                                                     Time
 ================  ==========================================================================  =====
-``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  2.7 s
+``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  1.6 s
                   and each page's decode cycles beside the cycle model's
 ``cycles``        The workload run, with each page held to the cycle model's prediction       2.3 s
-``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.1 s
+``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     1.3 s
                   byte of a page, the DR-2 and DR-3 streams, far-match bursts at offsets 64
                   to 400 (TR-1), random latency and stalls
-``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   3.0 s
+``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.8 s
                   64 cycles of latency followed by a page on the same lane, an abort with
                   the next page accepted, read errors in mid page on every lane
-``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   2.4 s
+``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   1.5 s
                   two pages
-``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.6 s
+``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.5 s
                   and release, an access in the first cycle after the ports open
 ``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.9 s
                   a core reset in each cycle of an APB read and of a write
-``min_reset``     Both resets at their minimum lengths, alone and together, from a random     1.4 s
+``min_reset``     Both resets at their minimum lengths, alone and together, from a random     1.1 s
                   start, and in each cycle of an APB transfer
-``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  0.6 s
+``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  1.6 s
                   line copies from one and from two source lines on each lane alone
-``faults``        Fault pages built by the bench on every lane, read errors, long latency     1.1 s
-``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.4 s
+``faults``        Fault pages built by the bench on every lane, read errors, long latency     0.7 s
+``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.6 s
                   followed by good pages on the same lane
-``drain``         A read error on an unused burst of the last chunk, with the drain's end     0.9 s
+``drain``         A read error on an unused burst of the last chunk, with the drain's end     1.5 s
                   moved cycle by cycle across the cycle in which the page's last line leaves
 ================  ==========================================================================  =====
 
 The times are the simulator's wall times in the lane's whole sign-off of
-the release run (run 011, commit c3d247b), which runs the bench on the RTL
+the release run (run 012, commit dc83b4f), which runs the bench on the RTL
 on one thread each. The cycles run is outside the sign-off lists, and its
-time is that of ``make sim-misses`` at commit 50a8344, whose RTL and bench
-are those of the release. The workload run prints
+time is that of ``make sim-misses`` at commit 50a8344, whose RTL is that of
+the release and whose bench differs from it only in the lanes run. The workload run prints
 ``FIGURE bytes_per_cycle_per_lane``: the block's output bytes from the first
 descriptor to the last page's last beat, over the cycles and the lane count.
 
@@ -209,9 +209,11 @@ mutant 31 of that draw (the literal count decremented every cycle) in the
 workload and directed runs of ``make sim``. Sign-off's own draw runs without
 that check, so it still counts the mutant as a survivor. The line copy check
 of the lanes run (section 2) catches mutant 98 of the lane's control draw,
-the one survivor of the lane in the release run (run 011): the lane's
-mutant check alone, on the bench with that check, caught 30 of 30 and 20 of
-20 with no survivor.
+the one survivor of the lane in release 1.1 (run 011). The lane's whole
+sign-off in the release run of version 1.2 (run 012) caught 30 of 30 and
+20 of 20 with no survivor. The top's draw of that run leaves mutants 6,
+11, 14, 108 and 109, the five that run 007 showed to be equivalent at the
+ports, and catches 27 of 30 and 18 of 20.
 
 5. Project sign-off checks
 ==========================

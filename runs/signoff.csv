@@ -115,16 +115,16 @@ dcmp_top,bench_page_9_cycles,26147
 dcmp_top,bench_page_9_model_cycles,25852
 dcmp_top,bench_traffic_end_ns,118721
 dcmp_top,bench_traffic_start_ns,119.4
-dcmp_top,cell_area_um2,12188.4
+dcmp_top,cell_area_um2,12265.7
 dcmp_top,core_area_um2,224180
 dcmp_top,die_area_um2,228542
 dcmp_top,excepted_endpoints,602
 dcmp_top,exceptions,13
-dcmp_top,hold_slack_ns,0.01399
+dcmp_top,hold_slack_ns,0.014574
 dcmp_top,max_delays_ns,1.111
 dcmp_top,period_ns,1.111
-dcmp_top,power_mw,295.395
-dcmp_top,setup_slack_ns,0.02706
+dcmp_top,power_mw,295.675
+dcmp_top,setup_slack_ns,0.03539
 dcmp_top,synth_cells,46224
 dcmp_top,timed_endpoints,59533
-dcmp_top,wire_length_um,1.04411e+06
+dcmp_top,wire_length_um,1.04818e+06
