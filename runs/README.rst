@@ -32,6 +32,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 010    top (6)   Sign-off, partial   +20.5        0          +14.6   0         --    --
 011    lane      Sign-off (release)  +57.8        0          +8.9    0         0     7,866.4
 011    top (6)   Sign-off (release)  +27.1        0          +14.0   0         0     12,188
+012    lane      Sign-off (release)  +57.8        0          +8.9    0         0     7,866.4
+012    top (6)   Sign-off (release)  +35.4        0          +14.6   0         0     12,266
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -56,3 +58,6 @@ The records are below.
 * 011: the third throughput attempt in RTL, six line credits and a token
   queue of eight, with its bench checks; the lane's outline capped at its
   goal, the clock ECO's split of wide nets; the release run of version 1.1.
+* 012: the top's clock tree above the leaves drawn from the floorplan, the
+  bench check that catches the lane's last surviving mutant, the trace of
+  flat hold at FF; the release run of version 1.2.
