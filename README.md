@@ -8,43 +8,49 @@ one page at a time; the top (`dcmp_top`) dispatches pages, reads memory for
 all lanes and concentrates their output. The kit is ASAP7 with the automotive
 long-life grade, at 900 MHz.
 
-![Top level of release 1.1, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
+![Top level placement of releases 1.1 and 1.2, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
 
-**The design is not signed off.** Release 1.1 is commit c3d247b, and its
-figures come from the release run (run 011): `make signoff` on a clean
-checkout with an empty build folder. The lane's whole sign-off is SIGNOFF OPEN on the throughput goal alone, with
-27 checks passed. The top's is SIGNOFF OPEN on the throughput goal and on
-levels (the lane's verdict is open), with 27 checks passed; its data slew,
-which release 1.0 missed, now passes. The project's nine checks all pass: clock slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR sum, floorplan, scan shift and four-state. The hand-off views build
-and their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF FAIL
-at both levels on the throughput goal, and at the top on the lane's verdict
-(run 011, section 6).
+**The design is not signed off.** Release 1.2 is commit dc83b4f, and its
+figures come from the release run (run 012): `make signoff` on a clean
+checkout with an empty build folder. The lane's whole sign-off is SIGNOFF
+OPEN on the throughput goal alone, with 27 checks passed. The top's is
+SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
+open), with 27 checks passed. The project's nine checks all pass: clock
+slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
+sum, floorplan, scan shift and four-state. The hand-off views build and
+their check passes (VIEWS PASS). `signoff run --release` was not run on
+release 1.2; on release 1.1 it ended SIGNOFF FAIL at both levels on the
+throughput goal, and at the top on the lane's verdict (run 011, section 6).
 
-Release 1.1 holds the third attempt on the throughput goal in RTL, six line
-credits between each lane and the concentrator and a token queue of eight
-(run 011), and the top floorplan of run 010, in which no net of the top
-crosses a row of lanes. Release 1.0 (commit c0a8431, run 009) is superseded.
+Release 1.2 has the RTL, the lane layout and the top floorplan of release
+1.1 (commit c3d247b, run 011): six line credits between each lane and the
+concentrator and a token queue of eight, the third attempt on the
+throughput goal, and a top floorplan in which no net crosses a row of
+lanes. The top's clock tree above the leaves is now drawn by script from
+the floorplan, with one tap for each column of lanes, and the bench's lanes
+run catches the lane's last surviving mutant (run 012). Releases 1.0 and
+1.1 are superseded.
 
 ## Targets and measured results
 
-Figures come from the release run (run 011) at commit c3d247b: each level's
+Figures come from the release run (run 012) at commit dc83b4f: each level's
 whole sign-off, and the project's checks where named.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +57.8 ps | +27.1 ps; +16.7 ps flat through both levels |
-| Hold at SS and FF | >= 0 | +8.9 ps at FF, +27.6 ps at SS | +14.0 ps at FF, +37.7 ps at SS; +0.3 ps at FF flat |
+| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +57.8 ps | +35.4 ps; +23.1 ps flat through both levels |
+| Hold at SS and FF | >= 0 | +8.9 ps at FF, +27.6 ps at SS | +14.6 ps at FF, +42.6 ps at SS; +8.9 ps at FF flat |
 | Throughput on the reference set | 4.0 bytes a cycle a lane | 1.637 (bench), 1.927 over the sum of page times, 1.982 (model): open | the same bench: open |
-| Skew through the hierarchy | 100 ps | 13.6 ps inside the lane | 50.3 ps at SS, 42.8 ps at FF, flat over 69,550 flip-flops (project check) |
-| Clock slew, every clock-tree pin | 50 ps | 42.7 ps at SS (project check) | 42.2 ps at SS, 33.6 ps at FF (project check) |
-| Data slew | 80 ps | 67.7 ps at SS | 77.3 ps at SS |
+| Skew through the hierarchy | 100 ps | 13.6 ps inside the lane | 45.6 ps at SS, 30.8 ps at FF, flat over 69,550 flip-flops (project check) |
+| Clock slew, every clock-tree pin | 50 ps | 42.7 ps at SS (project check) | 37.3 ps at SS, 33.9 ps at FF (project check) |
+| Data slew | 80 ps | 67.7 ps at SS | 67.2 ps at SS |
 | Non-leaf clock wire on allowed layers | 100% | 100% on M5-M6 (project check) | 100% on M6-M7 (project check) |
 | Static IR drop | 1% lane, 2% top, 3% total | 0.50% | 1.96%; 2.45% with the lane's added (project check) |
-| SLVT share | 25% of cells | 1.79% over both levels (project check) | (same figure) |
+| SLVT share | 25% of cells | 1.83% over both levels (project check) | (same figure) |
 | Lane outline | near 1.4:1 at 56%, at most 23,880 um2 | 1.40:1, 56.4% at the floorplan, 23,879.9 um2 | -- |
 | Top outline | near 2:1, channels <= 8 um, at most 228,550 um2 | -- | 2.000:1, 7.776 um channels, 228,542 um2 |
 | Size | about 232,000 cells | 39,011 | 46,224; 280,290 in all at six lanes |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.9%; 30 of 30, 19 of 20 | 99.6%, 99.1%; 27 of 30, 18 of 20 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.9%; 30 of 30, 20 of 20 | 99.6%, 99.1%; 27 of 30, 18 of 20 |
 | DRC, LVS | no marker beyond a stock block's | pass, pass | pass, pass |
 | Scan shift, four-state reset | every chain, no unknown control output | 4 chains, pass; four-state pass | 8 chains, pass; four-state pass |
 
@@ -65,18 +71,26 @@ Closed:
   lists pass on the RTL and on both levels' netlists; coverage and mutants
   run in CI. Checks bound in the project's RTL runs catch mutant 31 and
   hold the line credits to the specification (TR-2, TR-5); sign-off's own
-  draw runs without them and still counts mutant 31 as a survivor.
+  draw runs without them and still counts mutant 31 as a survivor. The
+  lanes run's line copy check catches the lane's mutant 98, so the lane's
+  draw leaves no survivor (run 012).
 - Both levels synthesized, proved equal to their RTL, floorplanned by
   script inside their outline goals, scan-stitched, routed to GDS with
   their views; the top reads the lane's abstract and one timing view per
   corner. The routed layouts are extracted as sign-off extracts them;
   scripted ECO stages repair the top's clock nets over 44 ps at SS, then
   slew, load, hold and unbuffered inputs, on those parasitics (runs 008 to
-  011).
+  012).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
-  row of lanes.
+  row of lanes, and the worst data pin reads 67.2 ps at SS (run 012).
+- The top's clock tree above the leaves is drawn by script from the
+  floorplan: a trunk along the spine, binary branches to one tap under
+  each column of lanes and one in the west column, and a measured balance
+  of the taps, with the tree builder below the taps only (specification,
+  section 6.4). Clock slew reads 37.3 ps at SS and skew through the
+  hierarchy 45.6 ps (run 012).
 - Hand-off views, release notes (`doc/release_notes.rst`) and integration
-  notes for release 1.1, from the release run (run 011).
+  notes for release 1.2, from the release run (run 012).
 
 Open (each in `signoff/pending` unless said otherwise):
 
@@ -89,28 +103,26 @@ Open (each in `signoff/pending` unless said otherwise):
 - Listed bench miss, outside the sign-off lists (`make sim-misses`): the
   `cycles` run, in which 6 of 16 pages take 5.6% to 13.3% more cycles than
   the cycle model, against 5%.
-- Flat timing through both levels passes, with hold at FF only +0.3 ps in
-  both modes, where the top's own sign-off reads +14.0 ps. The paths were
-  not traced (project check `flat_timing`, run 011).
-- Thin margins, passing but not in `signoff/pending`: the top's worst data
-  slew is 77.3 ps at SS on `load_slew34801/A` against 80 ps (run 010's
-  layout read 62.0 ps), and the top's IR drop is 1.96% against its 2% share.
-  Run 010's partial sign-off had read 0.62% on the same grid; its figure is
-  not confirmed by the whole run, which reads 1.95% as release 1.0 did.
-- Surviving mutants of sign-off's draw: at the top 6, 11, 14, 108 and 109,
+- Thin margins, passing but not in `signoff/pending`: the top's IR drop is
+  1.96% against its 2% share (run 012). Flat hold at FF, +0.3 ps in
+  release 1.1, reads +8.9 ps inside a lane in run 012; release 1.1's thin
+  figure came from input budgets counted from a mean clock arrival that the
+  lanes' earlier flip-flops pulled 12.6 ps early (run 012, section 3).
+- Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109,
   the same changes as release 1.0's survivors 6, 11, 14, 107 and 108 (five
-  equivalent at the ports, run 007), and mutant 98 of the lane's control
-  draw. No new test was written for them in this release.
+  equivalent at the ports, run 007). No new test was written for them.
+- Weakness found by the bench's line copy pages: a lane copying whole lines
+  alone takes 7,062 cycles for a page that the cycle model puts at 4,792,
+  since six line credits do not cover the round trip through the
+  concentrator (run 012, section 2). It bears on the throughput goal.
 - The lane is 39,011 cells from synthesis against the plan's 27,000
   and the top 46,224 against 16,000, so six lanes give 280,290
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- The top's clock tree is built by the tree builder and repaired on the
-  extracted layout by the clock ECO; the tree above the leaves is not yet
-  drawn by script from the floorplan.
-- `signoff run --release` on release 1.1 ended SIGNOFF FAIL at both levels:
-  the throughput goal fails in release mode, and the top's levels check
-  fails on the lane's release-mode verdict (run 011, section 6).
+- `signoff run --release` was not run on release 1.2. On release 1.1 it
+  ended SIGNOFF FAIL at both levels: the throughput goal fails in release
+  mode, and the top's levels check fails on the lane's release-mode verdict
+  (run 011, section 6). Release 1.2 has the same open items.
 
 ## Hand-off views
 
