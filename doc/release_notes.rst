@@ -6,20 +6,21 @@
 Stonecrop-DCMP release notes
 ===============================
 
-Release 1.1 is the six-lane texture-page decompressor ``dcmp_top`` with
+Release 1.2 is the six-lane texture-page decompressor ``dcmp_top`` with
 its hardened lane ``dcmp_lane``, on ASAP7 with the automotive long-life
-grade at 900 MHz, at commit c3d247b. Its figures come from the release
-run (run 011), which ran ``make signoff`` on a clean checkout of that
+grade at 900 MHz, at commit dc83b4f. Its figures come from the release
+run (run 012), which ran ``make signoff`` on a clean checkout of that
 commit with an empty build folder, from synthesis to GDS, the hand-off
 views, both levels' whole sign-off and the project's checks.
 
-Release 1.1 differs from release 1.0 (commit c0a8431, run 009) in three
-ways. The lane has six line credits toward the concentrator and a token
-queue of eight, the third attempt on the throughput goal (run 011). The
-top's boundary strips stand at the north and south ends of the west
-column, with the AXI and fill pins above them, so that no net of the top
-crosses a row of lanes (run 010). The top's clock ECO buffers each side of
-a clock net whose loads spread wide (run 011).
+Release 1.2 differs from release 1.1 (commit c3d247b, run 011) in two
+ways. The top's clock tree above the leaves is drawn by script from the
+floorplan: a trunk along the spine, binary branches to one tap under each
+column of lanes and one in the west column, and a measured balance of the
+taps (specification, section 6.4). The bench's lanes run holds the copy
+engine to one cycle a piece whatever the alignment of its source, which
+catches the lane's last surviving mutant. The RTL, the lane's layout and
+the top's floorplan and pins are those of release 1.1.
 
 1. Verdicts
 ===========
@@ -32,8 +33,8 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
-Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
-Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
+Lane, ``signoff run --release``  not run                  see section 4
+Top, ``signoff run --release``   not run                  see section 4
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
@@ -49,15 +50,21 @@ functional mode with the grade's derates.
 ===================================  ==========================  =============================
 Figure                               Lane                        Top
 ===================================  ==========================  =============================
-Setup WNS at SS                      +57.8 ps                    +27.1 ps
-Hold WNS at FF                       +8.9 ps                     +14.0 ps
-Worst data slew at SS (limit 80 ps)  67.7 ps                     77.3 ps
+Setup WNS at SS                      +57.8 ps                    +35.4 ps
+Hold WNS at FF                       +8.9 ps                     +14.6 ps
+Worst data slew at SS (limit 80 ps)  67.7 ps                     67.2 ps
+Clock slew at SS (limit 50 ps)       42.7 ps                     37.3 ps
 Static IR drop (limits 1% and 2%)    0.50%                       1.96%
-Power, workload run at TT            43.3 mW                     295.4 mW
+Power, workload run at TT            43.3 mW                     295.7 mW
 Cells from synthesis                 39,011                      46,224 (280,290 at six lanes)
 Die                                  182.736 x 130.680 um        676.080 x 338.040 um
 Bench throughput (goal 4.0)          1.637 bytes a cycle a lane  the same bench
 ===================================  ==========================  =============================
+
+The project's checks read skew through the hierarchy at 45.6 ps at SS and
+30.8 ps at FF, flat setup at SS at +23.1 ps and flat hold at FF at +8.9 ps,
+the IR drop of both levels added at 2.45%, and an SLVT share of 1.83%. The
+clock slew figures are the project's check on sign-off's parasitics.
 
 2. Hand-off contents
 ====================
@@ -65,8 +72,10 @@ Bench throughput (goal 4.0)          1.637 bytes a cycle a lane  the same bench
 ``make views`` builds the hand-off files from the routed databases into
 ``build/handoff/``, and ``make signoff`` runs it. None of them is
 committed. They are listed below, and the integration notes, section 1,
-describe them. Since release 1.0 the lane's abstract and timing views, the
-pin map of the top and every figure of the integration notes have changed.
+describe them. Since release 1.1 the top's layout, netlists and parasitics
+have changed. The lane's abstract, timing views and DEF are the same files
+as release 1.1's, and its GDS differs from release 1.1's only in the dates
+of its records.
 
 ==============================  ===========================================================
 Files                           Content
@@ -85,7 +94,7 @@ Files                           Content
 3. Open items
 =============
 
-The open items of release 1.1 are those of its pending list, each with
+The open items of release 1.2 are those of its pending list, each with
 its figure and cause, and the project's checks that it names.
 
 * Throughput, both levels: 1.637 bytes a cycle a lane against 4.0 (1.927
@@ -100,39 +109,32 @@ its figure and cause, and the project's checks that it names.
   the 16 reference pages take 5.6% to 13.3% more cycles than the cycle
   model predicts, against the specification's 5% (token supply and line
   credit waits, run 011).
-* Flat timing through both levels (project check) passes with hold at FF
-  of +0.3 ps, against the top's own +14.0 ps.
-* Thin margins that pass: the top's worst data slew is 77.3 ps at SS
-  against 80 ps, and its IR drop 1.96% against its 2% share.
 
 Beyond the pending list, the SRAMs have only typical views, so every figure
 that times a path through an SRAM is an estimate (integration notes,
-section 11). The top's mutant draw leaves five survivors (6, 11, 14, 108 and 109), the
-same changes as release 1.0's survivors 6, 11, 14, 107 and 108, which run
-007 showed to be equivalent at the ports, and the lane's control draw
-leaves mutant 98.
+section 11). The top's IR drop of 1.96% is close to its 2% share. The
+top's mutant draw leaves five survivors (6, 11, 14, 108 and 109), the same
+changes as release 1.0's survivors 6, 11, 14, 107 and 108, which run 007
+showed to be equivalent at the ports; the lane's draw leaves none. A lane
+that copies whole lines alone takes 47% more cycles than the cycle model,
+since six line credits do not cover the round trip through the
+concentrator (run 012, section 2).
 
 4. What was run and what was not
 ================================
 
-The release run (run 011) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` on a clean checkout of commit c3d247b with an empty
+The release run (run 012) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean checkout of commit dc83b4f with an empty
 build folder. It built both levels from synthesis to GDS, built and checked
 the hand-off views, ran the whole sign-off of the lane and then of the top,
 and then the project's checks: clock slew, clock layers, skew through the
 hierarchy, flat timing, SLVT share, IR sum, floorplan, scan shift and the
-four-state simulation. It started at 01:59 UTC, the top's sign-off ended at
-04:32 UTC, and the project's checks ended at 04:58 UTC with every check passed (exit status 0). Two release runs before it
-were stopped: one of commit 42f52cc after its lane's sign-off, when the line
-credit change was ready, and one of commit 0cce6ae after its lane's
-sign-off failed the lane's outline goal (run 011, section 4).
+four-state simulation. It started at 07:02 UTC, the top's sign-off ended at
+08:51 UTC, and the project's checks ended at 09:13 UTC with every check
+passed (exit status 0).
 
-``signoff run --release`` ran on both levels of release 1.1 after the
-release run, on its build, each in a folder of its own: the lane from 04:32
-to 05:00 UTC and the top from 05:30 to 06:54 UTC (run 011, section 6). Both
-ended SIGNOFF FAIL. The throughput goal fails in release mode, and the
-top's levels check fails on the lane's release-mode verdict. Every other
-check of both passed, the record checks included.
+``signoff run --release`` was not run on release 1.2. With the throughput
+goal open, both levels would fail it, as release 1.1's did.
 
 Not run or not judged, from the sign-off reports:
 
@@ -148,7 +150,18 @@ Not run or not judged, from the sign-off reports:
   not in the power figures, since the activity comes from a run without
   cell delays, and the SRAMs' power is what their views state.
 
-5. Release 1.0
+5. Release 1.1
+==============
+
+Release 1.1 was commit c3d247b, signed off in run 011, with the RTL and lane
+layout of release 1.2 and the tree builder's clock tree at the top. Its lane
+ended SIGNOFF OPEN on the throughput goal alone and its top SIGNOFF OPEN on
+levels and the throughput goal, with setup at +27.1 ps, data slew at 77.3 ps
+and flat hold at FF at +0.3 ps; all nine project checks passed.
+``signoff run --release`` ended SIGNOFF FAIL at both levels, on the
+throughput goal and at the top on the lane's verdict (run 011, section 6).
+
+6. Release 1.0
 ==============
 
 Release 1.0 was commit c0a8431, signed off in run 009. Its lane ended
