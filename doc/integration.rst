@@ -9,14 +9,16 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-Release 1.1 of the block (commit c3d247b, run 011) is handed over as the
+Release 1.2 of the block (commit dc83b4f, run 012) is handed over as the
 files below, which ``make views`` builds from the routed databases of both
 levels into ``build/handoff/``. It builds the levels first, and ``make
-signoff`` runs it. None of these files is committed. Against release 1.0
-the lanes hold six line credits (``LINE_CREDITS``) instead of four, the
-concentrator's line queues are six lines deep, and each lane's token queue
-holds eight tokens. The ports, the modes, the constraints and the lane's
-outline are unchanged, and both layouts are new.
+signoff`` runs it. None of these files is committed. Against release 1.1
+the top's clock tree above the leaves is drawn by script from the floorplan
+(section 4), and the bench's ``lanes`` run checks line copies. The RTL, the
+ports, the modes and the constraints are unchanged. The lane's routed
+layout (its DEF) and abstract are those of release 1.1, byte for byte. The
+top's floorplan, pins and placement up to the clock tree are those of
+release 1.1, and its clock tree, repair and routing are new.
 
 ===============================  ==============================================================
 File                             Content
@@ -52,9 +54,9 @@ Every constraint file sources ``grade.tcl`` and the sign-off installation's
 ``/opt/signoff/sdc.tcl``. The latter is not copied, and its size and hash
 are listed in the manifest. Each row of the manifest also gives the commit
 of the checkout, whether its tree was clean, and the run that ``RUN=NAME``
-named on make's command line (``unrecorded`` by default). Run 011 named
-none, so the manifest of release 1.1 gives ``unrecorded`` with commit
-c3d247b and a clean tree.
+named on make's command line (``unrecorded`` by default). Run 012 named
+none, so the manifest of release 1.2 gives ``unrecorded`` with commit
+dc83b4f and a clean tree.
 
 The check in ``make views`` fails on any of the faults below.
 
@@ -82,14 +84,16 @@ another checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ========================
 
 The figures of this section and the next come from the top's layout that
-the sign-off of run 011 read (layout of commit c3d247b, the sign-off's copy
-of ``final.def``). The die is 676.080 by 338.040 um (2.000:1), and the core
-is inset by 2.160 um on every side. The six lanes stand in two rows of three
-at a pitch of 190.512 um, with channels of 7.776 um in which placement is
-blocked. The rows reach the core's north, south and east edges, and a west
-column of 108.000 um stands beside them. The south row stands as drawn and
-the north row is mirrored, so that the pin edges of both rows face the
-spine. The lane origins are below.
+the sign-off of run 012 read (layout of commit dc83b4f, the sign-off's copy
+of ``final.def``). They are the figures of run 011, since the die, rows,
+lane placements, blockages and every pin of the two layouts are identical.
+The die is 676.080 by 338.040 um (2.000:1), and the core is inset by 2.160
+um on every side. The six lanes stand in two rows of three at a pitch of
+190.512 um, with channels of 7.776 um in which placement is blocked. The
+rows reach the core's north, south and east edges, and a west column of
+108.000 um stands beside them. The south row stands as drawn and the north
+row is mirrored, so that the pin edges of both rows face the spine. The
+lane origins are below.
 
 ========  ================  ===========  ============================
 Instance  Origin (um)       Orientation  Row
@@ -195,36 +199,64 @@ hold check, since they are asserted asynchronously and released through
 synchronizers. In scan mode the synchronizers are bypassed and each reset
 pin reaches its logic directly.
 
-The block's tree balances every flip-flop of both levels. The block's clock
-figures that the SoC's tree must account for are below. The port budgets
-count from the mean arrival at the block's registers, so a SoC tree that
-gives the block's neighbours the same insertion delay leaves the budgets of
-section 6 intact.
+The block's tree balances every flip-flop of both levels. At the top, the
+tree above the leaves is drawn by script from the floorplan. A trunk of
+strong buffers runs from ``clk_core`` along the spine, 10.8 um north of its
+centre line, to the centre of a binary tree of branches on that line (x
+296.8 um). The branches end in four taps, one under each column of lanes at
+the lanes' clock pins (near x 201.5, 392.0 and 582.5 um) and one a lane
+pitch further west (near x 11.0 um), which takes the west column's
+registers. Every tap lies the same length of wire and the same number of
+buffers from the centre. A column's tap drives a buffer for each of its two
+lanes and the root of the tree below it, which the tree builder builds over
+the registers of the column's part of the spine. Delay buffers and slower
+cells ahead of each tap's tree aim its registers, on the placement's
+estimate, at the later of the latest tap's mean arrival and the middle of
+the lanes' flip-flops at SS, so that each lane's clock pin leads the top's
+registers by the lane's own tree delay. After routing, the clock ECO
+buffered the one net of a tap's tree whose slew at SS passed 44 ps on the
+extracted layout. The positions and the ECO are those of run 012. Every
+clock net above the leaf buffers routes on M6 and M7 at the top and on M5
+and M6 in the lane. The project's check ``clock_layers`` of run 012 finds
+all of that wire on those layers, pin access aside: 5,628 um over 110 nets
+at the top and 3,213 um over 52 nets in the lane.
+
+The block's clock figures that the SoC's tree must account for are below.
+The port budgets count from the mean arrival at the block's registers, so
+a SoC tree that gives the block's neighbours the same insertion delay
+leaves the budgets of section 6 intact.
 
 ==============================  ==========  ==========  ==========  ==============================
 Figure                          SS          TT          FF          Source
 ==============================  ==========  ==========  ==========  ==============================
-``clk_core`` mean arrival at    499.5 ps    391.0 ps    343.7 ps        Top sign-off, run 011
+``clk_core`` mean arrival at    494.8 ps    384.4 ps    336.3 ps    Top sign-off, run 012
 the top's port registers
-``pclk`` mean arrival at the    50.1 ps     37.8 ps     32.4 ps         As above
+``pclk`` mean arrival at the    51.9 ps     39.0 ps     33.0 ps     As above
 top's port registers
-``clk_core`` spread over the    18.9 ps     17.4 ps     17.3 ps         As above
+``clk_core`` spread over the    5.7 ps      3.9 ps      4.0 ps      As above
 top's port registers
-Skew over the flip-flops of     50.3 ps     --          42.8 ps      Project check
-both levels                                                         ``skew_hierarchy``, run 011
-Slew at every clock-tree pin    42.2 ps     --          --          Project check ``clock_slew``,
-(limit 50 ps)                                                       run 011
+Skew over the flip-flops of     45.6 ps     --          30.8 ps     Project check
+both levels                                                         ``skew_hierarchy``, run 012
+Slew at every clock-tree pin    37.3 ps     34.4 ps     33.9 ps     Project check ``clock_slew``,
+(limit 50 ps)                                                       run 012
 ==============================  ==========  ==========  ==========  ==============================
 
-The slew figure is the top's; the lane's is 42.7 ps at SS. The lane's own sign-off of run 011 reads a mean ``clk_core`` arrival of
-193.8 ps at SS at its port registers and 13.6 ps of skew inside the lane.
+The slew figures are the top's. Its worst pin at SS is the clock pin of the
+register ``axi_rst_n``, and at TT and FF the input of the buffer at the
+centre of the branches, which ends the trunk. The lane's worst is 42.7 ps
+at SS, as in run 011. The top's registers arrive 488.4 to 519.4 ps after
+``clk_core`` at SS and the lanes' flip-flops 473.7 to 495.1 ps, so the
+lanes' flip-flops set the early end of the skew and the top's own registers
+the late end. The lane's own sign-off of run 012 reads a mean ``clk_core``
+arrival of 193.8 ps at SS at its port registers and 13.6 ps of skew inside
+the lane, as in run 011.
 
 Scan chains are given in the interface document, section 1. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
 chains never mix clocks and never end on a synchronizer's first stage. The
-run 011 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
-each lane (2,339 or 2,340). The project's scan simulation of run 011 had
-not run when these notes were written.
+run 012 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
+each lane (2,339 or 2,340), as in run 011, and every chain shifts exactly
+its length in the project's scan simulation of run 012.
 
 5. Resets
 =========
@@ -335,29 +367,29 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.497% (3.48 mV)  0.438% (3.06 mV)  Lane sign-off, run 011
-Top                        2%     1.95% (13.7 mV)   1.96% (13.7 mV)   Top sign-off's IR analysis, run
-                                                                      011
-Both levels added          3%     2.450%            2.395%            Project check ``ir_sum``, run
-                                                                      011
-Power, workload run at TT  --     295 mW            --                Top sign-off's IR analysis, run
-                                                                      011, each lane at its own
+Lane                       1%     0.497% (3.48 mV)  0.438% (3.06 mV)  Lane sign-off, run 012
+Top                        2%     1.95% (13.7 mV)   1.96% (13.7 mV)   Top sign-off's IR analysis,
+                                                                      run 012
+Both levels added          3%     2.450%            2.395%            Project check ``ir_sum``, run 012
+Power, workload run at TT  --     295.7 mW          --                Top sign-off's power check,
+                                                                      run 012, each lane at its own
                                                                       43.32 mW
 =========================  =====  ================  ================  =================================
 
 9. Lane abstract
 ================
 
-The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing view
-per corner, built with the lane's layout of run 011. The abstract has the
-outline and pins of release 1.0 and is the same file, byte for byte. It is
-182.736 by 130.680 um. It holds the 589 signal pins, all on the north edge
-on M5 as rectangles of 0.024 by 0.084 um, and the two supply pins, each 24
-horizontal M6 straps of 0.288 um from x 2.160 to 180.576 um. Its
-obstructions cover the whole outline on M1 to M6 and on the four
-threshold-voltage layers, so the top routes over a lane on M7 alone and
-meets its supply through M7 to M6 vias. The signal pins are grouped by
-prefix along the edge as below, each pin given by its west edge.
+The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing
+view per corner, built with the lane's layout of run 012. The layout's DEF,
+the abstract and the timing views are those of run 011, byte for byte, and
+the abstract is also the file of release 1.0. It is 182.736 by 130.680 um.
+It holds the 589 signal pins, all on the north edge on M5 as rectangles of
+0.024 by 0.084 um, and the two supply pins, each 24 horizontal M6 straps of
+0.288 um from x 2.160 to 180.576 um. Its obstructions cover the whole
+outline on M1 to M6 and on the four threshold-voltage layers, so the top
+routes over a lane on M7 alone and meets its supply through M7 to M6 vias.
+The signal pins are grouped by prefix along the edge as below, each pin
+given by its west edge.
 
 ===============  =====  ==============================
 Pins             Count  Span in x (um)
@@ -405,35 +437,38 @@ constraints limit fanout.
 11. Measured figures and estimates
 ==================================
 
-The timing figures of each level's sign-off in run 011 and of the
-project's checks are below, the top's from its timing reports. Every figure that times a path through an SRAM
-rests on the SRAMs' typical-only views with their 10% derate, and every
-top-level sign-off figure rests on the lane's timing views, so all of them
-are estimates.
+The timing figures of each level's sign-off in run 012 and of the
+project's checks are below, the top's from its timing reports. Every figure
+that times a path through an SRAM rests on the SRAMs' typical-only views
+with their 10% derate, and every top-level sign-off figure rests on the
+lane's timing views, so all of them are estimates. The lane's figures are
+those of run 011, since its layout is unchanged.
 
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +57.8 ps  +27.1 ps        Sign-off of each level, run 011
-Hold, func at FF              +8.9 ps   +14.0 ps        Sign-off of each level, run 011
-Hold, func at SS              +27.6 ps  +37.7 ps        Sign-off of each level, run 011
-Setup at SS, flat             --        +16.7 ps        Project check ``flat_timing``, run
-                                                        011
-Hold at FF, flat              --        +0.3 ps         Project check ``flat_timing``, run
-                                                        011
-Worst data slew at SS (limit  67.7 ps   77.3 ps         Sign-off of each level, run 011
+Setup, func at SS             +57.8 ps  +35.4 ps        Sign-off of each level, run 012
+Hold, func at FF              +8.9 ps   +14.6 ps        Sign-off of each level, run 012
+Hold, func at SS              +27.6 ps  +42.6 ps        Sign-off of each level, run 012
+Setup at SS, flat             --        +23.1 ps        Project check ``flat_timing``,
+                                                        run 012
+Hold at FF, flat              --        +8.9 ps         Project check ``flat_timing``,
+                                                        run 012
+Worst data slew at SS (limit  67.7 ps   67.2 ps         Sign-off of each level, run 012
 80 ps)
-Cells, sign-off's size check  39,006    45,354          Sign-off of each level, run 011
+Cells, sign-off's size check  39,006    45,354          Sign-off of each level, run 012
 ============================  ========  ==============  ==================================
 
-The top's worst data slew at SS is the input of a repair buffer
-(``load_slew34801/A``), 2.7 ps under the limit.
+The top's worst data slew at SS is at the input of an inverter in the
+south strip (``_053936_/A``), 12.8 ps under the limit, where run 011 read
+77.3 ps at a repair buffer (``load_slew34801/A``).
 
 12. Open items
 ==============
 
 The design is not signed off. The open items are those of
-``signoff/pending`` at commit c3d247b, each with its figure, as below.
+``signoff/pending`` at commit dc83b4f, unchanged since release 1.1, each
+with its figure, as below.
 
 ::
 
@@ -441,26 +476,30 @@ The design is not signed off. The open items are those of
     dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.637 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008 and 011)
     bench_cycles  make sim-misses, run cycles: 6 of 16 reference pages take 5.6% to 13.3% more cycles than the cycle model, against 5% (token supply, line credit waits; run 011)
 
-The release run of version 1.1 (run 011) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` on a clean checkout of commit c3d247b. The lane's
+The release run of version 1.2 (run 012) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean checkout of commit dc83b4f. The lane's
 whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on its goals
 alone: the throughput goal, 1.637 bytes a cycle a lane against 4.0, which
-the pending list names. Its outline goal passes at 23,880 um2, since the
-floorplan now caps the derived outline at that goal, and the cells fill it
-to 56.4% at the floorplan.
+the pending list names. Its outline goal passes at 23,880 um2. Its figures
+are those of run 011, except that its control mutants are now all caught
+(20 of 20, against 19), since the bench's ``lanes`` run checks line copies.
 
 The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on
 its levels check, which stays open while the lane's verdict is open, and on
 the throughput goal, which reads the same bench as the lane's. Its outline
 goal passes at 228,542 um2, and its electrical check passes with the worst
-data slew at 77.3 ps at SS.
+data slew at 67.2 ps at SS.
 
-The project's checks of run 011 all passed: clock slew, clock layers,
-skew through the hierarchy, flat timing, SLVT share, the IR sum, the
-floorplan check, the scan shift and the four-state simulation. Flat hold at
-FF passes by 0.3 ps in both modes, where the top's own sign-off reads
-+14.0 ps; those paths were not traced. The run does not
+The project's checks of run 012 all passed: clock slew, clock layers, skew
+through the hierarchy, flat timing, SLVT share (1.83% of the cells of both
+levels), the IR sum, the floorplan check, the scan shift and the four-state
+simulation. Flat setup at SS is +23.1 ps, from the core's reset
+synchronizer to ``m_axi_arvalid``. Flat hold at FF is +8.9 ps in both
+modes, where run 011 read +0.3 ps. Its worst path is now a scan path inside
+an aligner of each lane, which the lane's own sign-off reads at the same
+figure, so no path across the hierarchy holds less. The run does not
 include the release mode of the sign-off command at either level, the
 bench's listed misses (``make sim-misses``, under which ``bench_cycles``
 stands), or the project checks' runs on their planted faults. Sign-off's
-DRC deck ran on 54 of the lane's 266 windows, as it draws them.
+DRC deck ran on 54 of the lane's 266 windows and on 463 of the top's 2,312,
+as it draws them.
