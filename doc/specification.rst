@@ -521,7 +521,7 @@ and M7 at the top.
 The top's tree above the leaves is drawn by script from the floorplan. A
 trunk of strong buffers runs from ``clk_core`` along the spine, 10.8 um
 north of its centre line, to the centre of a binary tree of branches on
-that line. The branches end in five taps, one under each column of lanes at
+that line. The branches end in four taps, one under each column of lanes at
 the lanes' clock pins and one a lane pitch further west, which takes the
 west column's registers. Every tap lies the same length of wire and the same
 number of buffers from the centre, and no span between buffers exceeds 85

@@ -23,7 +23,7 @@ the 50 ps clock slew limit with 7.8 ps in hand (run 011), but nothing in its
 structure held that margin from one rebuild to the next. The tree above the
 leaves is now drawn by script from the floorplan (specification, section
 6.4). A trunk runs along the spine to the centre of a binary tree of
-branches, which ends in five taps at fixed places found by query: one under
+branches, which ends in four taps at fixed places found by query: one under
 each column of lanes at the lanes' clock pins and one a lane pitch west of
 the first column for the west column's registers. Every tap lies the same
 length of wire and the same number of buffers from the centre. The tree
@@ -191,6 +191,15 @@ Top power at TT                        295.4 mW             295.7 mW
 SLVT share                             1.79%                1.83%
 Mutants in the lane (all, control)     30 of 30, 19 of 20   30 of 30, 20 of 20
 =====================================  ===================  ===================
+
+Skew through the hierarchy reads 45.6 ps at SS, where the flow's own
+figure for this tree was 30.9 ps. The top's flip-flops spread from 488.4 to
+519.4 ps (mean 494.6 ps), and the lanes' means stand 8 to 16 ps ahead of
+that, at 479.1 to 486.7 ps, since the flow aims each lane by the longest
+clock path of the lane's timing view, which lies above the lane's mean.
+The lanes of the westmost column (``u_lane0`` and ``u_lane3``) arrive
+about 6 ps after the others, as the west branches did in the tries.
+Neither was corrected in this run.
 
 The top's worst clock pin at SS is now a register's clock pin below the
 tree builder's leaves, and its worst at FF the trunk's last net. The top's
