@@ -33,8 +33,8 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
-Lane, ``signoff run --release``  not run                  see section 4
-Top, ``signoff run --release``   not run                  see section 4
+Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
+Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
@@ -133,8 +133,12 @@ four-state simulation. It started at 07:02 UTC, the top's sign-off ended at
 08:51 UTC, and the project's checks ended at 09:13 UTC with every check
 passed (exit status 0).
 
-``signoff run --release`` was not run on release 1.2. With the throughput
-goal open, both levels would fail it, as release 1.1's did.
+``signoff run --release`` ran on both levels of release 1.2 after the
+release run, each in a folder of its own: the lane from 09:18 to 09:48 UTC
+and the top from 09:48 to 11:24 UTC (run 012, section 5). Both ended
+SIGNOFF FAIL. The throughput goal fails in release mode, and the top's
+levels check fails on the lane's release-mode verdict. Every other check
+of both passed, the record checks included.
 
 Not run or not judged, from the sign-off reports:
 

@@ -206,12 +206,23 @@ tree builder's leaves, and its worst at FF the trunk's last net. The top's
 IR drop stays 1.96% against its 2% share, on the grid of release 1.1, with
 its worst point in ``u_lane2``'s M7 connection.
 
-5. Not run
+5. Release mode
+===============
+
+``signoff run --release`` ran on the release's build after the release
+run, each level in a folder of its own. The lane's ran from 09:18 to 09:48
+UTC and ended SIGNOFF FAIL on the throughput goal alone, which is open in a
+normal run; its other 28 checks passed, the record check included. The top's ran from 09:48 to 11:24 UTC and ended SIGNOFF FAIL, on the throughput goal and on its levels check, which reads the lane's release-mode verdict.
+
+::
+
+    SIGNOFF FAIL dcmp_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dcmp_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
+
+6. Not run
 ==========
 
-``signoff run --release`` was not run on release 1.2: with the throughput
-goal open, both levels would end SIGNOFF FAIL as release 1.1's did (run
-011, section 6), and the two runs take about two hours. The project's
-checks were not run on the tries of section 1, which were judged on the
-flow's own figures. The cause of the west branches' later arrival on the
-extraction was not traced.
+The project's checks were not run on the tries of section 1, which were
+judged on the flow's own figures. The cause of the west branches' later
+arrival on the extraction was not traced, nor the lanes' lead on the top's
+flip-flops at SS.

@@ -18,9 +18,9 @@ SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
 open), with 27 checks passed. The project's nine checks all pass: clock
 slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
 sum, floorplan, scan shift and four-state. The hand-off views build and
-their check passes (VIEWS PASS). `signoff run --release` was not run on
-release 1.2; on release 1.1 it ended SIGNOFF FAIL at both levels on the
-throughput goal, and at the top on the lane's verdict (run 011, section 6).
+their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF FAIL at both
+levels on the throughput goal, and at the top on the lane's verdict (run
+012, section 5).
 
 Release 1.2 has the RTL, the lane layout and the top floorplan of release
 1.1 (commit c3d247b, run 011): six line credits between each lane and the
@@ -119,10 +119,9 @@ Open (each in `signoff/pending` unless said otherwise):
   and the top 46,224 against 16,000, so six lanes give 280,290
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` was not run on release 1.2. On release 1.1 it
-  ended SIGNOFF FAIL at both levels: the throughput goal fails in release
-  mode, and the top's levels check fails on the lane's release-mode verdict
-  (run 011, section 6). Release 1.2 has the same open items.
+- `signoff run --release` on release 1.2 ended SIGNOFF FAIL at both levels:
+  the throughput goal fails in release mode, and the top's levels check
+  fails on the lane's release-mode verdict (run 012, section 5).
 
 ## Hand-off views
 
