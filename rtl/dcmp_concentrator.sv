@@ -100,10 +100,32 @@ module dcmp_concentrator #(
       end
     end
 
+    // Line after the head
+    logic [POINTER_BITS-1:0] next_ptr;
+    logic [3:0]              next_ending;
+    logic                    next_is_status;
+    logic                    pair_ahead;
+
+    assign next_ptr = (read_ptr == POINTER_BITS'(LINE_DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+
+    always_comb begin
+      next_ending = '0;
+      for (int entry = 0; entry < LINE_DEPTH; entry++) begin
+        if (next_ptr == POINTER_BITS'(entry)) begin
+          next_ending = line[entry][3:0];
+        end
+      end
+    end
+
     assign head_valid     = (count != '0);
     assign head_is_status = head_last && (head_status != 3'd0);
+    assign next_is_status = next_ending[3] && (next_ending[2:0] != 3'd0);
     assign pair_load      = head_valid && !pair_valid && !head_is_status;
     assign pop            = pair_load || take[k];
+
+    // A lane that loads its pair register with a second data line queued
+    // requests in the same cycle, because that line is at the head by the take
+    assign pair_ahead = pair_load && (count >= COUNT_BITS'(2)) && !next_is_status;
 
     // The lane's output goes straight into the queue
     always_ff @(posedge clk) begin
@@ -149,14 +171,15 @@ module dcmp_concentrator #(
       end
     end
 
-    // A granted lane's head and pair register stay as they are until the
-    // take, a cycle after the grant
+    // The beat is read at the take, a cycle after the grant. After an early
+    // grant the pair register is loaded in between and the head has moved
+    // on to the line after it.
     assign beat_data[k]      = {head_data, pair_data};
     assign beat_pair_addr[k] = pair_addr;
     assign beat_head_addr[k] = head_addr;
     assign beat_ending[k]    = {head_last, head_status};
 
-    assign request[k]        = head_valid && (pair_valid || head_is_status);
+    assign request[k]        = head_valid && (pair_valid || head_is_status || pair_ahead);
     assign request_port[k]   = head_port;
     assign request_status[k] = head_is_status;
     assign lane_holding[k]   = head_valid || pair_valid;

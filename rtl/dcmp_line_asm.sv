@@ -164,8 +164,12 @@ module dcmp_line_asm #(
     end
   end
 
-  // A line reserved in the last cycle is not yet counted in line_free
-  assign line_room = line_reserve ? (line_free >= CREDIT_BITS'(2)) : (line_free != '0);
+  // A line reserved in the last cycle is not yet counted in line_free, and a
+  // credit returned in this cycle is counted at once
+  logic [CREDIT_BITS-1:0] line_free_now;
+
+  assign line_free_now = line_free + CREDIT_BITS'(ln_credit);
+  assign line_room     = line_reserve ? (line_free_now >= CREDIT_BITS'(2)) : (line_free_now != '0);
 
   // Line output
   always_ff @(posedge gated_clk) begin

@@ -55,7 +55,7 @@ module dcmp_tok_decode (
   logic        over;
 
   assign peek        = 10'((window_q << entry_total) >> 54);
-  assign room        = (fifo_count != 3'd4);
+  assign room        = (fifo_count != 3'd4) || tok_pop;
   assign fire        = (step == S_ADDR) && (!entry_valid || room);
   assign push        = fire && entry_valid;
   assign over        = (avail[11:6] == 6'd0) && (entry_total > avail[5:0]);

@@ -288,7 +288,10 @@ module dcmp_token_seq (
   logic        decoded_error;
   logic [2:0]  decoded_code;
   logic        decoded_accept;
+  logic        token_queue_offer;
   logic        token_queue_push;
+  logic        queue_empty;
+  logic        current_load;
 
   assign decoded_total        = {3'b000, decoded_run} + {1'b0, decoded_match_len};
   assign decoded_match_pos    = decode_pos + {8'd0, decoded_run};
@@ -314,7 +317,8 @@ module dcmp_token_seq (
   end
 
   assign decoded_accept   = decoded_valid && chunk_active && !decode_stop && !flush;
-  assign token_queue_push = decoded_accept && (decoded_error || decoded_total != 12'd0);
+  assign token_queue_offer = decoded_accept && (decoded_error || decoded_total != 12'd0);
+  assign token_queue_push  = token_queue_offer && !(current_load && queue_empty);
   assign decode_stop_set  = decoded_accept && (decoded_error || decoded_final);
 
   always_ff @(posedge gated_clk) begin
@@ -386,14 +390,16 @@ module dcmp_token_seq (
   logic [11:0] literals_to_pop;
   logic [1:0]  literal_queue_count;
   logic        literal_want;
+  logic        literal_offer;
   logic        lit_a_pop_next;
   logic        lit_b_pop_next;
   logic [2:0]  literals_held;
 
   assign literals_held = {1'b0, literal_queue_count} + {2'b00, lit_a_pop} + {2'b00, lit_b_pop};
+  assign literal_offer = token_queue_offer && !decoded_error && decoded_run != 9'd0;
   assign literal_want  = chunk_active
                       && !flush
-                      && literals_to_pop != 12'd0
+                      && (literals_to_pop != 12'd0 || literal_offer)
                       && literals_held < 3'(LITERAL_QUEUE_DEPTH);
   assign lit_a_pop_next = literal_want && !lit_use_b && lit_a_valid && !lit_a_pop;
   assign lit_b_pop_next = literal_want && lit_use_b && lit_b_valid && !lit_b_pop;
@@ -423,7 +429,7 @@ module dcmp_token_seq (
       literals_to_pop <= 12'd0;
     end else begin
       literals_to_pop <= literals_to_pop
-                       + ((token_queue_push && !decoded_error) ? {3'b000, decoded_run} : 12'd0)
+                       + ((token_queue_offer && !decoded_error) ? {3'b000, decoded_run} : 12'd0)
                        - {11'd0, lit_a_pop_next || lit_b_pop_next};
     end
   end
@@ -439,10 +445,18 @@ module dcmp_token_seq (
   logic       literal_head_over;
   logic       literal_ready;
 
-  assign literal_queue_push = (lit_a_pop || lit_b_pop) && chunk_active;
-  assign literal_head_data  = literal_queue_data[literal_queue_read_ptr];
-  assign literal_head_over  = literal_queue_over[literal_queue_read_ptr];
-  assign literal_ready      = literal_queue_count != 2'd0;
+  // A literal popped into an empty queue is used in the cycle that it arrives
+  logic literal_queue_empty;
+  logic literal_arriving;
+
+  assign literal_queue_empty = (literal_queue_count == 2'd0);
+  assign literal_arriving    = (lit_a_pop || lit_b_pop) && chunk_active;
+  assign literal_queue_push  = literal_arriving && !(literal_queue_empty && literal_queue_pop);
+  assign literal_head_data   = !literal_queue_empty ? literal_queue_data[literal_queue_read_ptr]
+                             : lit_a_pop ? lit_a_data : lit_b_data;
+  assign literal_head_over   = !literal_queue_empty ? literal_queue_over[literal_queue_read_ptr]
+                             : lit_a_pop ? lit_a_over : lit_b_over;
+  assign literal_ready       = !literal_queue_empty || literal_arriving;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || flush) begin
@@ -452,11 +466,11 @@ module dcmp_token_seq (
     end else begin
       literal_queue_count <= literal_queue_count
                            + {1'b0, literal_queue_push}
-                           - {1'b0, literal_queue_pop};
+                           - {1'b0, literal_queue_pop && !literal_queue_empty};
       if (literal_queue_push) begin
         literal_queue_write_ptr <= (literal_queue_write_ptr == 2'd2) ? 2'd0 : literal_queue_write_ptr + 2'd1;
       end
-      if (literal_queue_pop) begin
+      if (literal_queue_pop && !literal_queue_empty) begin
         literal_queue_read_ptr <= (literal_queue_read_ptr == 2'd2) ? 2'd0 : literal_queue_read_ptr + 2'd1;
       end
     end
@@ -479,12 +493,24 @@ module dcmp_token_seq (
   logic        current_error;
   logic [2:0]  current_code;
   logic        token_end;
-  logic        current_load;
   logic [14:0] head_offset;
 
-  assign head_offset     = token_queue_offset[token_queue_read_ptr];
-  assign current_load    = (!current_valid || token_end) && token_queue_count != 4'd0 && !flush;
-  assign token_queue_pop = current_load;
+  // An empty queue passes the offered token straight to the current token
+  logic        head_final;
+  logic        head_error;
+  logic [2:0]  head_code;
+  logic [8:0]  head_run;
+  logic [10:0] head_match;
+
+  assign queue_empty     = (token_queue_count == 4'd0);
+  assign head_offset     = queue_empty ? decoded_offset : token_queue_offset[token_queue_read_ptr];
+  assign head_final      = queue_empty ? decoded_final : token_queue_final[token_queue_read_ptr];
+  assign head_error      = queue_empty ? decoded_error : token_queue_error[token_queue_read_ptr];
+  assign head_code       = queue_empty ? decoded_code : token_queue_code[token_queue_read_ptr];
+  assign head_run        = queue_empty ? decoded_run : token_queue_run[token_queue_read_ptr];
+  assign head_match      = queue_empty ? decoded_match_len : token_queue_match[token_queue_read_ptr];
+  assign current_load    = (!current_valid || token_end) && (!queue_empty || token_queue_offer) && !flush;
+  assign token_queue_pop = current_load && !queue_empty;
 
   always_ff @(posedge gated_clk) begin
     if (!rst_n || flush) begin
@@ -501,9 +527,9 @@ module dcmp_token_seq (
     if (current_load) begin
       current_offset <= head_offset;
       current_step   <= (head_offset[14:4] != 11'd0) ? 5'd16 : {1'b0, head_offset[3:0]};
-      current_final  <= token_queue_final[token_queue_read_ptr];
-      current_error  <= token_queue_error[token_queue_read_ptr];
-      current_code   <= token_queue_code[token_queue_read_ptr];
+      current_final  <= head_final;
+      current_error  <= head_error;
+      current_code   <= head_code;
     end
   end
 
@@ -546,8 +572,8 @@ module dcmp_token_seq (
 
   always_ff @(posedge gated_clk) begin
     if (current_load) begin
-      current_run   <= token_queue_run[token_queue_read_ptr];
-      current_match <= token_queue_match[token_queue_read_ptr];
+      current_run   <= head_run;
+      current_match <= head_match;
     end else if (issue_literal_now) begin
       current_run <= current_run - 9'd1;
     end else if (issue_piece_now) begin
