@@ -146,8 +146,9 @@ bits. In the second cycle the bit pointer is advanced by the entry's length
 the 64-bit window to address the table. Literal streams A and B address the
 literal table in opposite cycles, so the lane decodes one literal a cycle. The
 token decoder runs the same loop on its own table. Each decoder writes into a
-FIFO of four entries and stops while it is full, so the sequencer and the
-copy engine are decoupled from the loops. A token entry in the FIFO holds the
+FIFO of four entries and stops while it is full, unless its head is popped
+in that cycle, so the sequencer and the copy engine are decoupled from the
+loops. A token entry in the FIFO holds the
 symbol, its total bits ``T`` and the first 42 bits of the window at the token.
 
 2.5 Token sequencer
@@ -164,7 +165,11 @@ the end of the chunk after the operation that reaches it.
 
 Decoded tokens wait in a queue of eight entries ahead of the current token,
 so that the token decoder keeps running while a long match is split into
-pieces. The count of literals still owed to the queued and current tokens
+pieces. A decoded token that finds the queue empty and the current token
+finished becomes the current token in the same cycle. The literals of a
+token's run are popped from the literal FIFOs from the cycle in which the
+token is decoded, and a literal that arrives while the sequencer's literal
+queue is empty is issued in the cycle of its arrival. The count of literals still owed to the queued and current tokens
 has 12 bits, because nine tokens can owe up to 261 literals each. An
 operation that completes a line is issued only while a line is free
 (section 2.7).
@@ -234,7 +239,8 @@ overrides, has the same value as its default. Every line or status line sent
 spends a credit, and every ``ln_credit`` returns one. The sequencer reserves
 a line when it issues an operation that completes one, so that no line waits
 for a credit inside the copy pipeline, and the free lines are the credits
-held less the lines reserved and not yet sent. An abort drops the operations
+held less the lines reserved and not yet sent. A credit returned by
+``ln_credit`` counts as free in the cycle of its return. An abort drops the operations
 in flight, and the lines that they reserved return with it: the free lines
 are set to the credits held. Whenever the copy pipeline holds no operation
 the free lines equal the credits held, which an assertion in the line
@@ -384,8 +390,11 @@ order that holds no page, or, if every lane holds one, to the next that holds
 one page. It gives a page only to a lane whose ``pg_ready`` is high.
 
 The concentrator pairs lines ``2k`` and ``2k+1`` of a page into beat ``k``.
-A status line from a lane empties that lane's pair register and becomes one
-status beat. Each port takes one beat a cycle, chosen round-robin among the
+A lane requests its port in the cycle in which line ``2k`` enters the pair
+register when line ``2k+1`` is already queued and is not a status line, and
+its beat is taken in the next cycle, so a lane is drained at one beat every
+two cycles. A status line from a lane empties that lane's pair register and
+becomes one status beat. Each port takes one beat a cycle, chosen round-robin among the
 lanes whose next beat goes to it.
 
 4. Clocks and modes
