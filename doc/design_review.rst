@@ -123,3 +123,33 @@ cycles, and the bench follows the write queue from the lines completed and
 the lines written and finds it never above three lines. A copy of the RTL
 in which the oldest line is not written in that cycle stops the run near
 cycle 1,110 with the queue followed to four lines.
+
+4. Review of the sequencer and drain change
+===========================================
+
+A later change counts a returned credit at once, lets a lane request its
+beat in the cycle in which it loads its pair register, and passes a decoded
+token and its literals past empty queues (specification, sections 2.4, 2.5,
+2.7 and 3). It adds no flip-flop. It was reviewed before it was merged by a
+reviewer who had no part in it and had only the requirements, the
+specification and the change. The reviewer worked the credit count, status
+lines and odd-line aborts next to a pair load, both ports stalled, flushes in
+the cycle of a bypass, error and empty tokens, literal order and a reset in
+mid-transfer through the change, ran the concentrator in a bench of its own
+and synthesized both versions, and found no loss of data, line or credit and
+no deadlock. The findings are listed below.
+
+=====  ========  ============================================================  ============================================================  ==================================================
+ID     Severity  Failing case                                                  Fix                                                           Covered by
+=====  ========  ============================================================  ============================================================  ==================================================
+SD-1   moderate  The early request adds the next line's status and the queue   None in the RTL. The path is judged on the top's layout       Top's flow and sign-off (run 013). Bench run
+                 count to the request ahead of the round robin and the spine:                                                                ``errors``: fails with the next line's status
+                 the concentrator alone synthesized 22 to 29 ps slower                                                                       check removed (status beat at the wrong address)
+SD-2   moderate  The literal pop for a token just decoded adds the token's     None in the RTL. The path is judged on the lane's layout      Lane's flow and sign-off (run 013)
+                 error term to the count of literals owed, already the lane's
+                 worst path in synthesis (-8.0 to -9.8 ps)
+SD-3   minor     The comment on a granted lane's beat says its head stays      Comment reworded: after an early grant the head moves on to   --
+                 unchanged until the take                                      the line after the pair
+SD-4   minor     Sections 2.4 and 2.5 say the token decoder stops while its    Both sections state the pop and the bypass                    --
+                 FIFO is full and that tokens wait in the queue
+=====  ========  ============================================================  ============================================================  ==================================================

@@ -252,7 +252,9 @@ figures below come from the cycles run and from synthesis of both levels
 with ``LINE_CREDITS`` at each count and the token queue of eight, except at
 four credits, which is release 1.0 with a token queue of four. Cycles are
 summed over the 16 pages of the reference set, and cells over six lanes and
-the top.
+the top. They were measured before the early request of section 3 and the
+token and literal bypasses of section 2.5, which take the set at six credits
+to 540,181 cycles with 2 pages outside 5%.
 
 =======  =========  =========  ==========  ================  ===================
 Credits  Top cells  All cells  Set cycles  Pages outside 5%  Cells a cycle saved
@@ -304,7 +306,12 @@ the sequencer and copy pipelines at each chunk start, and the path from the
 line assembler to the fill port. The margin was not sized for two further
 waits that the model leaves out: a piece that completes a line waits while
 no line is free (section 2.7), and the source stage holds a piece under the
-write queue's rules (section 2.6).
+write queue's rules (section 2.6). Nor was it sized for a page whose slower
+side changes from one chunk to the next, which the page-wide maximum hides.
+The larger sides of the two chunks of rgba8-normal-bricks add up to 4.4%
+over the page's prediction, and the lane holds only 15 tokens ahead of the
+copy engine to carry the token side through the chunk's output-bound
+stretches.
 
 2.10 Idle clock gating
 ----------------------
