@@ -142,9 +142,10 @@ no deadlock. The findings are listed below.
 =====  ========  ============================================================  ============================================================  ==================================================
 ID     Severity  Failing case                                                  Fix                                                           Covered by
 =====  ========  ============================================================  ============================================================  ==================================================
-SD-1   moderate  The early request adds the next line's status and the queue   None in the RTL. The path is judged on the top's layout       Top's flow and sign-off (run 013). Bench run
-                 count to the request ahead of the round robin and the spine:                                                                ``errors``: fails with the next line's status
-                 the concentrator alone synthesized 22 to 29 ps slower                                                                       check removed (status beat at the wrong address)
+SD-1   moderate  The early request adds the next line's status and the queue   None in the RTL. The path is judged on the top's layout       Top's flow and sign-off (run 013). Bench runs
+                 count to the request ahead of the round robin and the spine:                                                                ``errors`` and ``read_errors``: fail with the
+                 the concentrator alone synthesized 22 to 29 ps slower                                                                       next line's status check removed (status beat
+                                                                                                                                             at the wrong address)
 SD-2   moderate  The literal pop for a token just decoded adds the token's     None in the RTL. The path is judged on the lane's layout      Lane's flow and sign-off (run 013)
                  error term to the count of literals owed, already the lane's
                  worst path in synthesis (-8.0 to -9.8 ps)
