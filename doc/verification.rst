@@ -35,37 +35,36 @@ the simulator on one thread.
 ================  ==========================================================================  =====
 Run               Content                                                                     Time
 ================  ==========================================================================  =====
-``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  1.6 s
+``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  1.9 s
                   and each page's decode cycles beside the cycle model's
-``cycles``        The workload run, with each page held to the cycle model's prediction       2.3 s
-``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     1.3 s
+``cycles``        The workload run, with each page held to the cycle model's prediction       1.8 s
+``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.4 s
                   byte of a page, the DR-2 and DR-3 streams, far-match bursts at offsets 64
                   to 400 (TR-1), random latency and stalls
-``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.8 s
+``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.1 s
                   64 cycles of latency followed by a page on the same lane, an abort with
                   the next page accepted, read errors in mid page on every lane
-``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   1.5 s
+``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   1.6 s
                   two pages
-``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.5 s
+``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.8 s
                   and release, an access in the first cycle after the ports open
-``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.9 s
+``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.3 s
                   a core reset in each cycle of an APB read and of a write
-``min_reset``     Both resets at their minimum lengths, alone and together, from a random     1.1 s
+``min_reset``     Both resets at their minimum lengths, alone and together, from a random     0.8 s
                   start, and in each cycle of an APB transfer
-``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  1.6 s
+``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  1.3 s
                   line copies from one and from two source lines on each lane alone
-``faults``        Fault pages built by the bench on every lane, read errors, long latency     0.7 s
-``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.6 s
+``faults``        Fault pages built by the bench on every lane, read errors, long latency     0.6 s
+``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.5 s
                   followed by good pages on the same lane
-``drain``         A read error on an unused burst of the last chunk, with the drain's end     1.5 s
+``drain``         A read error on an unused burst of the last chunk, with the drain's end     1.8 s
                   moved cycle by cycle across the cycle in which the page's last line leaves
 ================  ==========================================================================  =====
 
 The times are the simulator's wall times in the lane's whole sign-off of
-the release run (run 012, commit dc83b4f), which runs the bench on the RTL
+the release run (run 013, commit 7a78b66), which runs the bench on the RTL
 on one thread each. The cycles run is outside the sign-off lists, and its
-time is that of ``make sim-misses`` at commit 50a8344, whose RTL is that of
-the release and whose bench differs from it only in the lanes run. The workload run prints
+time is that of ``make sim-misses`` on the same RTL and bench. The workload run prints
 ``FIGURE bytes_per_cycle_per_lane``: the block's output bytes from the first
 descriptor to the last page's last beat, over the cycles and the lane count.
 
@@ -99,6 +98,9 @@ finds 9 of its 16 pages outside the tolerance, and its ratios run from 1.015
 to 1.276. It stays in the bench as a listed miss, run by ``make sim-misses``
 and listed in the pending list, outside the sign-off run lists, since
 coverage and mutants are measured only while every listed run passes.
+On the RTL of release 1.3 (commit 7a78b66) it finds 2 of 16 pages outside,
+rgba8-normal-bricks at 1.117 and rgba8-normal-weave at 1.086, and the other
+14 lie from 1.005 to 1.047 (run 013).
 
 The drain run failed on the RTL up to commit cf2984e at the step where the
 drain ends in the very cycle in which the last line leaves: the abort
@@ -130,10 +132,10 @@ Neither offset meets a hold rule of the specification, section 2.6, and the
 cycle model gives both pages the same prediction. Each lane in turn decodes
 both pages alone, with the fill ports always ready and 64 cycles of read
 latency, and the run fails unless the two pages take the same number of
-cycles. On the RTL each page takes 7,062 cycles on every lane. That is 47% over the model's
-4,792, because six line credits do not cover the round trip through the
-concentrator, so the check compares the two pages with each other and not
-with the model. The line copies add about 1 s to the run.
+cycles. On the RTL of release 1.3 each page takes 6,378 cycles on every
+lane (7,062 in release 1.2). That is 33% over the model's 4,792, because six
+line credits do not cover the round trip through the concentrator, so the
+check compares the two pages with each other and not with the model. The line copies add about 1 s to the run.
 
 This check answers mutant 98 of the lane's control draw in the release run
 (run 011), which holds ``source_line == oldest_prev`` at 1 in the copy
