@@ -9,16 +9,25 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-Release 1.2 of the block (commit dc83b4f, run 012) is handed over as the
+Release 1.3 of the block (commit 7a78b66, run 013) is handed over as the
 files below, which ``make views`` builds from the routed databases of both
 levels into ``build/handoff/``. It builds the levels first, and ``make
-signoff`` runs it. None of these files is committed. Against release 1.1
-the top's clock tree above the leaves is drawn by script from the floorplan
-(section 4), and the bench's ``lanes`` run checks line copies. The RTL, the
-ports, the modes and the constraints are unchanged. The lane's routed
-layout (its DEF) and abstract are those of release 1.1, byte for byte. The
-top's floorplan, pins and placement up to the clock tree are those of
-release 1.1, and its clock tree, repair and routing are new.
+signoff`` runs it. None of these files is committed. Against release 1.2
+only the RTL of the lane and of the concentrator has changed. In the lane
+the token decoder's FIFO takes a token in a cycle in which its head is
+popped, the token sequencer takes a decoded token and its literals without
+waiting a cycle in its queues, and the line assembler counts a returned
+credit as free in the cycle of its return. The concentrator drains a lane
+at one beat every two cycles, where it took three, because a lane requests
+its port in the cycle in which it loads its pair register. The ports, the
+modes, the constraints and the scripts of the floorplans, clocks and grids
+are unchanged. Both levels were rebuilt from synthesis, so the lane's
+routed layout and timing views and the top's layout are new. The lane's
+abstract is the file of release 1.2, byte for byte (section 9). The top's
+die, rows, lane placements, blockages and grid are those of release 1.2.
+Its south strip, whose height follows from its cells, is 1.080 um taller,
+and its signal pins keep their edges and layers but stand at new places
+along them (sections 2 and 3).
 
 ===============================  ==============================================================
 File                             Content
@@ -54,9 +63,9 @@ Every constraint file sources ``grade.tcl`` and the sign-off installation's
 ``/opt/signoff/sdc.tcl``. The latter is not copied, and its size and hash
 are listed in the manifest. Each row of the manifest also gives the commit
 of the checkout, whether its tree was clean, and the run that ``RUN=NAME``
-named on make's command line (``unrecorded`` by default). Run 012 named
-none, so the manifest of release 1.2 gives ``unrecorded`` with commit
-dc83b4f and a clean tree.
+named on make's command line (``unrecorded`` by default). Run 013 named
+none, so the manifest of release 1.3 gives ``unrecorded`` with commit
+7a78b66 and a clean tree.
 
 The check in ``make views`` fails on any of the faults below.
 
@@ -84,16 +93,15 @@ another checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ========================
 
 The figures of this section and the next come from the top's layout that
-the sign-off of run 012 read (layout of commit dc83b4f, the sign-off's copy
-of ``final.def``). They are the figures of run 011, since the die, rows,
-lane placements, blockages and every pin of the two layouts are identical.
-The die is 676.080 by 338.040 um (2.000:1), and the core is inset by 2.160
-um on every side. The six lanes stand in two rows of three at a pitch of
-190.512 um, with channels of 7.776 um in which placement is blocked. The
-rows reach the core's north, south and east edges, and a west column of
-108.000 um stands beside them. The south row stands as drawn and the north
-row is mirrored, so that the pin edges of both rows face the spine. The
-lane origins are below.
+the sign-off of run 013 read (layout of commit 7a78b66, the sign-off's copy
+of ``final.def``). Its die, rows, lane placements and blockages are those of
+run 012. The die is 676.080 by 338.040 um (2.000:1), and the core is inset
+by 2.160 um on every side. The six lanes stand in two rows of three at a
+pitch of 190.512 um, with channels of 7.776 um in which placement is
+blocked. The rows reach the core's north, south and east edges, and a west
+column of 108.000 um stands beside them. The south row stands as drawn and
+the north row is mirrored, so that the pin edges of both rows face the
+spine. The lane origins are below.
 
 ========  ================  ===========  ============================
 Instance  Origin (um)       Orientation  Row
@@ -110,19 +118,20 @@ The regions of the core are listed below. Every register and repeater of
 the top stands in the spine or the west column. The boundary strips stand
 at the north and south ends of the column, under their pins, so that no
 net of the top crosses a row of lanes. The die's margins beside the lane
-rows are closed to M2, M4 and M6.
+rows are closed to M2, M4 and M6. The south strip is 1.080 um taller than
+in run 012, since it holds 11,773 cells at the floorplan against 11,455.
 
 ==============  ==========================================  ==================================================
 Region          Extent (um)                                 Content
 ==============  ==========================================  ==================================================
 South lane row  x 110.160 to 673.920, y 2.160 to 132.840    u_lane0 to u_lane2
 Spine           x 110.160 to 673.920, y 132.840 to 205.200  Read manager, concentrator with its line queues
-                                                            (``LINE_CREDITS``, six lines a lane), lane
-                                                            registers
+                                                            (``LINE_CREDITS``, six lines a lane, each drained
+                                                            at one beat every two cycles), lane registers
 North lane row  x 110.160 to 673.920, y 205.200 to 335.880  u_lane3 to u_lane5
 West column     x 2.160 to 110.160, y 2.160 to 335.880      Dispatcher and descriptor queue, APB registers,
                                                             reset synchronizers, the strips below
-South strip     x 2.160 to 109.080, y 2.160 to 57.780       Fill-port boundary registers
+South strip     x 2.160 to 109.080, y 2.160 to 58.860       Fill-port boundary registers
 North strip     x 2.160 to 109.080, y 330.480 to 335.880    AXI boundary registers
 ==============  ==========================================  ==================================================
 
@@ -133,7 +142,7 @@ The block has 1,144 signal pins and two supply pins. Every signal pin is a
 rectangle of 0.024 by 0.084 um, on M5 on the north and south edges and on M4
 on the west edge, and the east edge has none. The AXI pins on the north
 edge and the fill-port pins on the south edge stand over the west column,
-between x 10.092 and 108.972 um. Once the cells have a first placement,
+between x 10.092 and 108.588 um. Once the cells have a first placement,
 each pin is placed beside the registers that it reaches, so the bits of a
 bus are not in order along the edge. The pins of each interface are given
 below by edge, with the span of their centres along the edge (x on the
@@ -144,36 +153,42 @@ near the ends of the pins' range on each edge.
 =====  ========================================  =====  =====  =================================
 Edge   Pins                                      Layer  Count  Span (um)
 =====  ========================================  =====  =====  =================================
-North  AR channel                                M5     41     29.676 to 57.996
-       AR constants (``arlen``, ``arsize``,      M5     19     10.092 to 18.348
+North  AR channel                                M5     41     16.332 to 52.524
+       AR constants (``arlen``, ``arsize``,      M5     19     10.092 to 13.932
        ``arburst``, ``araddr[5:0]``)
-       ``m_axi_rready``                          M5     1      35.148
-       R channel (``rvalid``, ``rdata``,         M5     264    73.164 to 108.684
+       ``m_axi_rready``                          M5     1      48.588
+       R channel (``rvalid``, ``rdata``,         M5     264    73.164 to 108.588
        ``rid``, ``rresp``)
        ``m_axi_rlast`` (not read)                M5     1      10.476
-South  Fill port 0                               M5     298    43.308 to 75.180
-       Fill port 1                               M5     298    75.468 to 108.972
-       ``fill0_addr[3:0]``, ``fill1_addr[3:0]``  M5     8      17.388 to 18.444
+South  Fill port 0                               M5     298    76.140 to 108.588
+       Fill port 1                               M5     298    43.020 to 75.180
+       ``fill0_addr[3:0]``, ``fill1_addr[3:0]``  M5     8      13.356 to 14.316
        (constant)
-West   Descriptors                               M4     103    152.268 to 180.108
-       APB and ``irq``                           M4     57     165.420 to 178.860
+West   Descriptors                               M4     103    168.108 to 191.340
+       APB and ``irq``                           M4     57     163.884 to 178.764
        APB inputs not read                       M4     32     10.284 to 11.532 (14), 324.972 to
                                                                326.604 (18)
        ``clk_core``                              M4     1      169.020
-       ``pclk``                                  M4     1      172.716
-       ``presetn``                               M4     1      177.708
-       ``rst_core_n``                            M4     1      178.284
-       ``scan_en``                               M4     1      141.708
-       ``scan_mode``                             M4     1      172.812
+       ``pclk``                                  M4     1      172.140
+       ``presetn``                               M4     1      178.476
+       ``rst_core_n``                            M4     1      178.188
+       ``scan_en``                               M4     1      142.956
+       ``scan_mode``                             M4     1      172.044
        ``scan_in``                               M4     8      10.092 to 205.356
        ``scan_out``                              M4     8      132.588 to 205.452
 =====  ========================================  =====  =====  =================================
 
 The handshake pins of the ports stand inside their groups: ``desc_valid``
-at y 173.580 and ``desc_ready`` at 174.828, ``m_axi_arvalid`` at x 34.380
-and ``m_axi_arready`` at 34.188, ``m_axi_rvalid`` at 94.284,
-``fill0_valid`` and ``fill0_ready`` at 54.732 and 54.348, and
-``fill1_valid`` and ``fill1_ready`` at 78.924 and 82.764.
+at y 176.172 and ``desc_ready`` at 175.212, ``m_axi_arvalid`` at x 52.524
+and ``m_axi_arready`` at 52.428, ``m_axi_rvalid`` at 73.164,
+``fill0_valid`` and ``fill0_ready`` at 78.636 and 82.380, and
+``fill1_valid`` and ``fill1_ready`` at 46.764 and 46.572.
+
+Against run 012 every pin keeps its edge, layer and shape, and ``clk_core``,
+the one fixed pin, keeps its place. Of the 1,144 signal pins, 1,093 stand
+elsewhere along their edge, since they followed the new placement. The two
+fill ports changed halves of the south edge, and the descriptors moved
+about 14 um north. The unread inputs and the scan inputs kept their places.
 
 4. Clocks and modes
 ===================
@@ -214,12 +229,13 @@ cells ahead of each tap's tree aim its registers, on the placement's
 estimate, at the later of the latest tap's mean arrival and the middle of
 the lanes' flip-flops at SS, so that each lane's clock pin leads the top's
 registers by the lane's own tree delay. After routing, the clock ECO
-buffered the one net of a tap's tree whose slew at SS passed 44 ps on the
-extracted layout. The positions and the ECO are those of run 012. Every
-clock net above the leaf buffers routes on M6 and M7 at the top and on M5
-and M6 in the lane. The project's check ``clock_layers`` of run 012 finds
-all of that wire on those layers, pin access aside: 5,628 um over 110 nets
-at the top and 3,213 um over 52 nets in the lane.
+buffers every net of a tap's tree whose slew at SS passes 44 ps on the
+extracted layout. In run 013 none did (41.4 ps at most), so it added no
+buffer. The tap positions are those of run 012. Every clock net above the
+leaf buffers routes on M6 and M7 at the top and on M5 and M6 in the lane.
+The project's check ``clock_layers`` of run 013 finds all of that wire on
+those layers, pin access aside: 5,468 um over 106 nets at the top and
+3,181 um over 52 nets in the lane.
 
 The block's clock figures that the SoC's tree must account for are below.
 The port budgets count from the mean arrival at the block's registers, so
@@ -229,34 +245,36 @@ leaves the budgets of section 6 intact.
 ==============================  ==========  ==========  ==========  ==============================
 Figure                          SS          TT          FF          Source
 ==============================  ==========  ==========  ==========  ==============================
-``clk_core`` mean arrival at    494.8 ps    384.4 ps    336.3 ps    Top sign-off, run 012
+``clk_core`` mean arrival at    497.7 ps    386.8 ps    338.7 ps    Top sign-off, run 013
 the top's port registers
-``pclk`` mean arrival at the    51.9 ps     39.0 ps     33.0 ps     As above
+``pclk`` mean arrival at the    47.1 ps     35.7 ps     30.7 ps     As above
 top's port registers
-``clk_core`` spread over the    5.7 ps      3.9 ps      4.0 ps      As above
+``clk_core`` spread over the    3.9 ps      4.1 ps      5.6 ps      As above
 top's port registers
-Skew over the flip-flops of     45.6 ps     --          30.8 ps     Project check
-both levels                                                         ``skew_hierarchy``, run 012
-Slew at every clock-tree pin    37.3 ps     34.4 ps     33.9 ps     Project check ``clock_slew``,
-(limit 50 ps)                                                       run 012
+Skew over the flip-flops of     31.8 ps     --          22.4 ps     Project check
+both levels                                                         ``skew_hierarchy``, run 013
+Slew at every clock-tree pin    41.6 ps     35.6 ps     34.9 ps     Project check ``clock_slew``,
+(limit 50 ps)                                                       run 013
 ==============================  ==========  ==========  ==========  ==============================
 
-The slew figures are the top's. Its worst pin at SS is the clock pin of the
-register ``axi_rst_n``, and at TT and FF the input of the buffer at the
-centre of the branches, which ends the trunk. The lane's worst is 42.7 ps
-at SS, as in run 011. The top's registers arrive 488.4 to 519.4 ps after
-``clk_core`` at SS and the lanes' flip-flops 473.7 to 495.1 ps, so the
+The slew figures are the top's. Its worst pin at SS is the input of a leaf
+buffer of the tree builder in the spine
+(``clkbuf_leaf_93_clknet_root34826/A``), and at TT and FF the input of the
+buffer at the centre of the branches, which ends the trunk. The lane's
+worst is 38.5 ps at SS. The top's registers arrive 493.0 to 506.6 ps after
+``clk_core`` at SS and the lanes' flip-flops 474.8 to 496.7 ps, so the
 lanes' flip-flops set the early end of the skew and the top's own registers
-the late end. The lane's own sign-off of run 012 reads a mean ``clk_core``
-arrival of 193.8 ps at SS at its port registers and 13.6 ps of skew inside
-the lane, as in run 011.
+the late end. The lanes' means stand 6.7 to 15.8 ps ahead of the top's mean
+of 497.6 ps, where run 012 read 8 to 16 ps. The lane's own sign-off of run
+013 reads a mean ``clk_core`` arrival of 195.0 ps at SS at its port
+registers and 12.8 ps of skew inside the lane.
 
 Scan chains are given in the interface document, section 1. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
 chains never mix clocks and never end on a synchronizer's first stage. The
-run 012 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
-each lane (2,339 or 2,340), as in run 011, and every chain shifts exactly
-its length in the project's scan simulation of run 012.
+run 013 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
+each lane (2,339 or 2,340), as in run 012, and every chain shifts exactly
+its length in the project's scan simulation of run 013.
 
 5. Resets
 =========
@@ -367,22 +385,23 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.497% (3.48 mV)  0.438% (3.06 mV)  Lane sign-off, run 012
-Top                        2%     1.95% (13.7 mV)   1.96% (13.7 mV)   Top sign-off's IR analysis,
-                                                                      run 012
-Both levels added          3%     2.450%            2.395%            Project check ``ir_sum``, run 012
-Power, workload run at TT  --     295.7 mW          --                Top sign-off's power check,
-                                                                      run 012, each lane at its own
-                                                                      43.32 mW
+Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 013
+Top                        2%     1.96% (13.7 mV)   1.97% (13.8 mV)   Top sign-off's IR analysis,
+                                                                      run 013
+Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 013
+Power, workload run at TT  --     297.4 mW          --                Top sign-off's power check,
+                                                                      run 013, each lane at its own
+                                                                      43.55 mW
 =========================  =====  ================  ================  =================================
 
 9. Lane abstract
 ================
 
 The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing
-view per corner, built with the lane's layout of run 012. The layout's DEF,
-the abstract and the timing views are those of run 011, byte for byte, and
-the abstract is also the file of release 1.0. It is 182.736 by 130.680 um.
+view per corner, built with the lane's layout of run 013. The layout and the
+timing views are new. The abstract is the file of run 012, byte for byte, as
+it was of releases 1.0 and 1.1, because it holds only the outline, the pins
+and obstructions over the whole outline. It is 182.736 by 130.680 um.
 It holds the 589 signal pins, all on the north edge on M5 as rectangles of
 0.024 by 0.084 um, and the two supply pins, each 24 horizontal M6 straps of
 0.288 um from x 2.160 to 180.576 um. Its obstructions cover the whole
@@ -437,69 +456,73 @@ constraints limit fanout.
 11. Measured figures and estimates
 ==================================
 
-The timing figures of each level's sign-off in run 012 and of the
+The timing figures of each level's sign-off in run 013 and of the
 project's checks are below, the top's from its timing reports. Every figure
 that times a path through an SRAM rests on the SRAMs' typical-only views
 with their 10% derate, and every top-level sign-off figure rests on the
-lane's timing views, so all of them are estimates. The lane's figures are
-those of run 011, since its layout is unchanged.
+lane's timing views, so all of them are estimates.
 
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +57.8 ps  +35.4 ps        Sign-off of each level, run 012
-Hold, func at FF              +8.9 ps   +14.6 ps        Sign-off of each level, run 012
-Hold, func at SS              +27.6 ps  +42.6 ps        Sign-off of each level, run 012
-Setup at SS, flat             --        +23.1 ps        Project check ``flat_timing``,
-                                                        run 012
+Setup, func at SS             +65.5 ps  +20.2 ps        Sign-off of each level, run 013
+Hold, func at FF              +8.9 ps   +16.6 ps        Sign-off of each level, run 013
+Hold, func at SS              +25.0 ps  +41.5 ps        Sign-off of each level, run 013
+Setup at SS, flat             --        +29.1 ps        Project check ``flat_timing``,
+                                                        run 013
 Hold at FF, flat              --        +8.9 ps         Project check ``flat_timing``,
-                                                        run 012
-Worst data slew at SS (limit  67.7 ps   67.2 ps         Sign-off of each level, run 012
+                                                        run 013
+Worst data slew at SS (limit  67.3 ps   64.8 ps         Sign-off of each level, run 013
 80 ps)
-Cells, sign-off's size check  39,006    45,354          Sign-off of each level, run 012
+Cells, sign-off's size check  39,168    45,752          Sign-off of each level, run 013
 ============================  ========  ==============  ==================================
 
-The top's worst data slew at SS is at the input of an inverter in the
-south strip (``_053936_/A``), 12.8 ps under the limit, where run 011 read
-77.3 ps at a repair buffer (``load_slew34801/A``).
+The top's worst setup path at SS starts at the input ``fill0_ready``, with
+its budget of 445 ps, and ends at the beat register of fill port 0
+(``u_concentrator.g_port[0].out_beat[0]``). It passes four buffers that the
+hold repair placed, about 237 ps of its delay. Flat timing finds the same
+path worst at +29.1 ps. In run 012 the top's worst was an R-channel input
+(``m_axi_rdata[94]``) at +35.4 ps. The top's worst data slew at SS is at a
+repair buffer in the spine on the ``scan_mode`` net
+(``load_slew37652/A``), 15.2 ps under the limit, where run 012 read 67.2 ps
+at an inverter in the south strip (``_053936_/A``).
 
 12. Open items
 ==============
 
 The design is not signed off. The open items are those of
-``signoff/pending`` at commit dc83b4f, unchanged since release 1.1, each
-with its figure, as below.
+``signoff/pending`` as brought to the figures of release 1.3 at commit
+e32c7b2, each with its figure, as below. The sign-off of run 013 read the
+list of commit 7a78b66, which still gave the figures of release 1.2.
 
 ::
 
-    dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.637 bytes a cycle a lane against 4.0 (1.927 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan (1.625), the cycle-weighed parse (model 1.68 without it, 1.98 with it), six line credits and a token queue of eight in RTL (reviewed, TR-1 to TR-5; run 011)
-    dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.637 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008 and 011)
-    bench_cycles  make sim-misses, run cycles: 6 of 16 reference pages take 5.6% to 13.3% more cycles than the cycle model, against 5% (token supply, line credit waits; run 011)
+    dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0 (1.941 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan (1.625), the cycle-weighed parse (model 1.68 without it, 1.98 with it), six line credits and a token queue of eight in RTL (reviewed, TR-1 to TR-5; run 011), its token, literal and drain bubbles removed (reviewed, SD-1 to SD-4; run 013)
+    dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008, 011 and 013)
+    bench_cycles  make sim-misses, run cycles: 2 of 16 reference pages (rgba8-normal-bricks, rgba8-normal-weave) take 11.7% and 8.6% more cycles than the cycle model, against 5%: their slower side changes from chunk to chunk, which the page-wide model leaves out (4.4% on bricks), and the 15 tokens that a lane holds do not carry the token side through (run 013)
 
-The release run of version 1.2 (run 012) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` on a clean checkout of commit dc83b4f. The lane's
-whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on its goals
-alone: the throughput goal, 1.637 bytes a cycle a lane against 4.0, which
-the pending list names. Its outline goal passes at 23,880 um2. Its figures
-are those of run 011, except that its control mutants are now all caught
-(20 of 20, against 19), since the bench's ``lanes`` run checks line copies.
+The release run of version 1.3 (run 013) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean checkout of commit 7a78b66, and it ended
+with exit status 0. The lane's whole sign-off ended SIGNOFF OPEN, with 27
+checks passed, open on its goals alone: the throughput goal, 1.642 bytes a
+cycle a lane against 4.0, which the pending list names. Its outline goal
+passes at 23,880 um2, and its mutants are all caught (30 of 30, 20 of 20).
 
 The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on
 its levels check, which stays open while the lane's verdict is open, and on
 the throughput goal, which reads the same bench as the lane's. Its outline
 goal passes at 228,542 um2, and its electrical check passes with the worst
-data slew at 67.2 ps at SS.
+data slew at 64.8 ps at SS.
 
-The project's checks of run 012 all passed: clock slew, clock layers, skew
-through the hierarchy, flat timing, SLVT share (1.83% of the cells of both
+The project's checks of run 013 all passed: clock slew, clock layers, skew
+through the hierarchy, flat timing, SLVT share (2.08% of the cells of both
 levels), the IR sum, the floorplan check, the scan shift and the four-state
-simulation. Flat setup at SS is +23.1 ps, from the core's reset
-synchronizer to ``m_axi_arvalid``. Flat hold at FF is +8.9 ps in both
-modes, where run 011 read +0.3 ps. Its worst path is now a scan path inside
-an aligner of each lane, which the lane's own sign-off reads at the same
-figure, so no path across the hierarchy holds less. The run does not
-include the release mode of the sign-off command at either level, the
-bench's listed misses (``make sim-misses``, under which ``bench_cycles``
-stands), or the project checks' runs on their planted faults. Sign-off's
-DRC deck ran on 54 of the lane's 266 windows and on 463 of the top's 2,312,
-as it draws them.
+simulation. Flat setup at SS is +29.1 ps, from ``fill0_ready`` to the beat
+register of fill port 0. Flat hold at FF is +8.9 ps in both modes, on a
+scan path inside the stream buffers of each lane's fetch unit, which the
+lane's own sign-off reads at the same figure, so no path across the
+hierarchy holds less. The run does not include the release mode of the
+sign-off command at either level, the bench's listed misses (``make
+sim-misses``, under which ``bench_cycles`` stands), or the project checks'
+runs on their planted faults. Sign-off's DRC deck ran on 54 of the lane's
+266 windows and on 463 of the top's 2,312, as it draws them.
