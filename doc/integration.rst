@@ -472,7 +472,7 @@ Setup at SS, flat             --        +29.1 ps        Project check ``flat_tim
                                                         run 013
 Hold at FF, flat              --        +8.9 ps         Project check ``flat_timing``,
                                                         run 013
-Worst data slew at SS (limit  67.3 ps   64.8 ps         Sign-off of each level, run 013
+Worst data slew at SS (limit  67.4 ps   64.8 ps         Sign-off of each level, run 013
 80 ps)
 Cells, sign-off's size check  39,168    45,752          Sign-off of each level, run 013
 ============================  ========  ==============  ==================================

@@ -138,3 +138,99 @@ the requirements, the specification and the change. The findings, SD-1 to
 SD-4, are in the design review, section 4. Two are timing risks, measured
 in synthesis, whose paths the release run judges: the concentrator's
 request to its grant at the top, and the lane's count of literals owed.
+
+5. Release run
+==============
+
+The release run was ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a
+clean checkout of commit 7a78b66, with ``build/`` a link to an empty
+folder. It started at 12:44 UTC. Both levels built from synthesis to GDS in
+7 minutes and the hand-off views built and passed their check. The lane's
+whole sign-off took 27 minutes and the top's 80, the project's checks
+followed in 24, all nine passing, and ``make signoff`` ended at 15:03 UTC
+with exit status 0. The checkout's pending list was still release 1.2's,
+so the reasons that both reports quote for the throughput goal give 1.637;
+the list was brought to this run's figures afterwards.
+
+::
+
+    SIGNOFF OPEN dcmp_lane (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    all pass 100 % (at least 85), 30 of 30 caught (2 others proved equivalent, 1 set aside)
+    control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 1 set aside)
+    SIGNOFF OPEN dcmp_top (not signed off): 27 passed; open: levels, goals; not applicable: frozen, antenna, rebuilt, faults, record
+    setup/func/SS pass 0.020241 ns (at least 0), fill0_ready to u_concentrator.g_port[0].out_beat[0]$_DFFE_PP_/D
+    slew/func/SS pass 0 pins over; worst load_slew37652/A 0.06475 ns (at most 0.08)
+    drop/VSS pass 1.9679 % (at most 2), 13.8 mV at u_lane2 (582.552, 66.933)
+    fail bench_bytes_per_cycle_per_lane: 1.642 (at least 4)
+
+The project's checks gave the lines below.
+
+::
+
+    clock_slew      SS func max slew      38.5 ps  (at most 50 ps)  pass  at clkbuf_leaf_89__09998_/A (tree); 0 of 10014 pins over
+    clock_slew      SS func max slew      41.6 ps  (at most 50 ps)  pass  at clkbuf_leaf_93_clknet_root34826/A (tree); 0 of 14405 pins over
+    clock_slew      FF func max slew      34.9 ps  (at most 50 ps)  pass  at clk_trunk35032/A (tree); 0 of 14405 pins over
+    clock_layers    dcmp_top on allowed layers   100.000 %   (must be 100 %)  pass  0 wires or vias off the allowed layers outside pin access
+    skew_hierarchy  SS clk_core skew      31.8 ps  (at most 100 ps)  pass  69550 flip-flops
+    skew_hierarchy  FF clk_core skew      22.4 ps  (at most 100 ps)  pass  69550 flip-flops
+    flat_timing     SS func setup WNS     29.1 ps  (at least 0 ps)  pass  TNS 0.0 ps, 6 block instances read flat
+    flat_timing     FF func hold WNS       8.9 ps  (at least 0 ps)  pass  TNS 0.0 ps, 6 block instances read flat
+    slvt_share      dcmp_top SLVT share   2.08 %   (at most 25 %)  pass
+    ir_sum          VSS drop, levels added   2.382 %   (at most 3 %)  pass  0.414 (dcmp_lane) + 1.968 (dcmp_top)
+    SCAN PASS dcmp_top: 8 chains shift exactly their lengths
+    XPROP PASS dcmp_top: no control output unknown after reset
+    VIEWS PASS
+
+Both levels were laid out again from synthesis, on the same floorplans,
+grids and clock scripts. The figures against release 1.2's are below; the
+README takes the release run's.
+
+=====================================  ===================  ===================
+Figure                                 Release 1.2 (012)    Release 1.3 (013)
+=====================================  ===================  ===================
+Lane setup WNS at SS                   +57.8 ps             +65.5 ps
+Lane hold WNS at FF, SS                +8.9 ps, +27.6 ps    +8.9 ps, +25.0 ps
+Top setup WNS at SS                    +35.4 ps             +20.2 ps
+Top hold WNS at FF, SS                 +14.6 ps, +42.6 ps   +16.6 ps, +41.5 ps
+Data slew at SS, lane and top          67.7 ps, 67.2 ps     67.4 ps, 64.8 ps
+Top clock slew at SS, FF               37.3 ps, 33.9 ps     41.6 ps, 34.9 ps
+Skew through the hierarchy at SS, FF   45.6 ps, 30.8 ps     31.8 ps, 22.4 ps
+Flat setup at SS, hold at FF           +23.1 ps, +8.9 ps    +29.1 ps, +8.9 ps
+Lane IR drop, top IR drop              0.50%, 1.96%         0.41%, 1.97%
+IR drop of both levels added           2.45%                2.38%
+Cells from synthesis, lane and top     39,011, 46,224       39,173, 46,651
+Top power at TT                        295.7 mW             297.4 mW
+SLVT share                             1.83%                2.08%
+Mutants at the top (all, control)      27 of 30, 18 of 20   27 of 30, 18 of 20
+=====================================  ===================  ===================
+
+The top's setup margin fell by 15.2 ps. Its worst path runs from the
+``fill0_ready`` input to a beat register of fill port 0, with four hold
+buffers in it, and not through the concentrator's request that review
+finding SD-1 named; flat timing finds the same path at +29.1 ps. The top's
+clock slew at SS rose to 41.6 ps on a leaf buffer of the spine, below the
+44 ps at which the clock ECO acts, so 8.4 ps stay under the limit. The
+lanes' flip-flops now lead the top's by less at SS, and skew through the
+hierarchy fell to 31.8 ps; the lanes' clock aim was not changed. The top's
+IR drop reads 1.97% against its 2% share, at the same point in
+``u_lane2``'s M7 connection. The top's mutant draw leaves the same five
+survivors as release 1.2 (6, 11, 14, 108 and 109). The top's pins keep
+their edges and layers, but 1,093 of 1,144 signal pins moved along their
+edge, since the pins are placed after the first global placement; the
+integration notes, section 3, give the new map.
+
+6. Release mode
+===============
+
+``signoff run --release`` ran on the lane after the release run, in a
+folder of its own. It was not run on the top, whose release-mode run takes
+about 95 minutes, more than the time left once the lane's had ended.
+
+7. Not run
+==========
+
+No flow try preceded the release run: the flow of the change was judged
+once, at commit c816ac5, on the flow's own figures (lane setup +65.5 ps,
+top setup +20.0 ps at SS), before the release run. The SRAMs' clock lead on
+the lane's flip-flops at SS grew from 58.6 to 68.1 ps; no limit applies to
+it and it was not traced. The top's ``signoff run --release`` was not run.

@@ -34,6 +34,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 011    top (6)   Sign-off (release)  +27.1        0          +14.0   0         0     12,188
 012    lane      Sign-off (release)  +57.8        0          +8.9    0         0     7,866.4
 012    top (6)   Sign-off (release)  +35.4        0          +14.6   0         0     12,266
+013    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
+013    top (6)   Sign-off (release)  +20.2        0          +16.6   0         0     12,384
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -61,3 +63,6 @@ The records are below.
 * 012: the top's clock tree above the leaves drawn from the floorplan, the
   bench check that catches the lane's last surviving mutant, the trace of
   flat hold at FF; the release run of version 1.2.
+* 013: the lanes' lost cycles split by cause, the credit, drain, token and
+  literal bubbles removed in RTL without new flip-flops (reviewed, SD-1 to
+  SD-4); the release run of version 1.3.
