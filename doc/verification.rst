@@ -212,10 +212,10 @@ workload and directed runs of ``make sim``. Sign-off's own draw runs without
 that check, so it still counts the mutant as a survivor. The line copy check
 of the lanes run (section 2) catches mutant 98 of the lane's control draw,
 the one survivor of the lane in release 1.1 (run 011). The lane's whole
-sign-off in the release run of version 1.2 (run 012) caught 30 of 30 and
-20 of 20 with no survivor. The top's draw of that run leaves mutants 6,
-11, 14, 108 and 109, the same five changes that run 007 showed to be equivalent at the
-ports, and catches 27 of 30 and 18 of 20.
+sign-off in the release runs of versions 1.2 and 1.3 (runs 012 and 013)
+caught 30 of 30 and 20 of 20 with no survivor. The top's draw of both runs
+leaves mutants 6, 11, 14, 108 and 109, the same five changes that run 007
+showed to be equivalent at the ports, and catches 27 of 30 and 18 of 20.
 
 5. Project sign-off checks
 ==========================

@@ -8,48 +8,47 @@ one page at a time; the top (`dcmp_top`) dispatches pages, reads memory for
 all lanes and concentrates their output. The kit is ASAP7 with the automotive
 long-life grade, at 900 MHz.
 
-![Top level placement of releases 1.1 and 1.2, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
+![Top level placement of release 1.3, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
 
-**The design is not signed off.** Release 1.2 is commit dc83b4f, and its
-figures come from the release run (run 012): `make signoff` on a clean
+**The design is not signed off.** Release 1.3 is commit 7a78b66, and its
+figures come from the release run (run 013): `make signoff` on a clean
 checkout with an empty build folder. The lane's whole sign-off is SIGNOFF
 OPEN on the throughput goal alone, with 27 checks passed. The top's is
 SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
 open), with 27 checks passed. The project's nine checks all pass: clock
 slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
 sum, floorplan, scan shift and four-state. The hand-off views build and
-their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF FAIL at both
-levels on the throughput goal, and at the top on the lane's verdict (run
-012, section 5).
+their check passes (VIEWS PASS). `signoff run --release` ran on the lane
+only (run 013, section 6).
 
-Release 1.2 has the RTL, the lane layout and the top floorplan of release
-1.1 (commit c3d247b, run 011): six line credits between each lane and the
-concentrator and a token queue of eight, the third attempt on the
-throughput goal, and a top floorplan in which no net crosses a row of
-lanes. The top's clock tree above the leaves is now drawn by script from
-the floorplan, with one tap for each column of lanes, and the bench's lanes
-run catches the lane's last surviving mutant (run 012). Releases 1.0 and
-1.1 are superseded.
+Release 1.3 changes the RTL of release 1.2 (commit dc83b4f, run 012) without
+adding a flip-flop: a returned line credit counts at once, the concentrator
+drains a lane at one beat every two cycles, and a decoded token and its
+literals pass empty queues in the token sequencer (run 013, reviewed as
+SD-1 to SD-4). The bench's cycles run now finds 2 of 16 pages outside the
+cycle model's 5%, against 6. Floorplans, grids and clock scripts are those
+of release 1.2, with the top's clock tree above the leaves drawn by script
+from the floorplan. Releases 1.0 to 1.2 are superseded.
 
 ## Targets and measured results
 
-Figures come from the release run (run 012) at commit dc83b4f: each level's
+Figures come from the release run (run 013) at commit 7a78b66: each level's
 whole sign-off, and the project's checks where named.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +57.8 ps | +35.4 ps; +23.1 ps flat through both levels |
-| Hold at SS and FF | >= 0 | +8.9 ps at FF, +27.6 ps at SS | +14.6 ps at FF, +42.6 ps at SS; +8.9 ps at FF flat |
-| Throughput on the reference set | 4.0 bytes a cycle a lane | 1.637 (bench), 1.927 over the sum of page times, 1.982 (model): open | the same bench: open |
-| Skew through the hierarchy | 100 ps | 13.6 ps inside the lane | 45.6 ps at SS, 30.8 ps at FF, flat over 69,550 flip-flops (project check) |
-| Clock slew, every clock-tree pin | 50 ps | 42.7 ps at SS (project check) | 37.3 ps at SS, 33.9 ps at FF (project check) |
-| Data slew | 80 ps | 67.7 ps at SS | 67.2 ps at SS |
+| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +65.5 ps | +20.2 ps; +29.1 ps flat through both levels |
+| Hold at SS and FF | >= 0 | +8.9 ps at FF, +25.0 ps at SS | +16.6 ps at FF, +41.5 ps at SS; +8.9 ps at FF flat |
+| Throughput on the reference set | 4.0 bytes a cycle a lane | 1.642 (bench), 1.941 over the sum of page times, 1.982 (model): open | the same bench: open |
+| Skew through the hierarchy | 100 ps | 12.8 ps inside the lane | 31.8 ps at SS, 22.4 ps at FF, flat over 69,550 flip-flops (project check) |
+| Clock slew, every clock-tree pin | 50 ps | 38.5 ps at SS (project check) | 41.6 ps at SS, 34.9 ps at FF (project check) |
+| Data slew | 80 ps | 67.4 ps at SS | 64.8 ps at SS |
 | Non-leaf clock wire on allowed layers | 100% | 100% on M5-M6 (project check) | 100% on M6-M7 (project check) |
-| Static IR drop | 1% lane, 2% top, 3% total | 0.50% | 1.96%; 2.45% with the lane's added (project check) |
-| SLVT share | 25% of cells | 1.83% over both levels (project check) | (same figure) |
+| Static IR drop | 1% lane, 2% top, 3% total | 0.41% | 1.97%; 2.38% with the lane's added (project check) |
+| SLVT share | 25% of cells | 2.08% over both levels (project check) | (same figure) |
 | Lane outline | near 1.4:1 at 56%, at most 23,880 um2 | 1.40:1, 56.4% at the floorplan, 23,879.9 um2 | -- |
 | Top outline | near 2:1, channels <= 8 um, at most 228,550 um2 | -- | 2.000:1, 7.776 um channels, 228,542 um2 |
-| Size | about 232,000 cells | 39,011 | 46,224; 280,290 in all at six lanes |
+| Size | about 232,000 cells | 39,173 | 46,651; 281,689 in all at six lanes |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.9%; 30 of 30, 20 of 20 | 99.6%, 99.1%; 27 of 30, 18 of 20 |
 | DRC, LVS | no marker beyond a stock block's | pass, pass | pass, pass |
 | Scan shift, four-state reset | every chain, no unknown control output | 4 chains, pass; four-state pass | 8 chains, pass; four-state pass |
@@ -64,64 +63,76 @@ Closed:
   and runs (design review, section 3).
 - Reference model and page set before the RTL; full RTL of every unit at six
   lanes (`LANES = 6`, set from the first synthesis, run 001). RTL freeze at
-  commit abd797f; after it, the drain race fix (commit a418a16, run 009) and
-  the line credit change with its token queue (run 011), each for a
-  reason that a run recorded.
+  commit abd797f; after it, the drain race fix (commit a418a16, run 009),
+  the line credit change with its token queue (run 011) and the removal of
+  the credit, drain, token and literal bubbles (commit c816ac5, run 013),
+  each for a reason that a run recorded.
 - Testbench written from the specification: eleven runs in the sign-off
   lists pass on the RTL and on both levels' netlists; coverage and mutants
   run in CI. Checks bound in the project's RTL runs catch mutant 31 and
   hold the line credits to the specification (TR-2, TR-5); sign-off's own
   draw runs without them and still counts mutant 31 as a survivor. The
   lanes run's line copy check catches the lane's mutant 98, so the lane's
-  draw leaves no survivor (run 012).
+  draw leaves no survivor (runs 012 and 013).
 - Both levels synthesized, proved equal to their RTL, floorplanned by
   script inside their outline goals, scan-stitched, routed to GDS with
   their views; the top reads the lane's abstract and one timing view per
   corner. The routed layouts are extracted as sign-off extracts them;
   scripted ECO stages repair the top's clock nets over 44 ps at SS, then
   slew, load, hold and unbuffered inputs, on those parasitics (runs 008 to
-  012).
+  013).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
-  row of lanes, and the worst data pin reads 67.2 ps at SS (run 012).
+  row of lanes, and the worst data pin reads 64.8 ps at SS (run 013).
 - The top's clock tree above the leaves is drawn by script from the
   floorplan: a trunk along the spine, binary branches to one tap under
   each column of lanes and one in the west column, and a measured balance
   of the taps, with the tree builder below the taps only (specification,
-  section 6.4). Clock slew reads 37.3 ps at SS and skew through the
-  hierarchy 45.6 ps (run 012).
+  section 6.4). Clock slew reads 41.6 ps at SS and skew through the
+  hierarchy 31.8 ps (run 013).
+- The lanes' lost cycles against the cycle model split by cause, and the
+  bubbles that cost no flip-flop removed and reviewed (SD-1 to SD-4,
+  design review, section 4): the cycles run's pages outside 5% fell from 6
+  to 2 (run 013).
 - Hand-off views, release notes (`doc/release_notes.rst`) and integration
-  notes for release 1.2, from the release run (run 012).
+  notes for release 1.3, from the release run (run 013).
 
 Open (each in `signoff/pending` unless said otherwise):
 
-- Throughput: 1.637 bytes a cycle a lane on the bench against 4.0, 1.927
+- Throughput: 1.642 bytes a cycle a lane on the bench against 4.0, 1.941
   over the sum of page times against the model's 1.982. One literal a cycle
   bounds the reference set near 2.36 (run 002). Three attempts, each
   measured: the plan (1.625), the parse that weighs decode cycles (the
   model's 1.98 over page times, 1.68 without it), and six line credits with
-  a token queue of eight in RTL (run 011).
+  a token queue of eight in RTL (run 011), whose bubbles run 013 removed.
 - Listed bench miss, outside the sign-off lists (`make sim-misses`): the
-  `cycles` run, in which 6 of 16 pages take 5.6% to 13.3% more cycles than
-  the cycle model, against 5%.
+  `cycles` run, in which 2 of 16 pages (rgba8-normal-bricks and
+  rgba8-normal-weave) take 11.7% and 8.6% more cycles than the cycle model,
+  against 5%. Their slower side changes from chunk to chunk, which the
+  model's page-wide maximum leaves out, and the 15 tokens that a lane holds
+  cannot carry the token side through; token queues of 16 and 32 entries
+  left both outside (run 013, section 3).
 - Thin margins, passing but not in `signoff/pending`: the top's IR drop is
-  1.96% against its 2% share (run 012). Flat hold at FF, +0.3 ps in
-  release 1.1, reads +8.9 ps inside a lane in run 012; release 1.1's thin
-  figure came from input budgets counted from a mean clock arrival that the
-  lanes' earlier flip-flops pulled 12.6 ps early (run 012, section 3).
-- Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109,
+  1.97% against its 2% share (run 013). Flat hold at FF reads +8.9 ps
+  inside a lane (run 013). The top's setup margin fell from +35.4 ps to
+  +20.2 ps on the path from `fill0_ready` to fill port 0's beat register
+  (run 013, section 5).
+- Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109
+  (run 013),
   the same changes as release 1.0's survivors 6, 11, 14, 107 and 108 (five
   equivalent at the ports, run 007). No new test was written for them.
 - Weakness found by the bench's line copy pages: a lane copying whole lines
-  alone takes 7,062 cycles for a page that the cycle model puts at 4,792,
+  alone takes 6,378 cycles for a page that the cycle model puts at 4,792,
   since six line credits do not cover the round trip through the
-  concentrator (run 012, section 2). It bears on the throughput goal.
-- The lane is 39,011 cells from synthesis against the plan's 27,000
-  and the top 46,224 against 16,000, so six lanes give 280,290
+  concentrator (run 013; 7,062 in run 012). It bears on the throughput
+  goal.
+- The lane is 39,173 cells from synthesis against the plan's 27,000
+  and the top 46,651 against 16,000, so six lanes give 281,689
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` on release 1.2 ended SIGNOFF FAIL at both levels:
-  the throughput goal fails in release mode, and the top's levels check
-  fails on the lane's release-mode verdict (run 012, section 5).
+- `signoff run --release` on release 1.3 ran on the lane only (run 013,
+  section 6); on release 1.2 it ended SIGNOFF FAIL at both levels, on the
+  throughput goal and, at the top, on the lane's release-mode verdict (run
+  012, section 5). The top's was not run on release 1.3.
 
 ## Hand-off views
 
