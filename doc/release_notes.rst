@@ -6,21 +6,24 @@
 Stonecrop-DCMP release notes
 ===============================
 
-Release 1.2 is the six-lane texture-page decompressor ``dcmp_top`` with
+Release 1.3 is the six-lane texture-page decompressor ``dcmp_top`` with
 its hardened lane ``dcmp_lane``, on ASAP7 with the automotive long-life
-grade at 900 MHz, at commit dc83b4f. Its figures come from the release
-run (run 012), which ran ``make signoff`` on a clean checkout of that
+grade at 900 MHz, at commit 7a78b66. Its figures come from the release
+run (run 013), which ran ``make signoff`` on a clean checkout of that
 commit with an empty build folder, from synthesis to GDS, the hand-off
 views, both levels' whole sign-off and the project's checks.
 
-Release 1.2 differs from release 1.1 (commit c3d247b, run 011) in two
-ways. The top's clock tree above the leaves is drawn by script from the
-floorplan: a trunk along the spine, binary branches to one tap under each
-column of lanes and one in the west column, and a measured balance of the
-taps (specification, section 6.4). The bench's lanes run holds the copy
-engine to one cycle a piece whatever the alignment of its source, which
-catches the lane's last surviving mutant. The RTL, the lane's layout and
-the top's floorplan and pins are those of release 1.1.
+Release 1.3 differs from release 1.2 (commit dc83b4f, run 012) in its RTL,
+without a new flip-flop. A line credit returned to a lane counts as free in
+the cycle of its return. The concentrator grants a lane's beat in the cycle
+in which it loads the lane's pair register, so it drains a lane at one beat
+every two cycles instead of three. In the token sequencer a decoded token
+passes an empty token queue, its literals are popped from the cycle in
+which it is decoded, and a literal that arrives at an empty literal queue
+is issued at once. The specification, sections 2.4, 2.5, 2.7 and 3, gives
+the rules, and the design review, section 4, the review of the change.
+Floorplans, grids and clock scripts are those of release 1.2, and both
+levels were laid out again from synthesis.
 
 1. Verdicts
 ===========
@@ -33,8 +36,8 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
-Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
-Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
+Lane, ``signoff run --release``  LANE_RELEASE_VERDICT
+Top, ``signoff run --release``   Not run                  --
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
@@ -42,7 +45,9 @@ lane's verdict is open, and the lane's only open item is the throughput
 goal. The release run was made with ``SIGNOFF_ARGS=--record``, so its
 sign-off figures were written to the table of sign-off figures
 (``runs/signoff.csv``), which was committed after it, and its record check
-compared nothing.
+compared nothing. The checkout's pending list still gave release 1.2's
+figures in its reasons, which both reports quote; the list was brought to
+release 1.3's figures afterwards.
 
 The main figures are below. Timing is from each level's sign-off in the
 functional mode with the grade's derates.
@@ -50,20 +55,20 @@ functional mode with the grade's derates.
 ===================================  ==========================  =============================
 Figure                               Lane                        Top
 ===================================  ==========================  =============================
-Setup WNS at SS                      +57.8 ps                    +35.4 ps
-Hold WNS at FF                       +8.9 ps                     +14.6 ps
-Worst data slew at SS (limit 80 ps)  67.7 ps                     67.2 ps
-Clock slew at SS (limit 50 ps)       42.7 ps                     37.3 ps
-Static IR drop (limits 1% and 2%)    0.50%                       1.96%
-Power, workload run at TT            43.3 mW                     295.7 mW
-Cells from synthesis                 39,011                      46,224 (280,290 at six lanes)
+Setup WNS at SS                      +65.5 ps                    +20.2 ps
+Hold WNS at FF                       +8.9 ps                     +16.6 ps
+Worst data slew at SS (limit 80 ps)  67.4 ps                     64.8 ps
+Clock slew at SS (limit 50 ps)       38.5 ps                     41.6 ps
+Static IR drop (limits 1% and 2%)    0.41%                       1.97%
+Power, workload run at TT            43.5 mW                     297.4 mW
+Cells from synthesis                 39,173                      46,651 (281,689 at six lanes)
 Die                                  182.736 x 130.680 um        676.080 x 338.040 um
-Bench throughput (goal 4.0)          1.637 bytes a cycle a lane  the same bench
+Bench throughput (goal 4.0)          1.642 bytes a cycle a lane  the same bench
 ===================================  ==========================  =============================
 
-The project's checks read skew through the hierarchy at 45.6 ps at SS and
-30.8 ps at FF, flat setup at SS at +23.1 ps and flat hold at FF at +8.9 ps,
-the IR drop of both levels added at 2.45%, and an SLVT share of 1.83%. The
+The project's checks read skew through the hierarchy at 31.8 ps at SS and
+22.4 ps at FF, flat setup at SS at +29.1 ps and flat hold at FF at +8.9 ps,
+the IR drop of both levels added at 2.38%, and an SLVT share of 2.08%. The
 clock slew figures are the project's check on sign-off's parasitics.
 
 2. Hand-off contents
@@ -72,10 +77,10 @@ clock slew figures are the project's check on sign-off's parasitics.
 ``make views`` builds the hand-off files from the routed databases into
 ``build/handoff/``, and ``make signoff`` runs it. None of them is
 committed. They are listed below, and the integration notes, section 1,
-describe them. Since release 1.1 the top's layout, netlists and parasitics
-have changed. The lane's abstract, timing views and DEF are the same files
-as release 1.1's, and its GDS differs from release 1.1's only in the dates
-of its records.
+describe them. Since release 1.2 both levels' layouts, netlists and
+parasitics have changed. The lane's abstract is the same file as release
+1.2's. The top's pins keep their edges and layers, but most of them moved
+along their edge (integration notes, section 3).
 
 ==============================  ===========================================================
 Files                           Content
@@ -94,51 +99,50 @@ Files                           Content
 3. Open items
 =============
 
-The open items of release 1.2 are those of its pending list, each with
+The open items of release 1.3 are those of its pending list, each with
 its figure and cause, and the project's checks that it names.
 
-* Throughput, both levels: 1.637 bytes a cycle a lane against 4.0 (1.927
+* Throughput, both levels: 1.642 bytes a cycle a lane against 4.0 (1.941
   over the sum of page times, against the cycle model's 1.982). At one
   literal a cycle, which the architecture fixes, the reference set's 42%
   literals bound a lane near 2.36 (run 002). Three attempts were made and
   measured: the plan (1.625), the parse that weighs decode cycles (the
   model's 1.98 over page times, 1.68 without it), and six line credits
-  with a token queue of eight in RTL (run 011). More credits pass the
-  top's size limit (48,000 cells) at seven.
-* The bench's cycles run, a listed miss outside the sign-off lists: 6 of
-  the 16 reference pages take 5.6% to 13.3% more cycles than the cycle
-  model predicts, against the specification's 5% (token supply and line
-  credit waits, run 011).
+  with a token queue of eight in RTL (run 011), whose bubbles release 1.3
+  removed (run 013). More credits pass the top's size limit (48,000 cells)
+  at seven.
+* The bench's cycles run, a listed miss outside the sign-off lists: 2 of
+  the 16 reference pages (rgba8-normal-bricks and rgba8-normal-weave) take
+  11.7% and 8.6% more cycles than the cycle model predicts, against the
+  specification's 5%. Their slower side changes from chunk to chunk, which
+  the model's page-wide maximum leaves out, and the 15 tokens that a lane
+  holds do not carry the token side through (run 013, section 3).
 
 Beyond the pending list, the SRAMs have only typical views, so every figure
 that times a path through an SRAM is an estimate (integration notes,
-section 11). The top's IR drop of 1.96% is close to its 2% share. The
-top's mutant draw leaves five survivors (6, 11, 14, 108 and 109), the same
-changes as release 1.0's survivors 6, 11, 14, 107 and 108, which run 007
-showed to be equivalent at the ports; the lane's draw leaves none. A lane
-that copies whole lines alone takes 47% more cycles than the cycle model,
-since six line credits do not cover the round trip through the
-concentrator (run 012, section 2).
+section 11). The top's IR drop of 1.97% is close to its 2% share, and its
+setup margin fell to +20.2 ps on the path from ``fill0_ready`` to fill port
+0's beat register. The top's mutant draw leaves five survivors (6, 11, 14,
+108 and 109), which run 007 showed to be equivalent at the ports; the
+lane's draw leaves none. A lane that copies whole lines alone takes 33%
+more cycles than the cycle model, since six line credits do not cover the
+round trip through the concentrator (run 013, section 2).
 
 4. What was run and what was not
 ================================
 
-The release run (run 012) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` on a clean checkout of commit dc83b4f with an empty
+The release run (run 013) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record`` on a clean checkout of commit 7a78b66 with an empty
 build folder. It built both levels from synthesis to GDS, built and checked
 the hand-off views, ran the whole sign-off of the lane and then of the top,
 and then the project's checks: clock slew, clock layers, skew through the
 hierarchy, flat timing, SLVT share, IR sum, floorplan, scan shift and the
-four-state simulation. It started at 07:02 UTC, the top's sign-off ended at
-08:51 UTC, and the project's checks ended at 09:13 UTC with every check
+four-state simulation. It started at 12:44 UTC, the top's sign-off ended at
+14:39 UTC, and the project's checks ended at 15:03 UTC with every check
 passed (exit status 0).
 
-``signoff run --release`` ran on both levels of release 1.2 after the
-release run, each in a folder of its own: the lane from 09:18 to 09:48 UTC
-and the top from 09:48 to 11:24 UTC (run 012, section 5). Both ended
-SIGNOFF FAIL. The throughput goal fails in release mode, and the top's
-levels check fails on the lane's release-mode verdict. Every other check
-of both passed, the record checks included.
+LANE_RELEASE_TEXT The top's ``signoff run --release`` was not run on
+release 1.3, since its 95 minutes did not fit the time left.
 
 Not run or not judged, from the sign-off reports:
 
@@ -154,18 +158,31 @@ Not run or not judged, from the sign-off reports:
   not in the power figures, since the activity comes from a run without
   cell delays, and the SRAMs' power is what their views state.
 
-5. Release 1.1
+5. Release 1.2
+==============
+
+Release 1.2 was commit dc83b4f, signed off in run 012, with the RTL of
+release 1.1 and the top's clock tree above the leaves drawn by script. Its
+lane ended SIGNOFF OPEN on the throughput goal alone and its top SIGNOFF
+OPEN on levels and the throughput goal, with setup at +35.4 ps, hold at FF
+at +14.6 ps, data slew at 67.2 ps and skew through the hierarchy at 45.6 ps
+at SS; all nine project checks passed and the bench read 1.637 bytes a
+cycle a lane. ``signoff run --release`` ended SIGNOFF FAIL at both levels,
+on the throughput goal and at the top on the lane's verdict (run 012,
+section 5).
+
+6. Release 1.1
 ==============
 
 Release 1.1 was commit c3d247b, signed off in run 011, with the RTL and lane
-layout of release 1.2 and the tree builder's clock tree at the top. Its lane
+layout that release 1.2 kept and the tree builder's clock tree at the top. Its lane
 ended SIGNOFF OPEN on the throughput goal alone and its top SIGNOFF OPEN on
 levels and the throughput goal, with setup at +27.1 ps, data slew at 77.3 ps
 and flat hold at FF at +0.3 ps; all nine project checks passed.
 ``signoff run --release`` ended SIGNOFF FAIL at both levels, on the
 throughput goal and at the top on the lane's verdict (run 011, section 6).
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
 Release 1.0 was commit c0a8431, signed off in run 009. Its lane ended

@@ -26,14 +26,14 @@ run records). ``LANES`` is 6, and the block's target is 24 bytes a cycle at
 (section 6).
 
 The planned size at six lanes, from the synthesis of the release run of
-version 1.1 (run 011), is given below. It holds 36 SRAMs, six in each lane.
+version 1.3 (run 013), is given below. It holds 36 SRAMs, six in each lane.
 
 =====  ==========  =========  ===========  ===============
 Level  Instances   Cells      Flip-flops   Cells in all
 =====  ==========  =========  ===========  ===============
-Lane   6           39,011     9,357        234,066
-Top    1           46,224     13,471       46,224
-Block                                      280,290
+Lane   6           39,173     9,357        235,038
+Top    1           46,651     13,471       46,651
+Block                                      281,689
 =====  ==========  =========  ===========  ===============
 
 Both levels are larger than the plan's estimates of 27,000 and 16,000 cells
@@ -50,7 +50,9 @@ The line credits and the token queue were raised after release 1.0
 (sections 2.5 and 2.7). The top's 10,085 further cells are nearly all the
 concentrator's two further lines of each lane: 2,040 flip-flops with their
 enable multiplexers and the wider selection of each queue's head. The lane
-gained 164 flip-flops, most of them in the token queue.
+gained 164 flip-flops, most of them in the token queue. The bypasses of
+release 1.3 added no flip-flop, and 162 cells to the lane and 427 to the
+top.
 
 The ports, registers and handshakes are given in the interface document. The
 compressed format, its error cases and its status codes are given in the
