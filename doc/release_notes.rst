@@ -154,6 +154,11 @@ Not run or not judged, from the sign-off reports:
   to its pins only.
 * Equivalence was proved with scan disabled, and the scan outputs were not
   compared. The project's scan simulation shifts every chain instead.
+* Of the lane's final netlist against its RTL, 9,353 of 9,358 registers'
+  next states were proved. The other five (``u_fetch.seg_over`` and four
+  bits of the table builder's code-length sums) rest on 64 random runs of
+  20,000 cycles, which found no difference. Release 1.2 had four such
+  registers. The top's were all proved.
 * IR drop is static, with ideal supplies at the power pins. Glitch power is
   not in the power figures, since the activity comes from a run without
   cell delays, and the SRAMs' power is what their views state.

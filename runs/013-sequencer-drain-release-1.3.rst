@@ -234,3 +234,7 @@ once, at commit c816ac5, on the flow's own figures (lane setup +65.5 ps,
 top setup +20.0 ps at SS), before the release run. The SRAMs' clock lead on
 the lane's flip-flops at SS grew from 58.6 to 68.1 ps; no limit applies to
 it and it was not traced. The top's ``signoff run --release`` was not run.
+Sign-off's comparison of the lane's final netlist with its RTL proved 9,353
+of 9,358 registers' next states, and the other five (``u_fetch.seg_over``
+and four bits of the table builder's sums) rest on 64 random runs of 20,000
+cycles without a difference; run 012 had four such registers.

@@ -74,7 +74,9 @@ Closed:
   draw runs without them and still counts mutant 31 as a survivor. The
   lanes run's line copy check catches the lane's mutant 98, so the lane's
   draw leaves no survivor (runs 012 and 013).
-- Both levels synthesized, proved equal to their RTL, floorplanned by
+- Both levels synthesized, proved equal to their RTL (except five of the
+  lane's 9,358 registers, which sign-off compared over random cycles, run
+  013), floorplanned by
   script inside their outline goals, scan-stitched, routed to GDS with
   their views; the top reads the lane's abstract and one timing view per
   corner. The routed layouts are extracted as sign-off extracts them;
