@@ -36,7 +36,7 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
-Lane, ``signoff run --release``  LANE_RELEASE_VERDICT
+Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
 Top, ``signoff run --release``   Not run                  --
 ===============================  =======================  ==================================================
 
@@ -141,8 +141,12 @@ four-state simulation. It started at 12:44 UTC, the top's sign-off ended at
 14:39 UTC, and the project's checks ended at 15:03 UTC with every check
 passed (exit status 0).
 
-LANE_RELEASE_TEXT The top's ``signoff run --release`` was not run on
-release 1.3, since its 95 minutes did not fit the time left.
+``signoff run --release`` ran on the lane of release 1.3 after the release
+run, in a folder of its own, from 15:15 to 15:42 UTC (run 013, section 6).
+It ended SIGNOFF FAIL on the throughput goal, which is open in a normal
+run, and its other 28 checks passed, the record check included. The top's
+``signoff run --release`` was not run on release 1.3, since its 95 minutes
+did not fit the time left.
 
 Not run or not judged, from the sign-off reports:
 

@@ -223,8 +223,15 @@ integration notes, section 3, give the new map.
 ===============
 
 ``signoff run --release`` ran on the lane after the release run, in a
-folder of its own. It was not run on the top, whose release-mode run takes
-about 95 minutes, more than the time left once the lane's had ended.
+folder of its own, from 15:15 to 15:42 UTC. It ended SIGNOFF FAIL on the
+throughput goal alone, which is open in a normal run; its other 28 checks
+passed, the record check included. It was not run on the top, whose
+release-mode run takes about 95 minutes, more than the time left once the
+lane's had ended.
+
+::
+
+    SIGNOFF FAIL dcmp_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 7. Not run
 ==========
