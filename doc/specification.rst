@@ -171,10 +171,10 @@ pieces. A decoded token that finds the queue empty and the current token
 finished becomes the current token in the same cycle. The literals of a
 token's run are popped from the literal FIFOs from the cycle in which the
 token is decoded, and a literal that arrives while the sequencer's literal
-queue is empty is issued in the cycle of its arrival. The count of literals still owed to the queued and current tokens
-has 12 bits, because nine tokens can owe up to 261 literals each. An
-operation that completes a line is issued only while a line is free
-(section 2.7).
+queue is empty is issued in the cycle of its arrival. The count of
+literals still owed to the queued and current tokens has 12 bits, because
+nine tokens can owe up to 261 literals each. An operation that completes a
+line is issued only while a line is free (section 2.7).
 
 2.6 Match copy
 --------------
