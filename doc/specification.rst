@@ -242,12 +242,12 @@ spends a credit, and every ``ln_credit`` returns one. The sequencer reserves
 a line when it issues an operation that completes one, so that no line waits
 for a credit inside the copy pipeline, and the free lines are the credits
 held less the lines reserved and not yet sent. A credit returned by
-``ln_credit`` counts as free in the cycle of its return. An abort drops the operations
-in flight, and the lines that they reserved return with it: the free lines
-are set to the credits held. Whenever the copy pipeline holds no operation
-the free lines equal the credits held, which an assertion in the line
-assembler checks, and once the concentrator has returned every credit both
-equal ``LINE_CREDITS``.
+``ln_credit`` counts as free in the cycle of its return. An abort drops the
+operations in flight, and the lines that they reserved return with it: the
+free lines are set to the credits held. Whenever the copy pipeline holds no
+operation the free lines equal the credits held, which an assertion in the
+line assembler checks, and once the concentrator has returned every credit
+both equal ``LINE_CREDITS``.
 
 The credit count was chosen by the cells that each cycle saved costs. The
 figures below come from the cycles run and from synthesis of both levels
@@ -403,8 +403,8 @@ A lane requests its port in the cycle in which line ``2k`` enters the pair
 register when line ``2k+1`` is already queued and is not a status line, and
 its beat is taken in the next cycle, so a lane is drained at one beat every
 two cycles. A status line from a lane empties that lane's pair register and
-becomes one status beat. Each port takes one beat a cycle, chosen round-robin among the
-lanes whose next beat goes to it.
+becomes one status beat. Each port takes one beat a cycle, chosen
+round-robin among the lanes whose next beat goes to it.
 
 4. Clocks and modes
 ===================
