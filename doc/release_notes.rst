@@ -37,7 +37,7 @@ Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
 Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
-Top, ``signoff run --release``   Not run                  --
+Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
@@ -145,8 +145,9 @@ passed (exit status 0).
 run, in a folder of its own, from 15:15 to 15:42 UTC (run 013, section 6).
 It ended SIGNOFF FAIL on the throughput goal, which is open in a normal
 run, and its other 28 checks passed, the record check included. The top's
-``signoff run --release`` was not run on release 1.3, since its 95 minutes
-did not fit the time left.
+ran from 15:45 to 17:11 UTC and ended SIGNOFF FAIL on the throughput goal
+and on its levels check, which reads the lane's release-mode verdict; its
+other 28 checks passed.
 
 Not run or not judged, from the sign-off reports:
 

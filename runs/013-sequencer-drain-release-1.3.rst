@@ -225,13 +225,14 @@ integration notes, section 3, give the new map.
 ``signoff run --release`` ran on the lane after the release run, in a
 folder of its own, from 15:15 to 15:42 UTC. It ended SIGNOFF FAIL on the
 throughput goal alone, which is open in a normal run; its other 28 checks
-passed, the record check included. It was not run on the top, whose
-release-mode run takes about 95 minutes, more than the time left once the
-lane's had ended.
+passed, the record check included. The top's ran from 15:45 to 17:11 UTC
+and ended SIGNOFF FAIL, on the throughput goal and on its levels check,
+which reads the lane's release-mode verdict; its other 28 checks passed.
 
 ::
 
     SIGNOFF FAIL dcmp_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dcmp_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
 7. Not run
 ==========
@@ -240,7 +241,7 @@ No flow try preceded the release run: the flow of the change was judged
 once, at commit c816ac5, on the flow's own figures (lane setup +65.5 ps,
 top setup +20.0 ps at SS), before the release run. The SRAMs' clock lead on
 the lane's flip-flops at SS grew from 58.6 to 68.1 ps; no limit applies to
-it and it was not traced. The top's ``signoff run --release`` was not run.
+it and it was not traced.
 Sign-off's comparison of the lane's final netlist with its RTL proved 9,353
 of 9,358 registers' next states, and the other five (``u_fetch.seg_over``
 and four bits of the table builder's sums) rest on 64 random runs of 20,000

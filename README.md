@@ -18,9 +18,9 @@ SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
 open), with 27 checks passed. The project's nine checks all pass: clock
 slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
 sum, floorplan, scan shift and four-state. The hand-off views build and
-their check passes (VIEWS PASS). `signoff run --release` ran on the lane
-only and ended SIGNOFF FAIL on the throughput goal alone (run 013, section
-6).
+their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF
+FAIL at both levels, on the throughput goal and, at the top, on the lane's
+release-mode verdict (run 013, section 6).
 
 Release 1.3 changes the RTL of release 1.2 (commit dc83b4f, run 012) without
 adding a flip-flop: a returned line credit counts at once, the concentrator
@@ -132,11 +132,10 @@ Open (each in `signoff/pending` unless said otherwise):
   and the top 46,651 against 16,000, so six lanes give 281,689
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` on release 1.3 ended SIGNOFF FAIL on the lane's
-  throughput goal, with its other 28 checks passed, and was not run on the
-  top (run 013, section 6). On release 1.2 it ended SIGNOFF FAIL at both
-  levels, on the throughput goal and, at the top, on the lane's
-  release-mode verdict (run 012, section 5).
+- `signoff run --release` on release 1.3 ended SIGNOFF FAIL at both
+  levels: the throughput goal fails in release mode, and the top's levels
+  check fails on the lane's release-mode verdict; every other check passed
+  (run 013, section 6).
 
 ## Hand-off views
 
