@@ -12,6 +12,7 @@ set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 # it.
 if {[file exists $flow_dir/$design/pins.tcl]} {
   global_placement -skip_io -density $place_density
+  set cells_placed 1
   source $flow_dir/$design/pins.tcl
 } else {
   global_placement -density $place_density

@@ -44,3 +44,25 @@ place_pins \
   -hor_layers       $pin_layers_horizontal \
   -ver_layers       $pin_layers_vertical \
   -corner_avoidance $pin_corner_space
+
+# Frozen pin map
+# From release 1.3 on, the scan stage then moves every signal pin to the
+# place that the routed top of that release gave it (pin_map, generated
+# from it), so that chip integration keeps one pin map while the cells
+# change. The floorplan keeps the pins by edge, because the first
+# placement follows them even though it leaves them out.
+if {[info exists cells_placed] && $cells_placed && $pin_map ne ""} {
+  set map_path [file join $flow_dir $design $pin_map]
+  source $map_path
+  set map_file [open $map_path]
+  set in_map [dict create]
+  foreach {line name} [regexp -all -inline -line {^place_pin -pin_name \{(\S+)\}} [read $map_file]] {
+    dict set in_map $name 1
+  }
+  close $map_file
+  foreach name [ports_matching *] {
+    if {![dict exists $in_map $name]} {
+      error "pin $name is not in the pin map $pin_map"
+    }
+  }
+}

@@ -50,6 +50,7 @@ set clock_port          clk_core
 set pin_layers_vertical   {M5}
 set pin_layers_horizontal {M4}
 set pin_corner_space    10.0
+set pin_map             pin_map.tcl ;# frozen places, beside this file; empty places by edge
 
 # ----------------------------------------------------------------------------
 # Layers and wires
