@@ -6,11 +6,11 @@ set_cmd_units -time ps -capacitance fF
 source [file join [file dirname [info script]] grade.tcl]
 source /opt/signoff/sdc.tcl
 
-# The lane's timing views are written with lane_views set to 1. They then
+# The lane's timing views are written with block_views set to 1. They then
 # keep both the functional and the scan arcs for the top's two modes, with
 # no case analysis or false path, and no port driver, which the timing
 # model would add to every arc.
-set lane_views [expr {[info exists ::lane_views] && $::lane_views}]
+set block_views [expr {[info exists ::block_views] && $::block_views}]
 
 # ============================================================================
 # clk_core
@@ -26,7 +26,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 # Functional mode holds the scan enable and the scan mode low, which opens
 # the functional path of every scan flop and leaves the clock gates to
 # their enables. Shift mode holds both high.
-if {!$lane_views} {
+if {!$block_views} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_mode]
 }
@@ -36,7 +36,7 @@ if {!$lane_views} {
 # ============================================================================
 
 # Drivers and loads
-if {!$lane_views} {
+if {!$block_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]
@@ -58,7 +58,7 @@ set_output_delay {*}$core_outside -min 0                                   $lane
 # Scan outputs
 # scan_out carries no data while scan_en is low, and the chains are timed
 # in shift mode.
-if {!$lane_views} {
+if {!$block_views} {
   set_false_path -to [get_ports scan_out*]
 }
 

@@ -6,11 +6,11 @@ set_cmd_units -time ps -capacitance fF
 source [file join [file dirname [info script]] grade.tcl]
 source /opt/signoff/sdc.tcl
 
-# The lane's timing views are written with lane_views set to 1. They then
+# The lane's timing views are written with block_views set to 1. They then
 # keep both the functional and the scan arcs for the top's two modes, with
 # no case analysis or false path, and no port driver, which the timing
 # model would add to every arc.
-set lane_views [expr {[info exists ::lane_views] && $::lane_views}]
+set block_views [expr {[info exists ::block_views] && $::block_views}]
 
 # ============================================================================
 # clk_core
@@ -26,7 +26,7 @@ set_clock_uncertainty -hold  8  [get_clocks clk_core]
 # Shift mode holds the scan enable and the scan mode high, so every scan
 # flop takes its scan input and every clock gate is open. Functional mode
 # holds both low.
-if {!$lane_views} {
+if {!$block_views} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports scan_mode]
 }
@@ -36,7 +36,7 @@ if {!$lane_views} {
 # ============================================================================
 
 # Drivers and loads
-if {!$lane_views} {
+if {!$block_views} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 5 [all_outputs]

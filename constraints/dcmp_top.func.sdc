@@ -6,6 +6,12 @@ set_cmd_units -time ps -capacitance fF
 source [file join [file dirname [info script]] grade.tcl]
 source /opt/signoff/sdc.tcl
 
+# The top's timing views for chip integration are written with block_views
+# set to 1. They then keep both the functional and the scan arcs, with no
+# case analysis or false path on the scan ports, and no port driver, which
+# the timing model would add to every arc.
+set block_views [expr {[info exists ::block_views] && $::block_views}]
+
 # ============================================================================
 # Clocks
 # ============================================================================
@@ -29,14 +35,18 @@ set_clock_uncertainty -hold  8  [get_clocks pclk]
 # the functional path of every scan flop, leaves the clock gates to their
 # enables and puts the reset synchronizers in the reset path. Shift mode
 # holds both high.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+if {!$block_views} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
 
 # ============================================================================
 # Drivers and loads
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {!$block_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_load 3 [get_ports {fill0_* fill1_*} -filter "direction == output"]
 
@@ -95,7 +105,9 @@ set_output_delay {*}$core_outside -min 0           [get_ports $core_scan_out]
 
 # scan_out carries no data while scan_en is low, and the chains are timed
 # in shift mode.
-set_false_path -to [get_ports scan_out*]
+if {!$block_views} {
+  set_false_path -to [get_ports scan_out*]
+}
 
 # ============================================================================
 # pclk ports

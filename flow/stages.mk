@@ -79,14 +79,14 @@ LANE_FINAL = env FLOW_INPUT=$(BUILD)/dcmp_lane/final.odb
 lane-views: lane-abstract $(addprefix lane-model-,$(CORNERS))
 
 lane-abstract: lane-eco
-	$(STAGE) $(BUILD)/dcmp_lane/abstract $(LANE_FLOW)/abstract.tcl $(BUILD)/dcmp_lane/final.odb -- \
-	    $(LANE_FINAL) FLOW_DESIGN=dcmp_lane $(call pnr_command,$(LANE_FLOW)/abstract.tcl)
+	$(STAGE) $(BUILD)/dcmp_lane/abstract flow/common/abstract.tcl $(BUILD)/dcmp_lane/final.odb $(FLOW_COMMON) -- \
+	    $(LANE_FINAL) FLOW_DESIGN=dcmp_lane $(call pnr_command,flow/common/abstract.tcl)
 
 $(addprefix lane-model-,$(CORNERS)): lane-model-%: lane-report-%
-	$(STAGE) $(BUILD)/dcmp_lane/model_$* $(LANE_FLOW)/timing_model.tcl $(BUILD)/dcmp_lane/final.odb \
+	$(STAGE) $(BUILD)/dcmp_lane/model_$* flow/common/timing_model.tcl $(BUILD)/dcmp_lane/final.odb \
 	    $(BUILD)/dcmp_lane/report_$*.spef $(FLOW_COMMON) $(SDC_lane) -- \
 	    $(LANE_FINAL) FLOW_SPEF=$(BUILD)/dcmp_lane/report_$*.spef FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* \
-	    $(call pnr_command,$(LANE_FLOW)/timing_model.tcl)
+	    $(call pnr_command,flow/common/timing_model.tcl)
 
 # ============================================================================
 # Top
@@ -96,16 +96,27 @@ TOP_LANE_VIEWS := lane-abstract lane-model-SS lane-scan_stitch
 
 # The floorplan's inputs are named once, since the hand-off check finds the
 # lane's abstract and slow model by the content hash of this stage
-TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(BUILD)/dcmp_top/synth.v $(LANE_LEF) $(LANE_LIB)
+TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_map.tcl $(BUILD)/dcmp_top/synth.v $(LANE_LEF) $(LANE_LIB)
 
 $(eval $(call pnr_stage,top,floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_FLOORPLAN_INPUTS),synth-top $(TOP_LANE_VIEWS)))
 $(eval $(call pnr_stage,top,pdn,$(TOP_FLOW)/pdn.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/floorplan.odb,top-floorplan))
 $(eval $(call pnr_stage,top,scan_swap,flow/common/scan_swap.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/pdn.odb,top-pdn))
-$(eval $(call pnr_stage,top,scan_stitch,flow/common/scan_stitch.tcl,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(BUILD)/dcmp_top/scan_swap.odb $(BUILD)/dcmp_lane/scan_stitch.chains,top-scan_swap))
+$(eval $(call pnr_stage,top,scan_stitch,flow/common/scan_stitch.tcl,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_map.tcl $(BUILD)/dcmp_top/scan_swap.odb $(BUILD)/dcmp_lane/scan_stitch.chains,top-scan_swap))
 
 # The top's placement adds the repair buffers that stand in a strip to it,
 # ahead of legal placement
 $(eval $(call pnr_stage,top,place,$(TOP_FLOW)/place.tcl,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/steps.tcl $(BUILD)/dcmp_top/scan_stitch.odb,top-scan_stitch))
+
+# The frozen pin map, written again from the routed top when the ports
+# change (TOP_PIN_MAP_SOURCE names another layout, TOP_PIN_MAP_ORIGIN its
+# release for the file's header)
+TOP_PIN_MAP_SOURCE ?= $(BUILD)/dcmp_top/final.odb
+TOP_PIN_MAP_ORIGIN ?= $(TOP_PIN_MAP_SOURCE)
+
+.PHONY: top-pin-map
+top-pin-map:
+	env FLOW_INPUT=$(TOP_PIN_MAP_SOURCE) FLOW_PIN_MAP=$(TOP_FLOW)/pin_map.tcl FLOW_PIN_MAP_ORIGIN="$(TOP_PIN_MAP_ORIGIN)" \
+	    $(call pnr_command,$(TOP_FLOW)/write_pin_map.tcl)
 
 # The floorplan check's negative run on the top moves the clock pin off the
 # spine and turns one lane of the north row, and passes only if the check
@@ -146,6 +157,24 @@ top-final: $(addprefix top-final-,$(CORNERS))
 
 $(addprefix top-final-,$(CORNERS)): top-final-%: top-extract_final lane-model-%
 	$(STAGE) $(BUILD)/dcmp_top/report_$* $(call top_final_inputs,$*) -- $(call top_final_command,$*)
+
+# Views of the top for chip integration, as the lane's: the abstract, and
+# one timing model per corner on the final extraction with the lane's model
+# of that corner, each corner in a session of its own
+TOP_FINAL = env FLOW_INPUT=$(BUILD)/dcmp_top/final.odb
+
+.PHONY: top-abstract top-views $(addprefix top-model-,$(CORNERS))
+top-views: top-abstract $(addprefix top-model-,$(CORNERS))
+
+top-abstract: top-eco
+	$(STAGE) $(BUILD)/dcmp_top/abstract flow/common/abstract.tcl $(BUILD)/dcmp_top/final.odb $(LANE_LEF) $(FLOW_COMMON) -- \
+	    $(TOP_FINAL) FLOW_DESIGN=dcmp_top $(call pnr_command,flow/common/abstract.tcl)
+
+$(addprefix top-model-,$(CORNERS)): top-model-%: top-extract_final lane-model-%
+	$(STAGE) $(BUILD)/dcmp_top/model_$* flow/common/timing_model.tcl $(BUILD)/dcmp_top/final.odb \
+	    $(BUILD)/dcmp_top/final.spef $(LANE_VIEWS)/dcmp_lane_$*.lib $(TOP_STEPS) $(FLOW_COMMON) $(SDC_top) -- \
+	    $(TOP_FINAL) FLOW_SPEF=$(BUILD)/dcmp_top/final.spef FLOW_DESIGN=dcmp_top FLOW_CORNERS=$* \
+	    $(call pnr_command,flow/common/timing_model.tcl)
 
 # The final layout in GDS, as the lane's: the routed DEF with the kit's
 # cells and the lane's own layout merged in for the six lane instances. The
@@ -199,7 +228,7 @@ pictures: lane-place top-place
 # ============================================================================
 
 lane: lane-gds lane-views
-top: top-gds top-final
+top: top-gds top-final top-views
 
 EARLY_lane := $(BUILD)/dcmp_lane/place.def
 EQUIV_lane := $(BUILD)/dcmp_lane/place.v

@@ -108,6 +108,71 @@ def stage_figures(path):
 
 
 # ----------------------------------------------------------------------------
+# Pins of the top's views
+# ----------------------------------------------------------------------------
+
+def lef_signal_pins(path):
+    """Signal pins of a LEF abstract, each with the centre of its first
+    rectangle in um."""
+    pins = {}
+    name = None
+    signal = True
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) == 2 and words[0] == "PIN":
+                name, signal, centre = words[1], True, None
+            elif name and words[:1] == ["USE"] and words[1] not in ("SIGNAL", "CLOCK"):
+                signal = False
+            elif name and words[:1] == ["RECT"] and centre is None:
+                x1, y1, x2, y2 = (float(word) for word in words[1:5])
+                centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+            elif name and words == ["END", name]:
+                if signal:
+                    pins[name] = centre
+                name = None
+    return pins
+
+
+def liberty_pins(path):
+    with open(path) as stream:
+        return set(re.findall(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)', stream.read(), re.MULTILINE))
+
+
+def netlist_ports(path, module):
+    """Port bits of MODULE, from its input and output declarations."""
+    ports = set()
+    inside = False
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith(f"module {module} "):
+                inside = True
+            elif inside and line.startswith("endmodule"):
+                break
+            elif inside:
+                found = re.match(r"\s*(input|output|inout)\s+(\[(\d+):(\d+)\]\s*)?(\S+);", line)
+                if found and found.group(2):
+                    high, low = int(found.group(3)), int(found.group(4))
+                    ports |= {f"{found.group(5)}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)}
+                elif found:
+                    ports.add(found.group(5))
+    return ports
+
+
+def pin_map_places(path):
+    """Pins and centres in um of the top's frozen pin map."""
+    places = {}
+    with open(path) as stream:
+        for line in stream:
+            found = re.match(r"place_pin -pin_name \{(\S+)\}\s+-layer \S+ -location \{\s*(\S+)\s+(\S+)\}", line)
+            if found:
+                places[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+            elif line.startswith("place_pin"):
+                raise ValueError(f"{path}: line not understood: {line.strip()}")
+    return places
+
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 
@@ -132,9 +197,10 @@ def views_of(build, spef):
     views = [
         ("dcmp_lane.gds", f"{build}/dcmp_lane/final.gds"),
         ("dcmp_top.gds", f"{build}/dcmp_top/final.gds"),
-        ("dcmp_lane.lef", f"{build}/dcmp_lane/views/dcmp_lane.lef"),
     ]
-    views += [(f"dcmp_lane_{corner}.lib", f"{build}/dcmp_lane/views/dcmp_lane_{corner}.lib") for corner in CORNERS]
+    for level in LEVELS:
+        views.append((f"{level}.lef", f"{build}/{level}/views/{level}.lef"))
+        views += [(f"{level}_{corner}.lib", f"{build}/{level}/views/{level}_{corner}.lib") for corner in CORNERS]
     for level in LEVELS:
         views.append((f"{level}_physical.v", f"{build}/{level}/final.v"))
         views += [(f"{level}_{corner}.spef", spef.format(level=level, corner=corner)) for corner in CORNERS]
@@ -331,6 +397,30 @@ def check(arguments):
         same = sha256_of(lef) == sha256_of(build_lef)
         faults.report(same, f"dcmp_lane.lef {'has the content of' if same else 'differs from'} {build_lef}")
 
+    # The top's views against each other and against the frozen pin map
+    paths = {name: os.path.join(out, name) for name in
+             ["dcmp_top.lef", "dcmp_top.v"] + [f"dcmp_top_{corner}.lib" for corner in CORNERS]}
+    if all(os.path.isfile(path) and os.path.getsize(path) > 0 for path in paths.values()):
+        lef_pins = lef_signal_pins(paths["dcmp_top.lef"])
+        ports = netlist_ports(paths["dcmp_top.v"], "dcmp_top")
+        faults.report(bool(ports) and set(lef_pins) == ports,
+                      f"dcmp_top.lef has the {len(ports)} ports of dcmp_top.v as signal pins"
+                      + ("" if set(lef_pins) == ports else
+                         f" (only in the abstract: {sorted(set(lef_pins) - ports)[:4]},"
+                         f" only in the netlist: {sorted(ports - set(lef_pins))[:4]})"))
+        for corner in CORNERS:
+            pins = liberty_pins(paths[f"dcmp_top_{corner}.lib"])
+            faults.report(pins == ports, f"dcmp_top_{corner}.lib has the ports of dcmp_top.v as pins"
+                          + ("" if pins == ports else f" ({len(pins ^ ports)} differ, for example {sorted(pins ^ ports)[:4]})"))
+        places = pin_map_places(arguments.pin_map)
+        moved = sorted(name for name, centre in lef_pins.items()
+                       if name not in places or centre is None
+                       or max(abs(centre[0] - places[name][0]), abs(centre[1] - places[name][1])) > 0.0005)
+        faults.report(set(places) == set(lef_pins) and not moved,
+                      f"dcmp_top.lef places its {len(lef_pins)} signal pins where {arguments.pin_map} puts them"
+                      + ("" if not moved else f" ({len(moved)} are not, for example {moved[:4]})")
+                      + ("" if set(places) == set(lef_pins) else f" ({len(set(places) ^ set(lef_pins))} pins differ in name)"))
+
     print("VIEWS PASS" if faults.count == 0 else f"VIEWS FAIL ({faults.count} faults)")
     return 1 if faults.count else 0
 
@@ -340,8 +430,9 @@ def check(arguments):
 # ----------------------------------------------------------------------------
 
 def negative(arguments):
-    """Runs the check on copies of the views, one with a file emptied and
-    one with the abstract changed, and passes when it fails on each."""
+    """Runs the check on copies of the views, one with a file emptied, one
+    with the lane's abstract changed and one with a pin of the top's
+    abstract moved, and passes when it fails on each."""
     rows = read_manifest(arguments.out)
     results = []
 
@@ -359,7 +450,8 @@ def negative(arguments):
 
     def run_check(folder):
         command = [sys.executable, __file__, "check", "--out", folder, "--build", arguments.build,
-                   "--recorded-build", arguments.recorded_build, "--scratch", folder + ".check"]
+                   "--recorded-build", arguments.recorded_build, "--scratch", folder + ".check",
+                   "--pin-map", arguments.pin_map]
         for stage in arguments.stage:
             command += ["--stage", *stage]
         result = subprocess.run(command, capture_output=True, text=True)
@@ -402,6 +494,25 @@ def negative(arguments):
     write_manifest(folder, rows)
     expect("dcmp_lane.lef widened by one site fails", folder, "dcmp_lane.lef is not what", untouched)
 
+    # One pin of the top's abstract moved along its edge, with its manifest
+    # entry updated, so that only the comparison with the pin map can see it
+    folder = scratch_copy("pin")
+    rows = read_manifest(arguments.out)
+    lef = os.path.join(folder, "dcmp_top.lef")
+    text = open(lef).read()
+    os.remove(lef)
+    pin = re.search(r"PIN (desc_\S+)\n(?:.*\n)*?\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text)
+    low, high = float(pin.group(3)), float(pin.group(5))
+    moved = pin.group(0).replace(f"{pin.group(3)} {pin.group(4)} {pin.group(5)}",
+                                 f"{low + 0.864:.3f} {pin.group(4)} {high + 0.864:.3f}", 1)
+    open(lef, "w").write(text.replace(pin.group(0), moved, 1))
+    for row in rows:
+        if row["file"] == "dcmp_top.lef":
+            row.update(bytes=os.path.getsize(lef), sha256=sha256_of(lef))
+    write_manifest(folder, rows)
+    expect(f"pin {pin.group(1)} of dcmp_top.lef moved by 0.864 um fails", folder,
+           "are not, for example", untouched)
+
     shutil.rmtree(arguments.scratch, ignore_errors=True)
     print("NEGATIVE PASS" if all(results) else "NEGATIVE FAIL")
     return 0 if all(results) else 1
@@ -422,6 +533,7 @@ def main():
     parser.add_argument("--scratch", help="working folder of the check and the negative run")
     parser.add_argument("--spef", help="parasitics of a level at a corner, with {level} and {corner}")
     parser.add_argument("--empty", default="dcmp_lane_FF.spef", help="file that the negative run empties")
+    parser.add_argument("--pin-map", default="flow/dcmp_top/pin_map.tcl", help="the top's frozen pin map")
     parser.add_argument("--stage", nargs=3, action="append", default=[], metavar=("STAGE", "INPUTS", "COMMAND"),
                         help="a stage whose content hash shows which views it read")
     arguments = parser.parse_args()
