@@ -9,31 +9,24 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-Release 1.3 of the block (commit 7a78b66, run 013) is handed over as the
+Release 1.4 of the block (commit 5392fea, run 014) is handed over as the
 files below, which ``make views`` builds from the routed databases of both
 levels into ``build/handoff/``. It builds the levels first, and ``make
-signoff`` runs it. None of these files is committed. Against release 1.2
-only the RTL of the lane and of the concentrator has changed. In the lane
-the token decoder's FIFO takes a token in a cycle in which its head is
-popped, the token sequencer takes a decoded token and its literals without
-waiting a cycle in its queues, and the line assembler counts a returned
-credit as free in the cycle of its return. The concentrator drains a lane
-at one beat every two cycles, where it took three, because a lane requests
-its port in the cycle in which it loads its pair register. The ports, the
-modes, the constraints and the scripts of the floorplans, clocks and grids
-are unchanged. Both levels were rebuilt from synthesis, so the lane's
-routed layout and timing views and the top's layout are new. The lane's
-abstract is the file of release 1.2, byte for byte (section 9). The top's
-die, rows, lane placements, blockages and grid are those of release 1.2.
-Its south strip, whose height follows from its cells, is 1.080 um taller,
-and its signal pins keep their edges and layers but stand at new places
-along them (sections 2 and 3).
+signoff`` runs it. None of these files is committed. Against release 1.3
+neither the RTL nor a layout has changed. Rebuilt from synthesis, both
+levels' routed layouts equal those of release 1.3, except that the top's
+signal pins are now marked as fixed, and so do their extractions. The
+top's signal pins keep the places of release 1.3 from now on, while its
+cells change (section 3), and the hand-off adds the top's LEF abstract and
+its timing models at SS, TT and FF (section 9).
 
 ===============================  ==============================================================
 File                             Content
 ===============================  ==============================================================
 ``dcmp_top.gds``                 Top layout, with the lane's layout merged into every lane
 ``dcmp_lane.gds``                Lane layout
+``dcmp_top.lef``                 Top abstract, with the frozen pin map of section 3
+``dcmp_top_{SS,TT,FF}.lib``      Top timing models, one for each corner
 ``dcmp_lane.lef``                Lane abstract, the file that the top's floorplan read
 ``dcmp_lane_{SS,TT,FF}.lib``     Lane timing models, the files that the top's timing read
 ``dcmp_top.v``                   Top netlist without physical cells, lanes as ``dcmp_lane``
@@ -63,9 +56,9 @@ Every constraint file sources ``grade.tcl`` and the sign-off installation's
 ``/opt/signoff/sdc.tcl``. The latter is not copied, and its size and hash
 are listed in the manifest. Each row of the manifest also gives the commit
 of the checkout, whether its tree was clean, and the run that ``RUN=NAME``
-named on make's command line (``unrecorded`` by default). Run 013 named
-none, so the manifest of release 1.3 gives ``unrecorded`` with commit
-7a78b66 and a clean tree.
+named on make's command line (``unrecorded`` by default). The release run
+named itself (``RUN=014``), so the manifest of release 1.4 gives run 014
+with commit 5392fea and a clean tree.
 
 The check in ``make views`` fails on any of the faults below.
 
@@ -75,33 +68,37 @@ The check in ``make views`` fails on any of the faults below.
 * A netlist without physical cells is not its physical twin less those
   cells, or its count of standard cells or taps differs from the router's
   figures of the final layout.
+* The top's abstract, its three timing models and its netlist do not name
+  the same ports, or a signal pin of the top's abstract does not stand
+  where the frozen pin map puts it.
 * The top's floorplan did not read the handed-off abstract and slow model,
   or its final timing at a corner did not read that corner's model.
 
 The last is shown by recomputing the content hash that each of those stages
-recorded, with the handed-off copies in place of the build files. It
-matches only when the stage read exactly those files and its other inputs
-are unchanged since, so a stale top fails as well. ``make views-negative``
-runs the check on a copy with one SPEF file emptied and another with the
-abstract widened by one site, and passes only when the check fails on
-each. ``make views-collect`` and ``make views-check`` do the same work as
-``make views`` without building the levels, and can read the build of
-another checkout (``BUILD=``, with ``VIEWS=`` outside it and
+recorded, with the handed-off copies in place of the build files. It matches
+only when the stage read exactly those files and its other inputs are
+unchanged since, so a stale top fails as well. ``make views-negative`` runs
+the check on three copies, one with a SPEF file emptied, one with the lane's
+abstract widened by one site and one with a pin of the top's abstract moved
+0.864 um along its edge, and passes only when the check fails on each.
+``make views-collect`` and ``make views-check`` do the same work as ``make
+views`` without building the levels, and can read the build of another
+checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ``VIEWS_RECORDED_BUILD=`` naming that build as its stages ran).
 
 2. Outline and floorplan
 ========================
 
-The figures of this section and the next come from the top's layout that
-the sign-off of run 013 read (layout of commit 7a78b66, the sign-off's copy
-of ``final.def``). Its die, rows, lane placements and blockages are those of
-run 012. The die is 676.080 by 338.040 um (2.000:1), and the core is inset
-by 2.160 um on every side. The six lanes stand in two rows of three at a
-pitch of 190.512 um, with channels of 7.776 um in which placement is
-blocked. The rows reach the core's north, south and east edges, and a west
-column of 108.000 um stands beside them. The south row stands as drawn and
-the north row is mirrored, so that the pin edges of both rows face the
-spine. The lane origins are below.
+The figures of this section and the next come from the top's layout that the
+sign-off of run 014 read (layout of commit 5392fea, the sign-off's copy of
+``final.def``). Its die, rows, lane placements and blockages are those of
+run 012, and its layout is that of run 013. The die is 676.080 by 338.040 um
+(2.000:1), and the core is inset by 2.160 um on every side. The six lanes
+stand in two rows of three at a pitch of 190.512 um, with channels of 7.776
+um in which placement is blocked. The rows reach the core's north, south and
+east edges, and a west column of 108.000 um stands beside them. The south
+row stands as drawn and the north row is mirrored, so that the pin edges of
+both rows face the spine. The lane origins are below.
 
 ========  ================  ===========  ============================
 Instance  Origin (um)       Orientation  Row
@@ -142,9 +139,14 @@ The block has 1,144 signal pins and two supply pins. Every signal pin is a
 rectangle of 0.024 by 0.084 um, on M5 on the north and south edges and on M4
 on the west edge, and the east edge has none. The AXI pins on the north
 edge and the fill-port pins on the south edge stand over the west column,
-between x 10.092 and 108.588 um. Once the cells have a first placement,
-each pin is placed beside the registers that it reaches, so the bits of a
-bus are not in order along the edge. The pins of each interface are given
+between x 10.092 and 108.588 um. In release 1.3 each pin was placed
+beside the registers that it reaches, once the cells had a first
+placement, so the bits of a bus are not in order along the edge. From
+release 1.4 on, every signal pin keeps that place: the scan stage moves
+each pin onto a frozen pin map (``flow/dcmp_top/pin_map.tcl``, generated
+from the routed top of release 1.3 by ``make top-pin-map``), and a port
+that the map does not hold stops the build. The top's abstract gives every
+pin's rectangle. The pins of each interface are given
 below by edge, with the span of their centres along the edge (x on the
 north and south edges, y on the west edge). Pins of constant outputs and
 of inputs that the design does not read stand apart from their interface,
@@ -184,11 +186,10 @@ and ``m_axi_arready`` at 52.428, ``m_axi_rvalid`` at 73.164,
 ``fill0_valid`` and ``fill0_ready`` at 78.636 and 82.380, and
 ``fill1_valid`` and ``fill1_ready`` at 46.764 and 46.572.
 
-Against run 012 every pin keeps its edge, layer and shape, and ``clk_core``,
-the one fixed pin, keeps its place. Of the 1,144 signal pins, 1,093 stand
-elsewhere along their edge, since they followed the new placement. The two
-fill ports changed halves of the south edge, and the descriptors moved
-about 14 um north. The unread inputs and the scan inputs kept their places.
+Against release 1.3 no pin has moved. Against release 1.2, every pin kept
+its edge, layer and shape, and ``clk_core`` its place, while 1,093 of the
+1,144 signal pins moved along their edge with the new placement of release
+1.3.
 
 4. Clocks and modes
 ===================
@@ -230,10 +231,10 @@ estimate, at the later of the latest tap's mean arrival and the middle of
 the lanes' flip-flops at SS, so that each lane's clock pin leads the top's
 registers by the lane's own tree delay. After routing, the clock ECO
 buffers every net of a tap's tree whose slew at SS passes 44 ps on the
-extracted layout. In run 013 none did (41.4 ps at most), so it added no
+extracted layout. In run 014 none did (41.4 ps at most), so it added no
 buffer. The tap positions are those of run 012. Every clock net above the
 leaf buffers routes on M6 and M7 at the top and on M5 and M6 in the lane.
-The project's check ``clock_layers`` of run 013 finds all of that wire on
+The project's check ``clock_layers`` of run 014 finds all of that wire on
 those layers, pin access aside: 5,468 um over 106 nets at the top and
 3,181 um over 52 nets in the lane.
 
@@ -245,16 +246,16 @@ leaves the budgets of section 6 intact.
 ==============================  ==========  ==========  ==========  ==============================
 Figure                          SS          TT          FF          Source
 ==============================  ==========  ==========  ==========  ==============================
-``clk_core`` mean arrival at    497.7 ps    386.8 ps    338.7 ps    Top sign-off, run 013
+``clk_core`` mean arrival at    497.7 ps    386.8 ps    338.7 ps    Top sign-off, run 014
 the top's port registers
 ``pclk`` mean arrival at the    47.1 ps     35.7 ps     30.7 ps     As above
 top's port registers
 ``clk_core`` spread over the    3.9 ps      4.1 ps      5.6 ps      As above
 top's port registers
 Skew over the flip-flops of     31.8 ps     --          22.4 ps     Project check
-both levels                                                         ``skew_hierarchy``, run 013
+both levels                                                         ``skew_hierarchy``, run 014
 Slew at every clock-tree pin    41.6 ps     35.6 ps     34.9 ps     Project check ``clock_slew``,
-(limit 50 ps)                                                       run 013
+(limit 50 ps)                                                       run 014
 ==============================  ==========  ==========  ==========  ==============================
 
 The slew figures are the top's. Its worst pin at SS is the input of a leaf
@@ -266,15 +267,15 @@ worst is 38.5 ps at SS. The top's registers arrive 493.0 to 506.6 ps after
 lanes' flip-flops set the early end of the skew and the top's own registers
 the late end. The lanes' means stand 6.7 to 15.8 ps ahead of the top's mean
 of 497.6 ps, where run 012 read 8 to 16 ps. The lane's own sign-off of run
-013 reads a mean ``clk_core`` arrival of 195.0 ps at SS at its port
+014 reads a mean ``clk_core`` arrival of 195.0 ps at SS at its port
 registers and 12.8 ps of skew inside the lane.
 
 Scan chains are given in the interface document, section 1. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
 chains never mix clocks and never end on a synchronizer's first stage. The
-run 013 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
+run 014 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
 each lane (2,339 or 2,340), as in run 012, and every chain shifts exactly
-its length in the project's scan simulation of run 013.
+its length in the project's scan simulation of run 014.
 
 5. Resets
 =========
@@ -385,23 +386,24 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 013
+Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 014
 Top                        2%     1.96% (13.7 mV)   1.97% (13.8 mV)   Top sign-off's IR analysis,
-                                                                      run 013
-Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 013
+                                                                      run 014
+Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 014
 Power, workload run at TT  --     297.4 mW          --                Top sign-off's power check,
-                                                                      run 013, each lane at its own
+                                                                      run 014, each lane at its own
                                                                       43.55 mW
 =========================  =====  ================  ================  =================================
 
-9. Lane abstract
-================
+9. Abstracts and timing models
+==============================
 
 The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing
-view per corner, built with the lane's layout of run 013. The layout and the
-timing views are new. The abstract is the file of run 012, byte for byte, as
-it was of releases 1.0 and 1.1, because it holds only the outline, the pins
-and obstructions over the whole outline. It is 182.736 by 130.680 um.
+view per corner, built with the lane's layout of run 014, which is that of
+run 013. The timing views are the files of run 013, byte for byte. The
+abstract is the file of run 012 and of releases 1.0 and 1.1, byte for byte,
+because it holds only the outline, the pins and obstructions over the whole
+outline. It is 182.736 by 130.680 um.
 It holds the 589 signal pins, all on the north edge on M5 as rectangles of
 0.024 by 0.084 um, and the two supply pins, each 24 horizontal M6 straps of
 0.288 um from x 2.160 to 180.576 um. Its obstructions cover the whole
@@ -427,6 +429,37 @@ Pins             Count  Span in x (um)
 The top's sign-off timed the lane by its timing views and not flat, so the
 top's own slack figures rest on the abstract and are estimates. The
 project's flat timing reads both levels' netlists and parasitics together.
+
+Chip integration reads the top as the abstract ``dcmp_top.lef`` and one
+timing model per corner, written from the routed top of run 014. The
+abstract is 676.080 by 338.040 um. It holds the 1,144 signal pins of
+section 3 and the two supply pins, each 27 vertical M9 straps of 1.600 um
+at a pitch of 25 um (VDD from x 9.560 um, VSS from x 6.360 um). Its
+obstructions cover the whole outline on M1 to M9 and on the four
+threshold-voltage layers, so no chip wire crosses the block, and the
+chip's bumps meet the straps on M9.
+
+Each model was written on the top's final extraction and the lane's
+timing view of the same corner, in a session that loaded that corner
+alone, because with several corners loaded the fast model takes the slow
+clock-to-output and hides hold misses. The constraints of the functional
+mode were read without port drivers, which a model adds to every arc, and
+without the case analysis on ``scan_en`` and ``scan_mode`` and the false
+path to ``scan_out``, so that each model holds the arcs of both modes.
+Chip integration holds the scan pins for each mode itself. The insertion
+delays that the models give from each clock pin to its flip-flops, at the
+smallest input transition, are below.
+
+======  ==============================  ==========================
+Corner  ``clk_core`` earliest, latest   ``pclk`` earliest, latest
+======  ==============================  ==========================
+SS      388.4 ps, 494.4 ps              36.1 ps, 39.0 ps
+TT      311.8 ps, 392.3 ps              28.6 ps, 31.1 ps
+FF      272.3 ps, 341.2 ps              24.8 ps, 27.0 ps
+======  ==============================  ==========================
+
+The models rest on the lane's timing views, and through them on the SRAMs'
+typical-only views, so every figure that they give is an estimate.
 
 10. Grade, derates and transition limits
 ========================================
@@ -456,7 +489,7 @@ constraints limit fanout.
 11. Measured figures and estimates
 ==================================
 
-The timing figures of each level's sign-off in run 013 and of the
+The timing figures of each level's sign-off in run 014 and of the
 project's checks are below, the top's from its timing reports. Every figure
 that times a path through an SRAM rests on the SRAMs' typical-only views
 with their 10% derate, and every top-level sign-off figure rests on the
@@ -465,16 +498,16 @@ lane's timing views, so all of them are estimates.
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +65.5 ps  +20.2 ps        Sign-off of each level, run 013
-Hold, func at FF              +8.9 ps   +16.6 ps        Sign-off of each level, run 013
-Hold, func at SS              +25.0 ps  +41.5 ps        Sign-off of each level, run 013
+Setup, func at SS             +65.5 ps  +20.2 ps        Sign-off of each level, run 014
+Hold, func at FF              +8.9 ps   +16.6 ps        Sign-off of each level, run 014
+Hold, func at SS              +25.0 ps  +41.5 ps        Sign-off of each level, run 014
 Setup at SS, flat             --        +29.1 ps        Project check ``flat_timing``,
-                                                        run 013
+                                                        run 014
 Hold at FF, flat              --        +8.9 ps         Project check ``flat_timing``,
-                                                        run 013
-Worst data slew at SS (limit  67.4 ps   64.8 ps         Sign-off of each level, run 013
+                                                        run 014
+Worst data slew at SS (limit  67.4 ps   64.8 ps         Sign-off of each level, run 014
 80 ps)
-Cells, sign-off's size check  39,168    45,752          Sign-off of each level, run 013
+Cells, sign-off's size check  39,168    45,752          Sign-off of each level, run 014
 ============================  ========  ==============  ==================================
 
 The top's worst setup path at SS starts at the input ``fill0_ready``, with
@@ -491,9 +524,8 @@ at an inverter in the south strip (``_053936_/A``).
 ==============
 
 The design is not signed off. The open items are those of
-``signoff/pending`` as brought to the figures of release 1.3 at commit
-e32c7b2, each with its figure, as below. The sign-off of run 013 read the
-list of commit 7a78b66, which still gave the figures of release 1.2.
+``signoff/pending`` at commit 5392fea, which the sign-off of run 014 read,
+each with its figure, as below.
 
 ::
 
@@ -501,31 +533,31 @@ list of commit 7a78b66, which still gave the figures of release 1.2.
     dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008, 011 and 013)
     bench_cycles  make sim-misses, run cycles: 2 of 16 reference pages (rgba8-normal-bricks, rgba8-normal-weave) take 11.7% and 8.6% more cycles than the cycle model, against 5%: their slower side changes from chunk to chunk, which the page-wide model leaves out (4.4% on bricks), and the 15 tokens that a lane holds do not carry the token side through (run 013)
 
-The release run of version 1.3 (run 013) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` on a clean checkout of commit 7a78b66, and it ended
-with exit status 0. The lane's whole sign-off ended SIGNOFF OPEN, with 27
-checks passed, open on its goals alone: the throughput goal, 1.642 bytes a
-cycle a lane against 4.0, which the pending list names. Its outline goal
-passes at 23,880 um2, and its mutants are all caught (30 of 30, 20 of 20).
+The release run of version 1.4 (run 014) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=014`` on a clean checkout of commit 5392fea, and
+it ended with exit status 0. The lane's whole sign-off ended SIGNOFF OPEN,
+with 27 checks passed, open on its goals alone: the throughput goal, 1.642
+bytes a cycle a lane against 4.0, which the pending list names. Its outline
+goal passes at 23,880 um2, and its mutants are all caught (30 of 30, 20 of
+20).
 
 The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on
 its levels check, which stays open while the lane's verdict is open, and on
 the throughput goal, which reads the same bench as the lane's. Its outline
 goal passes at 228,542 um2, and its electrical check passes with the worst
-data slew at 64.8 ps at SS.
+data slew at 64.8 ps at SS. Every figure of both reports equals that of
+run 013.
 
-The project's checks of run 013 all passed: clock slew, clock layers, skew
+The project's checks of run 014 all passed: clock slew, clock layers, skew
 through the hierarchy, flat timing, SLVT share (2.08% of the cells of both
 levels), the IR sum, the floorplan check, the scan shift and the four-state
 simulation. Flat setup at SS is +29.1 ps, from ``fill0_ready`` to the beat
-register of fill port 0. Flat hold at FF is +8.9 ps in both modes, on a
-scan path inside the stream buffers of each lane's fetch unit, which the
-lane's own sign-off reads at the same figure, so no path across the
-hierarchy holds less. The run does not include the release mode of the
-sign-off command at either level, the bench's listed misses (``make
-sim-misses``, under which ``bench_cycles`` stands), or the project checks'
-runs on their planted faults. The release mode ran afterwards on both
-levels and ended SIGNOFF FAIL, on the throughput goal and, at the top, on
-the lane's release-mode verdict, with every other check passed (run 013,
-section 6). Sign-off's DRC deck ran on 54 of the lane's
-266 windows and on 463 of the top's 2,312, as it draws them.
+register of fill port 0. Flat hold at FF is +8.9 ps in both modes, on a scan
+path inside the stream buffers of each lane's fetch unit, which the lane's
+own sign-off reads at the same figure, so no path across the hierarchy holds
+less. The run does not include the release mode of the sign-off command at
+either level, the bench's listed misses (``make sim-misses``, under which
+``bench_cycles`` stands), or the project checks' runs on their planted
+faults. The release mode had not yet run on release 1.4 when these notes
+were written. Sign-off's DRC deck ran on 54 of the lane's 266 windows and on
+463 of the top's 2,312, as it draws them.

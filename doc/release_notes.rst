@@ -6,24 +6,22 @@
 Stonecrop-DCMP release notes
 ===============================
 
-Release 1.3 is the six-lane texture-page decompressor ``dcmp_top`` with
+Release 1.4 is the six-lane texture-page decompressor ``dcmp_top`` with
 its hardened lane ``dcmp_lane``, on ASAP7 with the automotive long-life
-grade at 900 MHz, at commit 7a78b66. Its figures come from the release
-run (run 013), which ran ``make signoff`` on a clean checkout of that
+grade at 900 MHz, at commit 5392fea. Its figures come from the release
+run (run 014), which ran ``make signoff`` on a clean checkout of that
 commit with an empty build folder, from synthesis to GDS, the hand-off
 views, both levels' whole sign-off and the project's checks.
 
-Release 1.3 differs from release 1.2 (commit dc83b4f, run 012) in its RTL,
-without a new flip-flop. A line credit returned to a lane counts as free in
-the cycle of its return. The concentrator grants a lane's beat in the cycle
-in which it loads the lane's pair register, so it drains a lane at one beat
-every two cycles instead of three. In the token sequencer a decoded token
-passes an empty token queue, its literals are popped from the cycle in
-which it is decoded, and a literal that arrives at an empty literal queue
-is issued at once. The specification, sections 2.4, 2.5, 2.7 and 3, gives
-the rules, and the design review, section 4, the review of the change.
-Floorplans, grids and clock scripts are those of release 1.2, and both
-levels were laid out again from synthesis.
+Release 1.4 keeps the RTL, floorplans, grids and clock scripts of release
+1.3 (commit 7a78b66, run 013) and changes what chip integration receives.
+The top's signal pins are frozen at their places of release 1.3: the scan
+stage moves every pin onto a pin map generated from release 1.3's routed
+top, so that later builds keep it while the cells change. The hand-off
+views add the top's LEF abstract and its timing models at SS, TT and FF.
+Rebuilt from synthesis, the lane's routed layout equals release 1.3's and
+the top's differs only in its pins being marked as fixed, and every figure
+of both sign-off reports is the same.
 
 1. Verdicts
 ===========
@@ -36,18 +34,13 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
-Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
-Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
 lane's verdict is open, and the lane's only open item is the throughput
-goal. The release run was made with ``SIGNOFF_ARGS=--record``, so its
-sign-off figures were written to the table of sign-off figures
-(``runs/signoff.csv``), which was committed after it, and its record check
-compared nothing. The checkout's pending list still gave release 1.2's
-figures in its reasons, which both reports quote; the list was brought to
-release 1.3's figures afterwards.
+goal. The release run was made with ``SIGNOFF_ARGS=--record``, and the
+figures that it wrote to the table of sign-off figures
+(``runs/signoff.csv``) equal release 1.3's, so the table did not change.
 
 The main figures are below. Timing is from each level's sign-off in the
 functional mode with the grade's derates.
@@ -76,17 +69,20 @@ clock slew figures are the project's check on sign-off's parasitics.
 
 ``make views`` builds the hand-off files from the routed databases into
 ``build/handoff/``, and ``make signoff`` runs it. None of them is
-committed. They are listed below, and the integration notes, section 1,
-describe them. Since release 1.2 both levels' layouts, netlists and
-parasitics have changed. The lane's abstract is the same file as release
-1.2's. The top's pins keep their edges and layers, but most of them moved
-along their edge (integration notes, section 3).
+committed. They are listed below, and the integration notes, sections 1
+and 9, describe them. Against release 1.3 the top's abstract and timing
+models are new. The lane's files, the top's GDS and the parasitics of both
+levels hold the layouts of release 1.3, and the top's pins stand where
+release 1.3 put them (integration notes, section 3). The manifest names
+run 014, commit 5392fea and a clean tree.
 
 ==============================  ===========================================================
 Files                           Content
 ==============================  ===========================================================
 ``dcmp_top.gds``                Top layout, with the lane's layout merged into every lane
 ``dcmp_lane.gds``               Lane layout
+``dcmp_top.lef``                Top abstract, with the frozen pin map
+``dcmp_top_{SS,TT,FF}.lib``     Top timing models, one for each corner
 ``dcmp_lane.lef``               Lane abstract, the file that the top's floorplan read
 ``dcmp_lane_{SS,TT,FF}.lib``    Lane timing models, the files that the top's timing read
 ``dcmp_{top,lane}.v``           Netlists without physical cells
@@ -99,7 +95,7 @@ Files                           Content
 3. Open items
 =============
 
-The open items of release 1.3 are those of its pending list, each with
+The open items of release 1.4 are those of its pending list, each with
 its figure and cause, and the project's checks that it names.
 
 * Throughput, both levels: 1.642 bytes a cycle a lane against 4.0 (1.941
@@ -120,34 +116,39 @@ its figure and cause, and the project's checks that it names.
 
 Beyond the pending list, the SRAMs have only typical views, so every figure
 that times a path through an SRAM is an estimate (integration notes,
-section 11). The top's IR drop of 1.97% is close to its 2% share, and its
-setup margin fell to +20.2 ps on the path from ``fill0_ready`` to fill port
-0's beat register. The top's mutant draw leaves five survivors (6, 11, 14,
-108 and 109), which run 007 showed to be equivalent at the ports; the
-lane's draw leaves none. A lane that copies whole lines alone takes 33%
-more cycles than the cycle model, since six line credits do not cover the
-round trip through the concentrator (run 013, section 2).
+section 11), and so is every figure of the top's timing models. The top's
+IR drop of 1.97% is close to its 2% share, and its setup margin is +20.2
+ps on the path from ``fill0_ready`` to fill port 0's beat register. The
+top's mutant draw leaves five survivors (6, 11, 14, 108 and 109), which run
+007 showed to be equivalent at the ports; the lane's draw leaves none. A
+lane that copies whole lines alone takes 33% more cycles than the cycle
+model, since six line credits do not cover the round trip through the
+concentrator (run 013, section 2). Five of the lane's registers are
+compared with the RTL over random cycles only. No functional fault lies
+behind them, and the RTL change that lets the check prove one of them was
+not taken (run 014, section 3).
 
 4. What was run and what was not
 ================================
 
-The release run (run 013) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record`` on a clean checkout of commit 7a78b66 with an empty
-build folder. It built both levels from synthesis to GDS, built and checked
-the hand-off views, ran the whole sign-off of the lane and then of the top,
-and then the project's checks: clock slew, clock layers, skew through the
-hierarchy, flat timing, SLVT share, IR sum, floorplan, scan shift and the
-four-state simulation. It started at 12:44 UTC, the top's sign-off ended at
-14:39 UTC, and the project's checks ended at 15:03 UTC with every check
+The release run (run 014) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=014`` on a clean checkout of commit 5392fea with
+an empty build folder. It built both levels from synthesis to GDS, built
+and checked the hand-off views, ran the whole sign-off of the lane and then
+of the top, and then the project's checks: clock slew, clock layers, skew
+through the hierarchy, flat timing, SLVT share, IR sum, floorplan, scan
+shift and the four-state simulation. It started at 18:25 UTC, both levels
+reached GDS at 18:31, the lane's sign-off ended at 18:57 and the top's at
+20:13, and the project's checks ended at 20:36 UTC with every check
 passed (exit status 0).
 
-``signoff run --release`` ran on the lane of release 1.3 after the release
-run, in a folder of its own, from 15:15 to 15:42 UTC (run 013, section 6).
-It ended SIGNOFF FAIL on the throughput goal, which is open in a normal
-run, and its other 28 checks passed, the record check included. The top's
-ran from 15:45 to 17:11 UTC and ended SIGNOFF FAIL on the throughput goal
-and on its levels check, which reads the lane's release-mode verdict; its
-other 28 checks passed.
+``signoff run --release`` had not yet run on release 1.4 when these notes
+were written.
+
+The top's timing models were checked against the top's ports and the pin
+map, and were not compared with the top's own timing; no chip-level timing
+has read them. CI (``.ci/run`` with an empty HOME and ``THREADS=4``)
+passed on commit 5392fea in 1,118 seconds.
 
 Not run or not judged, from the sign-off reports:
 
@@ -162,13 +163,25 @@ Not run or not judged, from the sign-off reports:
 * Of the lane's final netlist against its RTL, 9,353 of 9,358 registers'
   next states were proved. The other five (``u_fetch.seg_over`` and four
   bits of the table builder's code-length sums) rest on 64 random runs of
-  20,000 cycles, which found no difference. Release 1.2 had four such
-  registers. The top's were all proved.
+  20,000 cycles, which found no difference. The top's were all proved.
 * IR drop is static, with ideal supplies at the power pins. Glitch power is
   not in the power figures, since the activity comes from a run without
   cell delays, and the SRAMs' power is what their views state.
 
-5. Release 1.2
+5. Release 1.3
+==============
+
+Release 1.3 was commit 7a78b66, signed off in run 013, with the RTL that
+release 1.4 keeps: a returned line credit counts at once, the concentrator
+drains a lane at one beat every two cycles, and a decoded token and its
+literals pass empty queues in the token sequencer. Its figures are those of
+release 1.4, whose layouts equal it, except that its top's pins were placed
+beside their registers by the build and moved 1,093 of 1,144 pins against
+release 1.2, and that its hand-off had no abstract or timing model of the
+top. ``signoff run --release`` ended SIGNOFF FAIL at both levels, on the
+throughput goal and at the top on the lane's verdict (run 013, section 6).
+
+6. Release 1.2
 ==============
 
 Release 1.2 was commit dc83b4f, signed off in run 012, with the RTL of
@@ -181,7 +194,7 @@ cycle a lane. ``signoff run --release`` ended SIGNOFF FAIL at both levels,
 on the throughput goal and at the top on the lane's verdict (run 012,
 section 5).
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
 Release 1.1 was commit c3d247b, signed off in run 011, with the RTL and lane
@@ -192,7 +205,7 @@ and flat hold at FF at +0.3 ps; all nine project checks passed.
 ``signoff run --release`` ended SIGNOFF FAIL at both levels, on the
 throughput goal and at the top on the lane's verdict (run 011, section 6).
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
 Release 1.0 was commit c0a8431, signed off in run 009. Its lane ended

@@ -520,12 +520,15 @@ The strips stand at the north and south ends of the west column, and the
 column between them holds the APB registers, the descriptor queue and the
 west pins. No net of the top crosses a row of lanes, where no repeater can
 stand: a strip net runs along the spine to the column and north or south
-inside it. The margins between the rows and the die's north and south
-edges are closed to M2, M4 and M6. The busiest cut counts every strip port
-bit and the AXI read data once more as the read bus, so its share is an
-upper bound. AXI pins are on the north edge and fill-port pins on the south
-edge, both over the west column, and descriptors, APB, clocks, resets and
-scan on the west edge, with ``clk_core`` at the height of the spine.
+inside it. The margins between the rows and the die's north and south edges
+are closed to M2, M4 and M6. The busiest cut counts every strip port bit and
+the AXI read data once more as the read bus, so its share is an upper bound.
+AXI pins are on the north edge and fill-port pins on the south edge, both
+over the west column, and descriptors, APB, clocks, resets and scan on the
+west edge, with ``clk_core`` at the height of the spine. Each pin stands at
+the place that the routed top of release 1.3 gave it, beside the registers
+that it reaches, and later builds keep that pin map, so that chip
+integration sees one map while the cells change.
 
 6.4 Layers and power
 --------------------

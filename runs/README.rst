@@ -36,6 +36,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 012    top (6)   Sign-off (release)  +35.4        0          +14.6   0         0     12,266
 013    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
 013    top (6)   Sign-off (release)  +20.2        0          +16.6   0         0     12,384
+014    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
+014    top (6)   Sign-off (release)  +20.2        0          +16.6   0         0     12,384
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -66,3 +68,6 @@ The records are below.
 * 013: the lanes' lost cycles split by cause, the credit, drain, token and
   literal bubbles removed in RTL without new flip-flops (reviewed, SD-1 to
   SD-4); the release run of version 1.3.
+* 014: the top's pin map frozen at the places of release 1.3, the top's
+  abstract and timing models in the hand-off, the trace of the lane's five
+  undecided registers; the release run of version 1.4.

@@ -8,32 +8,32 @@ one page at a time; the top (`dcmp_top`) dispatches pages, reads memory for
 all lanes and concentrates their output. The kit is ASAP7 with the automotive
 long-life grade, at 900 MHz.
 
-![Top level placement of release 1.3, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
+![Top level placement of release 1.4, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
 
-**The design is not signed off.** Release 1.3 is commit 7a78b66, and its
-figures come from the release run (run 013): `make signoff` on a clean
+**The design is not signed off.** Release 1.4 is commit 5392fea, and its
+figures come from the release run (run 014): `make signoff` on a clean
 checkout with an empty build folder. The lane's whole sign-off is SIGNOFF
 OPEN on the throughput goal alone, with 27 checks passed. The top's is
 SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
 open), with 27 checks passed. The project's nine checks all pass: clock
 slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
 sum, floorplan, scan shift and four-state. The hand-off views build and
-their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF
-FAIL at both levels, on the throughput goal and, at the top, on the lane's
-release-mode verdict (run 013, section 6).
+their check passes (VIEWS PASS). `signoff run --release` had not yet run on
+release 1.4 at this commit; on release 1.3, whose layouts and figures it
+keeps, it ended SIGNOFF FAIL at both levels, on the throughput goal and, at
+the top, on the lane's release-mode verdict (run 013, section 6).
 
-Release 1.3 changes the RTL of release 1.2 (commit dc83b4f, run 012) without
-adding a flip-flop: a returned line credit counts at once, the concentrator
-drains a lane at one beat every two cycles, and a decoded token and its
-literals pass empty queues in the token sequencer (run 013, reviewed as
-SD-1 to SD-4). The bench's cycles run now finds 2 of 16 pages outside the
-cycle model's 5%, against 6. Floorplans, grids and clock scripts are those
-of release 1.2, with the top's clock tree above the leaves drawn by script
-from the floorplan. Releases 1.0 to 1.2 are superseded.
+Release 1.4 keeps the RTL and the layouts of release 1.3 (commit 7a78b66,
+run 013) and changes what chip integration receives. The top's signal pins
+are frozen at their places of release 1.3, so later builds keep that pin
+map, and the hand-off views add the top's LEF abstract and its timing
+models at SS, TT and FF. Rebuilt from synthesis, both routed layouts equal
+release 1.3's, except that the top's pins are marked as fixed, and every
+sign-off figure is the same (run 014). Releases 1.0 to 1.3 are superseded.
 
 ## Targets and measured results
 
-Figures come from the release run (run 013) at commit 7a78b66: each level's
+Figures come from the release run (run 014) at commit 5392fea: each level's
 whole sign-off, and the project's checks where named.
 
 | Target | Limit | Lane | Top |
@@ -77,27 +77,30 @@ Closed:
   draw leaves no survivor (runs 012 and 013).
 - Both levels synthesized, proved equal to their RTL (except five of the
   lane's 9,358 registers, which sign-off compared over random cycles, run
-  013), floorplanned by
-  script inside their outline goals, scan-stitched, routed to GDS with
-  their views; the top reads the lane's abstract and one timing view per
+  014), floorplanned by script inside their outline goals, scan-stitched,
+  routed to GDS with their views; the top reads the lane's abstract and one timing view per
   corner. The routed layouts are extracted as sign-off extracts them;
   scripted ECO stages repair the top's clock nets over 44 ps at SS, then
   slew, load, hold and unbuffered inputs, on those parasitics (runs 008 to
-  013).
+  014).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
-  row of lanes, and the worst data pin reads 64.8 ps at SS (run 013).
+  row of lanes, and the worst data pin reads 64.8 ps at SS (run 014).
 - The top's clock tree above the leaves is drawn by script from the
   floorplan: a trunk along the spine, binary branches to one tap under
   each column of lanes and one in the west column, and a measured balance
   of the taps, with the tree builder below the taps only (specification,
   section 6.4). Clock slew reads 41.6 ps at SS and skew through the
-  hierarchy 31.8 ps (run 013).
+  hierarchy 31.8 ps (run 014).
 - The lanes' lost cycles against the cycle model split by cause, and the
   bubbles that cost no flip-flop removed and reviewed (SD-1 to SD-4,
   design review, section 4): the cycles run's pages outside 5% fell from 6
   to 2 (run 013).
+- The top's pin map, frozen at the places of release 1.3 and generated
+  from its routed top, and the top's LEF abstract and timing models at SS,
+  TT and FF in the hand-off views, whose check holds the abstract's pins to
+  the map (run 014).
 - Hand-off views, release notes (`doc/release_notes.rst`) and integration
-  notes for release 1.3, from the release run (run 013).
+  notes for release 1.4, from the release run (run 014).
 
 Open (each in `signoff/pending` unless said otherwise):
 
@@ -115,19 +118,25 @@ Open (each in `signoff/pending` unless said otherwise):
   cannot carry the token side through; token queues of 16 and 32 entries
   left both outside (run 013, section 3).
 - Thin margins, passing but not in `signoff/pending`: the top's IR drop is
-  1.97% against its 2% share (run 013). Flat hold at FF reads +8.9 ps
-  inside a lane (run 013). The top's setup margin fell from +35.4 ps to
-  +20.2 ps on the path from `fill0_ready` to fill port 0's beat register
-  (run 013, section 5).
+  1.97% against its 2% share (run 014). Flat hold at FF reads +8.9 ps
+  inside a lane (run 014). The top's setup margin is +20.2 ps on the path
+  from `fill0_ready` to fill port 0's beat register, down from +35.4 ps in
+  release 1.2 (runs 013 and 014).
 - Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109
-  (run 013),
-  the same changes as release 1.0's survivors 6, 11, 14, 107 and 108 (five
-  equivalent at the ports, run 007). No new test was written for them.
+  (run 014), the same changes as release 1.0's survivors 6, 11, 14, 107
+  and 108 (five equivalent at the ports, run 007). No new test was written for them.
 - Weakness found by the bench's line copy pages: a lane copying whole lines
   alone takes 6,378 cycles for a page that the cycle model puts at 4,792,
   since six line credits do not cover the round trip through the
   concentrator (run 013; 7,062 in run 012). It bears on the throughput
   goal.
+- Equivalence: five of the lane's registers are compared over random
+  cycles only (run 014). Two array reads in the fetch unit that pass their
+  array's end in unreachable or unused states leave `u_fetch.seg_over` to
+  the solver's budget, and four bits of the table builder's sums are
+  arithmetic past that budget. No read gives a functional fault, and the
+  RTL change that lets the check prove `seg_over` was shown on release
+  1.3's layout but not taken (run 014, section 3).
 - The lane is 39,173 cells from synthesis against the plan's 27,000
   and the top 46,651 against 16,000, so six lanes give 281,689
   cells against 232,000; the specification, section 1, gives the registers
@@ -135,18 +144,19 @@ Open (each in `signoff/pending` unless said otherwise):
 - `signoff run --release` on release 1.3 ended SIGNOFF FAIL at both
   levels: the throughput goal fails in release mode, and the top's levels
   check fails on the lane's release-mode verdict; every other check passed
-  (run 013, section 6).
+  (run 013, section 6). It had not yet run on release 1.4 at this commit.
 
 ## Hand-off views
 
 `make views` builds the hand-off files from the routed databases into
 `build/handoff/`, and `make signoff` runs it: GDS of both levels (the top
-merged with the lane), the lane's LEF abstract and Liberty at SS, TT and
-FF (the files that the top read), netlists with and without physical
-cells, SPEF of both levels at each corner, the constraints of both levels
-by mode with the grade script, and a manifest with every file's hash, the
-commit and the run. None of them is committed. The integration notes,
-section 1, describe them.
+merged with the lane), the LEF abstract and Liberty at SS, TT and FF of
+both levels (the lane's are the files that the top read, the top's hold the
+frozen pin map), netlists with and without physical cells, SPEF of both
+levels at each corner, the constraints of both levels by mode with the
+grade script, and a manifest with every file's hash, the commit and the
+run. None of them is committed. The integration notes, sections 1 and 9,
+describe them.
 
 ## Documents
 
@@ -172,7 +182,7 @@ of its inputs changes.
 | `make cases` | The reference page set and test cases, from the model |
 | `make lane`, `make top` | Synthesis, floorplan, power grid, scan, placement and later stages of each level |
 | `make check-floorplan` | Floorplan and scan targets of the placed levels |
-| `make views` | Hand-off views in `build/handoff/`: GDS, lane abstract and Liberty, netlists, SPEF, constraints by mode with the grade script, manifest |
+| `make views` | Hand-off views in `build/handoff/`: GDS, abstracts and Liberty of both levels, netlists, SPEF, constraints by mode with the grade script, manifest |
 | `make ci` | What CI runs (`.ci/run`) |
 | `make sim-misses` | The bench's listed misses |
 | `make signoff` | Both levels from a clean checkout to GDS, the hand-off views, the sign-off command and the project's checks |
