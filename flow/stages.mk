@@ -96,7 +96,7 @@ TOP_LANE_VIEWS := lane-abstract lane-model-SS lane-scan_stitch
 
 # The floorplan's inputs are named once, since the hand-off check finds the
 # lane's abstract and slow model by the content hash of this stage
-TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/pin_map.tcl $(BUILD)/dcmp_top/synth.v $(LANE_LEF) $(LANE_LIB)
+TOP_FLOORPLAN_INPUTS = $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/pins.tcl $(BUILD)/dcmp_top/synth.v $(LANE_LEF) $(LANE_LIB)
 
 $(eval $(call pnr_stage,top,floorplan,$(TOP_FLOW)/floorplan.tcl,$(TOP_FLOORPLAN_INPUTS),synth-top $(TOP_LANE_VIEWS)))
 $(eval $(call pnr_stage,top,pdn,$(TOP_FLOW)/pdn.tcl,$(TOP_FLOW)/settings.tcl $(BUILD)/dcmp_top/floorplan.odb,top-floorplan))
@@ -107,9 +107,11 @@ $(eval $(call pnr_stage,top,scan_stitch,flow/common/scan_stitch.tcl,$(TOP_FLOW)/
 # ahead of legal placement
 $(eval $(call pnr_stage,top,place,$(TOP_FLOW)/place.tcl,$(TOP_FLOW)/settings.tcl $(TOP_FLOW)/steps.tcl $(BUILD)/dcmp_top/scan_stitch.odb,top-scan_stitch))
 
-# The frozen pin map, written again from the routed top when the ports
-# change (TOP_PIN_MAP_SOURCE names another layout, TOP_PIN_MAP_ORIGIN its
-# release for the file's header)
+# The frozen pin map, written from a routed top (TOP_PIN_MAP_SOURCE, with
+# TOP_PIN_MAP_ORIGIN naming its release in the file's header). A port that
+# the map lacks stops the scan stage, so after a port change the top is
+# first built with pin_map set empty in its settings, which places every
+# pin anew, and the map is then written from that layout.
 TOP_PIN_MAP_SOURCE ?= $(BUILD)/dcmp_top/final.odb
 TOP_PIN_MAP_ORIGIN ?= $(TOP_PIN_MAP_SOURCE)
 

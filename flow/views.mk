@@ -59,7 +59,8 @@ views-collect:
 views-check:
 	$(HANDOFF) check $(VIEWS_ARGUMENTS)
 
-# The check on copies of the views, one with a file emptied and one with
-# the abstract widened, passes only when the check fails on each
+# The check on copies of the views, one with a file emptied, one with the
+# lane's abstract widened and one with a pin of the top's abstract moved,
+# passes only when the check fails on each
 views-negative:
 	$(HANDOFF) negative $(VIEWS_ARGUMENTS)

@@ -7,7 +7,7 @@
 # clk_core enters on the west edge at the middle of the spine, where its
 # trunk starts. The floorplan places the pins first; once the cells
 # have a first placement, the scan stage places them again beside their
-# registers.
+# registers, and then onto the frozen pin map below.
 proc ports_matching {patterns} {
   set names {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -46,20 +46,32 @@ place_pins \
   -corner_avoidance $pin_corner_space
 
 # Frozen pin map
-# From release 1.3 on, the scan stage then moves every signal pin to the
-# place that the routed top of that release gave it (pin_map, generated
-# from it), so that chip integration keeps one pin map while the cells
+# From release 1.4 on, the scan stage moves every signal pin to the place
+# that the routed top of release 1.3 gave it (pin_map, generated from that
+# layout), so that chip integration keeps one pin map while the cells
 # change. The floorplan keeps the pins by edge, because the first
-# placement follows them even though it leaves them out.
+# placement follows them even though it leaves them out. The placer takes
+# two pins at one place with a warning only, so the map is checked first.
 if {[info exists cells_placed] && $cells_placed && $pin_map ne ""} {
   set map_path [file join $flow_dir $design $pin_map]
-  source $map_path
   set map_file [open $map_path]
-  set in_map [dict create]
-  foreach {line name} [regexp -all -inline -line {^place_pin -pin_name \{(\S+)\}} [read $map_file]] {
-    dict set in_map $name 1
-  }
+  set map_text [read $map_file]
   close $map_file
+  set in_map [dict create]
+  set places [dict create]
+  foreach {line name layer place} [regexp -all -inline -line \
+      {^place_pin -pin_name \{(\S+)\}\s+-layer (\S+) -location \{([^\}]*)\}} $map_text] {
+    set place "$layer [join $place]"
+    if {[dict exists $in_map $name]} {
+      error "pin $name stands twice in the pin map $pin_map"
+    }
+    if {[dict exists $places $place]} {
+      error "pins [dict get $places $place] and $name share one place in the pin map $pin_map"
+    }
+    dict set in_map $name 1
+    dict set places $place $name
+  }
+  source $map_path
   foreach name [ports_matching *] {
     if {![dict exists $in_map $name]} {
       error "pin $name is not in the pin map $pin_map"

@@ -112,8 +112,8 @@ def stage_figures(path):
 # ----------------------------------------------------------------------------
 
 def lef_signal_pins(path):
-    """Signal pins of a LEF abstract, each with the centre of its first
-    rectangle in um."""
+    """Signal pins of a LEF abstract, each with the layer and the rectangle
+    (x1, y1, x2, y2 in um) of its first shape."""
     pins = {}
     name = None
     signal = True
@@ -121,15 +121,16 @@ def lef_signal_pins(path):
         for line in stream:
             words = line.split()
             if len(words) == 2 and words[0] == "PIN":
-                name, signal, centre = words[1], True, None
+                name, signal, layer, shape = words[1], True, None, None
             elif name and words[:1] == ["USE"] and words[1] not in ("SIGNAL", "CLOCK"):
                 signal = False
-            elif name and words[:1] == ["RECT"] and centre is None:
-                x1, y1, x2, y2 = (float(word) for word in words[1:5])
-                centre = ((x1 + x2) / 2, (y1 + y2) / 2)
+            elif name and words[:1] == ["LAYER"] and shape is None:
+                layer = words[1]
+            elif name and words[:1] == ["RECT"] and shape is None:
+                shape = (layer, tuple(float(word) for word in words[1:5]))
             elif name and words == ["END", name]:
                 if signal:
-                    pins[name] = centre
+                    pins[name] = shape
                 name = None
     return pins
 
@@ -160,16 +161,23 @@ def netlist_ports(path, module):
 
 
 def pin_map_places(path):
-    """Pins and centres in um of the top's frozen pin map."""
+    """Pins of the top's frozen pin map, each with its layer and rectangle
+    in um, and the names that the map gives more than once."""
     places = {}
+    repeated = []
     with open(path) as stream:
         for line in stream:
-            found = re.match(r"place_pin -pin_name \{(\S+)\}\s+-layer \S+ -location \{\s*(\S+)\s+(\S+)\}", line)
+            found = re.match(r"place_pin -pin_name \{(\S+)\}\s+-layer (\S+) -location \{\s*(\S+)\s+(\S+)\}"
+                             r" -pin_size \{(\S+) (\S+)\}", line)
             if found:
-                places[found.group(1)] = (float(found.group(2)), float(found.group(3)))
+                name, layer = found.group(1), found.group(2)
+                x, y, width, height = (float(found.group(index)) for index in range(3, 7))
+                if name in places:
+                    repeated.append(name)
+                places[name] = (layer, (x - width / 2, y - height / 2, x + width / 2, y + height / 2))
             elif line.startswith("place_pin"):
                 raise ValueError(f"{path}: line not understood: {line.strip()}")
-    return places
+    return places, repeated
 
 
 # ----------------------------------------------------------------------------
@@ -412,14 +420,27 @@ def check(arguments):
             pins = liberty_pins(paths[f"dcmp_top_{corner}.lib"])
             faults.report(pins == ports, f"dcmp_top_{corner}.lib has the ports of dcmp_top.v as pins"
                           + ("" if pins == ports else f" ({len(pins ^ ports)} differ, for example {sorted(pins ^ ports)[:4]})"))
-        places = pin_map_places(arguments.pin_map)
-        moved = sorted(name for name, centre in lef_pins.items()
-                       if name not in places or centre is None
-                       or max(abs(centre[0] - places[name][0]), abs(centre[1] - places[name][1])) > 0.0005)
+        places, repeated = pin_map_places(arguments.pin_map)
+        faults.report(not repeated, f"{arguments.pin_map} gives each pin once"
+                      + ("" if not repeated else f" ({len(repeated)} more than once, for example {repeated[:4]})"))
+
+        def same(shape, other):
+            return (shape is not None and other is not None and shape[0] == other[0]
+                    and max(abs(a - b) for a, b in zip(shape[1], other[1])) <= 0.0005)
+
+        moved = sorted(name for name, shape in lef_pins.items() if not same(shape, places.get(name)))
         faults.report(set(places) == set(lef_pins) and not moved,
-                      f"dcmp_top.lef places its {len(lef_pins)} signal pins where {arguments.pin_map} puts them"
+                      f"dcmp_top.lef places its {len(lef_pins)} signal pins on the layers and rectangles where "
+                      f"{arguments.pin_map} puts them"
                       + ("" if not moved else f" ({len(moved)} are not, for example {moved[:4]})")
                       + ("" if set(places) == set(lef_pins) else f" ({len(set(places) ^ set(lef_pins))} pins differ in name)"))
+        shapes = {}
+        for name, shape in lef_pins.items():
+            if shape is not None:
+                shapes.setdefault((shape[0], tuple(round(value, 3) for value in shape[1])), []).append(name)
+        shared = sorted(names for names in shapes.values() if len(names) > 1)
+        faults.report(not shared, "dcmp_top.lef gives every signal pin a shape of its own"
+                      + ("" if not shared else f" ({len(shared)} shapes are shared, for example {shared[:2]})"))
 
     print("VIEWS PASS" if faults.count == 0 else f"VIEWS FAIL ({faults.count} faults)")
     return 1 if faults.count else 0
