@@ -137,20 +137,23 @@ North strip     x 2.160 to 109.080, y 330.480 to 335.880    AXI boundary registe
 
 The block has 1,144 signal pins and two supply pins. Every signal pin is a
 rectangle of 0.024 by 0.084 um, on M5 on the north and south edges and on M4
-on the west edge, and the east edge has none. The AXI pins on the north
-edge and the fill-port pins on the south edge stand over the west column,
-between x 10.092 and 108.588 um. In release 1.3 each pin was placed
-beside the registers that it reaches, once the cells had a first
-placement, so the bits of a bus are not in order along the edge. From
-release 1.4 on, every signal pin keeps that place: the scan stage moves
-each pin onto a frozen pin map (``flow/dcmp_top/pin_map.tcl``, generated
-from the routed top of release 1.3 by ``make top-pin-map``), and a port
-that the map does not hold stops the build. The top's abstract gives every
-pin's rectangle. The pins of each interface are given
-below by edge, with the span of their centres along the edge (x on the
-north and south edges, y on the west edge). Pins of constant outputs and
-of inputs that the design does not read stand apart from their interface,
-near the ends of the pins' range on each edge.
+on the west edge, and the east edge has none. The AXI pins on the north edge
+and the fill-port pins on the south edge stand over the west column, between
+x 10.092 and 108.588 um. In release 1.3 each pin was placed beside the
+registers that it reaches, once the cells had a first placement, so the bits
+of a bus are not in order along the edge. From release 1.4 on, every signal
+pin keeps that place: the scan stage moves each pin onto a frozen pin map
+(``flow/dcmp_top/pin_map.tcl``, generated from the routed top of release 1.3
+by ``make top-pin-map``), and a port that the map does not hold stops the
+build, as do a pin given twice and two pins at one place. After a port
+change the top is built once with the map switched off (``pin_map`` set
+empty in its settings), which places every pin anew, and the map is written
+again from that layout, so a chip that already holds the block then needs
+the new map. The top's abstract gives every pin's rectangle. The pins of
+each interface are given below by edge, with the span of their centres along
+the edge (x on the north and south edges, y on the west edge). Pins of
+constant outputs and of inputs that the design does not read stand apart
+from their interface, near the ends of the pins' range on each edge.
 
 =====  ========================================  =====  =====  =================================
 Edge   Pins                                      Layer  Count  Span (um)
@@ -398,19 +401,18 @@ Power, workload run at TT  --     297.4 mW          --                Top sign-o
 9. Abstracts and timing models
 ==============================
 
-The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing
-view per corner, built with the lane's layout of run 014, which is that of
-run 013. The timing views are the files of run 013, byte for byte. The
-abstract is the file of run 012 and of releases 1.0 and 1.1, byte for byte,
-because it holds only the outline, the pins and obstructions over the whole
-outline. It is 182.736 by 130.680 um.
-It holds the 589 signal pins, all on the north edge on M5 as rectangles of
-0.024 by 0.084 um, and the two supply pins, each 24 horizontal M6 straps of
-0.288 um from x 2.160 to 180.576 um. Its obstructions cover the whole
-outline on M1 to M6 and on the four threshold-voltage layers, so the top
-routes over a lane on M7 alone and meets its supply through M7 to M6 vias.
-The signal pins are grouped by prefix along the edge as below, each pin
-given by its west edge.
+The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing view
+per corner, built with the lane's layout of run 014, which is that of run
+013. The timing views are the files of run 013, byte for byte. The abstract
+is the file of run 012 and of releases 1.0 and 1.1, byte for byte, because
+it holds only the outline, the pins and obstructions over the whole outline.
+It is 182.736 by 130.680 um. It holds the 589 signal pins, all on the north
+edge on M5 as rectangles of 0.024 by 0.084 um, and the two supply pins, each
+24 horizontal M6 straps of 0.288 um from x 2.160 to 180.576 um. Its
+obstructions cover the whole outline on M1 to M6 and on the four threshold-
+voltage layers, so the top routes over a lane on M7 alone and meets its
+supply through M7 to M6 vias. The signal pins are grouped by prefix along
+the edge as below, each pin given by its west edge.
 
 ===============  =====  ==============================
 Pins             Count  Span in x (um)
@@ -558,6 +560,8 @@ own sign-off reads at the same figure, so no path across the hierarchy holds
 less. The run does not include the release mode of the sign-off command at
 either level, the bench's listed misses (``make sim-misses``, under which
 ``bench_cycles`` stands), or the project checks' runs on their planted
-faults. The release mode had not yet run on release 1.4 when these notes
-were written. Sign-off's DRC deck ran on 54 of the lane's 266 windows and on
-463 of the top's 2,312, as it draws them.
+faults. The release mode ran afterwards on the lane and ended SIGNOFF FAIL
+on the throughput goal alone, with its other 28 checks passed (run 014,
+section 5); on the top it had not ended when these notes were written. Sign-
+off's DRC deck ran on 54 of the lane's 266 windows and on 463 of the top's
+2,312, as it draws them.

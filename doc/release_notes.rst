@@ -34,6 +34,7 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
+Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
@@ -115,18 +116,18 @@ its figure and cause, and the project's checks that it names.
   holds do not carry the token side through (run 013, section 3).
 
 Beyond the pending list, the SRAMs have only typical views, so every figure
-that times a path through an SRAM is an estimate (integration notes,
-section 11), and so is every figure of the top's timing models. The top's
-IR drop of 1.97% is close to its 2% share, and its setup margin is +20.2
-ps on the path from ``fill0_ready`` to fill port 0's beat register. The
-top's mutant draw leaves five survivors (6, 11, 14, 108 and 109), which run
-007 showed to be equivalent at the ports; the lane's draw leaves none. A
-lane that copies whole lines alone takes 33% more cycles than the cycle
-model, since six line credits do not cover the round trip through the
-concentrator (run 013, section 2). Five of the lane's registers are
-compared with the RTL over random cycles only. No functional fault lies
-behind them, and the RTL change that lets the check prove one of them was
-not taken (run 014, section 3).
+that times a path through an SRAM is an estimate (integration notes, section
+11), and so is every figure of the top's timing models. The top's IR drop of
+1.97% is close to its 2% share, and its setup margin is +20.2 ps on the path
+from ``fill0_ready`` to fill port 0's beat register. The top's mutant draw
+leaves five survivors (6, 11, 14, 108 and 109), which run 007 showed to be
+equivalent at the ports; the lane's draw leaves none. A lane that copies
+whole lines alone takes 33% more cycles than the cycle model, since six line
+credits do not cover the round trip through the concentrator (run 013,
+section 2). Five of the lane's registers are compared with the RTL over
+random cycles only. Proofs and assertions in a scratch copy, not kept, found
+no functional fault behind them, and the RTL change that let the check prove
+one of them there was not taken (run 014, section 3).
 
 4. What was run and what was not
 ================================
@@ -142,8 +143,11 @@ reached GDS at 18:31, the lane's sign-off ended at 18:57 and the top's at
 20:13, and the project's checks ended at 20:36 UTC with every check
 passed (exit status 0).
 
-``signoff run --release`` had not yet run on release 1.4 when these notes
-were written.
+``signoff run --release`` ran on the lane of release 1.4 after the release
+run, in a folder of its own, from 20:36 to 20:57 UTC. It ended SIGNOFF FAIL
+on the throughput goal, which is open in a normal run, and its other 28
+checks passed. The top's started at 20:57 UTC and had not ended when these
+notes were written.
 
 The top's timing models were checked against the top's ports and the pin
 map, and were not compared with the top's own timing; no chip-level timing

@@ -25,12 +25,17 @@ commit 7a78b66 as one ``place_pin`` line for each signal pin, with its
 layer, centre and size (``flow/dcmp_top/pin_map.tcl``, generated, with its
 generator ``flow/dcmp_top/write_pin_map.tcl``), and the scan stage moves
 every pin onto it after placing them by edge. A port that the map does not
-hold stops the stage. With ``desc_dst[0]`` deleted from a copy of the map,
-the scan stage stopped as below.
+hold stops the stage, and after the release commit (at commit bf5fe03) so
+do a pin that the map gives twice and two pins at one place, which the
+placer takes with a warning only. Each was planted in a copy of the map,
+and the scan stage stopped as below. Rebuilt at commit bf5fe03, the routed
+top is byte for byte that of the release run.
 
 ::
 
-    Error: scan_stitch.tcl, 19 pin desc_dst[0] is not in the pin map /tmp/pmneg/pin_map.tcl
+    Error: scan_stitch.tcl, 19 pin desc_dst[0] is not in the pin map /tmp/pmneg/c/pin_map.tcl
+    Error: scan_stitch.tcl, 19 pin desc_dst[1] stands twice in the pin map /tmp/pmneg/b/pin_map.tcl
+    Error: scan_stitch.tcl, 19 pins scan_in[6] and scan_in[7] share one place in the pin map /tmp/pmneg/a/pin_map.tcl
 
 A first try placed the pins from the map at the floorplan already. The scan
 stage's first placement leaves the pins out, but it still came out
@@ -72,10 +77,21 @@ the fast model does not take the slow corner's delays.
 
 The views check now also holds the top's abstract, its three models and
 its netlist to one set of ports, and the abstract's signal pins to the
-frozen map. Its negative run gained a third copy, in which one pin of the
+frozen map: by their centres at the release commit, and by layer and
+rectangle from commit bf5fe03 on, which also fails on a map entry given
+twice and on a shape that two pins of the abstract share. With
+``scan_in[6]`` moved onto ``scan_in[7]`` in copies of both the abstract
+and the map, the check reported only that fault:
+
+::
+
+    FAULT  dcmp_top.lef gives every signal pin a shape of its own (1 shapes are shared, for example [['scan_in[6]', 'scan_in[7]']])
+    VIEWS FAIL (1 faults)
+
+The check's negative run gained a third copy, in which one pin of the
 top's abstract moves 0.864 um along the west edge. Run by ``make
 views-negative`` on the views of a build made before the release run, the
-check failed on each copy:
+check failed on each copy, and it did again at commit bf5fe03:
 
 ::
 
@@ -200,15 +216,24 @@ CI (``.ci/run`` with an empty HOME and ``THREADS=4``) passed on commit
 5. Release mode
 ===============
 
-``signoff run --release`` had not yet run on release 1.4 when this record
-was written.
+``signoff run --release`` ran on the lane after the release run, in a
+folder of its own, from 20:36 to 20:57 UTC. It ended SIGNOFF FAIL on the
+throughput goal alone, which is open in a normal run; its other 28 checks
+passed, the record check included. The top's started at 20:57 UTC and had
+not ended when this record was written.
+
+::
+
+    SIGNOFF FAIL dcmp_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 6. Not run
 ==========
 
 The top's timing models were not compared with the top's own timing, and
-no chip-level timing read them. The range reads of section 3 were checked
-in a scratch copy; the proofs, assertions and solver runs were not kept.
+no chip-level timing read them. The first try of section 1 was judged on
+the flow's own figures, and its layout was not kept. The range reads of
+section 3 were checked in a scratch copy, and its proofs, assertions,
+solver runs, synthesis runs and the trial of the RTL change were not kept.
 The release run does not include the bench's listed misses (``make
 sim-misses``) or the project checks' runs on their planted faults. The
 SRAMs' clock lead on the lane's flip-flops (68.1 ps at SS) and the later

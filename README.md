@@ -18,18 +18,19 @@ SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
 open), with 27 checks passed. The project's nine checks all pass: clock
 slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
 sum, floorplan, scan shift and four-state. The hand-off views build and
-their check passes (VIEWS PASS). `signoff run --release` had not yet run on
-release 1.4 at this commit; on release 1.3, whose layouts and figures it
-keeps, it ended SIGNOFF FAIL at both levels, on the throughput goal and, at
-the top, on the lane's release-mode verdict (run 013, section 6).
+their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF FAIL
+on the lane, on the throughput goal alone (run 014, section 5); on the top
+it was still running at this commit.
 
 Release 1.4 keeps the RTL and the layouts of release 1.3 (commit 7a78b66,
 run 013) and changes what chip integration receives. The top's signal pins
 are frozen at their places of release 1.3, so later builds keep that pin
-map, and the hand-off views add the top's LEF abstract and its timing
-models at SS, TT and FF. Rebuilt from synthesis, both routed layouts equal
-release 1.3's, except that the top's pins are marked as fixed, and every
-sign-off figure is the same (run 014). Releases 1.0 to 1.3 are superseded.
+map, and the hand-off views add the top's LEF abstract and its timing models
+at SS, TT and FF. Rebuilt from synthesis, both routed layouts equal release
+1.3's, except that the top's pins are marked as fixed, and every sign-off
+figure is the same (run 014). The later commit bf5fe03 adds checks of the
+pin map, on which the top rebuilds byte for byte as release 1.4's. Releases
+1.0 to 1.3 are superseded.
 
 ## Targets and measured results
 
@@ -78,11 +79,11 @@ Closed:
 - Both levels synthesized, proved equal to their RTL (except five of the
   lane's 9,358 registers, which sign-off compared over random cycles, run
   014), floorplanned by script inside their outline goals, scan-stitched,
-  routed to GDS with their views; the top reads the lane's abstract and one timing view per
-  corner. The routed layouts are extracted as sign-off extracts them;
-  scripted ECO stages repair the top's clock nets over 44 ps at SS, then
-  slew, load, hold and unbuffered inputs, on those parasitics (runs 008 to
-  014).
+  routed to GDS with their views; the top reads the lane's abstract and one
+  timing view per corner. The routed layouts are extracted as sign-off
+  extracts them; scripted ECO stages repair the top's clock nets over 44 ps
+  at SS, then slew, load, hold and unbuffered inputs, on those parasitics
+  (runs 008 to 014).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
   row of lanes, and the worst data pin reads 64.8 ps at SS (run 014).
 - The top's clock tree above the leaves is drawn by script from the
@@ -123,8 +124,9 @@ Open (each in `signoff/pending` unless said otherwise):
   from `fill0_ready` to fill port 0's beat register, down from +35.4 ps in
   release 1.2 (runs 013 and 014).
 - Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109
-  (run 014), the same changes as release 1.0's survivors 6, 11, 14, 107
-  and 108 (five equivalent at the ports, run 007). No new test was written for them.
+  (run 014), the same changes as release 1.0's survivors 6, 11, 14, 107 and
+  108 (five equivalent at the ports, run 007). No new test was written for
+  them.
 - Weakness found by the bench's line copy pages: a lane copying whole lines
   alone takes 6,378 cycles for a page that the cycle model puts at 4,792,
   since six line credits do not cover the round trip through the
@@ -134,17 +136,19 @@ Open (each in `signoff/pending` unless said otherwise):
   cycles only (run 014). Two array reads in the fetch unit that pass their
   array's end in unreachable or unused states leave `u_fetch.seg_over` to
   the solver's budget, and four bits of the table builder's sums are
-  arithmetic past that budget. No read gives a functional fault, and the
-  RTL change that lets the check prove `seg_over` was shown on release
-  1.3's layout but not taken (run 014, section 3).
+  arithmetic past that budget. Proofs and assertions in a scratch copy,
+  not kept, found no functional fault behind them, and the RTL change
+  that let the check prove `seg_over` there was not taken (run 014,
+  section 3).
 - The lane is 39,173 cells from synthesis against the plan's 27,000
   and the top 46,651 against 16,000, so six lanes give 281,689
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` on release 1.3 ended SIGNOFF FAIL at both
-  levels: the throughput goal fails in release mode, and the top's levels
-  check fails on the lane's release-mode verdict; every other check passed
-  (run 013, section 6). It had not yet run on release 1.4 at this commit.
+- `signoff run --release` on release 1.4 ended SIGNOFF FAIL on the lane:
+  the throughput goal fails in release mode, and the other 28 checks
+  passed (run 014, section 5). On the top it was still running at this
+  commit; on release 1.3 it failed on the throughput goal and on the
+  lane's release-mode verdict, with every other check passed.
 
 ## Hand-off views
 
