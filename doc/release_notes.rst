@@ -151,8 +151,9 @@ notes were written.
 
 The top's timing models were checked against the top's ports and the pin
 map, and were not compared with the top's own timing; no chip-level timing
-has read them. CI (``.ci/run`` with an empty HOME and ``THREADS=4``)
-passed on commit 5392fea in 1,118 seconds.
+has read them. CI (``.ci/run`` with an empty HOME and ``THREADS=4``) passed
+on commit 5392fea in 1,118 seconds, and on commit 1e6c220, with the pin map
+checks of commit bf5fe03, in 1,142 seconds.
 
 Not run or not judged, from the sign-off reports:
 

@@ -211,7 +211,9 @@ Hand-off files                         24                   28
 =====================================  ===================  ===================
 
 CI (``.ci/run`` with an empty HOME and ``THREADS=4``) passed on commit
-5392fea in 1,118 seconds, while the release run went on.
+5392fea in 1,118 seconds, while the release run went on. It passed again
+on commit 1e6c220, with the pin map checks of commit bf5fe03, in 1,142
+seconds.
 
 5. Release mode
 ===============
