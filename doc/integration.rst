@@ -560,8 +560,8 @@ own sign-off reads at the same figure, so no path across the hierarchy holds
 less. The run does not include the release mode of the sign-off command at
 either level, the bench's listed misses (``make sim-misses``, under which
 ``bench_cycles`` stands), or the project checks' runs on their planted
-faults. The release mode ran afterwards on the lane and ended SIGNOFF FAIL
-on the throughput goal alone, with its other 28 checks passed (run 014,
-section 5); on the top it had not ended when these notes were written. Sign-
-off's DRC deck ran on 54 of the lane's 266 windows and on 463 of the top's
-2,312, as it draws them.
+faults. The release mode ran afterwards on both levels and ended SIGNOFF
+FAIL, on the throughput goal and, at the top, on the lane's release-mode
+verdict, with every other check passed (run 014, section 5). Sign- off's DRC
+deck ran on 54 of the lane's 266 windows and on 463 of the top's 2,312, as
+it draws them.

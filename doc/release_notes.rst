@@ -35,6 +35,7 @@ Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 9 pass               --
 Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
+Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
@@ -146,8 +147,9 @@ passed (exit status 0).
 ``signoff run --release`` ran on the lane of release 1.4 after the release
 run, in a folder of its own, from 20:36 to 20:57 UTC. It ended SIGNOFF FAIL
 on the throughput goal, which is open in a normal run, and its other 28
-checks passed. The top's started at 20:57 UTC and had not ended when these
-notes were written.
+checks passed. The top's ran from 20:57 to 22:14 UTC and ended SIGNOFF FAIL
+on the throughput goal and on its levels check, which reads the lane's
+release-mode verdict; its other 28 checks passed.
 
 The top's timing models were checked against the top's ports and the pin
 map, and were not compared with the top's own timing; no chip-level timing

@@ -218,15 +218,17 @@ seconds.
 5. Release mode
 ===============
 
-``signoff run --release`` ran on the lane after the release run, in a
-folder of its own, from 20:36 to 20:57 UTC. It ended SIGNOFF FAIL on the
-throughput goal alone, which is open in a normal run; its other 28 checks
-passed, the record check included. The top's started at 20:57 UTC and had
-not ended when this record was written.
+``signoff run --release`` ran on the lane after the release run, in a folder
+of its own, from 20:36 to 20:57 UTC. It ended SIGNOFF FAIL on the throughput
+goal alone, which is open in a normal run; its other 28 checks passed, the
+record check included. The top's ran from 20:57 to 22:14 UTC and ended
+SIGNOFF FAIL, on the throughput goal and on its levels check, which reads
+the lane's release-mode verdict; its other 28 checks passed.
 
 ::
 
     SIGNOFF FAIL dcmp_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL dcmp_top (not signed off): 28 passed; failed: levels, goals; not applicable: frozen, antenna, rebuilt, faults
 
 6. Not run
 ==========

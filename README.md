@@ -19,8 +19,8 @@ open), with 27 checks passed. The project's nine checks all pass: clock
 slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
 sum, floorplan, scan shift and four-state. The hand-off views build and
 their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF FAIL
-on the lane, on the throughput goal alone (run 014, section 5); on the top
-it was still running at this commit.
+at both levels, on the throughput goal and, at the top, on the lane's
+release-mode verdict (run 014, section 5).
 
 Release 1.4 keeps the RTL and the layouts of release 1.3 (commit 7a78b66,
 run 013) and changes what chip integration receives. The top's signal pins
@@ -144,11 +144,10 @@ Open (each in `signoff/pending` unless said otherwise):
   and the top 46,651 against 16,000, so six lanes give 281,689
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` on release 1.4 ended SIGNOFF FAIL on the lane:
-  the throughput goal fails in release mode, and the other 28 checks
-  passed (run 014, section 5). On the top it was still running at this
-  commit; on release 1.3 it failed on the throughput goal and on the
-  lane's release-mode verdict, with every other check passed.
+- `signoff run --release` on release 1.4 ended SIGNOFF FAIL at both
+  levels: the throughput goal fails in release mode, and the top's levels
+  check fails on the lane's release-mode verdict; every other check passed
+  (run 014, section 5).
 
 ## Hand-off views
 
