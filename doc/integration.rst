@@ -562,6 +562,6 @@ either level, the bench's listed misses (``make sim-misses``, under which
 ``bench_cycles`` stands), or the project checks' runs on their planted
 faults. The release mode ran afterwards on both levels and ended SIGNOFF
 FAIL, on the throughput goal and, at the top, on the lane's release-mode
-verdict, with every other check passed (run 014, section 5). Sign- off's DRC
+verdict, with every other check passed (run 014, section 5). Sign-off's DRC
 deck ran on 54 of the lane's 266 windows and on 463 of the top's 2,312, as
 it draws them.
