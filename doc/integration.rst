@@ -409,10 +409,10 @@ it holds only the outline, the pins and obstructions over the whole outline.
 It is 182.736 by 130.680 um. It holds the 589 signal pins, all on the north
 edge on M5 as rectangles of 0.024 by 0.084 um, and the two supply pins, each
 24 horizontal M6 straps of 0.288 um from x 2.160 to 180.576 um. Its
-obstructions cover the whole outline on M1 to M6 and on the four threshold-
-voltage layers, so the top routes over a lane on M7 alone and meets its
-supply through M7 to M6 vias. The signal pins are grouped by prefix along
-the edge as below, each pin given by its west edge.
+obstructions cover the whole outline on M1 to M6 and on the four
+threshold-voltage layers, so the top routes over a lane on M7 alone and
+meets its supply through M7 to M6 vias. The signal pins are grouped by
+prefix along the edge as below, each pin given by its west edge.
 
 ===============  =====  ==============================
 Pins             Count  Span in x (um)
