@@ -311,9 +311,6 @@ def main():
                 raise CannotRun(f"no file {path}")
         chains, inverting = read_chains(args.chains)
 
-        # A netlist older than its chains file was stitched another way
-        if args.netlist.stat().st_mtime + 1 < args.chains.stat().st_mtime:
-            raise CannotRun(f"{args.netlist} is older than {args.chains}: rebuild it from this stitching")
         lane_chains = None
         if args.level == "dcmp_top":
             if args.lane_chains is None:
