@@ -71,16 +71,22 @@ The check in ``make views`` fails on any of the faults below.
 * The top's abstract, its three timing models and its netlist do not name
   the same ports, or a signal pin of the top's abstract does not stand
   where the frozen pin map puts it.
+* The three timing models of a level differ in their delay arcs, or an
+  arc is not faster at TT than at SS and faster again at FF. A model
+  written with several corners loaded takes the slow delays into the fast
+  view and would hide hold misses at the chip level.
 * The top's floorplan did not read the handed-off abstract and slow model,
-  or its final timing at a corner did not read that corner's model.
+  or its final timing at a corner did not read that corner's model and
+  SPEF.
 
 The last is shown by recomputing the content hash that each of those stages
 recorded, with the handed-off copies in place of the build files. It matches
 only when the stage read exactly those files and its other inputs are
 unchanged since, so a stale top fails as well. ``make views-negative`` runs
-the check on three copies, one with a SPEF file emptied, one with the lane's
-abstract widened by one site and one with a pin of the top's abstract moved
-0.864 um along its edge, and passes only when the check fails on each.
+the check on four copies, one with a SPEF file emptied, one with the lane's
+abstract widened by one site, one with a pin of the top's abstract moved
+0.864 um along its edge and one with the top's slow model in place of its
+fast one, and passes only when the check fails on each.
 ``make views-collect`` and ``make views-check`` do the same work as ``make
 views`` without building the levels, and can read the build of another
 checkout (``BUILD=``, with ``VIEWS=`` outside it and

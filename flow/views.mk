@@ -60,7 +60,8 @@ views-check:
 	$(HANDOFF) check $(VIEWS_ARGUMENTS)
 
 # The check on copies of the views, one with a file emptied, one with the
-# lane's abstract widened and one with a pin of the top's abstract moved,
-# passes only when the check fails on each
+# lane's abstract widened, one with a pin of the top's abstract moved and
+# one with the top's slow model as its fast one, passes only when the
+# check fails on each
 views-negative:
 	$(HANDOFF) negative $(VIEWS_ARGUMENTS)

@@ -16,6 +16,7 @@ import sys
 LEVELS = ("dcmp_lane", "dcmp_top")
 CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
+DELAY_TYPES = ("rising_edge", "falling_edge", "combinational", "min_clock_tree_path", "max_clock_tree_path")
 MANIFEST = "MANIFEST.csv"
 COLUMNS = ("file", "bytes", "sha256", "source", "commit", "tree", "run")
 
@@ -138,6 +139,29 @@ def lef_signal_pins(path):
 def liberty_pins(path):
     with open(path) as stream:
         return set(re.findall(r'^\s*pin\s*\(\s*"?([^")]+)"?\s*\)', stream.read(), re.MULTILINE))
+
+
+def liberty_delays(path):
+    """Smallest entry of each delay table of a timing model, keyed by pin,
+    related pin, timing type, group and table."""
+    text = open(path).read()
+    delays = {}
+    for pin in re.finditer(r'\n    pin\("([^"]+)"\) \{(.*?)\n    \}', text, re.S):
+        for index, group in enumerate(re.split(r"\n      timing\(\) \{", pin.group(2))[1:]):
+            kind = re.search(r"timing_type : (\w+);", group)
+            if kind is None:
+                raise ValueError(f"{path}: a timing group of pin {pin.group(1)} has no timing type")
+            if kind.group(1) not in DELAY_TYPES:
+                continue
+            related = re.search(r'related_pin : "([^"]+)"', group)
+            for table in ("cell_rise", "cell_fall"):
+                values = re.search(table + r"\(\w+\) \{\s*values\(([^;]*)\);", group, re.S)
+                if values is None:
+                    raise ValueError(f"{path}: a {kind.group(1)} arc of pin {pin.group(1)} has no {table} table")
+                numbers = [float(word) for word in re.findall(r"-?[0-9.]+(?:e-?[0-9]+)?", values.group(1))]
+                key = (pin.group(1), related.group(1) if related else "", kind.group(1), index, table)
+                delays[key] = min(numbers)
+    return delays
 
 
 def netlist_ports(path, module):
@@ -299,10 +323,14 @@ def check_stage(faults, stage, inputs, command, by_source, out, build, recorded_
 
     text = ""
     handed = []
+    stage_corner = os.path.basename(stage).rsplit("_", 1)[-1]
     for path in inputs.split():
         if path in by_source:
-            handed.append((by_source[path], path))
-            digest = sha256_of(os.path.join(out, by_source[path]))
+            # The corners' parasitics share one source: take the stage's own
+            names = by_source[path]
+            name = next((name for name in names if name.endswith(f"_{stage_corner}.spef")), names[0])
+            handed.append((name, path))
+            digest = sha256_of(os.path.join(out, name))
         elif os.path.isfile(path):
             digest = sha256_of(path)
         else:
@@ -396,7 +424,10 @@ def check(arguments):
             faults.report(False, f"{figures_path} is missing, so the netlist's cells are not counted")
 
     # Views that the top read
-    by_source = {row["source"]: row["file"] for row in rows if not os.path.isabs(row["file"])}
+    by_source = {}
+    for row in rows:
+        if not os.path.isabs(row["file"]):
+            by_source.setdefault(row["source"], []).append(row["file"])
     for stage, inputs, command in arguments.stage:
         check_stage(faults, stage, inputs, command, by_source, out, arguments.build, arguments.recorded_build)
     lef = os.path.join(out, "dcmp_lane.lef")
@@ -404,6 +435,24 @@ def check(arguments):
     if os.path.isfile(lef) and os.path.isfile(build_lef):
         same = sha256_of(lef) == sha256_of(build_lef)
         faults.report(same, f"dcmp_lane.lef {'has the content of' if same else 'differs from'} {build_lef}")
+
+    # Timing models by corner. A model written with several corners loaded
+    # takes the slow delays into the fast view, so every delay arc must be
+    # faster at TT than at SS, and faster again at FF.
+    for level in LEVELS:
+        models = [os.path.join(out, f"{level}_{corner}.lib") for corner in CORNERS]
+        if not all(os.path.isfile(path) and os.path.getsize(path) > 0 for path in models):
+            continue
+        delays = [liberty_delays(path) for path in models]
+        arcs = set(delays[0])
+        faults.report(bool(arcs) and all(set(other) == arcs for other in delays[1:]),
+                      f"{level}_SS.lib, _TT.lib and _FF.lib hold the same {len(arcs)} delay tables")
+        unordered = sorted(key for key in arcs & set(delays[1]) & set(delays[2])
+                           if not delays[0][key] > delays[1][key] > delays[2][key])
+        faults.report(bool(arcs) and not unordered,
+                      f"{level}: every delay table is faster at TT than at SS and faster at FF than at TT"
+                      + ("" if not unordered else
+                         f" ({len(unordered)} are not, for example {unordered[0][0]} from {unordered[0][1]})"))
 
     # The top's views against each other and against the frozen pin map
     paths = {name: os.path.join(out, name) for name in
@@ -452,8 +501,9 @@ def check(arguments):
 
 def negative(arguments):
     """Runs the check on copies of the views, one with a file emptied, one
-    with the lane's abstract changed and one with a pin of the top's
-    abstract moved, and passes when it fails on each."""
+    with the lane's abstract changed, one with a pin of the top's abstract
+    moved and one with the top's slow model as its fast one, and passes
+    when it fails on each."""
     rows = read_manifest(arguments.out)
     results = []
 
@@ -533,6 +583,20 @@ def negative(arguments):
     write_manifest(folder, rows)
     expect(f"pin {pin.group(1)} of dcmp_top.lef moved by 0.864 um fails", folder,
            "are not, for example", untouched)
+
+    # The top's fast model replaced by its slow one under the fast name,
+    # as a model written with every corner loaded would be
+    folder = scratch_copy("model")
+    rows = read_manifest(arguments.out)
+    fast = os.path.join(folder, "dcmp_top_FF.lib")
+    os.remove(fast)
+    text = open(os.path.join(arguments.out, "dcmp_top_SS.lib")).read()
+    open(fast, "w").write(text.replace("dcmp_top_SS", "dcmp_top_FF"))
+    for row in rows:
+        if row["file"] == "dcmp_top_FF.lib":
+            row.update(bytes=os.path.getsize(fast), sha256=sha256_of(fast))
+    write_manifest(folder, rows)
+    expect("dcmp_top_FF.lib with the slow delays fails", folder, "dcmp_top: every delay table", untouched)
 
     shutil.rmtree(arguments.scratch, ignore_errors=True)
     print("NEGATIVE PASS" if all(results) else "NEGATIVE FAIL")
