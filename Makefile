@@ -210,8 +210,9 @@ CI_CHECKS ?= lock,design,bench
 
 # Whole runs, the lane first, since the top reads its views and its verdict,
 # then the project's own checks on what both runs leave: clock slew, clock
-# layers, skew through the hierarchy, flat timing, SLVT share, IR sum,
-# floorplan, the scan shift and the four-state simulation. Every step runs
+# layers, skew through the hierarchy, flat timing, the timing models
+# against flat timing, SLVT share, IR sum, floorplan, the scan shift and
+# the four-state simulation. Every step runs
 # when one before it fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews the table of sign-off figures
 # (runs/signoff.csv) from both runs, after a change that moves them.

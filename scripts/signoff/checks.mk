@@ -17,10 +17,10 @@ FLAT_LEVELS = --top dcmp_top --netlist $(TOP_OUT)/layout/final.v \
     --spef $(TOP_OUT)/parasitics/CORNER.spef \
     --block dcmp_lane=$(LANE_OUT)/layout/final.v,$(LANE_OUT)/parasitics/CORNER.spef
 
-.PHONY: checks check-clock-slew check-clock-layers check-skew check-flat-timing \
-        check-slvt check-ir check-scripts-negative
+.PHONY: checks check-clock-slew check-clock-layers check-skew check-flat-timing check-models \
+        check-slvt check-ir check-scripts-negative check-models-negative
 
-checks: check-clock-slew check-clock-layers check-skew check-flat-timing check-slvt check-ir
+checks: check-clock-slew check-clock-layers check-skew check-flat-timing check-models check-slvt check-ir
 
 # ============================================================================
 # Clock tree
@@ -58,6 +58,43 @@ check-flat-timing:
 	STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/flat_timing.py $(FLAT_LEVELS) \
 	    --sdc func=constraints/dcmp_top.func.sdc --sdc shift=constraints/dcmp_top.shift.sdc \
 	    --threads $(CHECK_THREADS) --work $(BUILD)/checks/flat_timing
+
+# ============================================================================
+# Timing models
+# ============================================================================
+
+# Each level's hand-off models against its netlist and parasitics read flat
+LANE_MODEL = $(BUILD)/dcmp_lane/views/dcmp_lane_CORNER.lib
+TOP_MODEL  = $(BUILD)/dcmp_top/views/dcmp_top_CORNER.lib
+LANE_FLAT  = --top dcmp_lane --netlist $(LANE_OUT)/layout/final.v --spef $(LANE_OUT)/parasitics/CORNER.spef
+
+check-models:
+	STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/model_timing.py $(LANE_FLAT) --model $(LANE_MODEL) \
+	    --sdc constraints/dcmp_lane.func.sdc --clock clk_core \
+	    --threads $(CHECK_THREADS) --work $(BUILD)/checks/model_timing/dcmp_lane
+	STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/model_timing.py $(FLAT_LEVELS) --model $(TOP_MODEL) \
+	    --sdc constraints/dcmp_top.func.sdc \
+	    --threads $(CHECK_THREADS) --work $(BUILD)/checks/model_timing/dcmp_top
+
+# The top's slow model with the delays of fill0_valid cut by a tenth must
+# fail, and a missing model must stop the check (exit 2)
+MODEL_NEGATIVE := $(BUILD)/checks/model_timing/negative
+
+check-models-negative:
+	@mkdir -p $(MODEL_NEGATIVE); failed=0; \
+	$(PYTHON) $(CHECKS)/plant_model.py --model $(subst CORNER,SS,$(TOP_MODEL)) --pin fill0_valid --scale 0.9 \
+	    --out $(MODEL_NEGATIVE)/dcmp_top_SS.lib || exit 2; \
+	for case in faster missing; do \
+	  model=$(MODEL_NEGATIVE)/dcmp_top_CORNER.lib; expected=1; \
+	  if [ $$case = missing ]; then model=$(MODEL_NEGATIVE)/missing_CORNER.lib; expected=2; fi; \
+	  STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/model_timing.py $(FLAT_LEVELS) --model $$model --corners SS \
+	      --sdc constraints/dcmp_top.func.sdc --threads $(CHECK_THREADS) --work $(MODEL_NEGATIVE)/$$case \
+	      > $(MODEL_NEGATIVE)/$$case.log 2>&1; \
+	  code=$$?; grep -E "MISS|CANNOT RUN" $(MODEL_NEGATIVE)/$$case.log | sed 's/^/    /'; \
+	  if [ $$code -eq $$expected ]; then echo "PASS model check on a $$case model (exit $$code)"; \
+	  else echo "FAIL model check exits $$code on a $$case model, expected $$expected"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 # ============================================================================
 # Cells and supply
