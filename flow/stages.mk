@@ -50,8 +50,9 @@ lane-report: $(addprefix lane-report-,$(CORNERS))
 
 $(addprefix lane-report-,$(CORNERS)): lane-report-%: lane-eco lane-extract_final
 	$(STAGE) $(BUILD)/dcmp_lane/report_$* flow/common/report.tcl $(BUILD)/dcmp_lane/final.odb \
-	    $(FLOW_COMMON) $(SDC_lane) -- \
-	    env FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* $(call pnr_command,flow/common/report.tcl)
+	    $(BUILD)/dcmp_lane/final.spef $(FLOW_COMMON) $(SDC_lane) -- \
+	    env FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* FLOW_SPEF=$(BUILD)/dcmp_lane/final.spef \
+	    $(call pnr_command,flow/common/report.tcl)
 
 # The final layout in GDS: the routed DEF with the kit's cells merged in by
 # KLayout, with the platform's layer map and the LEFs of the layout. The
@@ -82,10 +83,10 @@ lane-abstract: lane-eco
 	$(STAGE) $(BUILD)/dcmp_lane/abstract flow/common/abstract.tcl $(BUILD)/dcmp_lane/final.odb $(FLOW_COMMON) -- \
 	    $(LANE_FINAL) FLOW_DESIGN=dcmp_lane $(call pnr_command,flow/common/abstract.tcl)
 
-$(addprefix lane-model-,$(CORNERS)): lane-model-%: lane-report-%
+$(addprefix lane-model-,$(CORNERS)): lane-model-%: lane-extract_final
 	$(STAGE) $(BUILD)/dcmp_lane/model_$* flow/common/timing_model.tcl $(BUILD)/dcmp_lane/final.odb \
-	    $(BUILD)/dcmp_lane/report_$*.spef $(FLOW_COMMON) $(SDC_lane) -- \
-	    $(LANE_FINAL) FLOW_SPEF=$(BUILD)/dcmp_lane/report_$*.spef FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* \
+	    $(BUILD)/dcmp_lane/final.spef $(FLOW_COMMON) $(SDC_lane) -- \
+	    $(LANE_FINAL) FLOW_SPEF=$(BUILD)/dcmp_lane/final.spef FLOW_DESIGN=dcmp_lane FLOW_CORNERS=$* \
 	    $(call pnr_command,flow/common/timing_model.tcl)
 
 # ============================================================================

@@ -17,20 +17,14 @@ read_db [stage_input final]
 # ----------------------------------------------------------------------------
 
 # The parasitics are those of the extract stage, as sign-off extracts
-# them, where FLOW_SPEF names them, and else the router's own extraction,
-# which the lane's timing views are still written on. Views on the extract
-# stage's parasitics changed the top's clock tree, whose slew then read
-# 59.5 ps at SS (run 008). The port budgets follow the built tree, so the
-# parasitics come first. They are read again after the constraints, which
-# set the port loads.
-set prefix [stage_output report_$corner]
-if {[flow_env FLOW_SPEF ""] ne ""} {
-  set spef $::env(FLOW_SPEF)
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $prefix.spef
-  set spef $prefix.spef
+# them. The port budgets follow the built tree, so the parasitics come
+# first. They are read again after the constraints, which set the port
+# loads.
+set spef [flow_env FLOW_SPEF ""]
+if {$spef eq ""} {
+  error "the final report reads the extract stage's parasitics, which FLOW_SPEF names"
 }
+set prefix [stage_output report_$corner]
 read_spef $spef
 set ::clock_tree_built 1
 read_constraints

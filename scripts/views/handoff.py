@@ -624,7 +624,7 @@ def main():
     arguments = parser.parse_args()
     arguments.build = arguments.build.rstrip("/")
     arguments.recorded_build = (arguments.recorded_build or arguments.build).rstrip("/")
-    arguments.spef = arguments.spef or arguments.build + "/{level}/report_{corner}.spef"
+    arguments.spef = arguments.spef or arguments.build + "/{level}/final.spef"
     arguments.scratch = arguments.scratch or arguments.out.rstrip("/") + ".scratch"
 
     if arguments.action == "collect":
