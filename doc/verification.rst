@@ -235,6 +235,7 @@ clock_slew      Slew at every clock-tree pin, each mode    50 ps   SS, TT, FF
 clock_layers    Non-leaf clock wire on the allowed layers  100%    --
 skew_hierarchy  Skew over the flip-flops of both levels    100 ps  SS, FF
 flat_timing     Setup and hold slack, flat, both modes     0 ps    SS, FF
+model_timing    Port slack through a model less flat       1 ps    SS, FF
 slvt_share      SLVT cells among standard cells            25%     --
 ir_sum          Static drop of both levels added per rail  3%      --
 ==============  =========================================  ======  ==========
@@ -242,9 +243,31 @@ ir_sum          Static drop of both levels added per rail  3%      --
 Every timing script reads one corner per timing session, with the kit's LVT
 and SLVT Liberty and the SRAM views of that corner, the level's SDC of each
 mode with its grade derates, clocks propagated and on-chip variation. The
-flat timing and the skew run in the router's timer, which takes OpenSTA's
-commands and reads both levels flat in under a minute a corner; the clock
-slew and clock layer scripts run in OpenROAD.
+flat timing, the skew and the model check run in the router's timer, which
+takes OpenSTA's commands and reads both levels flat in under a minute a
+corner; the clock slew and clock layer scripts run in OpenROAD.
+
+The model check times each level's timing model of a corner as the one cell
+of a wrapper with the level's ports, and the level's netlist and parasitics
+flat (the top with the lane's under each instance). Both readings take the
+level's constraints of each mode, with every port delay taken from the
+clock's edge at the pin, because a model folds the clock's insertion delay
+into its arcs and a budget against the tree's mean arrival would not
+compare. Each mode is read three times: as the models were written,
+without port drivers where the constraints allow it, which reads every
+table at its smallest input transition; with the level's own drivers,
+which put the tables at the transition and pin load that the level's
+sign-off reads; and with the transition limits on every input (80 ps, and
+50 ps on the clocks) and 20 fF on every output, which read the tables well
+inside their range. Every port is compared three ways: each input to each
+output, pair by pair, each input to the level's own end points, and each
+output from the level's own start points. At SS and FF, for setup and for
+hold, the check fails where one of these reads more than 1 ps better
+through the model than flat, which is the rounding of the model's tables,
+or where the flat reading times one that the model holds no arc for. The
+clock ports are left out, because their slack is that of every path that
+they launch. TT is printed without a limit, and so are the ports that
+neither reading times in any mode.
 
 The clock tree is every pin that a clock reaches: clock ports, the inputs and
 outputs of buffers, inverters, gates and muxes, and register and macro clock
@@ -271,10 +294,15 @@ starts each level's netlist from unknown values, applies the reset at its
 minimum length, and fails if a control output (valid, ready, ``pslverr``,
 ``irq``) is unknown afterwards.
 
-``make check-scripts-negative`` runs every script on a small input in
+``make check-scripts-negative`` runs every other script on a small input in
 ``tests/cases/checks`` that holds a planted fault, on which it must exit 1,
 on a good twin where there is one, and on a missing input, on which it must
-exit 2.
+exit 2. The model check is run on the top's own build instead: ``make
+check-models-negative`` makes three copies of the top's slow model, one
+with the delays of ``fill0_valid`` cut by a tenth, one with the same cut
+beyond each table's first row and column, which only a reading with
+drivers reaches, and one without the arcs from ``rst_core_n`` to
+``fill0_valid``. The check must exit 1 on each, and 2 on a missing model.
 
 6. Reference model and page set
 ===============================

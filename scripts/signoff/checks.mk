@@ -18,7 +18,8 @@ FLAT_LEVELS = --top dcmp_top --netlist $(TOP_OUT)/layout/final.v \
     --block dcmp_lane=$(LANE_OUT)/layout/final.v,$(LANE_OUT)/parasitics/CORNER.spef
 
 .PHONY: checks check-clock-slew check-clock-layers check-skew check-flat-timing check-models \
-        check-slvt check-ir check-scripts-negative check-models-negative
+        check-slvt check-ir check-scripts-negative check-models-lane check-models-top \
+        check-models-negative
 
 checks: check-clock-slew check-clock-layers check-skew check-flat-timing check-models check-slvt check-ir
 
@@ -67,32 +68,48 @@ check-flat-timing:
 LANE_MODEL = $(BUILD)/dcmp_lane/views/dcmp_lane_CORNER.lib
 TOP_MODEL  = $(BUILD)/dcmp_top/views/dcmp_top_CORNER.lib
 LANE_FLAT  = --top dcmp_lane --netlist $(LANE_OUT)/layout/final.v --spef $(LANE_OUT)/parasitics/CORNER.spef
+LANE_MODES = func=constraints/dcmp_lane.func.sdc shift=constraints/dcmp_lane.shift.sdc
+TOP_MODES  = func=constraints/dcmp_top.func.sdc shift=constraints/dcmp_top.shift.sdc
 
-check-models:
+check-models: check-models-lane check-models-top
+
+check-models-lane:
 	STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/model_timing.py $(LANE_FLAT) --model $(LANE_MODEL) \
-	    --sdc constraints/dcmp_lane.func.sdc --clock clk_core \
+	    --sdc $(LANE_MODES) --clock clk_core \
 	    --threads $(CHECK_THREADS) --work $(BUILD)/checks/model_timing/dcmp_lane
+
+check-models-top:
 	STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/model_timing.py $(FLAT_LEVELS) --model $(TOP_MODEL) \
-	    --sdc constraints/dcmp_top.func.sdc \
+	    --sdc $(TOP_MODES) \
 	    --threads $(CHECK_THREADS) --work $(BUILD)/checks/model_timing/dcmp_top
 
-# The top's slow model with the delays of fill0_valid cut by a tenth must
-# fail, and a missing model must stop the check (exit 2)
+# Copies of the top's slow model must fail at the planted fault: the delays
+# of fill0_valid cut by a tenth (faster), the same beyond each table's first
+# row and column, which only a reading with drivers reaches (tables), and the
+# arcs from rst_core_n to fill0_valid deleted (unarced). The check must name
+# the fault, since the top's own models miss the limit elsewhere. A missing
+# model must stop the check.
 MODEL_NEGATIVE := $(BUILD)/checks/model_timing/negative
 
 check-models-negative:
-	@mkdir -p $(MODEL_NEGATIVE); failed=0; \
+	@mkdir -p $(MODEL_NEGATIVE)/faster $(MODEL_NEGATIVE)/tables $(MODEL_NEGATIVE)/unarced; failed=0; \
 	$(PYTHON) $(CHECKS)/plant_model.py --model $(subst CORNER,SS,$(TOP_MODEL)) --pin fill0_valid --scale 0.9 \
-	    --out $(MODEL_NEGATIVE)/dcmp_top_SS.lib || exit 2; \
-	for case in faster missing; do \
-	  model=$(MODEL_NEGATIVE)/dcmp_top_CORNER.lib; expected=1; \
-	  if [ $$case = missing ]; then model=$(MODEL_NEGATIVE)/missing_CORNER.lib; expected=2; fi; \
+	    --out $(MODEL_NEGATIVE)/faster/dcmp_top_SS.lib || exit 2; \
+	$(PYTHON) $(CHECKS)/plant_model.py --model $(subst CORNER,SS,$(TOP_MODEL)) --pin fill0_valid --scale 0.9 \
+	    --keep-first --out $(MODEL_NEGATIVE)/tables/dcmp_top_SS.lib || exit 2; \
+	$(PYTHON) $(CHECKS)/plant_model.py --model $(subst CORNER,SS,$(TOP_MODEL)) --pin fill0_valid --related rst_core_n \
+	    --delete --out $(MODEL_NEGATIVE)/unarced/dcmp_top_SS.lib || exit 2; \
+	for case in faster tables unarced missing; do \
+	  model=$(MODEL_NEGATIVE)/$$case/dcmp_top_CORNER.lib; expected=1; named="model ahead .*MISS.*over the limit at [^;]*fill0_valid"; \
+	  if [ $$case = unarced ]; then named="arcs missing .*MISS.*rst_core_n>fill0_valid"; fi; \
+	  if [ $$case = missing ]; then model=$(MODEL_NEGATIVE)/missing_CORNER.lib; expected=2; named="CANNOT RUN"; fi; \
 	  STA=$(CHECK_STA) $(PYTHON) $(CHECKS)/model_timing.py $(FLAT_LEVELS) --model $$model --corners SS \
-	      --sdc constraints/dcmp_top.func.sdc --threads $(CHECK_THREADS) --work $(MODEL_NEGATIVE)/$$case \
+	      --sdc $(TOP_MODES) --threads $(CHECK_THREADS) --work $(MODEL_NEGATIVE)/$$case \
 	      > $(MODEL_NEGATIVE)/$$case.log 2>&1; \
-	  code=$$?; grep -E "MISS|CANNOT RUN" $(MODEL_NEGATIVE)/$$case.log | sed 's/^/    /'; \
-	  if [ $$code -eq $$expected ]; then echo "PASS model check on a $$case model (exit $$code)"; \
-	  else echo "FAIL model check exits $$code on a $$case model, expected $$expected"; failed=1; fi; \
+	  code=$$?; grep -E "$$named" $(MODEL_NEGATIVE)/$$case.log | sed 's/^/    /'; \
+	  if [ $$code -eq $$expected ] && grep -q -E "$$named" $(MODEL_NEGATIVE)/$$case.log; then \
+	    echo "PASS model check on a $$case model (exit $$code, names the fault)"; \
+	  else echo "FAIL model check on a $$case model: exit $$code, expected $$expected with '$$named'"; failed=1; fi; \
 	done; \
 	exit $$failed
 

@@ -2,6 +2,7 @@
 # session.py : kit views, timer sessions and verdicts of the checks
 # ============================================================================
 
+import hashlib
 import os
 import re
 import subprocess
@@ -145,7 +146,10 @@ def slash_divided(path, work):
     head, body = text[:names.start()], text[names.start():]
     body = re.sub(r"(?<!\\)/", r"\\/", body).replace(divider, "/")
     head = re.sub(r"^\*DIVIDER .*$", "*DIVIDER /", head, count=1, flags=re.M)
-    copy = Path(work) / "spef" / Path(path).name
+    # Levels name their files alike (SS.spef), so each copy takes a
+    # digest of its source's path
+    digest = hashlib.sha1(str(Path(path).resolve()).encode()).hexdigest()[:10]
+    copy = Path(work) / "spef" / f"{digest}_{Path(path).name}"
     copy.parent.mkdir(parents=True, exist_ok=True)
     copy.write_text(head + body)
     return copy
