@@ -9,16 +9,16 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-Release 1.4 of the block (commit 5392fea, run 014) is handed over as the
+Release 1.5 of the block (commit d646376, run 015) is handed over as the
 files below, which ``make views`` builds from the routed databases of both
 levels into ``build/handoff/``. It builds the levels first, and ``make
-signoff`` runs it. None of these files is committed. Against release 1.3
-neither the RTL nor a layout has changed. Rebuilt from synthesis, both
-levels' routed layouts equal those of release 1.3, except that the top's
-signal pins are now marked as fixed, and so do their extractions. The
-top's signal pins keep the places of release 1.3 from now on, while its
-cells change (section 3), and the hand-off adds the top's LEF abstract and
-its timing models at SS, TT and FF (section 9).
+signoff`` runs it. None of these files is committed. Against release 1.4
+neither the RTL nor a floorplan, grid or clock script has changed, and the
+lane's routed layout and abstract are the same. The lane's timing models
+are now written on the extract stage's parasitics (section 9), and the
+top's layout, which reads them, changed with them: its signal pins keep
+the frozen map of section 3, while its cells, clock tree and repairs moved
+(run 015, section 3).
 
 ===============================  ==============================================================
 File                             Content
@@ -57,8 +57,8 @@ Every constraint file sources ``grade.tcl`` and the sign-off installation's
 are listed in the manifest. Each row of the manifest also gives the commit
 of the checkout, whether its tree was clean, and the run that ``RUN=NAME``
 named on make's command line (``unrecorded`` by default). The release run
-named itself (``RUN=014``), so the manifest of release 1.4 gives run 014
-with commit 5392fea and a clean tree.
+named itself (``RUN=015``), so the manifest of release 1.5 gives run 015
+with commit d646376 and a clean tree.
 
 The check in ``make views`` fails on any of the faults below.
 
@@ -96,9 +96,10 @@ checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ========================
 
 The figures of this section and the next come from the top's layout that the
-sign-off of run 014 read (layout of commit 5392fea, the sign-off's copy of
+sign-off of run 015 read (layout of commit d646376, the sign-off's copy of
 ``final.def``). Its die, rows, lane placements and blockages are those of
-run 012, and its layout is that of run 013. The die is 676.080 by 338.040 um
+run 012, and its cells were placed anew on the lane's models of release
+1.5. The die is 676.080 by 338.040 um
 (2.000:1), and the core is inset by 2.160 um on every side. The six lanes
 stand in two rows of three at a pitch of 190.512 um, with channels of 7.776
 um in which placement is blocked. The rows reach the core's north, south and
@@ -240,11 +241,11 @@ estimate, at the later of the latest tap's mean arrival and the middle of
 the lanes' flip-flops at SS, so that each lane's clock pin leads the top's
 registers by the lane's own tree delay. After routing, the clock ECO
 buffers every net of a tap's tree whose slew at SS passes 44 ps on the
-extracted layout. In run 014 none did (41.4 ps at most), so it added no
+extracted layout. In run 015 none did (42.6 ps at most), so it added no
 buffer. The tap positions are those of run 012. Every clock net above the
 leaf buffers routes on M6 and M7 at the top and on M5 and M6 in the lane.
-The project's check ``clock_layers`` of run 014 finds all of that wire on
-those layers, pin access aside: 5,468 um over 106 nets at the top and
+The project's check ``clock_layers`` of run 015 finds all of that wire on
+those layers, pin access aside: 5,789 um over 101 nets at the top and
 3,181 um over 52 nets in the lane.
 
 The block's clock figures that the SoC's tree must account for are below.
@@ -255,36 +256,35 @@ leaves the budgets of section 6 intact.
 ==============================  ==========  ==========  ==========  ==============================
 Figure                          SS          TT          FF          Source
 ==============================  ==========  ==========  ==========  ==============================
-``clk_core`` mean arrival at    497.7 ps    386.8 ps    338.7 ps    Top sign-off, run 014
+``clk_core`` mean arrival at    495.5 ps    386.1 ps    338.9 ps    Top sign-off, run 015
 the top's port registers
-``pclk`` mean arrival at the    47.1 ps     35.7 ps     30.7 ps     As above
+``pclk`` mean arrival at the    47.6 ps     36.0 ps     30.9 ps     As above
 top's port registers
-``clk_core`` spread over the    3.9 ps      4.1 ps      5.6 ps      As above
-top's port registers
-Skew over the flip-flops of     31.8 ps     --          22.4 ps     Project check
-both levels                                                         ``skew_hierarchy``, run 014
-Slew at every clock-tree pin    41.6 ps     35.6 ps     34.9 ps     Project check ``clock_slew``,
-(limit 50 ps)                                                       run 014
+Largest distance of a           5.3 ps      5.9 ps      6.9 ps      As above
+``clk_core`` port register
+from that mean
+Skew over the flip-flops of     32.0 ps     --          26.3 ps     Project check
+both levels                                                         ``skew_hierarchy``, run 015
+Slew at every clock-tree pin    42.6 ps     37.7 ps     36.5 ps     Project check ``clock_slew``,
+(limit 50 ps)                                                       run 015
 ==============================  ==========  ==========  ==========  ==============================
 
-The slew figures are the top's. Its worst pin at SS is the input of a leaf
-buffer of the tree builder in the spine
-(``clkbuf_leaf_93_clknet_root34826/A``), and at TT and FF the input of the
-buffer at the centre of the branches, which ends the trunk. The lane's
-worst is 38.5 ps at SS. The top's registers arrive 493.0 to 506.6 ps after
-``clk_core`` at SS and the lanes' flip-flops 474.8 to 496.7 ps, so the
-lanes' flip-flops set the early end of the skew and the top's own registers
-the late end. The lanes' means stand 6.7 to 15.8 ps ahead of the top's mean
-of 497.6 ps, where run 012 read 8 to 16 ps. The lane's own sign-off of run
-014 reads a mean ``clk_core`` arrival of 195.0 ps at SS at its port
-registers and 12.8 ps of skew inside the lane.
+The slew figures are the top's. Its worst pin at every corner is the input of a
+buffer of the tree builder in the spine (``clkbuf_2_3_0_clknet_root32603/A``).
+The lane's worst is 38.5 ps at SS. Read flat at SS, the top's registers arrive
+489.2 to 504.2 ps after ``clk_core`` and the lanes' flip-flops 472.2 to 494.2
+ps, so the lanes' flip-flops set the early end of the skew and the top's own
+registers the late end. The lanes' means stand 6.9 to 16.0 ps ahead of the
+top's mean of 495.3 ps, where run 014 read 6.7 to 15.8 ps. The lane's own
+sign-off of run 015 reads a mean ``clk_core`` arrival of 195.0 ps at SS at its
+port registers and 12.8 ps of skew inside the lane.
 
 Scan chains are given in the interface document, section 1. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
 chains never mix clocks and never end on a synchronizer's first stage. The
-run 014 layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in
-each lane (2,339 or 2,340), as in run 012, and every chain shifts exactly
-its length in the project's scan simulation of run 014.
+run 015 layouts hold 8 chains at the top (59 to 11,590 flip-flops) and 4 in
+each lane (2,339 or 2,340), and every chain shifts exactly its length in
+the project's scan simulation of run 015.
 
 5. Resets
 =========
@@ -395,12 +395,12 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 014
+Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 015
 Top                        2%     1.96% (13.7 mV)   1.97% (13.8 mV)   Top sign-off's IR analysis,
-                                                                      run 014
-Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 014
-Power, workload run at TT  --     297.4 mW          --                Top sign-off's power check,
-                                                                      run 014, each lane at its own
+                                                                      run 015
+Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 015
+Power, workload run at TT  --     296.7 mW          --                Top sign-off's power check,
+                                                                      run 015, each lane at its own
                                                                       43.55 mW
 =========================  =====  ================  ================  =================================
 
@@ -408,17 +408,20 @@ Power, workload run at TT  --     297.4 mW          --                Top sign-o
 ==============================
 
 The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing view
-per corner, built with the lane's layout of run 014, which is that of run
-013. The timing views are the files of run 013, byte for byte. The abstract
-is the file of run 012 and of releases 1.0 and 1.1, byte for byte, because
-it holds only the outline, the pins and obstructions over the whole outline.
-It is 182.736 by 130.680 um. It holds the 589 signal pins, all on the north
-edge on M5 as rectangles of 0.024 by 0.084 um, and the two supply pins, each
-24 horizontal M6 straps of 0.288 um from x 2.160 to 180.576 um. Its
-obstructions cover the whole outline on M1 to M6 and on the four
-threshold-voltage layers, so the top routes over a lane on M7 alone and
-meets its supply through M7 to M6 vias. The signal pins are grouped by
-prefix along the edge as below, each pin given by its west edge.
+per corner, built with the lane's layout of run 015, which is that of runs 013
+and 014. From release 1.5 on, the timing views are written on the extract
+stage's parasitics, which price each via cut as sign-off does, where those of
+releases 1.0 to 1.4 were written on the router's own extraction and read hold
+up to 6.6 ps better than the lane's layout (run 015, section 1). The abstract
+is the file of run 012 and of releases 1.0 to 1.4, byte for byte, because it
+holds only the outline, the pins and obstructions over the whole outline. It is
+182.736 by 130.680 um. It holds the 589 signal pins, all on the north edge on
+M5 as rectangles of 0.024 by 0.084 um, and the two supply pins, each 24
+horizontal M6 straps of 0.288 um from x 2.160 to 180.576 um. Its obstructions
+cover the whole outline on M1 to M6 and on the four threshold-voltage layers,
+so the top routes over a lane on M7 alone and meets its supply through M7 to M6
+vias. The signal pins are grouped by prefix along the edge as below, each pin
+given by its west edge.
 
 ===============  =====  ==============================
 Pins             Count  Span in x (um)
@@ -439,7 +442,7 @@ top's own slack figures rest on the abstract and are estimates. The
 project's flat timing reads both levels' netlists and parasitics together.
 
 Chip integration reads the top as the abstract ``dcmp_top.lef`` and one
-timing model per corner, written from the routed top of run 014. The
+timing model per corner, written from the routed top of run 015. The
 abstract is 676.080 by 338.040 um. It holds the 1,144 signal pins of
 section 3 and the two supply pins, each 27 vertical M9 straps of 1.600 um
 at a pitch of 25 um (VDD from x 9.560 um, VSS from x 6.360 um). Its
@@ -461,13 +464,38 @@ smallest input transition, are below.
 ======  ==============================  ==========================
 Corner  ``clk_core`` earliest, latest   ``pclk`` earliest, latest
 ======  ==============================  ==========================
-SS      388.4 ps, 494.4 ps              36.1 ps, 39.0 ps
-TT      311.8 ps, 392.3 ps              28.6 ps, 31.1 ps
-FF      272.3 ps, 341.2 ps              24.8 ps, 27.0 ps
+SS      386.4 ps, 491.9 ps              36.5 ps, 39.4 ps
+TT      310.2 ps, 393.9 ps              28.9 ps, 31.4 ps
+FF      270.9 ps, 342.9 ps              25.1 ps, 27.3 ps
 ======  ==============================  ==========================
 
 The models rest on the lane's timing views, and through them on the SRAMs'
 typical-only views, so every figure that they give is an estimate.
+
+The models hold no derate, so chip timing applies ``grade.tcl`` to them as
+to every other cell. The project's model check (verification plan, section
+5) compares each model with its level's netlist and parasitics read flat,
+in both modes, without drivers, with the level's own drivers and at the
+transition limits, port by port and input to output pair by pair. Against
+its limit of 1 ps, which is the rounding of the tables, it finds the
+models better than the layout in three ways, which chip timing must allow
+for (run 015, section 5).
+
+* Setup at FF reads up to 3.2 ps better through the lane's models and
+  7.9 ps through the top's, at their outputs. The grade's late derate of
+  clock cells at FF (1.0815) falls on the model's arcs, which hold the
+  launch clock's insertion delay, as the data cells' derate (1.05).
+  Sign-off reads more than 170 ps of setup slack at FF at both levels.
+* Ten of the top's descriptor inputs (``desc_*``, worst ``desc_len[11]``)
+  read hold up to 2.0 ps better at SS and 1.7 ps at FF, and setup 1.5 ps
+  better at the transition limit, once their input transition grows.
+  Chip timing should keep 2 ps of margin at those inputs.
+* The block's constraints bound ``rst_core_n`` and ``presetn`` to 1,111 ps
+  from the pin without the clock's latency, which a model holds inside its
+  arcs. Read through the top's model, that bound is 389.2 ps too easy at
+  ``presetn`` and 294.1 ps at ``rst_core_n`` at SS. Chip timing must time
+  the reset pins by the model's recovery arcs against the clock pin, or
+  bound them with the clock's latency counted.
 
 10. Grade, derates and transition limits
 ========================================
@@ -497,7 +525,7 @@ constraints limit fanout.
 11. Measured figures and estimates
 ==================================
 
-The timing figures of each level's sign-off in run 014 and of the
+The timing figures of each level's sign-off in run 015 and of the
 project's checks are below, the top's from its timing reports. Every figure
 that times a path through an SRAM rests on the SRAMs' typical-only views
 with their 10% derate, and every top-level sign-off figure rests on the
@@ -506,43 +534,45 @@ lane's timing views, so all of them are estimates.
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +65.5 ps  +20.2 ps        Sign-off of each level, run 014
-Hold, func at FF              +8.9 ps   +16.6 ps        Sign-off of each level, run 014
-Hold, func at SS              +25.0 ps  +41.5 ps        Sign-off of each level, run 014
-Setup at SS, flat             --        +29.1 ps        Project check ``flat_timing``,
-                                                        run 014
+Setup, func at SS             +65.5 ps  +16.7 ps        Sign-off of each level, run 015
+Hold, func at FF              +8.9 ps   +16.4 ps        Sign-off of each level, run 015
+Hold, func at SS              +25.0 ps  +43.0 ps        Sign-off of each level, run 015
+Setup at SS, flat             --        +27.1 ps        Project check ``flat_timing``,
+                                                        run 015
 Hold at FF, flat              --        +8.9 ps         Project check ``flat_timing``,
-                                                        run 014
-Worst data slew at SS (limit  67.4 ps   64.8 ps         Sign-off of each level, run 014
+                                                        run 015
+Worst data slew at SS (limit  67.4 ps   74.8 ps         Sign-off of each level, run 015
 80 ps)
-Cells, sign-off's size check  39,168    45,752          Sign-off of each level, run 014
+Cells, sign-off's size check  39,168    46,047          Sign-off of each level, run 015
 ============================  ========  ==============  ==================================
 
-The top's worst setup path at SS starts at the input ``fill0_ready``, with
-its budget of 445 ps, and ends at the beat register of fill port 0
-(``u_concentrator.g_port[0].out_beat[0]``). It passes four buffers that the
-hold repair placed, about 237 ps of its delay. Flat timing finds the same
-path worst at +29.1 ps. In run 012 the top's worst was an R-channel input
-(``m_axi_rdata[94]``) at +35.4 ps. The top's worst data slew at SS is at a
-repair buffer in the spine on the ``scan_mode`` net
-(``load_slew37652/A``), 15.2 ps under the limit, where run 012 read 67.2 ps
-at an inverter in the south strip (``_053936_/A``).
+The top's worst setup path at SS starts at the input ``m_axi_arready``,
+with its budget of 610 ps, and ends at the AXI read manager's count
+register (``u_axi_read.north_count[0]``). In run 014 the worst was the path
+from ``fill0_ready`` to the beat register of fill port 0 at +20.2 ps. Flat
+timing reads +27.1 ps at SS, where the lane is read on its own layout and
+not on its model. The top's worst data slew at SS is at a repair buffer in
+the spine on the ``scan_mode`` net (``load_slew35298/A``), 5.2 ps under the
+limit, where run 014 read 64.8 ps on the same net.
 
 12. Open items
 ==============
 
 The design is not signed off. The open items are those of
-``signoff/pending`` at commit 5392fea, which the sign-off of run 014 read,
-each with its figure, as below.
+``signoff/pending``, each with its figure, as below. The sign-off of run
+015 read the first three at commit d646376, and the model check's row was
+added after the release run, when the check was made stricter (run 015,
+section 5).
 
 ::
 
     dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0 (1.941 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan (1.625), the cycle-weighed parse (model 1.68 without it, 1.98 with it), six line credits and a token queue of eight in RTL (reviewed, TR-1 to TR-5; run 011), its token, literal and drain bubbles removed (reviewed, SD-1 to SD-4; run 013)
     dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008, 011 and 013)
     bench_cycles  make sim-misses, run cycles: 2 of 16 reference pages (rgba8-normal-bricks, rgba8-normal-weave) take 11.7% and 8.6% more cycles than the cycle model, against 5%: their slower side changes from chunk to chunk, which the page-wide model leaves out (4.4% on bricks), and the 15 tokens that a lane holds do not carry the token side through (run 013)
+    model_timing  make check-models on release 1.5's layouts (run 015), against 1 ps: setup at FF reads up to 3.2 ps better through the lane's models (scan_out[3]) and 7.9 ps through the top's (fill0_data[19]), since the grade's clock aging derate at FF falls on a model's folded launch clock as the data derate; ten of the top's descriptor inputs read hold up to 2.0 ps better at SS and 1.7 ps at FF (desc_len[11]) once their input transition grows; the reset pins' bound, which the constraints give without the clock's latency, reads 389.2 ps better at presetn and 294.1 ps at rst_core_n at SS, since a model holds that latency inside its arcs
 
-The release run of version 1.4 (run 014) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record RUN=014`` on a clean checkout of commit 5392fea, and
+The release run of version 1.5 (run 015) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=015`` on a clean checkout of commit d646376, and
 it ended with exit status 0. The lane's whole sign-off ended SIGNOFF OPEN,
 with 27 checks passed, open on its goals alone: the throughput goal, 1.642
 bytes a cycle a lane against 4.0, which the pending list names. Its outline
@@ -553,21 +583,19 @@ The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on
 its levels check, which stays open while the lane's verdict is open, and on
 the throughput goal, which reads the same bench as the lane's. Its outline
 goal passes at 228,542 um2, and its electrical check passes with the worst
-data slew at 64.8 ps at SS. Every figure of both reports equals that of
-run 013.
+data slew at 74.8 ps at SS.
 
-The project's checks of run 014 all passed: clock slew, clock layers, skew
-through the hierarchy, flat timing, SLVT share (2.08% of the cells of both
-levels), the IR sum, the floorplan check, the scan shift and the four-state
-simulation. Flat setup at SS is +29.1 ps, from ``fill0_ready`` to the beat
-register of fill port 0. Flat hold at FF is +8.9 ps in both modes, on a scan
-path inside the stream buffers of each lane's fetch unit, which the lane's
-own sign-off reads at the same figure, so no path across the hierarchy holds
-less. The run does not include the release mode of the sign-off command at
-either level, the bench's listed misses (``make sim-misses``, under which
-``bench_cycles`` stands), or the project checks' runs on their planted
-faults. The release mode ran afterwards on both levels and ended SIGNOFF
-FAIL, on the throughput goal and, at the top, on the lane's release-mode
-verdict, with every other check passed (run 014, section 5). Sign-off's DRC
-deck ran on 54 of the lane's 266 windows and on 463 of the top's 2,312, as
-it draws them.
+The project's ten checks of run 015 all passed: clock slew, clock layers, skew
+through the hierarchy, flat timing, the timing models against flat timing (as
+at commit d646376), SLVT share (2.11% of the cells of both levels), the IR sum,
+the floorplan check, the scan shift and the four-state simulation. Flat setup
+at SS is +27.1 ps. Flat hold at FF is +8.9 ps in both modes, on a scan path
+inside the stream buffers of each lane's fetch unit, which the lane's own
+sign-off reads at the same figure. The stricter model check, run on the release
+run's build afterwards, fails as its pending row gives. The run does not
+include the release mode of the sign-off command at either level, the bench's
+listed misses (``make sim-misses``, under which ``bench_cycles`` stands), or
+the project checks' runs on their planted faults. The release mode was started
+after the release run, and its outcome is not yet recorded. Sign-off's DRC deck
+ran on 54 of the lane's 266 windows and on 463 of the top's 2,312, as it draws
+them.

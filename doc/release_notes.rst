@@ -6,22 +6,21 @@
 Stonecrop-DCMP release notes
 ===============================
 
-Release 1.4 is the six-lane texture-page decompressor ``dcmp_top`` with
+Release 1.5 is the six-lane texture-page decompressor ``dcmp_top`` with
 its hardened lane ``dcmp_lane``, on ASAP7 with the automotive long-life
-grade at 900 MHz, at commit 5392fea. Its figures come from the release
-run (run 014), which ran ``make signoff`` on a clean checkout of that
+grade at 900 MHz, at commit d646376. Its figures come from the release
+run (run 015), which ran ``make signoff`` on a clean checkout of that
 commit with an empty build folder, from synthesis to GDS, the hand-off
 views, both levels' whole sign-off and the project's checks.
 
-Release 1.4 keeps the RTL, floorplans, grids and clock scripts of release
-1.3 (commit 7a78b66, run 013) and changes what chip integration receives.
-The top's signal pins are frozen at their places of release 1.3: the scan
-stage moves every pin onto a pin map generated from release 1.3's routed
-top, so that later builds keep it while the cells change. The hand-off
-views add the top's LEF abstract and its timing models at SS, TT and FF.
-Rebuilt from synthesis, the lane's routed layout equals release 1.3's and
-the top's differs only in its pins being marked as fixed, and every figure
-of both sign-off reports is the same.
+Release 1.5 keeps the RTL, floorplans, grids, clock scripts, the top's pin
+map and the lane's layout of release 1.4 (commit 5392fea, run 014). The
+lane's timing models are now written on the extract stage's parasitics,
+which price each via cut as sign-off does. Those of release 1.4 were
+written on the router's own extraction and read hold up to 6.6 ps better
+than the lane's layout. The top's synthesis and layout read the lane's
+models, so the top was rebuilt on them. A new project check compares each
+level's timing models with its own timing read flat.
 
 1. Verdicts
 ===========
@@ -33,16 +32,17 @@ Run                              Verdict                  Open or failed
 ===============================  =======================  ==================================================
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
-Project checks                   9 of 9 pass               --
-Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
-Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
+Project checks                   10 of 10 pass            --
+Lane, ``signoff run --release``  not yet recorded         --
+Top, ``signoff run --release``   not yet recorded         --
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the
 lane's verdict is open, and the lane's only open item is the throughput
-goal. The release run was made with ``SIGNOFF_ARGS=--record``, and the
+goal. The release run was made with ``SIGNOFF_ARGS=--record``, and of the
 figures that it wrote to the table of sign-off figures
-(``runs/signoff.csv``) equal release 1.3's, so the table did not change.
+(``runs/signoff.csv``) the top's cell area, hold, power, setup, cells from
+synthesis and wire length changed.
 
 The main figures are below. Timing is from each level's sign-off in the
 functional mode with the grade's derates.
@@ -50,21 +50,25 @@ functional mode with the grade's derates.
 ===================================  ==========================  =============================
 Figure                               Lane                        Top
 ===================================  ==========================  =============================
-Setup WNS at SS                      +65.5 ps                    +20.2 ps
-Hold WNS at FF                       +8.9 ps                     +16.6 ps
-Worst data slew at SS (limit 80 ps)  67.4 ps                     64.8 ps
-Clock slew at SS (limit 50 ps)       38.5 ps                     41.6 ps
+Setup WNS at SS                      +65.5 ps                    +16.7 ps
+Hold WNS at FF                       +8.9 ps                     +16.4 ps
+Worst data slew at SS (limit 80 ps)  67.4 ps                     74.8 ps
+Clock slew at SS (limit 50 ps)       38.5 ps                     42.6 ps
 Static IR drop (limits 1% and 2%)    0.41%                       1.97%
-Power, workload run at TT            43.5 mW                     297.4 mW
-Cells from synthesis                 39,173                      46,651 (281,689 at six lanes)
+Power, workload run at TT            43.5 mW                     296.7 mW
+Cells from synthesis                 39,173                      47,015 (282,053 at six lanes)
 Die                                  182.736 x 130.680 um        676.080 x 338.040 um
 Bench throughput (goal 4.0)          1.642 bytes a cycle a lane  the same bench
 ===================================  ==========================  =============================
 
-The project's checks read skew through the hierarchy at 31.8 ps at SS and
-22.4 ps at FF, flat setup at SS at +29.1 ps and flat hold at FF at +8.9 ps,
-the IR drop of both levels added at 2.38%, and an SLVT share of 2.08%. The
-clock slew figures are the project's check on sign-off's parasitics.
+The project's checks read skew through the hierarchy at 32.0 ps at SS and
+26.3 ps at FF, flat setup at SS at +27.1 ps and flat hold at FF at +8.9 ps,
+the IR drop of both levels added at 2.38%, and an SLVT share of 2.11%. The
+clock slew figures are the project's check on sign-off's parasitics. The
+model check of the release commit passed both levels; its stricter form of
+commit ebdc236, run afterwards on the release run's build, fails at both
+(section 3).
+
 
 2. Hand-off contents
 ====================
@@ -72,11 +76,12 @@ clock slew figures are the project's check on sign-off's parasitics.
 ``make views`` builds the hand-off files from the routed databases into
 ``build/handoff/``, and ``make signoff`` runs it. None of them is
 committed. They are listed below, and the integration notes, sections 1
-and 9, describe them. Against release 1.3 the top's abstract and timing
-models are new. The lane's files, the top's GDS and the parasitics of both
-levels hold the layouts of release 1.3, and the top's pins stand where
-release 1.3 put them (integration notes, section 3). The manifest names
-run 014, commit 5392fea and a clean tree.
+and 9, describe them. Against release 1.4 the lane's timing models are
+written on the extract stage's parasitics, and the top's layout, netlists,
+parasitics, abstract and models come from its rebuild on them. The lane's
+GDS, netlists, abstract and parasitics hold the layout of release 1.4, and
+the top's pins stand where release 1.3 put them (integration notes,
+section 3). The manifest names run 015, commit d646376 and a clean tree.
 
 ==============================  ===========================================================
 Files                           Content
@@ -97,7 +102,7 @@ Files                           Content
 3. Open items
 =============
 
-The open items of release 1.4 are those of its pending list, each with
+The open items of release 1.5 are those of its pending list, each with
 its figure and cause, and the project's checks that it names.
 
 * Throughput, both levels: 1.642 bytes a cycle a lane against 4.0 (1.941
@@ -115,53 +120,61 @@ its figure and cause, and the project's checks that it names.
   specification's 5%. Their slower side changes from chunk to chunk, which
   the model's page-wide maximum leaves out, and the 15 tokens that a lane
   holds do not carry the token side through (run 013, section 3).
+* Timing models against flat timing, in the check's stricter form (commit
+  ebdc236, after the release run), against 1 ps: setup at FF reads up to
+  3.2 ps better through the lane's models and 7.9 ps through the top's,
+  because the grade's clock aging derate at FF falls on a model's folded
+  launch clock as the data derate; ten of the top's descriptor inputs read
+  hold up to 2.0 ps better at SS once their input transition grows; and the
+  reset pins' bound, which the constraints give without the clock's
+  latency, reads 389.2 ps better through the top's model. The integration
+  notes, section 9, give the allowance for chip timing (run 015, section
+  5).
 
 Beyond the pending list, the SRAMs have only typical views, so every figure
 that times a path through an SRAM is an estimate (integration notes, section
-11), and so is every figure of the top's timing models. The top's IR drop of
-1.97% is close to its 2% share, and its setup margin is +20.2 ps on the path
-from ``fill0_ready`` to fill port 0's beat register. The top's mutant draw
-leaves five survivors (6, 11, 14, 108 and 109), which run 007 showed to be
-equivalent at the ports; the lane's draw leaves none. A lane that copies
-whole lines alone takes 33% more cycles than the cycle model, since six line
-credits do not cover the round trip through the concentrator (run 013,
-section 2). Five of the lane's registers are compared with the RTL over
-random cycles only. Proofs and assertions in a scratch copy, not kept, found
-no functional fault behind them, and the RTL change that let the check prove
+11), and so is every figure of both levels' timing models. The top's IR
+drop of 1.97% is close to its 2% share, its worst data slew of 74.8 ps at
+SS, on the ``scan_mode`` net's repair buffers, is 5.2 ps under the limit,
+and its setup margin is +16.7 ps on the path from ``m_axi_arready`` to the
+AXI read manager's count register. The top's mutant draw leaves five
+survivors (6, 11, 14, 108 and 109), which run 007 showed to be equivalent
+at the ports; the lane's draw leaves none. A lane that copies whole lines
+alone takes 33% more cycles than the cycle model, since six line credits do
+not cover the round trip through the concentrator (run 013, section 2).
+Five of the lane's registers are compared with the RTL over random cycles
+only. Proofs and assertions in a scratch copy, not kept, found no
+functional fault behind them, and the RTL change that let the check prove
 one of them there was not taken (run 014, section 3).
 
 4. What was run and what was not
 ================================
 
-The release run (run 014) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record RUN=014`` on a clean checkout of commit 5392fea with
+The release run (run 015) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=015`` on a clean checkout of commit d646376 with
 an empty build folder. It built both levels from synthesis to GDS, built
 and checked the hand-off views, ran the whole sign-off of the lane and then
 of the top, and then the project's checks: clock slew, clock layers, skew
-through the hierarchy, flat timing, SLVT share, IR sum, floorplan, scan
-shift and the four-state simulation. It started at 18:25 UTC, both levels
-reached GDS at 18:31, the lane's sign-off ended at 18:57 and the top's at
-20:13, and the project's checks ended at 20:36 UTC with every check
-passed (exit status 0).
+through the hierarchy, flat timing, the timing models against flat timing,
+SLVT share, IR sum, floorplan, scan shift and the four-state simulation. It
+started at 23:40 UTC, both levels reached GDS at 23:47, the lane's
+sign-off ended at 00:16 and the top's at 01:44, and the project's checks
+ended at 02:14 UTC with every check passed (exit status 0).
 
-``signoff run --release`` ran on the lane of release 1.4 after the release
-run, in a folder of its own, from 20:36 to 20:57 UTC. It ended SIGNOFF FAIL
-on the throughput goal, which is open in a normal run, and its other 28
-checks passed. The top's ran from 20:57 to 22:14 UTC and ended SIGNOFF FAIL
-on the throughput goal and on its levels check, which reads the lane's
-release-mode verdict; its other 28 checks passed.
+``signoff run --release`` was started on both levels after the release run, in
+a folder of its own, and its outcome is not yet recorded.
 
-The top's timing models were checked against the top's ports and the pin
-map, and were not compared with the top's own timing; no chip-level timing
-has read them. CI (``.ci/run`` with an empty HOME and ``THREADS=4``) passed
-on commit 5392fea in 1,118 seconds, and on commit 1e6c220, with the pin map
-checks of commit bf5fe03, in 1,142 seconds.
+The stricter model check of commit ebdc236 and its negative run
+(``make check-models-negative``) ran on the release run's build after the
+release run (run 015, section 5). No chip-level timing has read the
+models. CI (``.ci/run`` with an empty HOME and ``THREADS=4``) passed on
+commit d646376 in about 19 minutes.
 
 Not run or not judged, from the sign-off reports:
 
-* DRC ran on a sample of each die's windows, and markers in the rules that
-  stock blocks also break are not judged. The SRAMs have no layout and
-  count as their LEF pins.
+* DRC ran on a sample of each die's windows (54 of the lane's 266, 463 of
+  the top's 2,312), and markers in the rules that stock blocks also break
+  are not judged. The SRAMs have no layout and count as their LEF pins.
 * The kit has no LVS deck: the GDS's metal and vias were traced to the
   cells' pins, and no device was extracted. The top's LVS traces each lane
   to its pins only.
@@ -175,7 +188,20 @@ Not run or not judged, from the sign-off reports:
   not in the power figures, since the activity comes from a run without
   cell delays, and the SRAMs' power is what their views state.
 
-5. Release 1.3
+5. Release 1.4
+==============
+
+Release 1.4 was commit 5392fea, signed off in run 014, with the RTL,
+floorplans and lane layout that release 1.5 keeps and the lane's timing
+models written on the router's own extraction, which read hold up to
+6.6 ps better than the lane's layout. Its lane ended SIGNOFF OPEN on the
+throughput goal alone and its top SIGNOFF OPEN on levels and the throughput
+goal, with setup at +20.2 ps, hold at FF at +16.6 ps and data slew at
+64.8 ps at SS; all nine project checks passed. ``signoff run --release``
+ended SIGNOFF FAIL at both levels, on the throughput goal and at the top on
+the lane's verdict (run 014, section 5).
+
+6. Release 1.3
 ==============
 
 Release 1.3 was commit 7a78b66, signed off in run 013, with the RTL that
@@ -188,7 +214,7 @@ release 1.2, and that its hand-off had no abstract or timing model of the
 top. ``signoff run --release`` ended SIGNOFF FAIL at both levels, on the
 throughput goal and at the top on the lane's verdict (run 013, section 6).
 
-6. Release 1.2
+7. Release 1.2
 ==============
 
 Release 1.2 was commit dc83b4f, signed off in run 012, with the RTL of
@@ -201,18 +227,18 @@ cycle a lane. ``signoff run --release`` ended SIGNOFF FAIL at both levels,
 on the throughput goal and at the top on the lane's verdict (run 012,
 section 5).
 
-7. Release 1.1
+8. Release 1.1
 ==============
 
 Release 1.1 was commit c3d247b, signed off in run 011, with the RTL and lane
-layout that release 1.2 kept and the tree builder's clock tree at the top. Its lane
-ended SIGNOFF OPEN on the throughput goal alone and its top SIGNOFF OPEN on
-levels and the throughput goal, with setup at +27.1 ps, data slew at 77.3 ps
-and flat hold at FF at +0.3 ps; all nine project checks passed.
-``signoff run --release`` ended SIGNOFF FAIL at both levels, on the
-throughput goal and at the top on the lane's verdict (run 011, section 6).
+layout that release 1.2 kept and the tree builder's clock tree at the top. Its
+lane ended SIGNOFF OPEN on the throughput goal alone and its top SIGNOFF OPEN
+on levels and the throughput goal, with setup at +27.1 ps, data slew at 77.3 ps
+and flat hold at FF at +0.3 ps; all nine project checks passed. ``signoff run
+--release`` ended SIGNOFF FAIL at both levels, on the throughput goal and at
+the top on the lane's verdict (run 011, section 6).
 
-8. Release 1.0
+9. Release 1.0
 ==============
 
 Release 1.0 was commit c0a8431, signed off in run 009. Its lane ended

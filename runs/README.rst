@@ -38,6 +38,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 013    top (6)   Sign-off (release)  +20.2        0          +16.6   0         0     12,384
 014    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
 014    top (6)   Sign-off (release)  +20.2        0          +16.6   0         0     12,384
+015    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
+015    top (6)   Sign-off (release)  +16.7        0          +16.4   0         0     12,342
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -71,3 +73,7 @@ The records are below.
 * 014: the top's pin map frozen at the places of release 1.3, the top's
   abstract and timing models in the hand-off, the trace of the lane's five
   undecided registers; the release run of version 1.4.
+* 015: the project check of each level's timing models against its flat
+  timing, the lane's models written on the extract stage's parasitics and
+  the top rebuilt on them; the release run of version 1.5; the check made
+  stricter afterwards, and its listed miss.

@@ -8,49 +8,56 @@ one page at a time; the top (`dcmp_top`) dispatches pages, reads memory for
 all lanes and concentrates their output. The kit is ASAP7 with the automotive
 long-life grade, at 900 MHz.
 
-![Top level placement of release 1.4, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
+![Top level placement of release 1.5, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
 
-**The design is not signed off.** Release 1.4 is commit 5392fea, and its
-figures come from the release run (run 014): `make signoff` on a clean
+**The design is not signed off.** Release 1.5 is commit d646376, and its
+figures come from the release run (run 015): `make signoff` on a clean
 checkout with an empty build folder. The lane's whole sign-off is SIGNOFF
 OPEN on the throughput goal alone, with 27 checks passed. The top's is
 SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
-open), with 27 checks passed. The project's nine checks all pass: clock
-slew, clock layers, skew through the hierarchy, flat timing, SLVT share, IR
-sum, floorplan, scan shift and four-state. The hand-off views build and
-their check passes (VIEWS PASS). `signoff run --release` ended SIGNOFF FAIL
-at both levels, on the throughput goal and, at the top, on the lane's
-release-mode verdict (run 014, section 5).
+open), with 27 checks passed. The project's ten checks all passed in that
+run: clock slew, clock layers, skew through the hierarchy, flat timing,
+timing models against flat timing, SLVT share, IR sum, floorplan, scan
+shift and four-state. The hand-off views build and their check passes
+(VIEWS PASS). `signoff run --release` on release 1.5 runs after the release run, and its outcome is not yet recorded (run 015, section 6).
 
-Release 1.4 keeps the RTL and the layouts of release 1.3 (commit 7a78b66,
-run 013) and changes what chip integration receives. The top's signal pins
-are frozen at their places of release 1.3, so later builds keep that pin
-map, and the hand-off views add the top's LEF abstract and its timing models
-at SS, TT and FF. Rebuilt from synthesis, both routed layouts equal release
-1.3's, except that the top's pins are marked as fixed, and every sign-off
-figure is the same (run 014). The later commit bf5fe03 adds checks of the
-pin map, on which the top rebuilds byte for byte as release 1.4's. Releases
-1.0 to 1.3 are superseded.
+After the release run the model check was made stricter (commit ebdc236):
+it now reads both modes, with and without drivers and at the transition
+limits, and compares every input to output pair. Run on the release run's
+build it fails at both levels, on setup at FF (3.2 ps in the lane, 7.9 ps
+at the top, against 1 ps), on ten of the top's descriptor inputs (hold
+2.0 ps) and on the reset pins' bound (389.2 ps); `signoff/pending` lists
+it, so `make signoff` from a later commit ends with that check failed (run
+015, section 5).
+
+Release 1.5 keeps the RTL, floorplans, grids, clock scripts, the top's pin
+map and the lane's layout of release 1.4 (commit 5392fea, run 014). The
+lane's timing models are now written on the extract stage's parasitics,
+which price each via cut as sign-off does; those of release 1.4 read hold
+up to 6.6 ps better than the lane's layout. The top's synthesis and layout
+read the lane's models, so the top was rebuilt on them, and a new project
+check compares each level's models with its own timing read flat (run
+015). Releases 1.0 to 1.4 are superseded.
 
 ## Targets and measured results
 
-Figures come from the release run (run 014) at commit 5392fea: each level's
+Figures come from the release run (run 015) at commit d646376: each level's
 whole sign-off, and the project's checks where named.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +65.5 ps | +20.2 ps; +29.1 ps flat through both levels |
-| Hold at SS and FF | >= 0 | +8.9 ps at FF, +25.0 ps at SS | +16.6 ps at FF, +41.5 ps at SS; +8.9 ps at FF flat |
+| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +65.5 ps | +16.7 ps; +27.1 ps flat through both levels |
+| Hold at SS and FF | >= 0 | +8.9 ps at FF, +25.0 ps at SS | +16.4 ps at FF, +43.0 ps at SS; +8.9 ps at FF flat |
 | Throughput on the reference set | 4.0 bytes a cycle a lane | 1.642 (bench), 1.941 over the sum of page times, 1.982 (model): open | the same bench: open |
-| Skew through the hierarchy | 100 ps | 12.8 ps inside the lane | 31.8 ps at SS, 22.4 ps at FF, flat over 69,550 flip-flops (project check) |
-| Clock slew, every clock-tree pin | 50 ps | 38.5 ps at SS (project check) | 41.6 ps at SS, 34.9 ps at FF (project check) |
-| Data slew | 80 ps | 67.4 ps at SS | 64.8 ps at SS |
+| Skew through the hierarchy | 100 ps | 12.8 ps inside the lane | 32.0 ps at SS, 26.3 ps at FF, flat over 69,550 flip-flops (project check) |
+| Clock slew, every clock-tree pin | 50 ps | 38.5 ps at SS (project check) | 42.6 ps at SS, 36.5 ps at FF (project check) |
+| Data slew | 80 ps | 67.4 ps at SS | 74.8 ps at SS |
 | Non-leaf clock wire on allowed layers | 100% | 100% on M5-M6 (project check) | 100% on M6-M7 (project check) |
 | Static IR drop | 1% lane, 2% top, 3% total | 0.41% | 1.97%; 2.38% with the lane's added (project check) |
-| SLVT share | 25% of cells | 2.08% over both levels (project check) | (same figure) |
+| SLVT share | 25% of cells | 2.11% over both levels (project check) | (same figure) |
 | Lane outline | near 1.4:1 at 56%, at most 23,880 um2 | 1.40:1, 56.4% at the floorplan, 23,879.9 um2 | -- |
 | Top outline | near 2:1, channels <= 8 um, at most 228,550 um2 | -- | 2.000:1, 7.776 um channels, 228,542 um2 |
-| Size | about 232,000 cells | 39,173 | 46,651; 281,689 in all at six lanes |
+| Size | about 232,000 cells | 39,173 | 47,015; 282,053 in all at six lanes |
 | Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.9%; 30 of 30, 20 of 20 | 99.6%, 99.1%; 27 of 30, 18 of 20 |
 | DRC, LVS | no marker beyond a stock block's | pass, pass | pass, pass |
 | Scan shift, four-state reset | every chain, no unknown control output | 4 chains, pass; four-state pass | 8 chains, pass; four-state pass |
@@ -85,13 +92,13 @@ Closed:
   at SS, then slew, load, hold and unbuffered inputs, on those parasitics
   (runs 008 to 014).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
-  row of lanes, and the worst data pin reads 64.8 ps at SS (run 014).
+  row of lanes, and the worst data pin reads 74.8 ps at SS (run 015).
 - The top's clock tree above the leaves is drawn by script from the
   floorplan: a trunk along the spine, binary branches to one tap under
   each column of lanes and one in the west column, and a measured balance
   of the taps, with the tree builder below the taps only (specification,
-  section 6.4). Clock slew reads 41.6 ps at SS and skew through the
-  hierarchy 31.8 ps (run 014).
+  section 6.4). Clock slew reads 42.6 ps at SS and skew through the
+  hierarchy 32.0 ps (run 015).
 - The lanes' lost cycles against the cycle model split by cause, and the
   bubbles that cost no flip-flop removed and reviewed (SD-1 to SD-4,
   design review, section 4): the cycles run's pages outside 5% fell from 6
@@ -101,7 +108,11 @@ Closed:
   TT and FF in the hand-off views, whose check holds the abstract's pins to
   the map (run 014).
 - Hand-off views, release notes (`doc/release_notes.rst`) and integration
-  notes for release 1.4, from the release run (run 014).
+  notes for release 1.5, from the release run (run 015).
+- The lane's timing models written on the extract stage's parasitics, as
+  sign-off extracts, and the top rebuilt on them; a project check of each
+  level's models against its own timing read flat, whose first form both
+  levels passed in the release run (run 015).
 
 Open (each in `signoff/pending` unless said otherwise):
 
@@ -119,12 +130,24 @@ Open (each in `signoff/pending` unless said otherwise):
   cannot carry the token side through; token queues of 16 and 32 entries
   left both outside (run 013, section 3).
 - Thin margins, passing but not in `signoff/pending`: the top's IR drop is
-  1.97% against its 2% share (run 014). Flat hold at FF reads +8.9 ps
-  inside a lane (run 014). The top's setup margin is +20.2 ps on the path
-  from `fill0_ready` to fill port 0's beat register, down from +35.4 ps in
-  release 1.2 (runs 013 and 014).
+  1.97% against its 2% share, and its worst data slew 74.8 ps at SS
+  against 80 ps, on the `scan_mode` net's repair buffers in the spine, up
+  from 64.8 ps in release 1.4 (run 015). Flat hold at FF reads +8.9 ps
+  inside a lane. The top's setup margin is +16.7 ps on the path from
+  `m_axi_arready` to the AXI read manager's count register, down from
+  +20.2 ps in release 1.4 (run 015).
+- Timing models against flat timing, in the stricter form of commit
+  ebdc236 (`signoff/pending`, key `model_timing`): setup at FF reads up to
+  3.2 ps better through the lane's models and 7.9 ps through the top's,
+  against 1 ps, because the grade's clock aging derate at FF falls on a
+  model's folded launch clock as the data derate; ten of the top's
+  descriptor inputs read hold up to 2.0 ps better once their input
+  transition grows; and the reset pins' bound, which ignores the clock's
+  latency, reads 389.2 ps better through the top's model. The integration
+  notes, section 9, give the allowance for chip timing (run 015, section
+  5).
 - Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109
-  (run 014), the same changes as release 1.0's survivors 6, 11, 14, 107 and
+  (run 015), the same changes as release 1.0's survivors 6, 11, 14, 107 and
   108 (five equivalent at the ports, run 007). No new test was written for
   them.
 - Weakness found by the bench's line copy pages: a lane copying whole lines
@@ -133,7 +156,7 @@ Open (each in `signoff/pending` unless said otherwise):
   concentrator (run 013; 7,062 in run 012). It bears on the throughput
   goal.
 - Equivalence: five of the lane's registers are compared over random
-  cycles only (run 014). Two array reads in the fetch unit that pass their
+  cycles only (runs 014 and 015). Two array reads in the fetch unit that pass their
   array's end in unreachable or unused states leave `u_fetch.seg_over` to
   the solver's budget, and four bits of the table builder's sums are
   arithmetic past that budget. Proofs and assertions in a scratch copy,
@@ -141,7 +164,7 @@ Open (each in `signoff/pending` unless said otherwise):
   that let the check prove `seg_over` there was not taken (run 014,
   section 3).
 - The lane is 39,173 cells from synthesis against the plan's 27,000
-  and the top 46,651 against 16,000, so six lanes give 281,689
+  and the top 47,015 against 16,000, so six lanes give 282,053
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
 - `signoff run --release` on release 1.4 ended SIGNOFF FAIL at both
