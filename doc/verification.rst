@@ -35,49 +35,50 @@ the simulator on one thread.
 ================  ==========================================================================  =====
 Run               Content                                                                     Time
 ================  ==========================================================================  =====
-``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  1.9 s
+``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  1.4 s
                   and each page's decode cycles beside the cycle model's
 ``cycles``        The workload run, with each page held to the cycle model's prediction       1.8 s
-``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.4 s
+``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.3 s
                   byte of a page, the DR-2 and DR-3 streams, far-match bursts at offsets 64
                   to 400 (TR-1), random latency and stalls
-``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.1 s
+``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.6 s
                   64 cycles of latency followed by a page on the same lane, an abort with
                   the next page accepted, read errors in mid page on every lane
-``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   1.6 s
+``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   1.5 s
                   two pages
 ``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.8 s
                   and release, an access in the first cycle after the ports open
-``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.3 s
+``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.8 s
                   a core reset in each cycle of an APB read and of a write
 ``min_reset``     Both resets at their minimum lengths, alone and together, from a random     0.8 s
                   start, and in each cycle of an APB transfer
 ``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  1.3 s
                   line copies from one and from two source lines on each lane alone
-``faults``        Fault pages built by the bench on every lane, read errors, long latency     0.6 s
-``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.5 s
+``faults``        Fault pages built by the bench on every lane, read errors, long latency     1.2 s
+``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.3 s
                   followed by good pages on the same lane
-``drain``         A read error on an unused burst of the last chunk, with the drain's end     1.8 s
+``drain``         A read error on an unused burst of the last chunk, with the drain's end     1.3 s
                   moved cycle by cycle across the cycle in which the page's last line leaves
 ================  ==========================================================================  =====
 
-The times are the simulator's wall times in the lane's whole sign-off of
-the release run (run 013, commit 7a78b66), which runs the bench on the RTL
-on one thread each. The cycles run is outside the sign-off lists, and its
-time is that of ``make sim-misses`` on the same RTL and bench. The workload run prints
-``FIGURE bytes_per_cycle_per_lane``: the block's output bytes from the first
-descriptor to the last page's last beat, over the cycles and the lane count.
+The times are the simulator's wall times in the lane's whole sign-off of the
+release run (run 015, commit d646376), which runs the bench on the RTL on one
+thread each. The cycles run is outside the sign-off lists, and its time is that
+of ``make sim-misses`` on the same RTL and bench in run 013. The workload run
+prints ``FIGURE bytes_per_cycle_per_lane``: the block's output bytes from the
+first descriptor to the last page's last beat, over the cycles and the lane
+count.
 
 The workload run also measures every page against the cycle model
-(specification, section 2.9), and the cycles run, the same run otherwise,
-holds every page to it. A page's decode time runs from the cycle of its first read
-request, or from the last fill beat of the page ahead of it on the same lane
-if that comes later, to the cycle of its own last fill beat. The prediction
-is the page's ``CYCLES`` value in ``tests/cases/ref/index.hex``. For each
-page the run prints ``FIGURE page_N_cycles``, ``page_N_model_cycles`` and
-``page_N_cycle_ratio``, where ``N`` is the page's place in the set. The
-cycles run fails when a ratio lies outside the specification's tolerance.
-The plusarg ``+cycle_tolerance`` (in percent) overrides it for a trial.
+(specification, section 2.9), and the cycles run, the same run otherwise, holds
+every page to it. A page's decode time runs from the cycle of its first read
+request, or from the last fill beat of the page ahead of it on the same lane if
+that comes later, to the cycle of its own last fill beat. The prediction is the
+page's ``CYCLES`` value in ``tests/cases/ref/index.hex``. For each page the run
+prints ``FIGURE page_N_cycles``, ``page_N_model_cycles`` and
+``page_N_cycle_ratio``, where ``N`` is the page's place in the set. The cycles
+run fails when a ratio lies outside the specification's tolerance. The plusarg
+``+cycle_tolerance`` (in percent) overrides it for a trial.
 
 The drain run covers the abort rule of the specification, section 2.8. Its
 page, built by the bench, states 128 bytes of stream B in the last chunk and
@@ -125,17 +126,17 @@ the concentrator's line queue absorbs the stalls that one lane meets. The
 figures of the case are given with TR-1 in the design review, section 3.
 
 The lanes run also holds the copy engine to one cycle a piece whatever the
-alignment of its source. The bench builds two pages of 128 literals and
-matches of whole lines, which differ only in their offset. At offset 64 each
-16-byte piece reads one source line, and at offset 72 each reads two.
-Neither offset meets a hold rule of the specification, section 2.6, and the
-cycle model gives both pages the same prediction. Each lane in turn decodes
-both pages alone, with the fill ports always ready and 64 cycles of read
-latency, and the run fails unless the two pages take the same number of
-cycles. On the RTL of release 1.3 each page takes 6,378 cycles on every
-lane (7,062 in release 1.2). That is 33% over the model's 4,792, because six
-line credits do not cover the round trip through the concentrator, so the
-check compares the two pages with each other and not with the model. The line copies add about 1 s to the run.
+alignment of its source. The bench builds two pages of 128 literals and matches
+of whole lines, which differ only in their offset. At offset 64 each 16-byte
+piece reads one source line, and at offset 72 each reads two. Neither offset
+meets a hold rule of the specification, section 2.6, and the cycle model gives
+both pages the same prediction. Each lane in turn decodes both pages alone,
+with the fill ports always ready and 64 cycles of read latency, and the run
+fails unless the two pages take the same number of cycles. On the RTL of
+release 1.3 each page takes 6,378 cycles on every lane (7,062 in release 1.2).
+That is 33% over the model's 4,792, because six line credits do not cover the
+round trip through the concentrator, so the check compares the two pages with
+each other and not with the model. The line copies add about 1 s to the run.
 
 This check answers mutant 98 of the lane's control draw in the release run
 (run 011), which holds ``source_line == oldest_prev`` at 1 in the copy

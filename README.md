@@ -90,7 +90,7 @@ Closed:
   timing view per corner. The routed layouts are extracted as sign-off
   extracts them; scripted ECO stages repair the top's clock nets over 44 ps
   at SS, then slew, load, hold and unbuffered inputs, on those parasitics
-  (runs 008 to 014).
+  (runs 008 to 015).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
   row of lanes, and the worst data pin reads 74.8 ps at SS (run 015).
 - The top's clock tree above the leaves is drawn by script from the
