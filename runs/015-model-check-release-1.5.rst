@@ -60,8 +60,9 @@ takes to about 931 ps, against 924.7 ps flat. Chip timing must therefore
 apply the grade script to the models as to every other cell, which the
 integration notes, section 9, now say. Setup at FF through the models is up
 to 9.0 ps better than flat at the top and 3.1 ps in the lane, because the
-grade's clock derate at FF falls on the model's arcs as a data derate. No
-sign-off check reads setup at FF, and the check prints it as a note.
+grade's clock derate at FF falls on the model's arcs as a data derate. This
+first form of the check printed setup at FF as a note, although sign-off
+reads setup at FF as well; section 5 holds it to the limit.
 
 ``make check-models-negative`` runs the check on the top's own build with
 the delays of ``fill0_valid`` in a copy of the slow model cut by a tenth,
