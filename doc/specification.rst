@@ -555,15 +555,23 @@ SS. Each lane's clock pin then leads the top's registers by the lane's own
 tree delay, from the lane's timing view.
 
 The top's tree is built on the placement's estimate, which read the longest
-tree nets up to 11 ps faster than the extracted layout. After routing,
-every clock net above the leaves whose slew at SS passes 44 ps on the
-extracted layout gets a buffer halfway to its loads. A net whose loads
-are four or more, or spread over more than 40 um, gets one buffer for each
-half of its loads instead, since a single buffer between two far loads
-still drives both. The layout is extracted again before the last repair. The 6 ps under the 50 ps limit
-are kept for the nets that this step routes again. Data nets are repaired
-to 75% of their limit on the flow's estimates, since sign-off's extraction
-read the spine's long wires up to 22 ps slower than the flow.
+tree nets up to 11 ps faster than the extracted layout. After routing, every
+clock net above the leaves whose slew at SS passes 44 ps on the extracted
+layout gets a buffer halfway to its loads. A net whose loads are four or more,
+or spread over more than 40 um, gets one buffer for each half of its loads
+instead, since a single buffer between two far loads still drives both. The
+layout is extracted again before the last repair. The 6 ps under the 50 ps
+limit are kept for the nets that this step routes again.
+
+The top's data nets are repaired to 75% of their 80 ps limit, 60 ps, both on
+the flow's estimates before routing, since sign-off's extraction read the
+spine's long wires up to 22 ps slower than those, and in the last repair on the
+extracted routed layout, where any data pin over 60 ps at SS starts the repair.
+The 20 ps kept there are for the nets that the repair routes again, which only
+the final extraction reads, and for a rebuild. Before the last repair held that
+margin it repaired only against the limit, and a repair buffer on the
+``scan_mode`` net in the spine read 74.8 ps at SS in sign-off (release 1.5).
+The lane's data nets are repaired against the limit alone.
 
 Static IR drop is at most 1% in the lane and 2% at the
 top, 3% in total per rail. For IR analysis each 256x128 macro is budgeted at

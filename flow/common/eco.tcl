@@ -46,6 +46,19 @@ proc limit_violations {} {
   return [regexp -all {VIOLATED} $text]
 }
 
+# A level may hold data slew under an aim below the limit on these
+# parasitics (eco_slew_aim_ps in its settings): the pins over it are counted
+# as the limits' violators are, and any one of them starts design repair,
+# with the level's own slew margin
+proc slew_over_aim {aim} {
+  unset_case_analysis [all_inputs]
+  set_max_transition $aim [current_design]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  read_constraints
+  set_wire_values
+  return [regexp -all {VIOLATED} $text]
+}
+
 # Sign-off wants a buffer between every input port that switches and the
 # logic. The tree stage's port buffers leave an input alone once its net
 # reaches any buffer, and at the top fill0_ready and fill1_ready also
@@ -91,6 +104,11 @@ if {[info exists eco_setup_margin_ps]} {
   set setup_margin_ps $eco_setup_margin_ps
 }
 set limits [limit_violations]
+set over_aim 0
+if {[info exists eco_slew_aim_ps]} {
+  set over_aim [slew_over_aim $eco_slew_aim_ps]
+  figure eco_slew_over_aim_before $over_aim
+}
 set hold   [worst_slack -min]
 set mixed  [mixed_input_ports]
 figure eco_mixed_input_ports_before [llength $mixed]
@@ -104,14 +122,14 @@ figure eco_setup_wns_ns_before     [format %.4f [expr {[worst_slack -max] / 1000
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$limits > 0 || $hold < $hold_margin_ps || [llength $mixed] > 0} {
+if {$limits > 0 || $over_aim > 0 || $hold < $hold_margin_ps || [llength $mixed] > 0} {
   set before [net_pins $block]
   remove_fillers
   global_route -start_incremental
   foreach name $mixed {
     insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_L -buffer_name port_buffer -net_name port_net
   }
-  if {$limits > 0} {
+  if {$limits > 0 || $over_aim > 0} {
     unset_case_analysis [all_inputs]
     repair_design {*}[repair_design_margins]
     read_constraints

@@ -92,6 +92,14 @@ set output_delay_cell   HB2xp67_ASAP7_75t_L
 # flow's, after its repair on the extracted wires, read under 80 (run 006).
 set repair_slew_margin_pct 25
 
+# The ECO on the extracted routed layout holds the same quarter (eco.tcl):
+# any data pin over 60 ps at SS there starts design repair with that
+# margin. Without it the ECO repaired only against the limit itself, and
+# a repair buffer on the scan_mode net in the spine read 74.8 ps at SS in
+# sign-off (release 1.5, run 015), with 23 pins over 60 ps in the flow's
+# own reading of the same parasitics.
+set eco_slew_aim_ps 60.0
+
 # Shift mode loads every output with 5 fF, functional mode the fill ports
 # with 3 fF; the flow repairs and times for 5 fF on every output, so that
 # the fill ports' drivers hold the slew limit in both modes.
