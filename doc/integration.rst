@@ -9,16 +9,15 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-Release 1.5 of the block (commit d646376, run 015) is handed over as the
-files below, which ``make views`` builds from the routed databases of both
-levels into ``build/handoff/``. It builds the levels first, and ``make
-signoff`` runs it. None of these files is committed. Against release 1.4
-neither the RTL nor a floorplan, grid or clock script has changed, and the
-lane's routed layout and abstract are the same. The lane's timing models
-are now written on the extract stage's parasitics (section 9), and the
-top's layout, which reads them, changed with them: its signal pins keep
-the frozen map of section 3, while its cells, clock tree and repairs moved
-(run 015, section 3).
+Release 1.6 of the block (commit 6f9fd18, run 016) is handed over as the files
+below, which ``make views`` builds from the routed databases of both levels
+into ``build/handoff/``. It builds the levels first, and ``make signoff`` runs
+it. None of these files is committed. Against release 1.5 neither the RTL, the
+constraints nor a floorplan, grid or clock script has changed, and the lane's
+routed layout, abstract and timing models are the same. The top's last repair
+on its extracted routed layout now holds every data pin under 60 ps at SS
+(section 10): it added 21 repair cells and routed 63 nets again, and the top's
+pins, placement and clock tree are those of release 1.5 (run 016, section 1).
 
 ===============================  ==============================================================
 File                             Content
@@ -57,8 +56,8 @@ Every constraint file sources ``grade.tcl`` and the sign-off installation's
 are listed in the manifest. Each row of the manifest also gives the commit
 of the checkout, whether its tree was clean, and the run that ``RUN=NAME``
 named on make's command line (``unrecorded`` by default). The release run
-named itself (``RUN=015``), so the manifest of release 1.5 gives run 015
-with commit d646376 and a clean tree.
+named itself (``RUN=016``), so the manifest of release 1.6 gives run 016
+with commit 6f9fd18 and a clean tree.
 
 The check in ``make views`` fails on any of the faults below.
 
@@ -96,16 +95,16 @@ checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ========================
 
 The figures of this section and the next come from the top's layout that the
-sign-off of run 015 read (layout of commit d646376, the sign-off's copy of
-``final.def``). Its die, rows, lane placements and blockages are those of
-run 012, and its cells were placed anew on the lane's models of release
-1.5. The die is 676.080 by 338.040 um
-(2.000:1), and the core is inset by 2.160 um on every side. The six lanes
-stand in two rows of three at a pitch of 190.512 um, with channels of 7.776
-um in which placement is blocked. The rows reach the core's north, south and
-east edges, and a west column of 108.000 um stands beside them. The south
-row stands as drawn and the north row is mirrored, so that the pin edges of
-both rows face the spine. The lane origins are below.
+sign-off of run 016 read (layout of commit 6f9fd18, the sign-off's copy of
+``final.def``). Its die, rows, lane placements and blockages are those of run
+012, and its cells were placed on the lane's models of release 1.5, where
+release 1.6 keeps them. The die is 676.080 by 338.040 um (2.000:1), and the
+core is inset by 2.160 um on every side. The six lanes stand in two rows of
+three at a pitch of 190.512 um, with channels of 7.776 um in which placement is
+blocked. The rows reach the core's north, south and east edges, and a west
+column of 108.000 um stands beside them. The south row stands as drawn and the
+north row is mirrored, so that the pin edges of both rows face the spine. The
+lane origins are below.
 
 ========  ================  ===========  ============================
 Instance  Origin (um)       Orientation  Row
@@ -241,10 +240,10 @@ estimate, at the later of the latest tap's mean arrival and the middle of
 the lanes' flip-flops at SS, so that each lane's clock pin leads the top's
 registers by the lane's own tree delay. After routing, the clock ECO
 buffers every net of a tap's tree whose slew at SS passes 44 ps on the
-extracted layout. In run 015 none did (42.6 ps at most), so it added no
+extracted layout. In run 016 none did (42.6 ps at most), so it added no
 buffer. The tap positions are those of run 012. Every clock net above the
 leaf buffers routes on M6 and M7 at the top and on M5 and M6 in the lane.
-The project's check ``clock_layers`` of run 015 finds all of that wire on
+The project's check ``clock_layers`` of run 016 finds all of that wire on
 those layers, pin access aside: 5,789 um over 101 nets at the top and
 3,181 um over 52 nets in the lane.
 
@@ -256,7 +255,7 @@ leaves the budgets of section 6 intact.
 ==============================  ==========  ==========  ==========  ==============================
 Figure                          SS          TT          FF          Source
 ==============================  ==========  ==========  ==========  ==============================
-``clk_core`` mean arrival at    495.5 ps    386.1 ps    338.9 ps    Top sign-off, run 015
+``clk_core`` mean arrival at    495.5 ps    386.1 ps    338.9 ps    Top sign-off, run 016
 the top's port registers
 ``pclk`` mean arrival at the    47.6 ps     36.0 ps     30.9 ps     As above
 top's port registers
@@ -264,9 +263,9 @@ Largest distance of a           5.3 ps      5.9 ps      6.9 ps      As above
 ``clk_core`` port register
 from that mean
 Skew over the flip-flops of     32.0 ps     --          26.3 ps     Project check
-both levels                                                         ``skew_hierarchy``, run 015
+both levels                                                         ``skew_hierarchy``, run 016
 Slew at every clock-tree pin    42.6 ps     37.7 ps     36.5 ps     Project check ``clock_slew``,
-(limit 50 ps)                                                       run 015
+(limit 50 ps)                                                       run 016
 ==============================  ==========  ==========  ==========  ==============================
 
 The slew figures are the top's. Its worst pin at every corner is the input of a
@@ -275,16 +274,16 @@ The lane's worst is 38.5 ps at SS. Read flat at SS, the top's registers arrive
 489.2 to 504.2 ps after ``clk_core`` and the lanes' flip-flops 472.2 to 494.2
 ps, so the lanes' flip-flops set the early end of the skew and the top's own
 registers the late end. The lanes' means stand 6.9 to 16.0 ps ahead of the
-top's mean of 495.3 ps, where run 014 read 6.7 to 15.8 ps. The lane's own
-sign-off of run 015 reads a mean ``clk_core`` arrival of 195.0 ps at SS at its
-port registers and 12.8 ps of skew inside the lane.
+top's mean of 495.3 ps, as in run 015. The lane's own sign-off of run 016 reads
+a mean ``clk_core`` arrival of 195.0 ps at SS at its port registers and 12.8 ps
+of skew inside the lane.
 
 Scan chains are given in the interface document, section 1. In shift mode
-``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The
-chains never mix clocks and never end on a synchronizer's first stage. The
-run 015 layouts hold 8 chains at the top (59 to 11,590 flip-flops) and 4 in
-each lane (2,339 or 2,340), and every chain shifts exactly its length in
-the project's scan simulation of run 015.
+``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The chains
+never mix clocks and never end on a synchronizer's first stage. The run 016
+layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in each lane
+(2,339 or 2,340), and every chain shifts exactly its length in the project's
+scan simulation of run 016.
 
 5. Resets
 =========
@@ -395,12 +394,12 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 015
+Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 016
 Top                        2%     1.96% (13.7 mV)   1.97% (13.8 mV)   Top sign-off's IR analysis,
-                                                                      run 015
-Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 015
+                                                                      run 016
+Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 016
 Power, workload run at TT  --     296.7 mW          --                Top sign-off's power check,
-                                                                      run 015, each lane at its own
+                                                                      run 016, each lane at its own
                                                                       43.55 mW
 =========================  =====  ================  ================  =================================
 
@@ -408,8 +407,8 @@ Power, workload run at TT  --     296.7 mW          --                Top sign-o
 ==============================
 
 The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing view
-per corner, built with the lane's layout of run 015, which is that of runs 013
-and 014. From release 1.5 on, the timing views are written on the extract
+per corner, built with the lane's layout of run 016, which is that of runs 013
+to 015. From release 1.5 on, the timing views are written on the extract
 stage's parasitics, which price each via cut as sign-off does, where those of
 releases 1.0 to 1.4 were written on the router's own extraction and read hold
 up to 6.6 ps better than the lane's layout (run 015, section 1). The abstract
@@ -441,14 +440,13 @@ The top's sign-off timed the lane by its timing views and not flat, so the
 top's own slack figures rest on the abstract and are estimates. The
 project's flat timing reads both levels' netlists and parasitics together.
 
-Chip integration reads the top as the abstract ``dcmp_top.lef`` and one
-timing model per corner, written from the routed top of run 015. The
-abstract is 676.080 by 338.040 um. It holds the 1,144 signal pins of
-section 3 and the two supply pins, each 27 vertical M9 straps of 1.600 um
-at a pitch of 25 um (VDD from x 9.560 um, VSS from x 6.360 um). Its
-obstructions cover the whole outline on M1 to M9 and on the four
-threshold-voltage layers, so no chip wire crosses the block, and the
-chip's bumps meet the straps on M9.
+Chip integration reads the top as the abstract ``dcmp_top.lef`` and one timing
+model per corner, written from the routed top of run 016. The abstract is
+676.080 by 338.040 um. It holds the 1,144 signal pins of section 3 and the two
+supply pins, each 27 vertical M9 straps of 1.600 um at a pitch of 25 um (VDD
+from x 9.560 um, VSS from x 6.360 um). Its obstructions cover the whole outline
+on M1 to M9 and on the four threshold-voltage layers, so no chip wire crosses
+the block, and the chip's bumps meet the straps on M9.
 
 Each model was written on the top's final extraction and the lane's
 timing view of the same corner, in a session that loaded that corner
@@ -472,14 +470,14 @@ FF      270.9 ps, 342.9 ps              25.1 ps, 27.3 ps
 The models rest on the lane's timing views, and through them on the SRAMs'
 typical-only views, so every figure that they give is an estimate.
 
-The models hold no derate, so chip timing applies ``grade.tcl`` to them as
-to every other cell. The project's model check (verification plan, section
-5) compares each model with its level's netlist and parasitics read flat,
-in both modes, without drivers, with the level's own drivers and at the
-transition limits, port by port and input to output pair by pair. Against
-its limit of 1 ps, which is the rounding of the tables, it finds the
-models better than the layout in three ways, which chip timing must allow
-for (run 015, section 5).
+The models hold no derate, so chip timing applies ``grade.tcl`` to them as to
+every other cell. The project's model check (verification plan, section 5)
+compares each model with its level's netlist and parasitics read flat, in both
+modes, without drivers, with the level's own drivers and at the transition
+limits, port by port and input to output pair by pair. Against its limit of 1
+ps, which is the rounding of the tables, it finds the models better than the
+layout in three ways, which chip timing must allow for (run 015, section 5, and
+the same figures on release 1.6 in run 016).
 
 * Setup at FF reads up to 3.2 ps better through the lane's models and
   7.9 ps through the top's, at their outputs. The grade's late derate of
@@ -496,6 +494,26 @@ for (run 015, section 5).
   ``presetn`` and 294.1 ps at ``rst_core_n`` at SS. Chip timing must time
   the reset pins by the model's recovery arcs against the clock pin, or
   bound them with the clock's latency counted.
+
+The top's models also hold combinational arcs from ``rst_core_n`` to
+``desc_ready``, ``fill0_valid``, ``fill1_valid``, ``m_axi_arvalid`` and
+``m_axi_rready``, and from ``presetn`` to ``apb_pready``, each with
+``scan_mode`` as a related pin too. These outputs are closed by the
+synchronized reset from its first edge (section 5), and the arcs pass through
+the scan bypass of the reset synchronizers: with ``scan_mode`` high a
+synchronizer's output follows its reset pin, and with ``scan_mode`` low it
+comes from the synchronizer's second flip-flop. The functional mode holds
+``scan_mode`` low and the shift mode holds both resets high, so neither mode
+has these paths, and the block's sign-off times none of them. A model has no
+logic function, so case analysis on ``scan_mode`` does not remove its arcs:
+chip timing of either mode sets them false, and a test mode that pulses a reset
+with ``scan_mode`` high times them as combinational paths. Read with the
+functional mode's constraints as the models were written, without that case
+analysis, where the reset pins' 1,111 ps bound meets the 5,000 ps budget of the
+APB outputs, the arc from ``presetn`` to ``apb_pready`` reads -4.07 ns at SS,
+through the model and flat alike. That is the missing case analysis and not a
+fault (arcs read in release 1.6's models at SS, TT and FF, and slacks in the
+project's model check, run 016).
 
 10. Grade, derates and transition limits
 ========================================
@@ -522,10 +540,16 @@ check, which only tightens. Maximum transition is 80 ps on every net and
 pin to the capacitance limit of its Liberty view, and neither Liberty nor the
 constraints limit fanout.
 
+The top's flow keeps a quarter of the data limit in hand: its repairs before
+routing and its last repair on the extracted routed layout hold data pins under
+60 ps at SS, so that nets routed again and a rebuild stay under 80 ps
+(specification, section 6.4). The lane's repairs hold the limit itself. In run
+016 the worst data pin read 60.0 ps at SS at the top and 67.4 ps in the lane.
+
 11. Measured figures and estimates
 ==================================
 
-The timing figures of each level's sign-off in run 015 and of the
+The timing figures of each level's sign-off in run 016 and of the
 project's checks are below, the top's from its timing reports. Every figure
 that times a path through an SRAM rests on the SRAMs' typical-only views
 with their 10% derate, and every top-level sign-off figure rests on the
@@ -534,68 +558,69 @@ lane's timing views, so all of them are estimates.
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +65.5 ps  +16.7 ps        Sign-off of each level, run 015
-Hold, func at FF              +8.9 ps   +16.4 ps        Sign-off of each level, run 015
-Hold, func at SS              +25.0 ps  +43.0 ps        Sign-off of each level, run 015
+Setup, func at SS             +65.5 ps  +16.8 ps        Sign-off of each level, run 016
+Hold, func at FF              +8.9 ps   +16.4 ps        Sign-off of each level, run 016
+Hold, func at SS              +25.0 ps  +43.0 ps        Sign-off of each level, run 016
 Setup at SS, flat             --        +27.1 ps        Project check ``flat_timing``,
-                                                        run 015
+                                                        run 016
 Hold at FF, flat              --        +8.9 ps         Project check ``flat_timing``,
-                                                        run 015
-Worst data slew at SS (limit  67.4 ps   74.8 ps         Sign-off of each level, run 015
+                                                        run 016
+Worst data slew at SS (limit  67.4 ps   60.0 ps         Sign-off of each level, run 016
 80 ps)
-Cells, sign-off's size check  39,168    46,047          Sign-off of each level, run 015
+Cells, sign-off's size check  39,168    46,047          Sign-off of each level, run 016
 ============================  ========  ==============  ==================================
 
-The top's worst setup path at SS starts at the input ``m_axi_arready``,
-with its budget of 610 ps, and ends at the AXI read manager's count
-register (``u_axi_read.north_count[0]``). In run 014 the worst was the path
-from ``fill0_ready`` to the beat register of fill port 0 at +20.2 ps. Flat
-timing reads +27.1 ps at SS, where the lane is read on its own layout and
-not on its model. The top's worst data slew at SS is at a repair buffer in
-the spine on the ``scan_mode`` net (``load_slew35298/A``), 5.2 ps under the
-limit, where run 014 read 64.8 ps on the same net.
+The top's worst setup path at SS starts at the input ``m_axi_arready``, with
+its budget of 610 ps, and ends at the AXI read manager's count register
+(``u_axi_read.north_count[0]``). In run 014 the worst was the path from
+``fill0_ready`` to the beat register of fill port 0 at +20.2 ps. Flat timing
+reads +27.1 ps at SS, where the lane is read on its own layout and not on its
+model. The top's worst data slew at SS is 60.0 ps at a cell input in the spine
+(``_056037_/A``), 20 ps under the limit, which the last repair on the extracted
+layout keeps in hand (specification, section 6.4). Release 1.5 read 74.8 ps
+there, on a repair buffer of the ``scan_mode`` net.
 
 12. Open items
 ==============
 
-The design is not signed off. The open items are those of
-``signoff/pending``, each with its figure, as below. The sign-off of run
-015 read the first three at commit d646376, and the model check's row was
-added after the release run, when the check was made stricter (run 015,
-section 5).
+The design is not signed off. The open items are those of ``signoff/pending``,
+each with its figure, as below. The sign-off of run 016 read the first two at
+commit 6f9fd18, and the project's model check of the same run the last, with
+the same figures as on release 1.5. The figures of ``bench_cycles`` are those
+of ``make sim-misses`` in run 013, on the RTL and bench that release 1.6 keeps;
+the release run does not include it.
 
 ::
 
     dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0 (1.941 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan (1.625), the cycle-weighed parse (model 1.68 without it, 1.98 with it), six line credits and a token queue of eight in RTL (reviewed, TR-1 to TR-5; run 011), its token, literal and drain bubbles removed (reviewed, SD-1 to SD-4; run 013)
     dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008, 011 and 013)
     bench_cycles  make sim-misses, run cycles: 2 of 16 reference pages (rgba8-normal-bricks, rgba8-normal-weave) take 11.7% and 8.6% more cycles than the cycle model, against 5%: their slower side changes from chunk to chunk, which the page-wide model leaves out (4.4% on bricks), and the 15 tokens that a lane holds do not carry the token side through (run 013)
-    model_timing  make check-models on release 1.5's layouts (run 015), against 1 ps: setup at FF reads up to 3.2 ps better through the lane's models (scan_out[3]) and 7.9 ps through the top's (fill0_data[19]), since the grade's clock aging derate at FF falls on a model's folded launch clock as the data derate; ten of the top's descriptor inputs read hold up to 2.0 ps better at SS and 1.7 ps at FF (desc_len[11]) once their input transition grows; the reset pins' bound, which the constraints give without the clock's latency, reads 389.2 ps better at presetn and 294.1 ps at rst_core_n at SS, since a model holds that latency inside its arcs
+    model_timing  make check-models on the layouts of releases 1.5 and 1.6 (runs 015 and 016), against 1 ps: setup at FF reads up to 3.2 ps better through the lane's models (scan_out[3]) and 7.9 ps through the top's (fill0_data[19]), since the grade's clock aging derate at FF falls on a model's folded launch clock as the data derate; ten of the top's descriptor inputs read hold up to 2.0 ps better at SS and 1.7 ps at FF (desc_len[11]) once their input transition grows; the reset pins' bound, which the constraints give without the clock's latency, reads 389.2 ps better at presetn and 294.1 ps at rst_core_n at SS, since a model holds that latency inside its arcs
 
-The release run of version 1.5 (run 015) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record RUN=015`` on a clean checkout of commit d646376, and
-it ended with exit status 0. The lane's whole sign-off ended SIGNOFF OPEN,
-with 27 checks passed, open on its goals alone: the throughput goal, 1.642
-bytes a cycle a lane against 4.0, which the pending list names. Its outline
-goal passes at 23,880 um2, and its mutants are all caught (30 of 30, 20 of
-20).
+The release run of version 1.6 (run 016) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=016`` on a clean checkout of commit 6f9fd18. The
+lane's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on its
+goals alone: the throughput goal, 1.642 bytes a cycle a lane against 4.0, which
+the pending list names. Its outline goal passes at 23,880 um2, and its mutants
+are all caught (30 of 30, 20 of 20).
 
-The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on
-its levels check, which stays open while the lane's verdict is open, and on
-the throughput goal, which reads the same bench as the lane's. Its outline
-goal passes at 228,542 um2, and its electrical check passes with the worst
-data slew at 74.8 ps at SS.
+The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on its
+levels check, which stays open while the lane's verdict is open, and on the
+throughput goal, which reads the same bench as the lane's. Its outline goal
+passes at 228,542 um2, and its electrical check passes with the worst data slew
+at 60.0 ps at SS.
 
-The project's ten checks of run 015 all passed: clock slew, clock layers, skew
-through the hierarchy, flat timing, the timing models against flat timing (as
-at commit d646376), SLVT share (2.11% of the cells of both levels), the IR sum,
-the floorplan check, the scan shift and the four-state simulation. Flat setup
-at SS is +27.1 ps. Flat hold at FF is +8.9 ps in both modes, on a scan path
-inside the stream buffers of each lane's fetch unit, which the lane's own
-sign-off reads at the same figure. The stricter model check, run on the release
-run's build afterwards, fails as its pending row gives. The run does not
-include the release mode of the sign-off command at either level, the bench's
-listed misses (``make sim-misses``, under which ``bench_cycles`` stands), or
-the project checks' runs on their planted faults. The release mode was started
-after the release run, and its outcome is not yet recorded. Sign-off's DRC deck
-ran on 54 of the lane's 266 windows and on 463 of the top's 2,312, as it draws
-them.
+Of the project's ten checks, nine passed: clock slew, clock layers, skew
+through the hierarchy, flat timing, SLVT share (2.11% of the cells of both
+levels), the IR sum, the floorplan check, the scan shift and the four-state
+simulation. The model check failed as its pending row gives, at both levels, so
+``make signoff`` failed (it printed ``FAILED: make checks``). Flat setup at SS
+is +27.1 ps. Flat hold at FF is +8.9 ps in both modes, on a scan path inside
+the stream buffers of each lane's fetch unit, which the lane's own sign-off
+reads at the same figure. The run does not include the bench's listed misses
+(``make sim-misses``, under which ``bench_cycles`` stands) or the project
+checks' runs on their planted faults. The sign-off command's release mode ran
+on the top after the release run and ended SIGNOFF FAIL on levels and the
+throughput goal, with its other 28 checks passed; the lane's was not run on
+release 1.6 (run 016, section 4). Sign-off's DRC deck ran on 54 of the lane's
+266 windows and on 463 of the top's 2,312, as it draws them.

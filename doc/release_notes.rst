@@ -6,21 +6,21 @@
 Stonecrop-DCMP release notes
 ===============================
 
-Release 1.5 is the six-lane texture-page decompressor ``dcmp_top`` with
+Release 1.6 is the six-lane texture-page decompressor ``dcmp_top`` with
 its hardened lane ``dcmp_lane``, on ASAP7 with the automotive long-life
-grade at 900 MHz, at commit d646376. Its figures come from the release
-run (run 015), which ran ``make signoff`` on a clean checkout of that
+grade at 900 MHz, at commit 6f9fd18. Its figures come from the release
+run (run 016), which ran ``make signoff`` on a clean checkout of that
 commit with an empty build folder, from synthesis to GDS, the hand-off
 views, both levels' whole sign-off and the project's checks.
 
-Release 1.5 keeps the RTL, floorplans, grids, clock scripts, the top's pin
-map and the lane's layout of release 1.4 (commit 5392fea, run 014). The
-lane's timing models are now written on the extract stage's parasitics,
-which price each via cut as sign-off does. Those of release 1.4 were
-written on the router's own extraction and read hold up to 6.6 ps better
-than the lane's layout. The top's synthesis and layout read the lane's
-models, so the top was rebuilt on them. A new project check compares each
-level's timing models with its own timing read flat.
+Release 1.6 keeps the RTL, constraints, floorplans, grids, clock scripts,
+the top's pin map and placement and the lane's layout of release 1.5
+(commit d646376, run 015). The top's last repair on the extracted routed
+layout now holds every data pin under 60 ps at SS, the quarter of the
+80 ps limit that the repair before routing keeps, where it had repaired
+only against the limit. It found 23 pins over 60 ps, added 21 cells and
+routed 63 nets again, and the top's worst data pin falls from 74.8 ps to
+60.0 ps at SS in sign-off.
 
 1. Verdicts
 ===========
@@ -32,17 +32,16 @@ Run                              Verdict                  Open or failed
 ===============================  =======================  ==================================================
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
-Project checks                   10 of 10 pass            --
-Lane, ``signoff run --release``  not yet recorded         --
-Top, ``signoff run --release``   not yet recorded         --
+Project checks                   9 of 10 pass             timing models against flat timing (``model_timing``)
+Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
+Lane, ``signoff run --release``  not run                  --
 ===============================  =======================  ==================================================
 
-The design is not signed off. The top's levels check is open because the
-lane's verdict is open, and the lane's only open item is the throughput
-goal. The release run was made with ``SIGNOFF_ARGS=--record``, and of the
-figures that it wrote to the table of sign-off figures
-(``runs/signoff.csv``) the top's cell area, hold, power, setup, cells from
-synthesis and wire length changed.
+The design is not signed off. The top's levels check is open because the lane's
+verdict is open, and the lane's only open item is the throughput goal. The
+release run was made with ``SIGNOFF_ARGS=--record``, and of the figures that it
+wrote to the table of sign-off figures (``runs/signoff.csv``) only the top's
+cell area, power, setup and wire length changed.
 
 The main figures are below. Timing is from each level's sign-off in the
 functional mode with the grade's derates.
@@ -50,9 +49,9 @@ functional mode with the grade's derates.
 ===================================  ==========================  =============================
 Figure                               Lane                        Top
 ===================================  ==========================  =============================
-Setup WNS at SS                      +65.5 ps                    +16.7 ps
+Setup WNS at SS                      +65.5 ps                    +16.8 ps
 Hold WNS at FF                       +8.9 ps                     +16.4 ps
-Worst data slew at SS (limit 80 ps)  67.4 ps                     74.8 ps
+Worst data slew at SS (limit 80 ps)  67.4 ps                     60.0 ps
 Clock slew at SS (limit 50 ps)       38.5 ps                     42.6 ps
 Static IR drop (limits 1% and 2%)    0.41%                       1.97%
 Power, workload run at TT            43.5 mW                     296.7 mW
@@ -61,14 +60,12 @@ Die                                  182.736 x 130.680 um        676.080 x 338.0
 Bench throughput (goal 4.0)          1.642 bytes a cycle a lane  the same bench
 ===================================  ==========================  =============================
 
-The project's checks read skew through the hierarchy at 32.0 ps at SS and
-26.3 ps at FF, flat setup at SS at +27.1 ps and flat hold at FF at +8.9 ps,
-the IR drop of both levels added at 2.38%, and an SLVT share of 2.11%. The
-clock slew figures are the project's check on sign-off's parasitics. The
-model check of the release commit passed both levels; its stricter form of
-commit ebdc236, run afterwards on the release run's build, fails at both
-(section 3).
-
+The project's checks read skew through the hierarchy at 32.0 ps at SS and 26.3
+ps at FF, flat setup at SS at +27.1 ps and flat hold at FF at +8.9 ps, the IR
+drop of both levels added at 2.38%, and an SLVT share of 2.11%. The clock slew
+figures are the project's check on sign-off's parasitics. The model check fails
+at both levels with the figures of its pending row, the same as on release 1.5
+(section 3), so ``make signoff`` fails.
 
 2. Hand-off contents
 ====================
@@ -76,12 +73,11 @@ commit ebdc236, run afterwards on the release run's build, fails at both
 ``make views`` builds the hand-off files from the routed databases into
 ``build/handoff/``, and ``make signoff`` runs it. None of them is
 committed. They are listed below, and the integration notes, sections 1
-and 9, describe them. Against release 1.4 the lane's timing models are
-written on the extract stage's parasitics, and the top's layout, netlists,
-parasitics, abstract and models come from its rebuild on them. The lane's
-GDS, netlists, abstract and parasitics hold the layout of release 1.4, and
-the top's pins stand where release 1.3 put them (integration notes,
-section 3). The manifest names run 015, commit d646376 and a clean tree.
+and 9, describe them. Against release 1.5 the top's layout, netlists,
+parasitics and models change with its last repair, and its abstract and
+pins do not. The lane's files hold the layout of release 1.4, and the
+top's pins stand where release 1.3 put them (integration notes, section
+3). The manifest names run 016, commit 6f9fd18 and a clean tree.
 
 ==============================  ===========================================================
 Files                           Content
@@ -102,7 +98,7 @@ Files                           Content
 3. Open items
 =============
 
-The open items of release 1.5 are those of its pending list, each with
+The open items of release 1.6 are those of its pending list, each with
 its figure and cause, and the project's checks that it names.
 
 * Throughput, both levels: 1.642 bytes a cycle a lane against 4.0 (1.941
@@ -120,55 +116,60 @@ its figure and cause, and the project's checks that it names.
   specification's 5%. Their slower side changes from chunk to chunk, which
   the model's page-wide maximum leaves out, and the 15 tokens that a lane
   holds do not carry the token side through (run 013, section 3).
-* Timing models against flat timing, in the check's stricter form (commit
-  ebdc236, after the release run), against 1 ps: setup at FF reads up to
+* Timing models against flat timing, against 1 ps: setup at FF reads up to
   3.2 ps better through the lane's models and 7.9 ps through the top's,
   because the grade's clock aging derate at FF falls on a model's folded
   launch clock as the data derate; ten of the top's descriptor inputs read
   hold up to 2.0 ps better at SS once their input transition grows; and the
   reset pins' bound, which the constraints give without the clock's
-  latency, reads 389.2 ps better through the top's model. The integration
-  notes, section 9, give the allowance for chip timing (run 015, section
-  5).
+  latency, reads 389.2 ps better through the top's model. The figures are
+  those of release 1.5. The integration notes, section 9, give the
+  allowance for chip timing, and the reset arcs of the top's models that
+  chip timing sets false (runs 015 and 016).
 
 Beyond the pending list, the SRAMs have only typical views, so every figure
 that times a path through an SRAM is an estimate (integration notes, section
 11), and so is every figure of both levels' timing models. The top's IR
-drop of 1.97% is close to its 2% share, its worst data slew of 74.8 ps at
-SS, on the ``scan_mode`` net's repair buffers, is 5.2 ps under the limit,
-and its setup margin is +16.7 ps on the path from ``m_axi_arready`` to the
-AXI read manager's count register. The top's mutant draw leaves five
-survivors (6, 11, 14, 108 and 109), which run 007 showed to be equivalent
-at the ports; the lane's draw leaves none. A lane that copies whole lines
-alone takes 33% more cycles than the cycle model, since six line credits do
-not cover the round trip through the concentrator (run 013, section 2).
-Five of the lane's registers are compared with the RTL over random cycles
-only. Proofs and assertions in a scratch copy, not kept, found no
-functional fault behind them, and the RTL change that let the check prove
-one of them there was not taken (run 014, section 3).
+drop of 1.97% is close to its 2% share, and its setup margin is +16.8 ps
+on the path from ``m_axi_arready`` to the AXI read manager's count
+register. The top's mutant draw leaves five survivors (6, 11, 14, 108 and
+109), which run 007 showed to be equivalent at the ports; the lane's draw
+leaves none. A lane that copies whole lines alone takes 33% more cycles
+than the cycle model, since six line credits do not cover the round trip
+through the concentrator (run 013, section 2). Five of the lane's
+registers are compared with the RTL over random cycles only. Proofs and
+assertions in a scratch copy, not kept, found no functional fault behind
+them, and the RTL change that let the check prove one of them there was
+not taken (run 014, section 3).
 
 4. What was run and what was not
 ================================
 
-The release run (run 015) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record RUN=015`` on a clean checkout of commit d646376 with
-an empty build folder. It built both levels from synthesis to GDS, built
-and checked the hand-off views, ran the whole sign-off of the lane and then
-of the top, and then the project's checks: clock slew, clock layers, skew
-through the hierarchy, flat timing, the timing models against flat timing,
-SLVT share, IR sum, floorplan, scan shift and the four-state simulation. It
-started at 23:40 UTC, both levels reached GDS at 23:47, the lane's
-sign-off ended at 00:16 and the top's at 01:44, and the project's checks
-ended at 02:14 UTC with every check passed (exit status 0).
+The release run (run 016) was ``make signoff THREADS=8 SIGNOFF_ARGS=--record
+RUN=016`` on a clean checkout of commit 6f9fd18 with an empty build folder. It
+built both levels from synthesis to GDS, built and checked the hand-off views,
+ran the whole sign-off of the lane and then of the top, and then the project's
+checks: clock slew, clock layers, skew through the hierarchy, flat timing, the
+timing models against flat timing, SLVT share, IR sum, floorplan, scan shift
+and the four-state simulation. It started at 03:47 UTC, the hand-off views
+passed their check at 03:57, the lane's sign-off ended at 04:40 and the top's
+at 06:39, and the project's checks ended at 07:21 UTC with the model check
+failed.
 
-``signoff run --release`` was started on both levels after the release run, in
-a folder of its own, and its outcome is not yet recorded.
+``signoff run --release`` ran on the top from 06:39 to 08:25 UTC, in a folder
+of its own, beside the project's checks of the release run. It ended SIGNOFF
+FAIL on the throughput goal, which is open in a normal run, and on its levels
+check, which reads the lane's open verdict; its other 28 checks passed, the
+record check included. The lane's release mode was not run, for want of time
+after the top's. The lane's files are those of release 1.5 byte for byte, apart
+from the date records of the GDS and the parasitics, and hold the layout of
+release 1.4, whose lane release mode ended SIGNOFF FAIL on the throughput goal
+alone (run 014, section 5).
 
-The stricter model check of commit ebdc236 and its negative run
-(``make check-models-negative``) ran on the release run's build after the
-release run (run 015, section 5). No chip-level timing has read the
-models. CI (``.ci/run`` with an empty HOME and ``THREADS=4``) passed on
-commit d646376 in about 19 minutes.
+The release run does not include the bench's listed misses (``make
+sim-misses``) or the project checks' runs on their planted faults. No
+chip-level timing has read the models. CI (``.ci/run`` with an empty HOME and
+``THREADS=4``) passed on commit 6f9fd18 in 22 minutes.
 
 Not run or not judged, from the sign-off reports:
 
@@ -188,7 +189,20 @@ Not run or not judged, from the sign-off reports:
   not in the power figures, since the activity comes from a run without
   cell delays, and the SRAMs' power is what their views state.
 
-5. Release 1.4
+5. Release 1.5
+==============
+
+Release 1.5 was commit d646376, signed off in run 015, with the RTL,
+floorplans, top placement and lane layout that release 1.6 keeps, and a last
+repair on the top's extracted layout that mended data slew only past the limit,
+so that its worst data pin read 74.8 ps at SS. Its lane ended SIGNOFF OPEN on
+the throughput goal alone and its top SIGNOFF OPEN on levels and the throughput
+goal, with setup at +16.7 ps and hold at FF at +16.4 ps; all ten project checks
+of that commit passed. Its ``signoff run --release`` was lost with the machine
+that held its build, and was not run again (run 015, section 6, and run 016,
+section 2).
+
+6. Release 1.4
 ==============
 
 Release 1.4 was commit 5392fea, signed off in run 014, with the RTL,
@@ -201,7 +215,7 @@ goal, with setup at +20.2 ps, hold at FF at +16.6 ps and data slew at
 ended SIGNOFF FAIL at both levels, on the throughput goal and at the top on
 the lane's verdict (run 014, section 5).
 
-6. Release 1.3
+7. Release 1.3
 ==============
 
 Release 1.3 was commit 7a78b66, signed off in run 013, with the RTL that
@@ -214,7 +228,7 @@ release 1.2, and that its hand-off had no abstract or timing model of the
 top. ``signoff run --release`` ended SIGNOFF FAIL at both levels, on the
 throughput goal and at the top on the lane's verdict (run 013, section 6).
 
-7. Release 1.2
+8. Release 1.2
 ==============
 
 Release 1.2 was commit dc83b4f, signed off in run 012, with the RTL of
@@ -227,7 +241,7 @@ cycle a lane. ``signoff run --release`` ended SIGNOFF FAIL at both levels,
 on the throughput goal and at the top on the lane's verdict (run 012,
 section 5).
 
-8. Release 1.1
+9. Release 1.1
 ==============
 
 Release 1.1 was commit c3d247b, signed off in run 011, with the RTL and lane
@@ -238,8 +252,8 @@ and flat hold at FF at +0.3 ps; all nine project checks passed. ``signoff run
 --release`` ended SIGNOFF FAIL at both levels, on the throughput goal and at
 the top on the lane's verdict (run 011, section 6).
 
-9. Release 1.0
-==============
+10. Release 1.0
+===============
 
 Release 1.0 was commit c0a8431, signed off in run 009. Its lane ended
 SIGNOFF OPEN on the throughput goal alone and its top SIGNOFF OPEN on data

@@ -35,34 +35,34 @@ the simulator on one thread.
 ================  ==========================================================================  =====
 Run               Content                                                                     Time
 ================  ==========================================================================  =====
-``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  1.4 s
+``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  2.7 s
                   and each page's decode cycles beside the cycle model's
 ``cycles``        The workload run, with each page held to the cycle model's prediction       1.8 s
-``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.3 s
+``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.0 s
                   byte of a page, the DR-2 and DR-3 streams, far-match bursts at offsets 64
                   to 400 (TR-1), random latency and stalls
-``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.6 s
+``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.0 s
                   64 cycles of latency followed by a page on the same lane, an abort with
                   the next page accepted, read errors in mid page on every lane
-``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   1.5 s
+``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   2.8 s
                   two pages
 ``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.8 s
                   and release, an access in the first cycle after the ports open
-``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.8 s
+``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.4 s
                   a core reset in each cycle of an APB read and of a write
-``min_reset``     Both resets at their minimum lengths, alone and together, from a random     0.8 s
+``min_reset``     Both resets at their minimum lengths, alone and together, from a random     1.5 s
                   start, and in each cycle of an APB transfer
-``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  1.3 s
+``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  2.0 s
                   line copies from one and from two source lines on each lane alone
-``faults``        Fault pages built by the bench on every lane, read errors, long latency     1.2 s
-``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.3 s
+``faults``        Fault pages built by the bench on every lane, read errors, long latency     0.9 s
+``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.5 s
                   followed by good pages on the same lane
-``drain``         A read error on an unused burst of the last chunk, with the drain's end     1.3 s
+``drain``         A read error on an unused burst of the last chunk, with the drain's end     2.3 s
                   moved cycle by cycle across the cycle in which the page's last line leaves
 ================  ==========================================================================  =====
 
 The times are the simulator's wall times in the lane's whole sign-off of the
-release run (run 015, commit d646376), which runs the bench on the RTL on one
+release run (run 016, commit 6f9fd18), which runs the bench on the RTL on one
 thread each. The cycles run is outside the sign-off lists, and its time is that
 of ``make sim-misses`` on the same RTL and bench in run 013. The workload run
 prints ``FIGURE bytes_per_cycle_per_lane``: the block's output bytes from the

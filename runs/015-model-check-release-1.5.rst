@@ -306,8 +306,12 @@ note lists it among the 62 ports that neither reading times.
 ===============
 
 ``signoff run --release`` was started on the lane at 02:15 UTC, after the
-release run, in a folder of its own, to be followed by the top's. Its outcome
-is not yet recorded.
+release run, in a folder of its own, to be followed by the top's. The machine
+was replaced while it ran, and its outcome was lost with the release run's
+build. Run 016, section 2, rebuilt commit d646376 on the new machine: the
+lane's whole sign-off gave this run's figures to the last digit, and the top's
+flow gave those of section 3. Release mode then ran on release 1.6 instead of
+this build (run 016, section 4).
 
 7. Not run
 ==========

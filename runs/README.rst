@@ -40,6 +40,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 014    top (6)   Sign-off (release)  +20.2        0          +16.6   0         0     12,384
 015    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
 015    top (6)   Sign-off (release)  +16.7        0          +16.4   0         0     12,342
+016    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
+016    top (6)   Sign-off (release)  +16.8        0          +16.4   0         0     12,343
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -77,3 +79,6 @@ The records are below.
   timing, the lane's models written on the extract stage's parasitics and
   the top rebuilt on them; the release run of version 1.5; the check made
   stricter afterwards, and its listed miss.
+* 016: release 1.5 rebuilt on a new machine, the top's last repair on the
+  extracted layout held to a data slew of 60 ps, a quarter under the limit;
+  the release run of version 1.6 and the top's release mode.

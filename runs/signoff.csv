@@ -115,7 +115,7 @@ dcmp_top,bench_page_9_cycles,26017
 dcmp_top,bench_page_9_model_cycles,25852
 dcmp_top,bench_traffic_end_ns,118391
 dcmp_top,bench_traffic_start_ns,119.4
-dcmp_top,cell_area_um2,12342.1
+dcmp_top,cell_area_um2,12343.3
 dcmp_top,core_area_um2,224180
 dcmp_top,die_area_um2,228542
 dcmp_top,excepted_endpoints,602
@@ -123,8 +123,8 @@ dcmp_top,exceptions,13
 dcmp_top,hold_slack_ns,0.016435
 dcmp_top,max_delays_ns,1.111
 dcmp_top,period_ns,1.111
-dcmp_top,power_mw,296.693
-dcmp_top,setup_slack_ns,0.016726
+dcmp_top,power_mw,296.696
+dcmp_top,setup_slack_ns,0.01676
 dcmp_top,synth_cells,47015
 dcmp_top,timed_endpoints,59533
-dcmp_top,wire_length_um,1.07408e+06
+dcmp_top,wire_length_um,1.07404e+06

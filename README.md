@@ -8,50 +8,45 @@ one page at a time; the top (`dcmp_top`) dispatches pages, reads memory for
 all lanes and concentrates their output. The kit is ASAP7 with the automotive
 long-life grade, at 900 MHz.
 
-![Top level placement of release 1.5, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
+![Top level placement of release 1.6, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
 
-**The design is not signed off.** Release 1.5 is commit d646376, and its
-figures come from the release run (run 015): `make signoff` on a clean
+**The design is not signed off.** Release 1.6 is commit 6f9fd18, and its
+figures come from the release run (run 016): `make signoff` on a clean
 checkout with an empty build folder. The lane's whole sign-off is SIGNOFF
 OPEN on the throughput goal alone, with 27 checks passed. The top's is
 SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
-open), with 27 checks passed. The project's ten checks all passed in that
-run: clock slew, clock layers, skew through the hierarchy, flat timing,
-timing models against flat timing, SLVT share, IR sum, floorplan, scan
-shift and four-state. The hand-off views build and their check passes
-(VIEWS PASS). `signoff run --release` on release 1.5 runs after the release run, and its outcome is not yet recorded (run 015, section 6).
+open), with 27 checks passed. Of the project's ten checks nine passed:
+clock slew, clock layers, skew through the hierarchy, flat timing, SLVT
+share, IR sum, floorplan, scan shift and four-state. The check of the
+timing models against flat timing fails at both levels, as its row in
+`signoff/pending` gives (setup at FF 3.2 ps in the lane and 7.9 ps at the
+top against 1 ps, ten descriptor inputs' hold 2.0 ps, the reset pins'
+bound 389.2 ps), so `make signoff` fails. The hand-off views build and
+their check passes (VIEWS PASS). `signoff run --release` on the top ended
+SIGNOFF FAIL on levels and the throughput goal, with 28 checks passed; the
+lane's release mode was not run on release 1.6 (run 016, section 4).
 
-After the release run the model check was made stricter (commit ebdc236):
-it now reads both modes, with and without drivers and at the transition
-limits, and compares every input to output pair. Run on the release run's
-build it fails at both levels, on setup at FF (3.2 ps in the lane, 7.9 ps
-at the top, against 1 ps), on ten of the top's descriptor inputs (hold
-2.0 ps) and on the reset pins' bound (389.2 ps); `signoff/pending` lists
-it, so `make signoff` from a later commit ends with that check failed (run
-015, section 5).
-
-Release 1.5 keeps the RTL, floorplans, grids, clock scripts, the top's pin
-map and the lane's layout of release 1.4 (commit 5392fea, run 014). The
-lane's timing models are now written on the extract stage's parasitics,
-which price each via cut as sign-off does; those of release 1.4 read hold
-up to 6.6 ps better than the lane's layout. The top's synthesis and layout
-read the lane's models, so the top was rebuilt on them, and a new project
-check compares each level's models with its own timing read flat (run
-015). Releases 1.0 to 1.4 are superseded.
+Release 1.6 keeps the RTL, constraints, floorplans, grids, clock scripts,
+the top's pin map and placement and the lane's layout of release 1.5
+(commit d646376, run 015). The top's last repair on the extracted routed
+layout now holds data slew under 60 ps, the quarter of the 80 ps limit
+that the repair before routing keeps, where it had repaired only against
+the limit: the top's worst data pin falls from 74.8 ps to 60.0 ps at SS
+(run 016). Releases 1.0 to 1.5 are superseded.
 
 ## Targets and measured results
 
-Figures come from the release run (run 015) at commit d646376: each level's
+Figures come from the release run (run 016) at commit 6f9fd18: each level's
 whole sign-off, and the project's checks where named.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +65.5 ps | +16.7 ps; +27.1 ps flat through both levels |
+| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +65.5 ps | +16.8 ps; +27.1 ps flat through both levels |
 | Hold at SS and FF | >= 0 | +8.9 ps at FF, +25.0 ps at SS | +16.4 ps at FF, +43.0 ps at SS; +8.9 ps at FF flat |
 | Throughput on the reference set | 4.0 bytes a cycle a lane | 1.642 (bench), 1.941 over the sum of page times, 1.982 (model): open | the same bench: open |
 | Skew through the hierarchy | 100 ps | 12.8 ps inside the lane | 32.0 ps at SS, 26.3 ps at FF, flat over 69,550 flip-flops (project check) |
 | Clock slew, every clock-tree pin | 50 ps | 38.5 ps at SS (project check) | 42.6 ps at SS, 36.5 ps at FF (project check) |
-| Data slew | 80 ps | 67.4 ps at SS | 74.8 ps at SS |
+| Data slew | 80 ps | 67.4 ps at SS | 60.0 ps at SS |
 | Non-leaf clock wire on allowed layers | 100% | 100% on M5-M6 (project check) | 100% on M6-M7 (project check) |
 | Static IR drop | 1% lane, 2% top, 3% total | 0.41% | 1.97%; 2.38% with the lane's added (project check) |
 | SLVT share | 25% of cells | 2.11% over both levels (project check) | (same figure) |
@@ -90,15 +85,18 @@ Closed:
   timing view per corner. The routed layouts are extracted as sign-off
   extracts them; scripted ECO stages repair the top's clock nets over 44 ps
   at SS, then slew, load, hold and unbuffered inputs, on those parasitics
-  (runs 008 to 015).
+  (runs 008 to 016).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
-  row of lanes, and the worst data pin reads 74.8 ps at SS (run 015).
+  row of lanes, and the last repair on the extracted routed layout holds
+  every data pin under 60 ps, a quarter of the limit in hand, as the
+  repair before routing does; the worst data pin reads 60.0 ps at SS (run
+  016; specification, section 6.4).
 - The top's clock tree above the leaves is drawn by script from the
   floorplan: a trunk along the spine, binary branches to one tap under
   each column of lanes and one in the west column, and a measured balance
   of the taps, with the tree builder below the taps only (specification,
   section 6.4). Clock slew reads 42.6 ps at SS and skew through the
-  hierarchy 32.0 ps (run 015).
+  hierarchy 32.0 ps (run 016).
 - The lanes' lost cycles against the cycle model split by cause, and the
   bubbles that cost no flip-flop removed and reviewed (SD-1 to SD-4,
   design review, section 4): the cycles run's pages outside 5% fell from 6
@@ -108,7 +106,10 @@ Closed:
   TT and FF in the hand-off views, whose check holds the abstract's pins to
   the map (run 014).
 - Hand-off views, release notes (`doc/release_notes.rst`) and integration
-  notes for release 1.5, from the release run (run 015).
+  notes for release 1.6, from the release run (run 016). The integration
+  notes, section 9, give the reset arcs of the top's models that only the
+  scan bypass of the reset synchronizers opens, which chip timing of both
+  modes sets false.
 - The lane's timing models written on the extract stage's parasitics, as
   sign-off extracts, and the top rebuilt on them; a project check of each
   level's models against its own timing read flat, whose first form both
@@ -130,12 +131,10 @@ Open (each in `signoff/pending` unless said otherwise):
   cannot carry the token side through; token queues of 16 and 32 entries
   left both outside (run 013, section 3).
 - Thin margins, passing but not in `signoff/pending`: the top's IR drop is
-  1.97% against its 2% share, and its worst data slew 74.8 ps at SS
-  against 80 ps, on the `scan_mode` net's repair buffers in the spine, up
-  from 64.8 ps in release 1.4 (run 015). Flat hold at FF reads +8.9 ps
-  inside a lane. The top's setup margin is +16.7 ps on the path from
+  1.97% against its 2% share (run 016). Flat hold at FF reads +8.9 ps
+  inside a lane. The top's setup margin is +16.8 ps on the path from
   `m_axi_arready` to the AXI read manager's count register, down from
-  +20.2 ps in release 1.4 (run 015).
+  +20.2 ps in release 1.4 (runs 015 and 016).
 - Timing models against flat timing, in the stricter form of commit
   ebdc236 (`signoff/pending`, key `model_timing`): setup at FF reads up to
   3.2 ps better through the lane's models and 7.9 ps through the top's,
@@ -143,11 +142,11 @@ Open (each in `signoff/pending` unless said otherwise):
   model's folded launch clock as the data derate; ten of the top's
   descriptor inputs read hold up to 2.0 ps better once their input
   transition grows; and the reset pins' bound, which ignores the clock's
-  latency, reads 389.2 ps better through the top's model. The integration
-  notes, section 9, give the allowance for chip timing (run 015, section
-  5).
+  latency, reads 389.2 ps better through the top's model. The same figures
+  on releases 1.5 and 1.6 (runs 015 and 016). The integration notes,
+  section 9, give the allowance for chip timing.
 - Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109
-  (run 015), the same changes as release 1.0's survivors 6, 11, 14, 107 and
+  (runs 015 and 016), the same changes as release 1.0's survivors 6, 11, 14, 107 and
   108 (five equivalent at the ports, run 007). No new test was written for
   them.
 - Weakness found by the bench's line copy pages: a lane copying whole lines
@@ -156,7 +155,7 @@ Open (each in `signoff/pending` unless said otherwise):
   concentrator (run 013; 7,062 in run 012). It bears on the throughput
   goal.
 - Equivalence: five of the lane's registers are compared over random
-  cycles only (runs 014 and 015). Two array reads in the fetch unit that pass their
+  cycles only (runs 014 to 016). Two array reads in the fetch unit that pass their
   array's end in unreachable or unused states leave `u_fetch.seg_over` to
   the solver's budget, and four bits of the table builder's sums are
   arithmetic past that budget. Proofs and assertions in a scratch copy,
@@ -167,10 +166,13 @@ Open (each in `signoff/pending` unless said otherwise):
   and the top 47,015 against 16,000, so six lanes give 282,053
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` on release 1.4 ended SIGNOFF FAIL at both
-  levels: the throughput goal fails in release mode, and the top's levels
-  check fails on the lane's release-mode verdict; every other check passed
-  (run 014, section 5).
+- `signoff run --release` on release 1.6's top ended SIGNOFF FAIL: the
+  throughput goal fails in release mode, and the levels check fails on the
+  lane's open verdict; its other 28 checks passed, the record check
+  included (run 016, section 4). The lane's release mode was not run on
+  release 1.6, and release 1.5's was lost with its build; the lane's files
+  are those of release 1.4's layout, whose release mode failed on the
+  throughput goal alone (run 014, section 5).
 
 ## Hand-off views
 
