@@ -12,6 +12,7 @@ module dcmp_aligner (
   input  logic [19:0] seg_len,
   input  logic [14:0] seg_bursts,
   input  logic        seg_drop,
+  input  logic [14:0] seg_cut,
   output logic        idle,
 
   // Stream buffer
@@ -51,7 +52,7 @@ module dcmp_aligner (
   logic [63:0] load_word;
 
   assign seg_has_word = (words_left != 18'd0);
-  assign word_avail   = !seg_has_word || buf_valid;
+  assign word_avail   = !seg_has_word || (buf_valid && (drop_left == 18'd0));
   assign keep_bytes   = (load_bytes >= 20'd8) ? 4'd8 : {1'b0, load_bytes[2:0]};
 
   always_comb begin
@@ -79,28 +80,38 @@ module dcmp_aligner (
   assign word_cross = adv_valid && ptr_sum[6];
   assign load_index = held - 2'(word_cross);
 
+  // Segment rest to drop
+  // At a chunk's end the words of the segment that were requested but not
+  // loaded are still to come, ahead of the next segment's, and are dropped
+  // while the next segment may already have started. Bursts that were never
+  // requested (seg_cut) never arrive.
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      drop_left <= 18'd0;
+    end else if (seg_drop) begin
+      drop_left <= drop_left - 18'(do_drop) + words_left - {seg_cut, 3'b000};
+    end else if (do_drop) begin
+      drop_left <= drop_left - 18'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
       active     <= 1'b0;
       held       <= 2'd0;
       ptr        <= 6'd0;
       words_left <= 18'd0;
-      drop_left  <= 18'd0;
     end else if (seg_drop) begin
       active     <= 1'b0;
       held       <= 2'd0;
       ptr        <= 6'd0;
       words_left <= 18'd0;
-      drop_left  <= words_left;
     end else if (seg_start) begin
       active     <= 1'b1;
       held       <= 2'd0;
       ptr        <= 6'd0;
       words_left <= {seg_bursts, 3'b000};
     end else begin
-      if (do_drop) begin
-        drop_left <= drop_left - 18'd1;
-      end
       if (do_load && seg_has_word) begin
         words_left <= words_left - 18'd1;
       end
@@ -150,6 +161,6 @@ module dcmp_aligner (
   assign window = 64'(({slot_word[0], slot_word[1]} << ptr) >> 64);
   assign ready  = active && (held >= 2'd2);
   assign avail  = avail_q;
-  assign idle   = !active && (drop_left == 18'd0);
+  assign idle   = !active;
 
 endmodule

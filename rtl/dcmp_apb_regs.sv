@@ -128,7 +128,18 @@ module dcmp_apb_regs #(
     .q   (request_sync)
   );
 
-  assign access = request_sync && !ack_q;
+  // The pclk reset clears the request only at its first pclk edge, and the
+  // synchronizer passes that on two cycles later. An access is taken only
+  // out of reset, since ack_q held low would repeat it at every edge. The
+  // reset is registered first, so that its asynchronous assertion never
+  // reaches the register file's write enables within a cycle.
+  logic handshake_run;
+
+  always_ff @(posedge clk) begin
+    handshake_run <= handshake_rst_n;
+  end
+
+  assign access = request_sync && !ack_q && handshake_run;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin

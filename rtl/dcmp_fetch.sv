@@ -43,6 +43,7 @@ module dcmp_fetch (
   output logic [2:0][19:0] seg_len,
   output logic [2:0][14:0] seg_bursts,
   output logic             seg_drop,
+  output logic [2:0][14:0] seg_cut,
   input  logic [2:0]       align_idle,
 
   // Table build and decoders
@@ -60,6 +61,7 @@ module dcmp_fetch (
   output logic [39:0]      page_dst,
   output logic             page_port,
   input  logic             chunk_done,
+  input  logic             copy_idle,
   input  logic             copy_err,
   input  logic [2:0]       copy_err_code,
   output logic             abort,
@@ -484,6 +486,7 @@ module dcmp_fetch (
   logic [33:0] req_addr  [3];
   logic [14:0] req_left  [3];
   logic        req_slot  [3];
+  logic [3:0]  out_old   [4];
   logic [3:0]  out_cur   [4];
   logic [3:0]  out_next  [4];
   logic [4:0]  stored    [3];
@@ -496,7 +499,8 @@ module dcmp_fetch (
     for (int x = 0; x < 3; x++) begin
       logic [6:0] used_words;
       logic [6:0] cap_words;
-      used_words = 7'(stored[x]) + {1'b0, out_cur[x+1], 2'b00} + {1'b0, out_next[x+1], 2'b00};
+      used_words = 7'(stored[x]) + {1'b0, out_old[x+1], 2'b00} + {1'b0, out_cur[x+1], 2'b00}
+                 + {1'b0, out_next[x+1], 2'b00};
       cap_words  = (x == 2) ? 7'd24 : 7'd16;
       if (!rst_n) begin
         space_ok[x] <= 1'b0;
@@ -571,11 +575,45 @@ module dcmp_fetch (
   end
 
   // Requesters walk their segment queues
+  // At a chunk's end each requester leaves the chunk's segment, and the
+  // bursts that it had not yet asked for go to the aligner as the part of
+  // the segment that will never arrive.
+  logic       chunk_end;
+  logic [1:0] seg_cur;
+  logic [2:0] on_cur;
+
+  assign seg_cur = sq_rd - 2'd1;
+
+  always_comb begin
+    for (int x = 0; x < 3; x++) begin
+      on_cur[x] = (sq_req[x] == seg_cur);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int x = 0; x < 3; x++) begin
+      if (chunk_end) begin
+        if (!on_cur[x]) begin
+          seg_cut[x] <= 15'd0;
+        end else if (!req_busy[x]) begin
+          seg_cut[x] <= sq_bursts[x][seg_cur[0]];
+        end else if (grant_valid && (grant == 2'(x + 1))) begin
+          seg_cut[x] <= req_left[x] - 15'd1;
+        end else begin
+          seg_cut[x] <= req_left[x];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     for (int x = 0; x < 3; x++) begin
       if (!rst_n || flush_q) begin
         req_busy[x] <= 1'b0;
         sq_req[x]   <= 2'd0;
+      end else if (chunk_end && on_cur[x]) begin
+        req_busy[x] <= 1'b0;
+        sq_req[x]   <= sq_req[x] + 2'd1;
       end else if (!req_busy[x]) begin
         if (sq_req[x] != sq_wr) begin
           if (sq_bursts[x][sq_req[x][0]] == 15'd0) begin
@@ -610,11 +648,15 @@ module dcmp_fetch (
 
   // Beats of one stream return in request order, and a stream asks for the
   // queued page only after the current one, so the oldest outstanding beats
-  // of a stream belong to the current page.
+  // of a stream belong to the current page. A good page may end with beats
+  // of its dropped segment rests still on the way. Those are counted apart
+  // and come first, and their errors are ignored.
   logic grant_current;
   logic bus_err_cur;
   logic bus_err_next;
+  logic beat_old;
   logic beat_current;
+  logic beat_next;
   logic outstanding_any;
 
   always_comb begin
@@ -625,12 +667,14 @@ module dcmp_fetch (
       default: grant_current = (parse_slot == cur);
     endcase
   end
-  assign beat_current  = (out_cur[rd_stream] != 4'd0);
+  assign beat_old     = (out_old[rd_stream] != 4'd0);
+  assign beat_current = !beat_old && (out_cur[rd_stream] != 4'd0);
+  assign beat_next    = !beat_old && (out_cur[rd_stream] == 4'd0);
 
   always_comb begin
     outstanding_any = 1'b0;
     for (int k = 0; k < 4; k++) begin
-      if ((out_cur[k] != 4'd0) || (out_next[k] != 4'd0)) begin
+      if ((out_old[k] != 4'd0) || (out_cur[k] != 4'd0) || (out_next[k] != 4'd0)) begin
         outstanding_any = 1'b1;
       end
     end
@@ -638,8 +682,10 @@ module dcmp_fetch (
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
+      logic [3:0] old_count;
       logic [3:0] cur_count;
       logic [3:0] next_count;
+      old_count  = out_old[k];
       cur_count  = out_cur[k];
       next_count = out_next[k];
       if (grant_valid && (grant == 2'(k))) begin
@@ -650,19 +696,24 @@ module dcmp_fetch (
         end
       end
       if (rd_valid && (rd_stream == 2'(k))) begin
-        if (out_cur[k] != 4'd0) begin
+        if (out_old[k] != 4'd0) begin
+          old_count = old_count - 4'd1;
+        end else if (out_cur[k] != 4'd0) begin
           cur_count = cur_count - 4'd1;
         end else begin
           next_count = next_count - 4'd1;
         end
       end
       if (!rst_n) begin
+        out_old[k]  <= 4'd0;
         out_cur[k]  <= 4'd0;
         out_next[k] <= 4'd0;
       end else if (free_slot) begin
+        out_old[k]  <= old_count + cur_count;
         out_cur[k]  <= next_count;
         out_next[k] <= 4'd0;
       end else begin
+        out_old[k]  <= old_count;
         out_cur[k]  <= cur_count;
         out_next[k] <= next_count;
       end
@@ -674,12 +725,12 @@ module dcmp_fetch (
       bus_err_cur  <= 1'b0;
       bus_err_next <= 1'b0;
     end else if (free_slot) begin
-      bus_err_cur  <= bus_err_next || (beat_valid && rd_err && !beat_current);
+      bus_err_cur  <= bus_err_next || (beat_valid && rd_err && beat_next);
       bus_err_next <= 1'b0;
     end else if (beat_valid && rd_err) begin
       if (beat_current) begin
         bus_err_cur <= 1'b1;
-      end else begin
+      end else if (beat_next) begin
         bus_err_next <= 1'b1;
       end
     end
@@ -767,6 +818,7 @@ module dcmp_fetch (
   logic       page_bus_error;
 
   assign aligners_idle  = (&align_idle) && !seg_drop && !seg_start;
+  assign chunk_end      = (decode_state == D_RUN) && chunk_done && !copy_err;
   assign head_ready     = cq_any && aligners_idle;
   assign page_bus_error = slot_valid[cur] && bus_err_cur;
 
@@ -819,31 +871,24 @@ module dcmp_fetch (
     endcase
   end
 
-  // An abort reaches the copy half only once every beat has arrived, so the
-  // status line never leaves ahead of a beat of its page. A page whose last
-  // line left in the meantime had all the data that it used, and ends good.
+  // An abort reaches the copy half only once every beat has arrived and the
+  // copy pipeline has emptied, since the copy half drops the operations in
+  // flight at an abort. The status line therefore follows every beat of its
+  // page and every line decoded before the error. A page whose last line
+  // left in the meantime had all the data that it used, and ends good.
   logic drained;
   logic send_abort;
   logic page_ended;
 
-  // The page's last line may leave in the very cycle that the page drains,
-  // before page_end_seen has taken it: the page then ends good, and no
-  // status line follows its last line.
-  // The line may also leave in the cycle that the drain ends, so that its
-  // page_end arrives together with the abort, one cycle later: the line
-  // assembler then takes no abort (page_end high), and the page ends good
-  // in that cycle (abort_met_end).
-  logic abort_met_end;
-
-  assign page_ended    = page_end_seen || page_end;
-  assign drained       = (decode_state == D_DRAIN) && !outstanding_any && !flush_q;
-  assign send_abort    = drained && !page_ended;
-  assign abort_met_end = (decode_state == D_ABORT) && abort && page_end;
+  // The pipeline empties in the cycle after the page's last line leaves,
+  // when page_end is high and page_end_seen has not yet taken it
+  assign page_ended = page_end_seen || page_end;
+  assign drained    = (decode_state == D_DRAIN) && !outstanding_any && copy_idle && !flush_q;
+  assign send_abort = drained && !page_ended;
 
   assign free_slot = ((decode_state == D_END) && aligners_idle && page_end_seen)
                   || (drained && page_ended)
-                  || ((decode_state == D_ABORT) && page_end_seen)
-                  || abort_met_end;
+                  || ((decode_state == D_ABORT) && page_end_seen);
 
   assign cq_pop = (decode_state == D_IDLE) && !enter_abort && head_ready;
   assign sq_pop = cq_pop;
@@ -928,7 +973,7 @@ module dcmp_fetch (
     end else begin
       seg_start   <= cq_pop;
       build_start <= (decode_state == D_LOAD) && !enter_abort;
-      seg_drop    <= (decode_state == D_RUN) && chunk_done && !copy_err;
+      seg_drop    <= chunk_end;
       chunk_start <= (decode_state == D_BUILD) && !build_busy && !enter_abort;
       flush_q     <= enter_abort;
       abort       <= send_abort;
@@ -960,7 +1005,7 @@ module dcmp_fetch (
     end else begin
       st_done <= free_slot;
       if (free_slot) begin
-        st_status <= ((decode_state == D_ABORT) && !abort_met_end) ? abort_code : STATUS_OK;
+        st_status <= (decode_state == D_ABORT) ? abort_code : STATUS_OK;
       end
     end
   end
@@ -982,14 +1027,16 @@ module dcmp_fetch (
 
   // The page slots, the request credits, the beat counts and the page status
   // run on the free clock, and the rest of the decode half on the gated one.
-  // The gate closes only while no page is held, no beat is outstanding and
-  // the parser and the chunk sequence are idle, when the gated registers
-  // hold their values anyway. A command sets its slot and clock_on at the
-  // same edge, and the parser acts on the new slot one edge later, so the
-  // gate opens in time with its enable taken straight from a register.
+  // The gate closes only while no page is held, no beat is outstanding, the
+  // stream buffers are empty and the parser and the chunk sequence are idle,
+  // when the gated registers hold their values anyway. A command sets its
+  // slot and clock_on at the same edge, and the parser acts on the new slot
+  // one edge later, so the gate opens in time with its enable taken straight
+  // from a register.
   logic lane_idle;
 
   assign lane_idle = (slot_valid == 2'b00) && !pg_valid && !rd_valid && !outstanding_any
+                  && (stored[0] == 5'd0) && (stored[1] == 5'd0) && (stored[2] == 5'd0)
                   && (decode_state == D_IDLE) && (parse_state == P_IDLE) && !aborting;
 
   always_ff @(posedge clk) begin

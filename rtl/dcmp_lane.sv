@@ -151,6 +151,7 @@ module dcmp_lane #(
   logic [2:0][19:0] seg_len;
   logic [2:0][14:0] seg_bursts;
   logic             seg_drop;
+  logic [2:0][14:0] seg_cut;
   logic [2:0]       align_idle;
   logic             build_start;
   logic             build_stop;
@@ -164,6 +165,7 @@ module dcmp_lane #(
   logic [39:0]      page_dst;
   logic             page_port;
   logic             chunk_done;
+  logic             copy_idle;
   logic             copy_err;
   logic [2:0]       copy_err_code;
   logic             abort;
@@ -199,6 +201,7 @@ module dcmp_lane #(
     .seg_len       (seg_len),
     .seg_bursts    (seg_bursts),
     .seg_drop      (seg_drop),
+    .seg_cut       (seg_cut),
     .align_idle    (align_idle),
     .build_start   (build_start),
     .build_stop    (build_stop),
@@ -212,6 +215,7 @@ module dcmp_lane #(
     .page_dst      (page_dst),
     .page_port     (page_port),
     .chunk_done    (chunk_done),
+    .copy_idle     (copy_idle),
     .copy_err      (copy_err),
     .copy_err_code (copy_err_code),
     .abort         (abort),
@@ -238,6 +242,7 @@ module dcmp_lane #(
       .seg_len    (seg_len[x]),
       .seg_bursts (seg_bursts[x]),
       .seg_drop   (seg_drop),
+      .seg_cut    (seg_cut[x]),
       .idle       (align_idle[x]),
       .buf_valid  (buf_valid[x]),
       .buf_word   (buf_word[x]),
@@ -428,7 +433,6 @@ module dcmp_lane #(
   logic         line_reserve;
   logic         line_room;
   logic         copy_busy;
-  logic         copy_idle;
   logic         merge_valid;
   logic [127:0] merge_data;
   logic [15:0]  merge_mask;

@@ -62,13 +62,10 @@ module dcmp_line_asm #(
   );
 
   // Page state
-  // An abort is taken in any state but the status state: the partial line,
-  // the write queue and the pipeline are dropped, and one status line ends
-  // the page. An abort before the page's first chunk takes the destination
-  // from page_dst and page_port as they stand. An abort that arrives in the
-  // cycle after the page's last line left (page_end high) comes from a drain
-  // that ended in the cycle that line left, before the fetch could see it:
-  // the page has ended good, and the abort is not taken.
+  // An abort is taken in any state but the status state: the partial line
+  // and the write queue are dropped, and one status line ends the page. An
+  // abort before the page's first chunk takes the destination from page_dst
+  // and page_port as they stand.
   page_state_t            page_state;
   logic                   page_begin;
   logic                   abort_taken;
@@ -80,7 +77,7 @@ module dcmp_line_asm #(
   logic [CREDIT_BITS-1:0] ln_credit_count;
 
   assign page_begin  = chunk_start && chunk_first && !abort;
-  assign abort_taken = abort && page_state != PAGE_STATUS && !page_end;
+  assign abort_taken = abort && page_state != PAGE_STATUS;
   assign line_send   = merge_valid && merge_line_end && page_state == PAGE_OPEN && !abort;
   assign status_send = page_state == PAGE_STATUS && ln_credit_count != '0;
 
@@ -137,9 +134,9 @@ module dcmp_line_asm #(
   // Credits
   // ln_credit_count holds the concentrator's free slots. line_free also
   // subtracts the lines reserved by issued operations and not yet sent, so
-  // a line never waits for a credit inside the pipeline. An abort drops
-  // every operation in flight, and their reserved lines return with it:
-  // line_free is set to the slots that the concentrator has free.
+  // a line never waits for a credit inside the pipeline. An abort comes
+  // only with the pipeline empty, and line_free is set to the slots that the
+  // concentrator has free.
   logic [CREDIT_BITS-1:0] credit_next;
   logic [CREDIT_BITS-1:0] line_free;
 

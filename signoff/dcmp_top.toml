@@ -90,7 +90,7 @@ reason = "request level of the four-phase APB handshake into clk_core"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.hold_*"]
-reason = "address, write data and strobes, held from the request until its acknowledge has been seen in pclk"
+reason = "address, write data and strobes, written with the request and held until its acknowledge has been seen in pclk or presetn is asserted; clk_core reads them only while the synchronized request is high, its acknowledge is low and presetn's reset of the handshake is released, so once for each request"
 
 # APB answer, clk_core to pclk
 [[crossing]]
