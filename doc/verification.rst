@@ -23,43 +23,55 @@ of the top's units run outside sign-off (section 3).
 
 The testbench (``tb/dcmp_tb.sv``) holds an AXI4 read subordinate with a
 programmable latency, per-ID ordering, interleaving across IDs and error
-injection, a descriptor source, two fill-port sinks with programmable
-ready patterns, and an APB driver. Every page gets its own source and
-destination addresses, so that every read and every fill beat is traced to
-its page by address. The sinks compare every data beat with the model's
-expected output, and check the order of beats within a page, the last beat
-and its status, the status beat of an error page, and that no port moves
-while the core is in reset. The runs are listed below, with their times in
-the simulator on one thread.
+injection, a descriptor source, two fill-port sinks with programmable ready
+patterns, and an APB driver. Every page gets its own source and destination
+addresses, so that every read and every fill beat is traced to its page by
+address. The sinks compare every data beat with the model's expected output,
+and check the order of beats within a page, the last beat and its status, the
+status beat of an error page, and that no port moves while the core is in
+reset. An error page built by the bench must send exactly the whole beats
+decoded before its error. The read subordinate fails a run on a read of a page
+after its last beat, and on more bursts past the used end of a segment of a
+page built by the bench than that stream's buffer holds (interface, section
+2.2). The runs are listed below, with their times in the simulator on one
+thread.
 
-================  ==========================================================================  =====
-Run               Content                                                                     Time
-================  ==========================================================================  =====
-``workload``      Reference set, read latency 64, fill ports always ready, throughput figure  2.7 s
-                  and each page's decode cycles beside the cycle model's
-``cycles``        The workload run, with each page held to the cycle model's prediction       1.8 s
-``directed``      Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.0 s
-                  byte of a page, the DR-2 and DR-3 streams, far-match bursts at offsets 64
-                  to 400 (TR-1), random latency and stalls
-``errors``        Every status code, RRESP errors on each stream, aborts at full credit and   2.0 s
-                  64 cycles of latency followed by a page on the same lane, an abort with
-                  the next page accepted, read errors in mid page on every lane
-``backpressure``  Long stalls on each fill port in turn, descriptors while every lane holds   2.8 s
-                  two pages
-``core_reset``    Core reset in mid traffic, a descriptor in each cycle around assertion      0.8 s
-                  and release, an access in the first cycle after the ports open
-``apb``           Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.4 s
-                  a core reset in each cycle of an APB read and of a write
-``min_reset``     Both resets at their minimum lengths, alone and together, from a random     1.5 s
-                  start, and in each cycle of an APB transfer
-``lanes``         Pages built by the bench on every lane, header prefetch, table build time,  2.0 s
-                  line copies from one and from two source lines on each lane alone
-``faults``        Fault pages built by the bench on every lane, read errors, long latency     0.9 s
-``read_errors``   Read errors at any beat of a page, in mid page on every stream, each        0.5 s
-                  followed by good pages on the same lane
-``drain``         A read error on an unused burst of the last chunk, with the drain's end     2.3 s
-                  moved cycle by cycle across the cycle in which the page's last line leaves
-================  ==========================================================================  =====
+===================  ==========================================================================  =====
+Run                  Content                                                                     Time
+===================  ==========================================================================  =====
+``workload``         Reference set, read latency 64, fill ports always ready, throughput figure  2.7 s
+                     and each page's decode cycles beside the cycle model's
+``cycles``           The workload run, with each page held to the cycle model's prediction       1.8 s
+``directed``         Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.0 s
+                     byte of a page, the DR-2 and DR-3 streams, far-match bursts at offsets 64
+                     to 400 (TR-1), random latency and stalls
+``errors``           Every status code, RRESP errors on each stream, aborts at full credit and   2.0 s
+                     64 cycles of latency followed by a page on the same lane, an abort with
+                     the next page accepted, read errors in mid page on every lane
+``backpressure``     Long stalls on each fill port in turn, descriptors while every lane holds   2.8 s
+                     two pages
+``core_reset``       Core reset in mid traffic, a descriptor in each cycle around assertion      0.8 s
+                     and release, an access in the first cycle after the ports open
+``apb``              Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.4 s
+                     a core reset in each cycle of an APB read and of a write
+``min_reset``        Both resets at their minimum lengths, alone and together, from a random     1.5 s
+                     start, and in each cycle of an APB transfer
+``lanes``            Pages built by the bench on every lane, header prefetch, table build time,  2.0 s
+                     line copies from one and from two source lines on each lane alone
+``faults``           Fault pages built by the bench on every lane, read errors, long latency     0.9 s
+``read_errors``      Read errors at any beat of a page, in mid page on every stream, each        0.5 s
+                     followed by good pages on the same lane
+``drain``            A read error on an unused burst of the last chunk, at the last cycle that   4.9 s
+                     ends the page with BUS_ERROR and at the next, each with the drain's end
+                     moved over 24 cycles
+``stream_tail``      A page of two chunks whose streams are stated 3,000 bytes longer than they  2.0 s
+                     are, and its twin without them, alone at read latencies of 10 to 600 and
+                     queued on one lane, bursts past each used end, the count after the page
+``error_tail``       Pages of one 20,000-byte chunk whose last match fills beat 624, with the    0.4 s
+                     fill ports ready and stalling, exactly 625 data beats before LEN_MISMATCH
+``apb_reset_write``  presetn alone just after a write of PAGES_ERR or a W1C of PAGE_ERROR, with  0.3 s
+                     a page of ``desc_len`` 0 ending 3 to 20 cycles after the assertion
+===================  ==========================================================================  =====
 
 The times are the simulator's wall times in the lane's whole sign-off of the
 release run (run 016, commit 6f9fd18), which runs the bench on the RTL on one
@@ -68,6 +80,13 @@ of ``make sim-misses`` on the same RTL and bench in run 013. The workload run
 prints ``FIGURE bytes_per_cycle_per_lane``: the block's output bytes from the
 first descriptor to the last page's last beat, over the cycles and the lane
 count.
+
+The last three runs were timed on one thread with the build of ``make sim``,
+on the RTL that mends the faults that they cover. Sign-off takes at most
+twelve runs of a bench, so its list holds them as one entry,
+``+test=stream_tail+error_tail+apb_reset_write``. The bench runs the tests of
+such an entry in turn, each from its own reset and with its own seed, as it
+would alone.
 
 The workload run also measures every page against the cycle model
 (specification, section 2.9), and the cycles run, the same run otherwise, holds
@@ -86,13 +105,22 @@ holds none, so the second burst of that segment is read while the chunk
 decodes and never used. The bench holds that burst back and releases its
 two beats at set cycles from the page's first read, the first with a read
 error. Every trial starts from a core reset, so that the page's timing
-repeats exactly. The run first finds the latest error that still ends the
-page with BUS_ERROR, which reaches the lane after the chunk's last
-operation has issued, and then delays the second beat one cycle a step, so
-that the drain ends one cycle later each time, until three pages in a row
-end good. Each page must end either with its 2,048 data beats and status 0
-or with one status beat of BUS_ERROR, never with both, and the steps must
-give both outcomes.
+repeats exactly. A binary search finds the latest error that still ends the
+page with BUS_ERROR, which stops the decode before the page's last
+operation issues. That error and the one a cycle later are then each run
+with the second beat 1 to 24 cycles after the error, so that the drain ends
+one cycle later at each step. The drain waits for the second beat and for
+the copy pipeline to empty, so the error alone decides the outcome. With the
+earlier error every step must end with one status beat of BUS_ERROR, sent
+after the second beat was taken, and with the later one every step must end
+good with its 2,048 data beats. No step may send a beat after the page's
+end, and every data beat is compared with the model's output. On the RTL
+the earlier error comes 8,879 cycles after the page's first read, and the
+good page ends 8,895 cycles after it. On a copy of the RTL whose drain does
+not wait for the copy pipeline (``copy_idle`` left out of ``drained`` in
+``dcmp_fetch``) the run fails, because steps 4 to 24 of the earlier error
+end good, and step 4 sends a status beat after its good last beat. The run's
+time was taken like those of the last three runs.
 
 On the RTL of commit 95be745 ten runs pass and two fail. The cycles run
 finds 9 of its 16 pages outside the tolerance, and its ratios run from 1.015
@@ -102,17 +130,6 @@ coverage and mutants are measured only while every listed run passes.
 On the RTL of release 1.3 (commit 7a78b66) it finds 2 of 16 pages outside,
 rgba8-normal-bricks at 1.117 and rgba8-normal-weave at 1.086, and the other
 14 lie from 1.005 to 1.047 (run 013).
-
-The drain run failed on the RTL up to commit cf2984e at the step where the
-drain ends in the very cycle in which the last line leaves: the abort
-reached the line assembler one cycle later, with the line already gone, and
-the page sent its good last beat and then a status beat. The line assembler
-now takes no abort in the cycle after a page's last line (its ``page_end``
-high), and the fetch ends such a page good in that cycle; with that change
-all eleven runs of ``make sim`` pass. The drain run's five steps end
-with status BUS_ERROR at the first two and with status 0 from the third,
-the step that failed before, each with no beat after the page's last. The
-drain run is in the sign-off run lists.
 
 The directed run's far-match pages hold back-to-back matches at offsets of
 64 to 400 that keep the lane's write queue full as a line arrives, the case
@@ -146,6 +163,47 @@ piece stands in the source stage, and the hold rules stop the piece
 whenever the queue fills. No byte at the ports changes, but the page at
 offset 72 takes 13,179 cycles on every lane of a copy of the RTL with that
 change, and the run fails.
+
+The stream_tail run covers the rule of the format document, section 5, that
+the unread rest of a chunk's streams is not decoded and is read no further
+than the stream buffer holds when the chunk ends. Its page has two chunks of
+mixed tokens, and each stream of both chunks is stated 3,000 bytes longer
+than its code description and coded bits, with random bytes in the rest. A
+twin page holds the same bytes without the rest. Each runs alone at read
+latencies of 10, 100, 300 and 600 cycles with both fill ports ready. The run
+fails on a segment with more bursts past its used end than its stream's
+buffer holds (two for each literal stream, three for the token stream), on
+a read of the page after its last fill beat, and when the first register
+read after that beat does not show the page in ``PAGES_OK``, ``PAGE_DONE``
+and ``STATUS`` (interface, section 2.4). That read starts 16 cycles after
+the beat, which covers the four edges from ``st_done`` to the registers
+(interface, section 3.2) with margin. The page may end later than its twin
+by one read latency and 64 cycles, because the next chunk's streams are
+requested only once the chunk has ended. The same bound holds for a page
+queued behind each of them on one lane, from the first page's last beat to
+its own.
+
+The error_tail run meets the case in which the error is found as the last
+chunk ends, with no half beat pending. Each of its 16 pages has one chunk of
+20,000 bytes, so the chunk lengths fall short of 65,536 and the page ends
+with LEN_MISMATCH after its last chunk. The chunk's last token is a match at
+offset 48, of 512 to 1,008 bytes, that ends on byte 20,000, the end of beat
+624. Every page must send exactly 625 data beats, each correct, and then its
+status beat. Reads are answered after 5 to 60 cycles, and the pages run once
+with the fill ports ready and once with them ready for 30 cycles in every
+90.
+
+The apb_reset_write run covers a pclk reset that meets a write which the
+core half has already performed (interface, section 5). A write of
+``PAGES_ERR`` or a W1C of ``PAGE_ERROR`` is driven after a pclk edge, and
+``presetn`` is asserted just after the second edge after that, before
+``apb_pready``, for four pclk cycles. A page of ``desc_len`` 0, which reads
+nothing and ends with OVERRUN, sends its status beat 3 to 20 clk_core cycles
+after the assertion, one trial for each cycle and each access. After the
+release ``PAGES_ERR`` must read 1 and ``PAGE_ERROR`` must be set, since the
+write was performed once, before the page ended. ``LANE_MASK`` names one
+lane in this run, because the bench can tell the lane of a page that reads
+nothing only from the mask.
 
 2.1 Checks on internal ports
 ----------------------------

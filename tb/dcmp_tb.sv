@@ -180,6 +180,7 @@ module dcmp_tb;
   // Run state
   // ==========================================================================
 
+  string       test_list;
   string       test_name;
   int          seed;
   real         period_ns;
@@ -210,6 +211,7 @@ module dcmp_tb;
   logic [255:0] expect_mem    [EXPECT_WORDS];
   logic [31:0]  index_mem     [INDEX_WORDS];
   int           case_prefix   [MAX_CASES];
+  int           case_exact_beats [MAX_CASES];
   int           good_cases    [$];
   int           error_cases   [$];
 
@@ -235,6 +237,14 @@ module dcmp_tb;
   int           built_source_next;
   int           built_expect_next;
 
+  // Segments of the built pages, and the bytes that their streams use
+  int           chunk_tail;
+  int           segment_case   [$];
+  int           segment_stream [$];
+  int           segment_start  [$];
+  int           segment_used   [$];
+  int           segment_end    [$];
+
   // Page instances
   int           page_count;
   int           page_case           [MAX_PAGES];
@@ -259,6 +269,9 @@ module dcmp_tb;
   int           page_stray_beats    [MAX_PAGES];
   int           page_requests       [MAX_PAGES][4];
   logic         page_either_end     [MAX_PAGES];
+  int           page_late_requests  [MAX_PAGES];
+  int           page_unused_bursts  [MAX_PAGES];
+  int           unused_by_segment   [int];
   int           lane_latest         [LANES];
 
   int           live_ids [MAX_LIVE];
@@ -309,6 +322,8 @@ module dcmp_tb;
   logic         fill_stalling      [2];
   int           fill_stall_min     [2];
   int           fill_stall_max     [2];
+  int           fill_open          [2];
+  int           fill_period        [2];
   longint       fill_beats         [2];
   longint       last_beat_cycle;
   realtime      last_beat_time;
@@ -403,7 +418,7 @@ module dcmp_tb;
     report_probes();
 `endif
     $display("BENCH SUMMARY test %s seed %0d cycles %0d pages %0d ok %0d error %0d aborted %0d read bursts %0d beats %0d, fill beats %0d+%0d, errors %0d",
-             test_name, seed, cycle, page_count, total_ok, total_err, total_aborted,
+             test_list, seed, cycle, page_count, total_ok, total_err, total_aborted,
              ar_total, r_total, fill_beats[0], fill_beats[1], error_count);
     if (error_count == 0) begin
       $display("BENCH PASS");
@@ -448,6 +463,11 @@ module dcmp_tb;
     marker    = {8{32'hA5C3_0F69}};
     good_cases.delete();
     error_cases.delete();
+    segment_case.delete();
+    segment_stream.delete();
+    segment_start.delete();
+    segment_used.delete();
+    segment_end.delete();
     index_mem[0] = 32'd0;
     $readmemh({directory, "index.hex"}, index_mem);
     case_count = int'(index_mem[0]);
@@ -465,6 +485,7 @@ module dcmp_tb;
       case_expect[k] = index_mem[4 + 5*k] * PAGE_BEATS;
       case_cycles[k] = int'(index_mem[5 + 5*k]);
       case_prefix[k] = -1;
+      case_exact_beats[k] = -1;
       if (case_src[k][5:0] != 6'd0 || case_len[k] == 0 || case_len[k] > 32'hFFFFF
           || ((case_src[k] + case_len[k] + 63) >> 5) > BUILT_SOURCE || case_status[k] > 6) begin
         fail($sformatf("case %s/%0d has a bad index entry", name, k));
@@ -657,10 +678,21 @@ module dcmp_tb;
     end
   endfunction
 
+  // Bytes of a tail, drawn from their place in the page so that a page with
+  // tails keeps the literals of its twin without them
+  function automatic logic [7:0] filler_byte(input int place);
+    logic [31:0] value;
+    value = 32'(place) * 32'h9E37_79B1;
+    value = value ^ (value >> 15);
+    value = value * 32'h85EB_CA6B;
+    return value[23:16];
+  endfunction
+
   // Chunk header and segments. A stated length of 0 is the stream's own
   // length, one above 0 is taken as it is, and one below 0 is added to the
-  // stream's own length, so that a fault can cut a stream short. Bytes past
-  // a stated length are zero.
+  // stream's own length, so that a fault can cut a stream short. A chunk
+  // with a tail states that many bytes more than each stream uses, and the
+  // tail holds random bytes. Other bytes past a stated length are zero.
   function automatic void put_chunk(input int clen, input int stated_a, input int stated_b, input int stated_t);
     int stated [3];
     int extent;
@@ -672,7 +704,7 @@ module dcmp_tb;
         put_bits(x, 32'd0, 8 - stream_acc_bits[x]);
       end
       if (stated[x] <= 0) begin
-        stated[x] = stream_bytes[x] + stated[x];
+        stated[x] = stream_bytes[x] + stated[x] + chunk_tail;
       end
     end
     if (build_size + 64 + 3 * (STREAM_BYTES + 64) > BUILD_BYTES) begin
@@ -692,8 +724,21 @@ module dcmp_tb;
     for (int x = 0; x < 3; x++) begin
       extent = int'(round_up_64(40'(stated[x])));
       for (int i = 0; i < extent; i++) begin
-        build_bytes[build_size + i] = (i < stated[x] && i < stream_bytes[x]) ? stream_data[x][i] : 8'd0;
+        if (i < stated[x] && i < stream_bytes[x]) begin
+          build_bytes[build_size + i] = stream_data[x][i];
+        end else if (i < stated[x] && chunk_tail > 0) begin
+          build_bytes[build_size + i] = filler_byte(build_size + i);
+        end else begin
+          build_bytes[build_size + i] = 8'd0;
+        end
       end
+
+      // Segment map, under the index that the page will get
+      segment_case.push_back(case_count);
+      segment_stream.push_back(x + 1);
+      segment_start.push_back(build_size);
+      segment_used.push_back((stream_bytes[x] < stated[x]) ? stream_bytes[x] : stated[x]);
+      segment_end.push_back(build_size + extent);
       build_size = build_size + extent;
     end
     build_chunks = build_chunks + 1;
@@ -705,6 +750,7 @@ module dcmp_tb;
   localparam int PLAN_LITERAL = 2;
   localparam int PLAN_END     = 3;
   localparam int PLAN_SOURCE  = 4;
+  localparam int PLAN_TAIL    = 5;
 
   typedef struct packed {
     logic [2:0]  kind;
@@ -757,6 +803,11 @@ module dcmp_tb;
 
   function automatic void plan_end(input int clen, input int stated_a, input int stated_b, input int stated_t);
     plan_add(PLAN_END, clen, stated_a, stated_b, stated_t, 1'b1);
+  endfunction
+
+  // Bytes stated past the used end of every stream of the next chunk to end
+  function automatic void plan_tail(input int bytes);
+    plan_add(PLAN_TAIL, bytes, 0, 0, 0, 1'b1);
   endfunction
 
   // Token classes
@@ -902,6 +953,7 @@ module dcmp_tb;
     build_size = 64;
     build_position = 0;
     build_chunks = 0;
+    chunk_tail = 0;
     build_tokens = 0;
     build_pieces = 0;
     build_literal_total = 0;
@@ -931,8 +983,12 @@ module dcmp_tb;
         PLAN_LITERAL: begin
           put_literal(int'(item.a));
         end
+        PLAN_TAIL: begin
+          chunk_tail = int'(item.a);
+        end
         PLAN_END: begin
           put_chunk(int'(item.a), int'(item.b), int'(item.c), int'(item.d));
+          chunk_tail = 0;
           chunks = chunks + 1;
         end
         default: begin
@@ -977,6 +1033,7 @@ module dcmp_tb;
     case_expect[case_index] = 32'(built_expect_next);
     case_cycles[case_index] = (status == STATUS_OK) ? ((model_output > model_token) ? model_output : model_token) : 0;
     case_prefix[case_index] = (status == STATUS_OK) ? -1 : prefix;
+    case_exact_beats[case_index] = (status == STATUS_OK || prefix < 0) ? -1 : prefix / 32;
     built_source_next = built_source_next + 2 * ((build_size + 63) / 64);
     built_expect_next = built_expect_next + PAGE_BEATS;
     case_count = case_count + 1;
@@ -1057,6 +1114,8 @@ module dcmp_tb;
     page_next_on_lane[page]   = -1;
     page_mismatches[page]     = 0;
     page_stray_beats[page]    = 0;
+    page_late_requests[page]  = 0;
+    page_unused_bursts[page]  = 0;
     for (int s = 0; s < 4; s++) begin
       page_stream_beats[page][s] = 0;
       page_requests[page][s] = 0;
@@ -1119,6 +1178,51 @@ module dcmp_tb;
     return -1;
   endfunction
 
+  // The latest page that has ended, read by this lane at this address
+  function automatic int find_ended_source(input int lane, input logic [39:0] address);
+    for (int page = page_count - 1; page >= 0; page--) begin
+      if (page_state[page] == STATE_DONE && page_lane[page] == lane && address >= page_src[page]
+          && address < page_src[page] + round_up_64(40'(page_len[page]))) begin
+        return page;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Bursts past the used end of a built page's segment. A lane reads ahead
+  // of its decoders only as far as its stream buffer holds, and stops at
+  // the chunk's end (interface document, section 2.2, and format document,
+  // section 5), so no segment gets more of them than its stream has
+  // bursts of buffer.
+  function automatic void count_unused_burst(input int page, input int stream, input logic [39:0] address);
+    int offset;
+    int key;
+    offset = int'(address - page_src[page]);
+    for (int i = 0; i < segment_case.size(); i++) begin
+      if (segment_case[i] == page_case[page] && offset >= segment_start[i] && offset < segment_end[i]) begin
+        if (segment_stream[i] != stream) begin
+          fail($sformatf("page %0d: burst at %h read as stream %0d lies in a segment of stream %0d",
+                         page, address, stream, segment_stream[i]));
+        end
+        if (offset < segment_start[i] + int'(round_up_64(40'(segment_used[i])))) begin
+          return;
+        end
+        key = page * 1024 + i;
+        if (!unused_by_segment.exists(key)) begin
+          unused_by_segment[key] = 0;
+        end
+        unused_by_segment[key] = unused_by_segment[key] + 1;
+        page_unused_bursts[page] = page_unused_bursts[page] + 1;
+        if (unused_by_segment[key] == stream_bursts[stream] + 1) begin
+          fail($sformatf("page %0d (case %s/%0d, lane %0d): %0d bursts read past the used end of its stream %0d segment at offset %0d, more than the %0d of its buffer",
+                         page, case_set, page_case[page], page_lane[page], unused_by_segment[key], stream,
+                         segment_start[i], stream_bursts[stream]));
+        end
+        return;
+      end
+    end
+  endfunction
+
   // The latest page that has ended on this port and destination
   function automatic int find_ended_page(input int port, input logic [39:0] address);
     for (int page = page_count - 1; page >= 0; page--) begin
@@ -1161,6 +1265,17 @@ module dcmp_tb;
     page_done_cycle[page]  = cycle;
     live_remove(page);
     lane = page_lane[page];
+
+    // A page of desc_len 0 reads nothing, so its lane is known only while
+    // LANE_MASK names one lane
+    if (lane < 0 && page_len[page] == 20'd0) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (reg_ctrl[15:8] == 8'(1 << k)) begin
+          lane = k;
+        end
+      end
+      page_lane[page] = lane;
+    end
     if (lane < 0) begin
       fail($sformatf("page %0d ended without a read", page));
     end
@@ -1300,11 +1415,21 @@ module dcmp_tb;
       fail($sformatf("AR at %h names lane %0d", address, lane));
     end
 
-    // Page and lane
+    // Page and lane. A page that has ended reads nothing more, and its
+    // late reads are counted and answered with its bytes.
     page = find_page_by_source(address);
     if (page < 0) begin
-      fail($sformatf("AR at %h (lane %0d stream %0d) lies in no live page's source range",
-                     address, lane, stream));
+      page = find_ended_source(lane, address);
+      if (page < 0) begin
+        fail($sformatf("AR at %h (lane %0d stream %0d) lies in no live page's source range",
+                       address, lane, stream));
+      end else begin
+        page_late_requests[page] = page_late_requests[page] + 1;
+        if (page_late_requests[page] == 1) begin
+          fail($sformatf("page %0d (case %s/%0d, lane %0d): AR at %h stream %0d, %0d cycles after the page ended",
+                         page, case_set, page_case[page], lane, address, stream, cycle - page_done_cycle[page]));
+        end
+      end
     end else begin
       if (page_first_ar_cycle[page] < 0) begin
         page_first_ar_cycle[page] = cycle;
@@ -1322,6 +1447,9 @@ module dcmp_tb;
       end else if (page_lane[page] != lane) begin
         fail($sformatf("page %0d read by lane %0d after lane %0d", page, lane, page_lane[page]));
       end
+    end
+    if (page >= 0 && stream != 0) begin
+      count_unused_burst(page, stream, address);
     end
 
     // Stream buffer credit
@@ -1488,6 +1616,7 @@ module dcmp_tb;
           fill_run[port] = fill_run[port] - 1;
           ready[port] = !fill_stalling[port] && chance(90);
         end
+        4: ready[port] = (cycle % longint'(fill_period[port])) < longint'(fill_open[port]);
         default: ready[port] = 1'b0;
       endcase
     end
@@ -1538,6 +1667,16 @@ module dcmp_tb;
       if (page_expect_status[page] != int'(status) && !(page_either_end[page] && int'(status) == STATUS_BUS_ERROR)) begin
         fail($sformatf("page %0d (case %s/%0d) ended with status %0d, expected %0d after %0d data beats",
                        page, case_set, page_case[page], status, page_expect_status[page], page_beats[page]));
+      end
+
+      // A page that holds its error at a known byte, and gets no read error,
+      // sends every whole beat decoded before it and no half beat (interface
+      // document, section 2.4)
+      if (case_exact_beats[page_case[page]] >= 0 && page_inject_stream[page] < 0
+          && page_beats[page] != case_exact_beats[page_case[page]]) begin
+        fail($sformatf("page %0d (case %s/%0d, lane %0d) sent %0d data beats before its status beat, expected %0d",
+                       page, case_set, page_case[page], page_lane[page], page_beats[page],
+                       case_exact_beats[page_case[page]]));
       end
       page_complete(page, int'(status));
       return;
@@ -1919,6 +2058,13 @@ module dcmp_tb;
     fill_stalling[port] = 1'b1;
   endtask
 
+  // Ready for the first cycles of every period
+  task automatic set_fill_periodic(input int port, input int open, input int period);
+    fill_mode[port] = 4;
+    fill_open[port] = open;
+    fill_period[port] = period;
+  endtask
+
   task automatic settle_irq(input string phase);
     logic expected;
     wait_pclk(8);
@@ -1975,6 +2121,27 @@ module dcmp_tb;
   // Initial state
   // ==========================================================================
 
+  // Traffic and limits that each test starts from
+  task automatic default_settings();
+    desc_gap_percent = 0;
+    first_accept_cycle = -1;
+    first_accept_time = 0.0;
+    hold_page = -1;
+    hold_stream = 0;
+    hold_burst = 0;
+    hold_release[0] = HOLD_FOREVER;
+    hold_release[1] = HOLD_FOREVER;
+    set_fabric(READ_LATENCY, READ_LATENCY, 100, 0);
+    for (int port = 0; port < 2; port++) begin
+      set_fill(port, 0, 100, 0, 0);
+      fill_open[port] = 1;
+      fill_period[port] = 1;
+    end
+    watchdog_cycles = 20000;
+    cycle_limit = cycle + 400000;
+    apb_timeout_pclk = 64;
+  endtask
+
   task automatic initialize();
     cycle = 0;
     pclk_cycle = 0;
@@ -1991,9 +2158,6 @@ module dcmp_tb;
     pending_head = 0;
     pending_tail = 0;
     desc_current = -1;
-    desc_gap_percent = 0;
-    first_accept_cycle = -1;
-    first_accept_time = 0.0;
     accepted_total = 0;
     for (int id = 0; id < 32; id++) begin
       beat_head[id] = 0;
@@ -2010,21 +2174,13 @@ module dcmp_tb;
     stream_bursts[3] = 3;
     ar_total = 0;
     r_total = 0;
-    hold_page = -1;
-    hold_stream = 0;
-    hold_burst = 0;
-    hold_release[0] = HOLD_FOREVER;
-    hold_release[1] = HOLD_FOREVER;
-    set_fabric(READ_LATENCY, READ_LATENCY, 100, 0);
     for (int port = 0; port < 2; port++) begin
-      set_fill(port, 0, 100, 0, 0);
       fill_beats[port] = 0;
     end
+    default_settings();
     last_beat_cycle = 0;
     last_beat_time = 0.0;
     last_progress_cycle = 0;
-    watchdog_cycles = 20000;
-    cycle_limit = 400000;
     pages_ok_count = 0;
     pages_err_count = 0;
     total_ok = 0;
@@ -2053,7 +2209,6 @@ module dcmp_tb;
     apb_result_error = 1'b0;
     apb_result_dropped = 1'b0;
     apb_waited = 0;
-    apb_timeout_pclk = 64;
 
     clk_core      = 1'b0;
     pclk          = 1'b0;
@@ -3174,6 +3329,16 @@ module dcmp_tb;
     code_finish(1);
   endfunction
 
+  // Token code of a literal run and matches at offsets 16 to 127
+  function automatic void token_code_copies();
+    code_clear(1);
+    code_length[1][8'h0C] = 2;
+    code_length[1][8'h43] = 2;
+    code_length[1][8'h53] = 2;
+    code_length[1][8'h63] = 2;
+    code_finish(1);
+  endfunction
+
   // Built page kinds
   localparam int BUILT_TWO_CHUNKS = 0;
   localparam int BUILT_DENSE      = 1;
@@ -3181,8 +3346,11 @@ module dcmp_tb;
   localparam int BUILT_FAR        = 3;
   localparam int BUILT_DRAIN      = 4;
   localparam int BUILT_LINES      = 5;
+  localparam int BUILT_TAIL       = 6;
+  localparam int BUILT_SHORT_PAGE = 7;
   localparam int FAULT_PAGES      = 8;
   localparam int DRAIN_TAIL_BYTES = 128;
+  localparam int SHORT_PAGE_BYTES = 20000;
 
   // Plans a page and writes it. The variant is the fault of a fault page
   // and the number of chunks of a page of far copies. Each fault page holds
@@ -3240,6 +3408,28 @@ module dcmp_tb;
       plan_chunk();
       plan_copies_at(65536, 72);
       plan_end(32768, 0, DRAIN_TAIL_BYTES, 0);
+    end else if (kind == BUILT_TAIL) begin
+      // Two chunks of mixed tokens, each stream stated that many bytes
+      // longer than its code description and coded bits
+      token_code_mixed();
+      name = $sformatf("two chunks with %0d bytes past the end of each stream", variant);
+      for (int c = 0; c < 2; c++) begin
+        plan_tail(variant);
+        plan_random_chunk(32768);
+      end
+    end else if (kind == BUILT_SHORT_PAGE) begin
+      // One chunk of 20,000 bytes leaves the chunk lengths short of 65,536.
+      // Its last match, at offset 48, ends on a beat boundary, so the
+      // error is found as the chunk ends with no half beat pending.
+      token_code_copies();
+      name = $sformatf("short page ending in a match of %0d bytes", variant);
+      plan_chunk();
+      plan_token(8'h0C, 0, 128, 0, 1'b1);
+      plan_copies_at(SHORT_PAGE_BYTES - variant, 72);
+      plan_token(8'h53, 48, 0, variant, 1'b1);
+      plan_end(SHORT_PAGE_BYTES, 0, 0, 0);
+      prefix = SHORT_PAGE_BYTES;
+      status = STATUS_LEN_MISMATCH;
     end else if (kind == BUILT_DENSE) begin
       // The first chunk is dense in tokens, so that a long read latency
       // starves the token stream
@@ -3351,6 +3541,30 @@ module dcmp_tb;
     write_page(status, prefix, 0, case_index);
   endfunction
 
+  // The simulator compiles a function into every place that calls it, and
+  // the page writer is large, so one process writes every built page and
+  // the tests ask it for them
+  logic  build_request = 1'b0;
+  int    build_kind;
+  int    build_variant;
+  int    build_case;
+  string build_name;
+
+  always begin
+    wait (build_request);
+    make_page(build_kind, build_variant, build_case, build_name);
+    build_request = 1'b0;
+  end
+
+  task automatic build_page(input int kind, input int variant, output int case_index, output string name);
+    build_kind = kind;
+    build_variant = variant;
+    build_request = 1'b1;
+    wait (!build_request);
+    case_index = build_case;
+    name = build_name;
+  endtask
+
   // Each chunk costs one table build (specification, sections 2.3 and
   // 2.9), 260 cycles, with a quarter more for the flush between chunks. The
   // cost is found per lane from two pages of the same bytes in 2 and in
@@ -3443,7 +3657,7 @@ module dcmp_tb;
     set_fill(0, 0, 100, 0, 0);
     set_fill(1, 0, 100, 0, 0);
     for (int i = 0; i < 4; i++) begin
-      make_page((i < 2) ? BUILT_TWO_CHUNKS : BUILT_FAR, (i == 2) ? 2 : FAR_CHUNKS, built, name);
+      build_page((i < 2) ? BUILT_TWO_CHUNKS : BUILT_FAR, (i == 2) ? 2 : FAR_CHUNKS, built, name);
       pages[i] = built;
     end
     start_with_reset();
@@ -3481,9 +3695,9 @@ module dcmp_tb;
     // lane in turn. Both pages get the same literals, so that they differ
     // only in their offsets.
     state = random_state;
-    make_page(BUILT_LINES, 64, lines[0], name);
+    build_page(BUILT_LINES, 64, lines[0], name);
     random_state = state;
-    make_page(BUILT_LINES, 72, lines[1], name);
+    build_page(BUILT_LINES, 72, lines[1], name);
     for (int lane = 0; lane < LANES; lane++) begin
       write_ctrl({16'd0, 8'(1 << lane), 8'h03});
       first = page_count;
@@ -3515,9 +3729,9 @@ module dcmp_tb;
     prepare_lists();
     require_lists("faults");
     for (int f = 0; f < FAULT_PAGES + 3; f++) begin
-      make_page((f < FAULT_PAGES) ? BUILT_FAULT : ((f == FAULT_PAGES) ? BUILT_TWO_CHUNKS
-                                                   : ((f == FAULT_PAGES + 1) ? BUILT_DENSE : BUILT_FAR)),
-                (f < FAULT_PAGES) ? f : FAR_CHUNKS, built, name);
+      build_page((f < FAULT_PAGES) ? BUILT_FAULT : ((f == FAULT_PAGES) ? BUILT_TWO_CHUNKS
+                                                    : ((f == FAULT_PAGES + 1) ? BUILT_DENSE : BUILT_FAR)),
+                 (f < FAULT_PAGES) ? f : FAR_CHUNKS, built, name);
       if (f < FAULT_PAGES) begin
         fault_case[f] = built;
         fault_name[f] = name;
@@ -3613,21 +3827,25 @@ module dcmp_tb;
   // timing repeats exactly from its first read. The third burst of its
   // stream B (the second of the last chunk) is held back, and its two beats
   // are released at set cycles from that read, the first with a read error.
-  // The error must reach the lane while its last chunk is still decoding
-  // but after its last operation has issued, and the second beat sets when
-  // the drain ends against the cycle in which the last line leaves.
+  // The drain waits for the second beat and for the copy pipeline to empty,
+  // so the error alone decides the page's end, wherever the second beat
+  // comes.
   localparam int DRAIN_STREAM = 2;
   localparam int DRAIN_BURST  = 2;
   localparam int DRAIN_STEPS  = 24;
 
   int drain_case;
 
-  // Runs the page once and returns its status (-1 if it never ended) and
-  // its last fill beat from its first read. An error offset below 0 runs
-  // the page without an error and releases the burst once the page ends.
+  // Runs the page once and returns its status (-1 if it never ended), its
+  // last fill beat and the cycle in which the held second beat was taken
+  // (-1 if never), both from its first read, and its data and stray beats.
+  // An error offset below 0 runs the page without an error and releases the
+  // burst once the page ends.
   task automatic drain_trial(input int error_at, input int second_at, output int status, output longint span,
-                             output int stray);
-    int page;
+                             output longint second_taken, output int beats, output int stray);
+    int   page;
+    int   id;
+    logic settled;
     core_reset_pulse(CORE_RESET_MIN);
     wait_core(8);
     page = page_count;
@@ -3655,47 +3873,71 @@ module dcmp_tb;
       hold_release[0] = cycle + 1;
       hold_release[1] = cycle + 1;
     end
-    wait_idle($sformatf("drain: error at %0d, second beat at %0d", error_at, second_at));
+
+    // Read data ready is always high, so a held beat presented at a falling
+    // edge is taken at the next rising edge
+    second_taken = -1;
+    settled = 1'b0;
+    fork
+      begin
+        wait_idle($sformatf("drain: error at %0d, second beat at %0d", error_at, second_at));
+        settled = 1'b1;
+      end
+      begin
+        while (!settled && !run_ended) begin
+          @(negedge clk_core);
+          id = read_current_id;
+          if (m_axi_rvalid && m_axi_rready && id >= 0 && beat_count[id] > 0
+              && beat_page[id][beat_head[id]] == page && beat_hold[id][beat_head[id]] == 1) begin
+            second_taken = cycle + 1 - page_first_ar_cycle[page];
+          end
+        end
+      end
+    join
     wait_core(40);
     status = page_status_seen[page];
     span = page_done_cycle[page] - page_first_ar_cycle[page];
+    beats = page_beats[page];
     stray = page_stray_beats[page];
     hold_page = -1;
   endtask
 
   task automatic test_drain();
     int         status;
+    int         beats;
     int         stray;
     longint     span;
+    longint     second_taken;
     longint     calibrated;
     int         early;
     int         late;
     int         middle;
     string      name;
-    int         errors_seen;
-    int         goods_seen;
-    int         goods_in_row;
+    int         misses;
     load_cases("errors");
-    make_page(BUILT_DRAIN, 0, drain_case, name);
+    build_page(BUILT_DRAIN, 0, drain_case, name);
     set_fabric(20, 20, 100, 0);
     set_fill(0, 0, 100, 0, 0);
     set_fill(1, 0, 100, 0, 0);
     start_with_reset();
 
     // The page without an error, for the cycle of its last fill beat
-    drain_trial(-1, 0, status, calibrated, stray);
+    drain_trial(-1, 0, status, calibrated, second_taken, beats, stray);
     if (status != STATUS_OK) begin
       fail($sformatf("drain: the page without an error ended with status %0d", status));
       return;
     end
     note($sformatf("drain: the page ends %0d cycles after its first read", calibrated));
 
-    // The latest error that still ends the page with BUS_ERROR reaches the
-    // lane in the cycle of the last chunk's end, and every later one finds
-    // the page decoded
+    // The search and the steps run the page about 55 times, more than the
+    // default cycle limit holds
+    cycle_limit = cycle + longint'(2 * DRAIN_STEPS + 12) * (calibrated + 400);
+
+    // The latest error that still ends the page with BUS_ERROR stops the
+    // decode just before the page's last operation issues
     early = int'(calibrated) - 64;
     late = int'(calibrated);
-    drain_trial(early, early + 1, status, span, stray);
+    drain_trial(early, early + 1, status, span, second_taken, beats, stray);
     if (status != STATUS_BUS_ERROR) begin
       fail($sformatf("drain: an error %0d cycles after the first read ended the page with status %0d",
                      early, status));
@@ -3703,7 +3945,7 @@ module dcmp_tb;
     end
     while (late - early > 1) begin
       middle = (early + late) / 2;
-      drain_trial(middle, middle + 1, status, span, stray);
+      drain_trial(middle, middle + 1, status, span, second_taken, beats, stray);
       note($sformatf("drain: error at %0d ends the page with status %0d", middle, status));
       if (status == STATUS_BUS_ERROR) begin
         early = middle;
@@ -3713,29 +3955,426 @@ module dcmp_tb;
     end
     note($sformatf("drain: the last error that ends the page with BUS_ERROR comes %0d cycles after its first read", early));
 
-    // With that error, the drain ends one cycle later for each step of the
-    // second beat, through the cycle in which the last line leaves
-    errors_seen = 0;
-    goods_seen = 0;
-    goods_in_row = 0;
-    for (int step = 1; step <= DRAIN_STEPS && goods_in_row < 3; step++) begin
-      drain_trial(early, early + step, status, span, stray);
-      note($sformatf("drain: second beat %0d cycles after the error: status %0d, last beat %0d cycles after the first read, %0d beats after the end",
-                     step, status, span, stray));
-      if (status == STATUS_BUS_ERROR && stray == 0) begin
-        errors_seen = errors_seen + 1;
-        goods_in_row = 0;
-      end else if (status == STATUS_OK && stray == 0) begin
-        goods_seen = goods_seen + 1;
-        goods_in_row = goods_in_row + 1;
-      end else begin
-        goods_in_row = 0;
+    // With that error every step of the second beat must end the page with
+    // BUS_ERROR, and the status beat must wait for the second beat
+    misses = 0;
+    for (int step = 1; step <= DRAIN_STEPS; step++) begin
+      drain_trial(early, early + step, status, span, second_taken, beats, stray);
+      note($sformatf("drain: error at %0d, second beat %0d cycles later: status %0d, %0d data beats, second beat taken %0d and last beat %0d cycles after the first read, %0d stray beats",
+                     early, step, status, beats, second_taken, span, stray));
+      if (status != STATUS_BUS_ERROR || stray != 0 || second_taken < 0 || span <= second_taken) begin
+        misses = misses + 1;
+        fail($sformatf("drain: error at %0d, step %0d: status %0d after %0d data beats, second beat taken %0d and last beat %0d cycles after the first read, %0d stray beats; expected BUS_ERROR after the second beat",
+                       early, step, status, beats, second_taken, span, stray));
       end
     end
-    if (errors_seen == 0 || goods_seen == 0) begin
-      fail($sformatf("drain: the steps gave %0d pages ended by BUS_ERROR and %0d good, so the last line's cycle was not crossed",
-                     errors_seen, goods_seen));
+
+    // With the next error every step must end the page good
+    for (int step = 1; step <= DRAIN_STEPS; step++) begin
+      drain_trial(early + 1, early + 1 + step, status, span, second_taken, beats, stray);
+      note($sformatf("drain: error at %0d, second beat %0d cycles later: status %0d, %0d data beats, last beat %0d cycles after the first read, %0d stray beats",
+                     early + 1, step, status, beats, span, stray));
+      if (status != STATUS_OK || beats != PAGE_BEATS || stray != 0) begin
+        misses = misses + 1;
+        fail($sformatf("drain: error at %0d, step %0d: status %0d after %0d data beats, %0d stray beats; expected status 0 after %0d",
+                       early + 1, step, status, beats, stray, PAGE_BEATS));
+      end
     end
+    if (misses > 0) begin
+      fail($sformatf("drain: %0d of %0d steps ended otherwise than their error decides", misses, 2 * DRAIN_STEPS));
+    end
+  endtask
+
+  // ==========================================================================
+  // stream_tail: unused stream bytes at the end of every segment
+  // ==========================================================================
+
+  // A page whose streams are stated 3,000 bytes longer than they are runs
+  // alone at each read latency, and so does its twin without the extra
+  // bytes. Each segment may get no more bursts past its used end than its
+  // stream buffer holds, no burst of the page may be read after its last
+  // fill beat, and the page is counted as it ends (format document,
+  // section 5, and interface document, section 2.4). The next chunk's
+  // streams are requested only once a chunk has ended, so the extra bytes
+  // may cost one read latency and a few cycles of arbitration at each chunk
+  // boundary, both within the page and for a page queued behind it on the
+  // same lane, and no more.
+  localparam int TAIL_BYTES     = 3000;
+  localparam int TAIL_TRIALS    = 4;
+  localparam int TAIL_SLACK     = 64;
+  localparam int COUNT_WAIT     = 40000;
+
+  // PAGE_DONE and the counters follow the lane's st_done pulse by four
+  // edges (interface document, section 3.2), and st_done follows the last
+  // line, which leaves the lane before the last fill beat. Sixteen cycles
+  // cover both with margin, and the read's core half acts later still.
+  localparam int COUNT_DELAY    = 16;
+
+  int tail_latency [TAIL_TRIALS] = '{10, 100, 300, 600};
+  int tail_case;
+  int twin_case;
+
+  // Registers cleared between trials, so that the next page counts from 0
+  task automatic clear_counts();
+    apb_write(REG_PAGES_OK, random32());
+    pages_ok_count = 0;
+    apb_write(REG_PAGES_ERR, random32());
+    pages_err_count = 0;
+    apb_write(REG_IRQ_STATUS, 32'h3);
+    irq_done_seen = 1'b0;
+    irq_err_seen = 1'b0;
+  endtask
+
+  function automatic int most_unused(input int page);
+    int most;
+    most = 0;
+    for (int i = 0; i < segment_case.size(); i++) begin
+      if (segment_case[i] == page_case[page] && unused_by_segment.exists(page * 1024 + i)
+          && unused_by_segment[page * 1024 + i] > most) begin
+        most = unused_by_segment[page * 1024 + i];
+      end
+    end
+    return most;
+  endfunction
+
+  // One page alone. Its count is read first after its last fill beat, and
+  // then until it shows, so that a late count is measured.
+  task automatic tail_trial(input int case_index, input int latency, input string phase, output longint span,
+                            output longint lag);
+    int          page;
+    longint      last_beat;
+    logic [31:0] rdata;
+    logic        error;
+    logic        counted;
+    set_fabric(latency, latency, 100, 0);
+    page = page_count;
+    submit(case_index, random_below(2));
+    while (page_state[page] != STATE_DONE && !run_ended) begin
+      @(negedge clk_core);
+    end
+    last_beat = page_done_cycle[page];
+    span = last_beat - page_first_ar_cycle[page];
+    wait_core(COUNT_DELAY);
+
+    // First reads after the last beat
+    apb_read(REG_PAGES_OK, rdata, error);
+    counted = !error && rdata == 32'(pages_ok_count);
+    lag = cycle - last_beat;
+    if (!counted) begin
+      fail($sformatf("%s: PAGES_OK read %0d in the first read after the page's last fill beat, %0d cycles after it, expected %0d",
+                     phase, rdata, lag, pages_ok_count));
+    end
+    apb_read(REG_IRQ_STATUS, rdata, error);
+    if (error || rdata != {30'd0, irq_err_seen, irq_done_seen}) begin
+      fail($sformatf("%s: IRQ_STATUS %h %0d cycles after the page's last fill beat, expected %h",
+                     phase, rdata, cycle - last_beat, {30'd0, irq_err_seen, irq_done_seen}));
+    end
+    apb_read(REG_STATUS, rdata, error);
+    if (error || rdata != 32'd0) begin
+      fail($sformatf("%s: STATUS %h %0d cycles after the page's last fill beat, expected 0 with the page ended",
+                     phase, rdata, cycle - last_beat));
+    end
+
+    // Late count
+    while (!counted && cycle - last_beat < longint'(COUNT_WAIT) && !run_ended) begin
+      apb_read(REG_PAGES_OK, rdata, error);
+      counted = !error && rdata == 32'(pages_ok_count);
+      lag = cycle - last_beat;
+    end
+    if (!counted) begin
+      fail($sformatf("%s: the page was not counted within %0d cycles of its last fill beat", phase, COUNT_WAIT));
+    end
+    wait_idle(phase);
+    clear_counts();
+    note($sformatf("%s: last beat %0d cycles after the first read, counted by a read ending %0d cycles after it, %0d bursts past the used ends, at most %0d in one segment, %0d read after the last beat",
+                   phase, span, lag, page_unused_bursts[page], most_unused(page), page_late_requests[page]));
+  endtask
+
+  // Two pages on one lane, the second queued behind the first, and the
+  // cycles from the first page's last fill beat to the second's
+  task automatic tail_queued(input int first_case, input int second_case, input int latency, input string phase,
+                             output longint follow);
+    int page;
+    set_fabric(latency, latency, 100, 0);
+    page = page_count;
+    submit(first_case, 0);
+    submit(second_case, 1);
+    wait_idle(phase);
+    follow = page_done_cycle[page + 1] - page_done_cycle[page];
+    if (page_lane[page] != page_lane[page + 1] || page_next_on_lane[page] != page + 1) begin
+      fail($sformatf("%s: pages %0d and %0d ran on lanes %0d and %0d, not one behind the other",
+                     phase, page, page + 1, page_lane[page], page_lane[page + 1]));
+    end
+    clear_counts();
+    note($sformatf("%s: the second page ends %0d cycles after the first", phase, follow));
+  endtask
+
+  task automatic test_stream_tail();
+    string       name;
+    logic [63:0] state;
+    longint      plain_span;
+    longint      tail_span;
+    longint      plain_follow;
+    longint      tail_follow;
+    longint      lag;
+    int          lane;
+    int          most;
+    int          late;
+    load_cases("errors");
+    state = random_state;
+    build_page(BUILT_TAIL, 0, twin_case, name);
+    random_state = state;
+    build_page(BUILT_TAIL, TAIL_BYTES, tail_case, name);
+    set_fill(0, 0, 100, 0, 0);
+    set_fill(1, 0, 100, 0, 0);
+    start_with_reset();
+    write_irq_enable(32'h3);
+
+    // Each page alone at each latency
+    most = 0;
+    late = 0;
+    for (int trial = 0; trial < TAIL_TRIALS; trial++) begin
+      tail_trial(twin_case, tail_latency[trial], $sformatf("stream_tail: latency %0d, plain page", tail_latency[trial]),
+                 plain_span, lag);
+      tail_trial(tail_case, tail_latency[trial], $sformatf("stream_tail: latency %0d, page with tails", tail_latency[trial]),
+                 tail_span, lag);
+      if (most_unused(page_count - 1) > most) begin
+        most = most_unused(page_count - 1);
+      end
+      late = late + page_late_requests[page_count - 1];
+      $display("FIGURE stream_tail_count_lag_%0d %0d", tail_latency[trial], lag);
+      $display("FIGURE stream_tail_extra_cycles_%0d %0d", tail_latency[trial], tail_span - plain_span);
+      if (tail_span - plain_span > longint'(tail_latency[trial] + TAIL_SLACK)) begin
+        fail($sformatf("stream_tail: latency %0d: the page with tails ends %0d cycles after its first read, %0d more than its twin, over one read latency and %0d",
+                       tail_latency[trial], tail_span, tail_span - plain_span, TAIL_SLACK));
+      end
+    end
+
+    $display("FIGURE stream_tail_most_unused_bursts %0d", most);
+    $display("FIGURE stream_tail_late_bursts %0d", late);
+
+    // A page queued behind each, on one lane
+    lane = random_below(LANES);
+    write_ctrl({16'd0, 8'(1 << lane), 8'h01});
+    for (int trial = 0; trial < TAIL_TRIALS; trial++) begin
+      tail_queued(twin_case, twin_case, tail_latency[trial],
+                  $sformatf("stream_tail: latency %0d, page behind the plain page", tail_latency[trial]), plain_follow);
+      tail_queued(tail_case, twin_case, tail_latency[trial],
+                  $sformatf("stream_tail: latency %0d, page behind the page with tails", tail_latency[trial]), tail_follow);
+      $display("FIGURE stream_tail_queued_extra_cycles_%0d %0d", tail_latency[trial], tail_follow - plain_follow);
+      if (tail_follow - plain_follow > longint'(tail_latency[trial] + TAIL_SLACK)) begin
+        fail($sformatf("stream_tail: latency %0d: the page behind the page with tails ends %0d cycles after it, %0d more than behind its twin, over one read latency and %0d",
+                       tail_latency[trial], tail_follow, tail_follow - plain_follow, TAIL_SLACK));
+      end
+    end
+    write_ctrl(CTRL_RESET);
+    check_registers("stream_tail");
+  endtask
+
+  // ==========================================================================
+  // error_tail: an error found as the page's last chunk ends
+  // ==========================================================================
+
+  // Sixteen pages of one chunk of 20,000 bytes end with LEN_MISMATCH after
+  // their last chunk. Each ends in a match of 512 to 1,008 bytes that fills
+  // beat 624, so every page must send exactly 625 data beats, each correct,
+  // and then its status beat (interface document, section 2.4). The pages
+  // run once with the fill ports ready and once with them ready for 30
+  // cycles in every 90.
+  localparam int SHORT_PAGES = 16;
+
+  task automatic test_error_tail();
+    int    pages [SHORT_PAGES];
+    int    length;
+    int    first;
+    int    short_count;
+    string name;
+    string ports;
+    load_cases("errors");
+    for (int i = 0; i < SHORT_PAGES; i++) begin
+      length = 512 + (496 * i) / (SHORT_PAGES - 1);
+      build_page(BUILT_SHORT_PAGE, length, pages[i], name);
+    end
+    set_fabric(5, 60, 100, 0);
+    start_with_reset();
+    write_irq_enable(32'h3);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        ports = "ready";
+        set_fill(0, 0, 100, 0, 0);
+        set_fill(1, 0, 100, 0, 0);
+      end else begin
+        ports = "stalling";
+        set_fill_periodic(0, 30, 90);
+        set_fill_periodic(1, 30, 90);
+      end
+      first = page_count;
+      for (int i = 0; i < SHORT_PAGES; i++) begin
+        submit(pages[i], i % 2);
+      end
+      wait_idle($sformatf("error_tail: fill ports %s", ports));
+      short_count = 0;
+      for (int page = first; page < page_count; page++) begin
+        if (page_beats[page] != SHORT_PAGE_BYTES / 32) begin
+          short_count = short_count + 1;
+        end
+      end
+      note($sformatf("error_tail: %0d of %0d pages sent other than %0d data beats with the fill ports %s",
+                     short_count, SHORT_PAGES, SHORT_PAGE_BYTES / 32, ports));
+      $display("FIGURE error_tail_wrong_pages_%s %0d", ports, short_count);
+    end
+    check_registers("error_tail");
+  endtask
+
+  // ==========================================================================
+  // apb_reset_write: presetn alone just after the core half performs a write
+  // ==========================================================================
+
+  // A write of PAGES_ERR or a W1C of PAGE_ERROR is performed by the core
+  // half, and presetn is asserted just after the next pclk edge, before
+  // apb_pready. A page of desc_len 0 ends with OVERRUN some cycles later,
+  // so it counts after the write. presetn alone leaves the registers as
+  // they are (interface document, section 5), so the write is performed
+  // once and the page stays counted and flagged.
+  localparam int RESET_OFFSET_FIRST = 3;
+  localparam int RESET_OFFSET_LAST  = 20;
+
+  int empty_page;
+
+  // A descriptor of length 0, which reads nothing and ends with OVERRUN
+  // for its page header (format document, section 6)
+  function automatic void add_empty_case(output int case_index);
+    case_index = case_count;
+    if (case_count >= MAX_CASES) begin
+      fail("more built pages than the bench holds");
+      return;
+    end
+    case_src[case_index]         = 32'(built_source_next * 32);
+    case_len[case_index]         = 32'd0;
+    case_status[case_index]      = STATUS_OVERRUN;
+    case_expect[case_index]      = 32'(built_expect_next);
+    case_cycles[case_index]      = 0;
+    case_prefix[case_index]      = 0;
+    case_exact_beats[case_index] = 0;
+    case_count = case_count + 1;
+  endfunction
+
+  // Cycles from a submit to the page's status beat
+  task automatic empty_page_delay(output int delay);
+    int     page;
+    longint start;
+    page = page_count;
+    @(negedge clk_core);
+    start = cycle;
+    submit(empty_page, 0);
+    while (page_state[page] != STATE_DONE && !run_ended) begin
+      @(negedge clk_core);
+    end
+    delay = int'(page_done_cycle[page] - start);
+    wait_idle("apb_reset_write: page of length 0");
+    clear_counts();
+  endtask
+
+  // One trial: the access after pclk edge n, presetn just after edge n+2
+  // for four pclk cycles, and the page's status beat near the given cycle
+  // after the assertion
+  task automatic reset_write_trial(input logic irq_clear, input int offset, input int delay,
+                                   output int seen_offset, output logic lost);
+    int          page;
+    int          wait_cycles;
+    longint      assert_cycle;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    logic        error;
+    logic        dropped;
+    logic [31:0] pages_err;
+    logic [31:0] irq_status;
+    string       access;
+    address = irq_clear ? REG_IRQ_STATUS : REG_PAGES_ERR;
+    data = irq_clear ? 32'h2 : random32();
+    access = "write of PAGES_ERR";
+    if (irq_clear) begin
+      access = "W1C of PAGE_ERROR";
+    end
+    apb_expect(REG_PAGES_ERR, 32'd0, "PAGES_ERR before the trial");
+    apb_expect(REG_IRQ_STATUS, 32'd0, "IRQ_STATUS before the trial");
+    page = page_count;
+    wait_cycles = int'(50.0 / period_ns) + offset - delay;
+    assert_cycle = 0;
+
+    // pclk edge n-3 starts all three
+    @(posedge pclk);
+    fork
+      begin
+        repeat (2) @(posedge pclk);
+        apb_transfer(1'b1, 1'b1, address, data, rdata, error, dropped);
+      end
+      begin
+        repeat (5) @(posedge pclk);
+        #0.1;
+        presetn = 1'b0;
+        assert_cycle = cycle;
+        repeat (APB_RESET_MIN) @(posedge pclk);
+        #0.1;
+        presetn = 1'b1;
+      end
+      begin
+        wait_core(wait_cycles);
+        submit(empty_page, 0);
+      end
+    join
+    while (page_state[page] != STATE_DONE && !run_ended) begin
+      @(negedge clk_core);
+    end
+    seen_offset = int'(page_done_cycle[page] - assert_cycle);
+    if (seen_offset < offset - 2 || seen_offset > offset + 2) begin
+      fail($sformatf("apb_reset_write: the status beat came %0d cycles after presetn, meant for %0d",
+                     seen_offset, offset));
+    end
+
+    // After the release
+    apb_read(REG_PAGES_ERR, pages_err, error);
+    apb_read(REG_IRQ_STATUS, irq_status, error);
+    lost = pages_err != 32'(pages_err_count) || irq_status != {30'd0, irq_err_seen, irq_done_seen};
+    note($sformatf("apb_reset_write: %s, status beat %0d cycles after presetn, access dropped %0d: PAGES_ERR %0d, IRQ_STATUS %h",
+                   access, seen_offset, dropped, pages_err, irq_status));
+    if (lost) begin
+      fail($sformatf("apb_reset_write: %s, status beat %0d cycles after presetn: PAGES_ERR %0d and IRQ_STATUS %h, expected %0d and %h",
+                     access, seen_offset, pages_err, irq_status, pages_err_count, {30'd0, irq_err_seen, irq_done_seen}));
+    end
+    wait_idle("apb_reset_write: trial");
+    clear_counts();
+  endtask
+
+  task automatic test_apb_reset_write();
+    int   delay;
+    int   seen;
+    int   trials;
+    int   lost_count;
+    int   lane;
+    logic lost;
+    load_cases("errors");
+    add_empty_case(empty_page);
+    start_with_reset();
+    lane = random_below(LANES);
+    write_ctrl({16'd0, 8'(1 << lane), 8'h01});
+    write_irq_enable(32'h0);
+    empty_page_delay(delay);
+    note($sformatf("apb_reset_write: a page of length 0 sends its status beat %0d cycles after its submit", delay));
+    trials = 0;
+    lost_count = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int offset = RESET_OFFSET_FIRST; offset <= RESET_OFFSET_LAST; offset++) begin
+        reset_write_trial(kind[0], offset, delay, seen, lost);
+        trials = trials + 1;
+        lost_count = lost_count + int'(lost);
+      end
+    end
+    $display("FIGURE apb_reset_write_trials %0d", trials);
+    $display("FIGURE apb_reset_write_lost %0d", lost_count);
+    write_ctrl(CTRL_RESET);
+    check_registers("apb_reset_write");
   endtask
 
   // No descriptor lost: every page ended, or was aborted by a core reset
@@ -3761,6 +4400,9 @@ module dcmp_tb;
       "faults":       test_faults();
       "read_errors":  test_read_errors();
       "drain":        test_drain();
+      "stream_tail":  test_stream_tail();
+      "error_tail":   test_error_tail();
+      "apb_reset_write": test_apb_reset_write();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
@@ -3892,8 +4534,8 @@ module dcmp_tb;
   initial begin
     bench_ready = 1'b0;
     initialize();
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -3901,17 +4543,30 @@ module dcmp_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.111;
     end
-    random_state = {32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15, 32'h85EB_CA6B ^ 32'(test_name.len())};
-    for (int i = 0; i < 8; i++) begin
-      void'(random32());
-    end
-    $display("BENCH START test %s seed %0d clk_core period %0.3f ns", test_name, seed, period_ns);
+    $display("BENCH START test %s seed %0d clk_core period %0.3f ns", test_list, seed, period_ns);
     bench_ready = 1'b1;
     fork
       run_core_clock();
       run_apb_clock();
     join_none
-    run_test();
+
+    // Tests joined by "+" run one after the other, each from its own
+    // settings, reset and seed, because sign-off takes at most twelve runs
+    // of a bench
+    test_name = "";
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i < test_list.len() && test_list[i] != "+") begin
+        test_name = {test_name, string'(test_list[i])};
+      end else if (!end_requested) begin
+        default_settings();
+        random_state = {32'(seed) * 32'h9E37_79B9 + 32'h7F4A_7C15, 32'h85EB_CA6B ^ 32'(test_name.len())};
+        for (int k = 0; k < 8; k++) begin
+          void'(random32());
+        end
+        run_test();
+        test_name = "";
+      end
+    end
     check_every_page();
     end_run();
   end
