@@ -91,10 +91,10 @@ TR-3   moderate  The change adds about 18,200 cells (the top's own from        C
 TR-4   minor     At offset 51 the hold rules throttle a far match, which the   The claim limited to offsets that the rules do not throttle;  Specification, sections 2.6 and 2.9; bench run
                  new text says runs a line a cycle; the cycle model's text     both waits named in section 2.9                               ``cycles`` (listed miss)
                  leaves out credit waits and copy holds
-TR-5   minor     Credits reserved by pieces in flight at an abort have no      The return stated (section 2.7); an assertion in the line     Bench runs ``errors`` (mid-page read errors, 5
-                 stated return, and with twelve credits a leak of three no     assembler that the free lines equal the credits held          aborts with lines reserved), ``read_errors``,
-                 longer shows in any run                                       whenever the copy pipeline is empty, and a bench check of     ``drain``; fails with the reserved lines not
-                                                                               the free lines at idle and at each status line                returned
+TR-5   minor     Credits reserved by pieces in flight at an abort have no      The return stated (section 2.7); an assertion in the line     Bench runs ``errors``, ``read_errors`` and
+                 stated return, and with twelve credits a leak of three no     assembler that the free lines equal the credits held          ``drain``. An abort comes only with the copy
+                 longer shows in any run                                       whenever the copy pipeline is empty, and a bench check of     pipeline empty (specification, section 2.8), so
+                                                                               the free lines at idle and at each status line                no abort finds lines reserved
 =====  ========  ============================================================  ============================================================  ==================================================
 
 TR-1 also bears on the design as it stands. With four credits a lane sends

@@ -138,8 +138,9 @@ token with no literals and no match is legal.
 
 Literal ``k`` of a chunk, counted from 0, comes from stream A when ``k`` is
 even and from stream B when it is odd. A chunk ends exactly when its output
-reaches ``CLEN`` at the end of a token, and the unread rest of its streams is
-never read.
+reaches ``CLEN`` at the end of a token. The unread rest of its streams is not
+decoded, and a lane reads no more of it than its stream buffer holds when the
+chunk ends (specification, section 2.2).
 
 6. Error cases
 ==============
@@ -167,4 +168,5 @@ rounded up to 64 bytes, so only a page whose ``desc_len`` is 0 ends with
 OVERRUN for its page header. A code description whose bytes
 pass the stated length of its stream is an overrun. Where one page holds
 several faults, the first in the order of the reference model's checks
-(verification document, section 6.4) is reported.
+(verification document, section 6.4) is reported. A page that also receives
+a read error ends with either status, and every data beat sent is correct.

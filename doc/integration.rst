@@ -293,12 +293,13 @@ The minimum lengths are given in the interface document, section 5:
 The clocks must run during each reset, because the reset reaches most
 flip-flops synchronously through a pipeline. ``presetn`` is also
 synchronized into ``clk_core``, so ``clk_core`` must run while it is
-asserted. The SoC must reset the AXI fabric, the descriptor source and both
-cache slices together with ``rst_core_n``, since a core reset withdraws
-``m_axi_arvalid`` and ``fillN_valid`` without a handshake and drops every
-read still outstanding. ``presetn`` may be applied alone at any time. The
-ports open at the eighth ``clk_core`` edge after the release (interface
-document, section 5.1).
+asserted. ``pclk`` may stop while no APB access is in flight, and ``irq``
+then holds its value. The SoC must reset the AXI fabric, the descriptor
+source and both cache slices together with ``rst_core_n``, since a core
+reset withdraws ``m_axi_arvalid`` and ``fillN_valid`` without a handshake and
+drops every read still outstanding. ``presetn`` may be applied alone at any
+time. The ports open at the eighth ``clk_core`` edge after the release
+(interface document, section 5.1).
 
 6. Port budgets
 ===============

@@ -93,21 +93,22 @@ chains are stitched after placement.
 ---------------
 
 A descriptor is taken in a cycle where ``desc_valid`` and ``desc_ready`` are
-both high, and its fields are sampled in that cycle only. ``desc_ready`` is
-registered and never depends on ``desc_valid``. It is high while
-``CTRL.ENABLE`` is set, the ports are open and the queue of four can hold
-every descriptor that may still arrive: those queued, one taken in the last
-cycle and one that may be taken in the current cycle. It is therefore low
-while four descriptors are queued, and it may be low in alternate cycles
-while three are. A descriptor offered while ``desc_ready`` is low is not
-taken and has no effect. It is taken in the first cycle in which
-``desc_ready`` is high, if it is still offered, so no descriptor is lost or
-taken twice.
+both high, and its fields are sampled in that cycle only. ``desc_ready``
+never depends on ``desc_valid``. It is registered, and is high in the next
+cycle while ``CTRL.ENABLE`` is set, the ports are open and the queue of four
+can hold every descriptor that may still arrive: those queued, one taken in
+the last cycle, one in the current cycle if ``desc_ready`` is high in it, and
+one in the next cycle. It is therefore low while four descriptors are queued,
+and high in every other cycle while three are. A descriptor offered while
+``desc_ready`` is low is not taken and has no effect. It is taken in the
+first cycle in which ``desc_ready`` is high, if it is still offered, so no
+descriptor is lost or taken twice.
 
 Descriptors leave the queue in the order taken. Each goes to a lane whose
 ``LANE_MASK`` bit is set and which is out of reset, in round-robin order
 among the lanes that hold no page, or, if none does, among those that hold
-one. A lane holds at most two pages, so with every lane holding two and the
+one. After a core reset every round robin of the top starts at lane 0. A
+lane holds at most two pages, so with every lane holding two and the
 queue full the block holds ``2 x LANES + 4`` pages (16 at six lanes), and
 ``desc_ready`` stays low until a lane ends a page. Pages end in any order.
 Every read of a page lies within ``desc_len`` rounded up to 64 bytes from
@@ -144,9 +145,10 @@ outstanding, so the bursts outstanding are at most one for the header
 stream, two for each literal stream and three for the token stream, eight a
 lane. ``m_axi_arvalid``, ``m_axi_araddr`` and ``m_axi_arid`` stay unchanged
 from the cycle in which ``m_axi_arvalid`` rises until ``m_axi_arready`` is
-sampled high, except at a core reset (section 5). When several lanes request
-in one cycle, the read manager grants them in round-robin order, one request
-a cycle.
+sampled high, except at a core reset (section 5). When several lanes
+request, the read manager grants them in round-robin order, one lane at most
+every other cycle. Three granted requests can wait for the AR channel, so
+with ``m_axi_arready`` high it issues three requests in every five cycles.
 
 ``m_axi_rready`` is high whenever the ports are open, because a lane
 requests only what its buffers can hold. The fabric must return the beats of
@@ -163,8 +165,9 @@ Case                          Outcome                                           
 ============================  ==================================================  ===========================
 R beats of different IDs      Taken in any order. Every page decodes to the same  ``directed``, ``errors``,
 interleaved or reordered      bytes                                               ``faults``, ``read_errors``
-Several lanes request in one  Granted in round-robin order, one request a cycle   ``workload``
-cycle
+Several lanes request         Granted in round-robin order, one lane at most      ``workload``
+                              every other cycle. With ``m_axi_arready`` high,
+                              three requests issued in every five cycles
 ``m_axi_arready`` low         The request is held unchanged until it is taken     ``directed``, ``errors``,
                                                                                   ``backpressure``
 ============================  ==================================================  ===========================
@@ -178,7 +181,9 @@ until the beat is taken, except at a core reset. Every page goes to the port
 that its descriptor names. Within a page, data beats leave in ascending
 address order, 2,048 beats of 32 bytes from ``desc_dst``, and the last
 carries ``fillN_last = 1`` and status 0. A lane sends its pages one after
-the other, so the beats of two pages of one lane never interleave. Pages of
+the other, so the beats of two pages of one lane never interleave. When
+they go to different ports, the next page's first beat can leave while up to
+five beats of the page ahead still wait at the other port. Pages of
 different lanes that share a port interleave beat by beat, in an order that
 is free. Each port takes one beat a cycle, chosen round-robin among the
 lanes whose next beat goes to it.
@@ -213,24 +218,28 @@ beat offered
 -----------------------
 
 A page that ends with an error sends the data beats of the bytes decoded
-before its error, in ascending order from ``desc_dst``, at most 2,047 of
-them, and then one status beat: ``fillN_last = 1``, the error status (format,
-section 6), ``fillN_addr`` equal to the page's ``desc_dst`` and data 0. A
-lane that aborts leaves no half beat behind: a line waiting for its pair is
-dropped.
+before its error, in ascending order from ``desc_dst``, at most 2,048 of
+them (all 2,048, the last not marked last, when the error is found after the
+page's 65,536 bytes), and then one status beat: ``fillN_last = 1``, the error
+status (format, section 6), ``fillN_addr`` equal to the page's ``desc_dst``
+and data 0. A lane that aborts leaves no half beat behind: a line waiting for
+its pair is dropped.
 
 A read error on a beat of the page that a lane decodes ends that page with
-BUS_ERROR, once every beat that the lane has outstanding has arrived. The
-beats arriving in the meantime are taken and dropped. A read error on a
-beat of the page queued behind it (its header, read ahead) ends that page
-with BUS_ERROR when it starts, without reading it again, and the page ahead
-is not affected. A read error that arrives after the lane has issued the
-page's last literal or match piece to its copy engine leaves the page good.
-One that arrives in the cycles in which that last operation is issued can
-end the page either way: good, with its 2,048 data beats, or with BUS_ERROR
-after fewer. It ends good when its last line leaves the lane no later than
-the last cycle of the lane's drain of outstanding beats. Both outcomes are
-allowed, and every data beat sent is correct in both.
+BUS_ERROR after the lane's drain, in which every beat that the lane has
+outstanding arrives and every operation already issued leaves the copy
+pipeline. The beats arriving in the meantime are taken and dropped. A read
+error on a beat of the page queued behind it (its headers or stream data,
+read ahead) ends that page with BUS_ERROR when it starts, without reading it
+again, and the page ahead is not affected. If the page ahead aborts instead,
+the queued page's read-ahead is discarded with its errors, and the page
+starts again from its header. A read error that arrives after the lane has
+issued the page's last literal or match piece to its copy engine leaves the
+page good. One that arrives in the cycles in which that last operation is
+issued can end the page either way: good, with its 2,048 data beats, or with
+BUS_ERROR after fewer. It ends good when the operation is issued before the
+lane stops decoding. Both outcomes are allowed, and every data beat sent is
+correct in both.
 
 A page counts as ended for the registers (``PAGE_DONE``, ``PAGE_ERROR``,
 the counters, ``LAST_ERROR`` and the lane bits of ``STATUS``) when its last
@@ -244,19 +253,19 @@ The outcomes of read errors are below.
 =============================  ==========================================================  ================
 Case                           Outcome                                                     Run
 =============================  ==========================================================  ================
-Read error on any stream of    BUS_ERROR after the lane's outstanding beats have arrived,  ``errors``,
-the page being decoded         data correct up to the error, next page on the lane         ``read_errors``
-                               correct
-Read error on the header of a  That page ends with BUS_ERROR, the page ahead ends good     ``faults``
-queued page
+Read error on any stream of    BUS_ERROR after the lane's drain, data correct up to the    ``errors``,
+the page being decoded         error, next page on the lane correct                        ``read_errors``
+Read error on the header of a  That page ends with BUS_ERROR, the page ahead ends good.    ``faults``
+queued page                    If the page ahead aborts, the error is discarded with the
+                               read-ahead and the page starts again from its header
 Read error on a later chunk    BUS_ERROR                                                   ``faults``
 header in mid page
 Abort with the full read       No beat of the aborted page reaches the next page on the    ``errors``
 credit out at 64 cycles of     lane
 latency
-Read error in the cycles in    Good or BUS_ERROR, order free                               none (section 6)
-which the page's last
-operation is issued
+Read error in the cycles in    BUS_ERROR after the beats of the operations issued if the   ``drain``
+which the page's last          lane stops decoding before the last one issues, good with
+operation is issued            2,048 data beats otherwise
 =============================  ==========================================================  ================
 
 3. Registers
@@ -456,8 +465,9 @@ broken.
 A reset of ``pclk`` alone clears the APB bridge and holds ``irq`` low, and
 leaves the core, its registers and every page running. ``presetn`` also
 resets the core half of the handshake, through its own synchronizer in
-``clk_core``, so an access that was in flight is either performed or not,
-and both halves restart idle. The bridge raises no new request until it sees
+``clk_core``. The core half performs an access only while it is out of that
+reset, so an access that was in flight is performed once or not at all, and
+both halves restart idle. The bridge raises no new request until it sees
 the acknowledge low. After the release ``irq`` follows ``IRQ_STATUS &
 IRQ_ENABLE`` again, so it rises if a set bit is still enabled.
 
@@ -502,9 +512,9 @@ acts later, until the ports
 open
 APB access in the first cycle  ``pslverr = 1`` with data 0 while the ports are closed,     ``core_reset``,
 after ``rst_core_n`` rises     then OKAY with the right data                               ``apb``
-``presetn`` alone during an    An access that has not ended is dropped, having been        ``apb``, ``min_reset``
-APB access                     performed or not, and the next access in the first cycle
-                               after ``presetn`` rises completes with OKAY
+``presetn`` alone during an    An access that has not ended is dropped, having been        ``apb``, ``min_reset``,
+APB access                     performed once or not at all, and the next access in the    ``apb_reset_write``
+                               first cycle after ``presetn`` rises completes with OKAY
 ``presetn`` alone during       Pages, registers and counters are not affected. ``irq`` is  ``apb``
 traffic                        low from the first ``pclk`` edge of the reset
 Both resets at their minimum   Every port and register as after power-up                   ``min_reset``
@@ -536,12 +546,7 @@ come closest to.
   page's last beat at a stalled fill port.
 * ``fillN_valid`` and the beat held unchanged while ``fillN_ready`` is low.
   The fill sinks do not check it.
-* A read error in the cycles in which a lane issues a page's last literal or
-  match piece, with either outcome. The bench would flag a good page where
-  it expects BUS_ERROR, and no run has produced the case.
 * Byte strobes and ``apb_paddr`` bits 1:0. The APB driver always sends
   ``apb_pstrb = 0xF`` and word addresses.
 * ``m_axi_rresp`` of EXOKAY. The bench injects SLVERR and DECERR only.
-* A page with ``desc_len`` of 0, which ends with OVERRUN without a read. The
-  bench requires a read of every page.
 * Counters that wrap past 2^32 - 1.

@@ -102,7 +102,8 @@ so the next chunk's segments are requested as soon as the current chunk's
 are, and the next chunk's code descriptions are in the buffers when its table
 build starts. The header stream runs ahead in the same way into the next
 chunk header and, once the current page's last chunk header is read, into the
-queued page's header.
+queued page's header and chunk headers, and each data stream runs on into the
+queued page's segments.
 
 Every request is a 64-byte burst, and a stream asks for one only while its
 buffer has 64 bytes free, counting beats outstanding. The buffers are below.
@@ -118,11 +119,15 @@ Literal B  2       128 B   10 bits every two cycles
 Tokens     3       192 B   Up to 42 bits every two cycles, about 20 on average
 =========  ======  ======  ===================================================
 
-Each aligner takes 64-bit words from its buffer and consumes exactly the
-words of the current segment. At the end of a chunk it drops the unread rest
-of the segment and starts on the next. Bits past a segment's stated length
-read as zero and are marked, and a symbol whose bits reach into them is an
-overrun when it is used.
+Each aligner takes 64-bit words from its buffer and consumes exactly the words
+of the current segment. At the end of a chunk each requester leaves the
+chunk's segment, so a lane reads no more of the segment's rest than its stream
+buffer holds. The aligner starts on the next segment at once and first drops
+the words of the old one that are in its buffer or already requested, which
+arrive in stream order ahead of the next segment's words. The next chunk and
+the queued page wait for no read of the dropped rest. Bits past a segment's
+stated length read as zero and are marked, and a symbol whose bits reach into
+them is an overrun when it is used.
 
 2.3 Table build
 ---------------
@@ -242,9 +247,9 @@ spends a credit, and every ``ln_credit`` returns one. The sequencer reserves
 a line when it issues an operation that completes one, so that no line waits
 for a credit inside the copy pipeline, and the free lines are the credits
 held less the lines reserved and not yet sent. A credit returned by
-``ln_credit`` counts as free in the cycle of its return. An abort drops the
-operations in flight, and the lines that they reserved return with it: the
-free lines are set to the credits held. Whenever the copy pipeline holds no
+``ln_credit`` counts as free in the cycle of its return. An abort reaches
+the copy half only once the copy pipeline holds no operation (section 2.8),
+so no reserved line is lost. Whenever the copy pipeline holds no
 operation the free lines equal the credits held, which an assertion in the
 line assembler checks, and once the concentrator has returned every credit
 both equal ``LINE_CREDITS``.
@@ -276,14 +281,16 @@ cells counted at six, 48,776 at seven).
 ---------
 
 On an error the lane stops decoding, keeps its queued page command, waits
-until every read beat that it has outstanding has arrived, discards those
-beats and any headers fetched for the queued page, sends the status line and
-frees the page slot. The queued page then starts from its page header, which
-is fetched again. A lane never has beats outstanding when it frees a slot
-after an abort, so a stale beat cannot reach the next page. A page whose last
-line leaves while the lane drains, the last cycle of the drain included, had
-every byte that it used and ends good, with no status line after its last
-line.
+until every read beat that it has outstanding has arrived and every operation
+already issued has left the copy pipeline, discards those beats and any
+headers or stream data fetched for the queued page, sends the status line and
+frees the page slot. Every data line decoded before the error is therefore
+sent ahead of the status line. The queued page then starts from its page
+header, which is fetched again. A lane never has beats outstanding when it
+frees a slot after an abort, so a stale beat cannot reach the next page. A
+page whose last line leaves while the lane drains, the last cycle of the
+drain included, had every byte that it used and ends good, with no status
+line after its last line.
 
 2.9 Cycle model
 ---------------
@@ -300,10 +307,11 @@ reference model computes both sides for every page of the reference set
 (section 7).
 
 Every page of the reference set must decode within 5% of its predicted
-cycles, above or below, as the testbench's workload run measures it. The
-margin is for what the model leaves out: about 200 cycles of read latency
-before an idle lane's first table build (three round trips at 64 cycles,
-1.6% of the shortest prediction), the filling of the decoders' FIFOs and of
+cycles, above or below, as the testbench's workload run measures it. Other
+pages are not held to the cycle model. The margin is for what the model
+leaves out: about 200 cycles of read latency before an idle lane's first
+table build (three round trips at 64 cycles, 1.6% of the shortest
+prediction), the filling of the decoders' FIFOs and of
 the sequencer and copy pipelines at each chunk start, and the path from the
 line assembler to the fill port. The margin was not sized for two further
 waits that the model leaves out: a piece that completes a line waits while
@@ -374,11 +382,13 @@ and pops nothing more, so a pop already registered still finds its entry and
 none meets an emptied FIFO. A page halted in this way ends with its error
 status, never with ``ln_last`` and good status. ``ln_last`` is sent
 only when the last chunk reaches 65,536 bytes, so a page whose chunks end
-short is ended by the decode half's LEN_MISMATCH abort. The decode half sends ``abort`` for its own errors and for
-``copy_err``, in decoding order, and frees the page slot after ``page_end``
-once no read beat is outstanding. At a page start the write queue is empty
-and the window's old lines are never read, because no offset may reach before
-the page start.
+short is ended by the decode half's LEN_MISMATCH abort. The decode half
+sends ``abort`` for its own errors and for ``copy_err``, in decoding order,
+and frees the page slot after ``page_end``. A good page's slot does not wait
+for the dropped words of its streams (section 2.2), and after an abort
+``page_end`` comes only once no read beat is outstanding. At a page start the
+write queue is empty and the window's old lines are never read, because no
+offset may reach before the page start.
 
 3. Top
 ======
@@ -404,7 +414,8 @@ register when line ``2k+1`` is already queued and is not a status line, and
 its beat is taken in the next cycle, so a lane is drained at one beat every
 two cycles. A status line from a lane empties that lane's pair register and
 becomes one status beat. Each port takes one beat a cycle, chosen
-round-robin among the lanes whose next beat goes to it.
+round-robin among the lanes whose next beat goes to it. After a core reset
+every round robin of the top starts at lane 0.
 
 4. Clocks and modes
 ===================

@@ -479,7 +479,7 @@ Step  Check                                              Status
 ====  =================================================  ==========================
 
 A chunk ends at the token that brings its output to CLEN, and the rest of its
-streams is never read. A code description whose bytes pass the stated length
+streams is not decoded. A code description whose bytes pass the stated length
 of its stream is treated as an overrun. The token table stores
 ``T = L + OC + lbits + mbits`` for the unusable class-15 symbols with a match
 as well, which reaches 43 and fits the 6-bit field.
