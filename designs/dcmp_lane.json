@@ -53,7 +53,8 @@
       "+test=apb",
       "+test=min_reset",
       "+test=lanes",
-      "+test=faults", "+test=read_errors", "+test=drain"
+      "+test=faults", "+test=read_errors", "+test=drain",
+      "+test=stream_tail+error_tail+apb_reset_write"
     ]
   },
   "spec": "doc/specification.rst",
