@@ -9,15 +9,10 @@ Stonecrop-DCMP integration notes
 1. Deliverables
 ===============
 
-Release 1.6 of the block (commit 6f9fd18, run 016) is handed over as the files
+Release 1.7 of the block (commit 3d166f1, run 017) is handed over as the files
 below, which ``make views`` builds from the routed databases of both levels
 into ``build/handoff/``. It builds the levels first, and ``make signoff`` runs
-it. None of these files is committed. Against release 1.5 neither the RTL, the
-constraints nor a floorplan, grid or clock script has changed, and the lane's
-routed layout, abstract and timing models are the same. The top's last repair
-on its extracted routed layout now holds every data pin under 60 ps at SS
-(section 10): it added 21 repair cells and routed 63 nets again, and the top's
-pins, placement and clock tree are those of release 1.5 (run 016, section 1).
+it. None of these files is committed.
 
 ===============================  ==============================================================
 File                             Content
@@ -42,6 +37,25 @@ File                             Content
 ``MANIFEST.csv``                 Every file with its size, SHA-256, source, commit and run
 ===============================  ==============================================================
 
+Release 1.7 mends three faults in the RTL of release 1.6 (commit 6f9fd18).
+At a chunk's end a lane now stops requesting the rest of the chunk's
+segments, where it had read them to their end and held the page's end for
+them. A good page now counts as ended once its last line has left its lane,
+and no longer after reads of unused stream bytes. Read beats of that unused
+rest that are already in flight at the page's end still arrive and are
+dropped, and their read errors are ignored. The drain before an abort now
+waits for the copy pipeline, so a page whose error is found at its last
+chunk's end no longer loses its last data beat. The core half of the APB
+handshake now performs an access only out of the reset of ``presetn``,
+where a reset by ``presetn`` alone had repeated a write in flight
+(section 5).
+
+Both levels were built again from synthesis with the flow, scripts,
+constraints, floorplans, grids and clock scripts of release 1.6. The top's
+pins stand on the frozen pin map of section 3, and the placements, clock
+trees and routing of both levels are new. No ECO or metal-change script was
+written for the release.
+
 The router's final netlist holds the fill and tap cells as instances without
 connections, and no supply pins. The layout has no decap cells. The netlist
 without physical cells is made from it by dropping exactly the lines that
@@ -56,8 +70,10 @@ Every constraint file sources ``grade.tcl`` and the sign-off installation's
 are listed in the manifest. Each row of the manifest also gives the commit
 of the checkout, whether its tree was clean, and the run that ``RUN=NAME``
 named on make's command line (``unrecorded`` by default). The release run
-named itself (``RUN=016``), so the manifest of release 1.6 gives run 016
-with commit 6f9fd18 and a clean tree.
+named itself (``RUN=017``) on a clean checkout of commit 6213f0a, so the
+manifest of release 1.7 gives run 017 with commit 6213f0a and a clean tree.
+Commit 3d166f1 adds three runs to the lane's bench list and changes no input
+of a layout or of these files.
 
 The check in ``make views`` fails on any of the faults below.
 
@@ -95,16 +111,15 @@ checkout (``BUILD=``, with ``VIEWS=`` outside it and
 ========================
 
 The figures of this section and the next come from the top's layout that the
-sign-off of run 016 read (layout of commit 6f9fd18, the sign-off's copy of
+sign-off of run 017 read (layout of commit 6213f0a, the sign-off's copy of
 ``final.def``). Its die, rows, lane placements and blockages are those of run
-012, and its cells were placed on the lane's models of release 1.5, where
-release 1.6 keeps them. The die is 676.080 by 338.040 um (2.000:1), and the
-core is inset by 2.160 um on every side. The six lanes stand in two rows of
-three at a pitch of 190.512 um, with channels of 7.776 um in which placement is
-blocked. The rows reach the core's north, south and east edges, and a west
-column of 108.000 um stands beside them. The south row stands as drawn and the
-north row is mirrored, so that the pin edges of both rows face the spine. The
-lane origins are below.
+012, and its cells were placed anew on the lane's models of release 1.7. The
+die is 676.080 by 338.040 um (2.000:1), and the core is inset by 2.160 um on
+every side. The six lanes stand in two rows of three at a pitch of 190.512 um,
+with channels of 7.776 um in which placement is blocked. The rows reach the
+core's north, south and east edges, and a west column of 108.000 um stands
+beside them. The south row stands as drawn and the north row is mirrored, so
+that the pin edges of both rows face the spine. The lane origins are below.
 
 ========  ================  ===========  ============================
 Instance  Origin (um)       Orientation  Row
@@ -121,8 +136,9 @@ The regions of the core are listed below. Every register and repeater of
 the top stands in the spine or the west column. The boundary strips stand
 at the north and south ends of the column, under their pins, so that no
 net of the top crosses a row of lanes. The die's margins beside the lane
-rows are closed to M2, M4 and M6. The south strip is 1.080 um taller than
-in run 012, since it holds 11,773 cells at the floorplan against 11,455.
+rows are closed to M2, M4 and M6. Each strip is sized by the area of its
+cells at the floorplan, which are 11,482 in the south strip and 768 in the
+north strip.
 
 ==============  ==========================================  ==================================================
 Region          Extent (um)                                 Content
@@ -134,7 +150,7 @@ Spine           x 110.160 to 673.920, y 132.840 to 205.200  Read manager, concen
 North lane row  x 110.160 to 673.920, y 205.200 to 335.880  u_lane3 to u_lane5
 West column     x 2.160 to 110.160, y 2.160 to 335.880      Dispatcher and descriptor queue, APB registers,
                                                             reset synchronizers, the strips below
-South strip     x 2.160 to 109.080, y 2.160 to 58.860       Fill-port boundary registers
+South strip     x 2.160 to 109.080, y 2.160 to 57.780       Fill-port boundary registers
 North strip     x 2.160 to 109.080, y 330.480 to 335.880    AXI boundary registers
 ==============  ==========================================  ==================================================
 
@@ -224,28 +240,28 @@ hold check, since they are asserted asynchronously and released through
 synchronizers. In scan mode the synchronizers are bypassed and each reset
 pin reaches its logic directly.
 
-The block's tree balances every flip-flop of both levels. At the top, the
-tree above the leaves is drawn by script from the floorplan. A trunk of
-strong buffers runs from ``clk_core`` along the spine, 10.8 um north of its
-centre line, to the centre of a binary tree of branches on that line (x
-296.8 um). The branches end in four taps, one under each column of lanes at
-the lanes' clock pins (near x 201.5, 392.0 and 582.5 um) and one a lane
-pitch further west (near x 11.0 um), which takes the west column's
-registers. Every tap lies the same length of wire and the same number of
-buffers from the centre. A column's tap drives a buffer for each of its two
-lanes and the root of the tree below it, which the tree builder builds over
-the registers of the column's part of the spine. Delay buffers and slower
-cells ahead of each tap's tree aim its registers, on the placement's
-estimate, at the later of the latest tap's mean arrival and the middle of
-the lanes' flip-flops at SS, so that each lane's clock pin leads the top's
-registers by the lane's own tree delay. After routing, the clock ECO
-buffers every net of a tap's tree whose slew at SS passes 44 ps on the
-extracted layout. In run 016 none did (42.6 ps at most), so it added no
-buffer. The tap positions are those of run 012. Every clock net above the
-leaf buffers routes on M6 and M7 at the top and on M5 and M6 in the lane.
-The project's check ``clock_layers`` of run 016 finds all of that wire on
-those layers, pin access aside: 5,789 um over 101 nets at the top and
-3,181 um over 52 nets in the lane.
+The block's tree balances every flip-flop of both levels. At the top, the tree
+above the leaves is drawn by script from the floorplan. A trunk of strong
+buffers runs from ``clk_core`` along the spine, 10.8 um north of its centre
+line, to the centre of a binary tree of branches on that line (x 296.8 um).
+The branches end in four taps, one under each column of lanes at the lanes'
+clock pins (near x 201.5, 392.0 and 582.5 um) and one a lane pitch further
+west (near x 11.0 um), which takes the west column's registers. Every tap lies
+the same length of wire and the same number of buffers from the centre. A
+column's tap drives a buffer for each of its two lanes and the root of the
+tree below it, which the tree builder builds over the registers of the
+column's part of the spine. Delay buffers and slower cells ahead of each tap's
+tree aim its registers, on the placement's estimate, at the later of the
+latest tap's mean arrival and the middle of the lanes' flip-flops at SS, so
+that each lane's clock pin leads the top's registers by the lane's own tree
+delay. After routing, the clock ECO buffers every net of a tap's tree whose
+slew at SS passes 44 ps on the extracted layout. In run 017 one net did (46.5
+ps), and the ECO split its loads between two new buffers. The tap positions
+are those of run 012. Every clock net above the leaf buffers routes on M6 and
+M7 at the top and on M5 and M6 in the lane. The project's check
+``clock_layers`` of run 017 finds all of that wire on those layers, pin access
+aside: 5,661 um over 106 nets at the top and 3,075 um over 53 nets in the
+lane.
 
 The block's clock figures that the SoC's tree must account for are below.
 The port budgets count from the mean arrival at the block's registers, so
@@ -255,35 +271,36 @@ leaves the budgets of section 6 intact.
 ==============================  ==========  ==========  ==========  ==============================
 Figure                          SS          TT          FF          Source
 ==============================  ==========  ==========  ==========  ==============================
-``clk_core`` mean arrival at    495.5 ps    386.1 ps    338.9 ps    Top sign-off, run 016
+``clk_core`` mean arrival at    503.6 ps    392.8 ps    344.7 ps    Top sign-off, run 017
 the top's port registers
-``pclk`` mean arrival at the    47.6 ps     36.0 ps     30.9 ps     As above
+``pclk`` mean arrival at the    51.8 ps     39.0 ps     33.3 ps     As above
 top's port registers
-Largest distance of a           5.3 ps      5.9 ps      6.9 ps      As above
+Largest distance of a           9.0 ps      7.2 ps      6.3 ps      As above
 ``clk_core`` port register
 from that mean
-Skew over the flip-flops of     32.0 ps     --          26.3 ps     Project check
-both levels                                                         ``skew_hierarchy``, run 016
-Slew at every clock-tree pin    42.6 ps     37.7 ps     36.5 ps     Project check ``clock_slew``,
-(limit 50 ps)                                                       run 016
+Skew over the flip-flops of     39.9 ps     --          31.1 ps     Project check
+both levels                                                         ``skew_hierarchy``, run 017
+Slew at every clock-tree pin    40.8 ps     35.4 ps     34.7 ps     Project check ``clock_slew``,
+(limit 50 ps)                                                       run 017
 ==============================  ==========  ==========  ==========  ==============================
 
-The slew figures are the top's. Its worst pin at every corner is the input of a
-buffer of the tree builder in the spine (``clkbuf_2_3_0_clknet_root32603/A``).
-The lane's worst is 38.5 ps at SS. Read flat at SS, the top's registers arrive
-489.2 to 504.2 ps after ``clk_core`` and the lanes' flip-flops 472.2 to 494.2
-ps, so the lanes' flip-flops set the early end of the skew and the top's own
-registers the late end. The lanes' means stand 6.9 to 16.0 ps ahead of the
-top's mean of 495.3 ps, as in run 015. The lane's own sign-off of run 016 reads
-a mean ``clk_core`` arrival of 195.0 ps at SS at its port registers and 12.8 ps
-of skew inside the lane.
+The slew figures are the top's. Its worst pin at SS and TT is the input of a
+leaf buffer of the tree builder in the spine
+(``clkbuf_leaf_76_clknet_root32548/A``), and at FF the input of the trunk's
+buffer at the centre of the branches (``clk_trunk32745/A``). The lane's worst
+is 39.9 ps at SS. Read flat at SS, the top's registers arrive 492.4 to 518.5 ps
+after ``clk_core`` and the lanes' flip-flops 478.6 to 499.7 ps, so the lanes'
+flip-flops set the early end of the skew and the top's own registers the late
+end. The lanes' means stand 12.3 to 19.4 ps ahead of the top's mean of
+503.5 ps. The lane's own sign-off of run 017 reads a mean ``clk_core`` arrival
+of 193.4 ps at SS at its port registers and 14.0 ps of skew inside the lane.
 
 Scan chains are given in the interface document, section 1. In shift mode
 ``scan_en`` and ``scan_mode`` are 1 and both clocks run at 100 MHz. The chains
-never mix clocks and never end on a synchronizer's first stage. The run 016
-layouts hold 8 chains at the top (59 to 11,591 flip-flops) and 4 in each lane
-(2,339 or 2,340), and every chain shifts exactly its length in the project's
-scan simulation of run 016.
+never mix clocks and never end on a synchronizer's first stage. The run 017
+layouts hold 8 chains at the top (59 to 11,652 flip-flops) and 4 in each lane
+(2,354 or 2,355), and every chain shifts exactly its length in the project's
+scan simulation of run 017.
 
 5. Resets
 =========
@@ -298,7 +315,8 @@ then holds its value. The SoC must reset the AXI fabric, the descriptor
 source and both cache slices together with ``rst_core_n``, since a core
 reset withdraws ``m_axi_arvalid`` and ``fillN_valid`` without a handshake and
 drops every read still outstanding. ``presetn`` may be applied alone at any
-time. The ports open at the eighth ``clk_core`` edge after the release
+time, and an APB access in flight when it is asserted is performed once or
+not at all. The ports open at the eighth ``clk_core`` edge after the release
 (interface document, section 5.1).
 
 6. Port budgets
@@ -395,33 +413,31 @@ figure of their views.
 =========================  =====  ================  ================  =================================
 Figure                     Limit  VDD               VSS               Source
 =========================  =====  ================  ================  =================================
-Lane                       1%     0.402% (2.81 mV)  0.414% (2.90 mV)  Lane sign-off, run 016
+Lane                       1%     0.414% (2.90 mV)  0.388% (2.72 mV)  Lane sign-off, run 017
 Top                        2%     1.96% (13.7 mV)   1.97% (13.8 mV)   Top sign-off's IR analysis,
-                                                                      run 016
-Both levels added          3%     2.365%            2.382%            Project check ``ir_sum``, run 016
-Power, workload run at TT  --     296.7 mW          --                Top sign-off's power check,
-                                                                      run 016, each lane at its own
-                                                                      43.55 mW
+                                                                      run 017
+Both levels added          3%     2.375%            2.354%            Project check ``ir_sum``, run 017
+Power, workload run at TT  --     296.1 mW          --                Top sign-off's power check,
+                                                                      run 017, each lane at its own
+                                                                      43.50 mW
 =========================  =====  ================  ================  =================================
 
 9. Abstracts and timing models
 ==============================
 
 The top reads the lane as the abstract ``dcmp_lane.lef`` and one timing view
-per corner, built with the lane's layout of run 016, which is that of runs 013
-to 015. From release 1.5 on, the timing views are written on the extract
-stage's parasitics, which price each via cut as sign-off does, where those of
-releases 1.0 to 1.4 were written on the router's own extraction and read hold
-up to 6.6 ps better than the lane's layout (run 015, section 1). The abstract
-is the file of run 012 and of releases 1.0 to 1.4, byte for byte, because it
-holds only the outline, the pins and obstructions over the whole outline. It is
-182.736 by 130.680 um. It holds the 589 signal pins, all on the north edge on
-M5 as rectangles of 0.024 by 0.084 um, and the two supply pins, each 24
-horizontal M6 straps of 0.288 um from x 2.160 to 180.576 um. Its obstructions
-cover the whole outline on M1 to M6 and on the four threshold-voltage layers,
-so the top routes over a lane on M7 alone and meets its supply through M7 to M6
-vias. The signal pins are grouped by prefix along the edge as below, each pin
-given by its west edge.
+per corner, built with the lane's layout of run 017. From release 1.5 on, the
+timing views are written on the extract stage's parasitics, which price each
+via cut as sign-off does, where those of releases 1.0 to 1.4 were written on
+the router's own extraction and read hold up to 6.6 ps better than the lane's
+layout (run 015, section 1). The abstract holds only the outline, the pins
+and obstructions over the whole outline. It is 182.736 by 130.680 um. It holds
+the 589 signal pins, all on the north edge on M5 as rectangles of 0.024 by
+0.084 um, and the two supply pins, each 24 horizontal M6 straps of 0.288 um
+from x 2.160 to 180.576 um. Its obstructions cover the whole outline on M1 to
+M6 and on the four threshold-voltage layers, so the top routes over a lane on
+M7 alone and meets its supply through M7 to M6 vias. The signal pins are
+grouped by prefix along the edge as below, each pin given by its west edge.
 
 ===============  =====  ==============================
 Pins             Count  Span in x (um)
@@ -442,7 +458,7 @@ top's own slack figures rest on the abstract and are estimates. The
 project's flat timing reads both levels' netlists and parasitics together.
 
 Chip integration reads the top as the abstract ``dcmp_top.lef`` and one timing
-model per corner, written from the routed top of run 016. The abstract is
+model per corner, written from the routed top of run 017. The abstract is
 676.080 by 338.040 um. It holds the 1,144 signal pins of section 3 and the two
 supply pins, each 27 vertical M9 straps of 1.600 um at a pitch of 25 um (VDD
 from x 9.560 um, VSS from x 6.360 um). Its obstructions cover the whole outline
@@ -463,9 +479,9 @@ smallest input transition, are below.
 ======  ==============================  ==========================
 Corner  ``clk_core`` earliest, latest   ``pclk`` earliest, latest
 ======  ==============================  ==========================
-SS      386.4 ps, 491.9 ps              36.5 ps, 39.4 ps
-TT      310.2 ps, 393.9 ps              28.9 ps, 31.4 ps
-FF      270.9 ps, 342.9 ps              25.1 ps, 27.3 ps
+SS      427.5 ps, 507.0 ps              37.2 ps, 41.1 ps
+TT      343.3 ps, 405.2 ps              29.6 ps, 32.8 ps
+FF      299.4 ps, 351.9 ps              25.8 ps, 28.7 ps
 ======  ==============================  ==========================
 
 The models rest on the lane's timing views, and through them on the SRAMs'
@@ -478,21 +494,22 @@ modes, without drivers, with the level's own drivers and at the transition
 limits, port by port and input to output pair by pair. Against its limit of 1
 ps, which is the rounding of the tables, it finds the models better than the
 layout in three ways, which chip timing must allow for (run 015, section 5, and
-the same figures on release 1.6 in run 016).
+run 017, section 5).
 
-* Setup at FF reads up to 3.2 ps better through the lane's models and
+* Setup at FF reads up to 3.0 ps better through the lane's models and
   7.9 ps through the top's, at their outputs. The grade's late derate of
   clock cells at FF (1.0815) falls on the model's arcs, which hold the
   launch clock's insertion delay, as the data cells' derate (1.05).
   Sign-off reads more than 170 ps of setup slack at FF at both levels.
-* Ten of the top's descriptor inputs (``desc_*``, worst ``desc_len[11]``)
-  read hold up to 2.0 ps better at SS and 1.7 ps at FF, and setup 1.5 ps
-  better at the transition limit, once their input transition grows.
-  Chip timing should keep 2 ps of margin at those inputs.
+* Twelve of the top's descriptor inputs (``desc_*``, worst ``desc_dst[38]``
+  at SS and ``desc_src[17]`` at FF) read hold up to 2.0 ps better at SS and
+  1.9 ps at FF, and setup up to 1.4 ps better at the transition limit, once
+  their input transition grows. Chip timing should keep 2 ps of margin at
+  those inputs.
 * The block's constraints bound ``rst_core_n`` and ``presetn`` to 1,111 ps
   from the pin without the clock's latency, which a model holds inside its
-  arcs. Read through the top's model, that bound is 389.2 ps too easy at
-  ``presetn`` and 294.1 ps at ``rst_core_n`` at SS. Chip timing must time
+  arcs. Read through the top's model, that bound is 351.9 ps too easy at
+  ``rst_core_n`` and 273.8 ps at ``presetn`` at SS. Chip timing must time
   the reset pins by the model's recovery arcs against the clock pin, or
   bound them with the clock's latency counted.
 
@@ -511,10 +528,10 @@ chip timing of either mode sets them false, and a test mode that pulses a reset
 with ``scan_mode`` high times them as combinational paths. Read with the
 functional mode's constraints as the models were written, without that case
 analysis, where the reset pins' 1,111 ps bound meets the 5,000 ps budget of the
-APB outputs, the arc from ``presetn`` to ``apb_pready`` reads -4.07 ns at SS,
+APB outputs, the arc from ``presetn`` to ``apb_pready`` reads -4.03 ns at SS,
 through the model and flat alike. That is the missing case analysis and not a
-fault (arcs read in release 1.6's models at SS, TT and FF, and slacks in the
-project's model check, run 016).
+fault (arcs read in release 1.7's models at SS, TT and FF, and slacks in the
+project's model check, run 017).
 
 10. Grade, derates and transition limits
 ========================================
@@ -541,16 +558,19 @@ check, which only tightens. Maximum transition is 80 ps on every net and
 pin to the capacitance limit of its Liberty view, and neither Liberty nor the
 constraints limit fanout.
 
-The top's flow keeps a quarter of the data limit in hand: its repairs before
-routing and its last repair on the extracted routed layout hold data pins under
-60 ps at SS, so that nets routed again and a rebuild stay under 80 ps
-(specification, section 6.4). The lane's repairs hold the limit itself. In run
-016 the worst data pin read 60.0 ps at SS at the top and 67.4 ps in the lane.
+The top's flow aims to keep a quarter of the data limit in hand. Its repairs
+before routing and its last repair on the extracted routed layout repair every
+data pin over 60 ps at SS, so that nets routed again and a rebuild stay under
+80 ps (specification, section 6.4). The nets that the last repair routes again
+are read only by the final extraction, so a pin on one of them can end over
+60 ps. The lane's repairs hold the limit itself. In run 017 the worst data pin
+read 62.7 ps at SS at the top, on a net that the last repair routed again, and
+74.8 ps in the lane.
 
 11. Measured figures and estimates
 ==================================
 
-The timing figures of each level's sign-off in run 016 and of the
+The timing figures of each level's sign-off in run 017 and of the
 project's checks are below, the top's from its timing reports. Every figure
 that times a path through an SRAM rests on the SRAMs' typical-only views
 with their 10% derate, and every top-level sign-off figure rests on the
@@ -559,69 +579,71 @@ lane's timing views, so all of them are estimates.
 ============================  ========  ==============  ==================================
 Figure                        Lane      Top             Source
 ============================  ========  ==============  ==================================
-Setup, func at SS             +65.5 ps  +16.8 ps        Sign-off of each level, run 016
-Hold, func at FF              +8.9 ps   +16.4 ps        Sign-off of each level, run 016
-Hold, func at SS              +25.0 ps  +43.0 ps        Sign-off of each level, run 016
-Setup at SS, flat             --        +27.1 ps        Project check ``flat_timing``,
-                                                        run 016
+Setup, func at SS             +65.5 ps  +12.9 ps        Sign-off of each level, run 017
+Hold, func at FF              +8.9 ps   +14.5 ps        Sign-off of each level, run 017
+Hold, func at SS              +24.8 ps  +37.6 ps        Sign-off of each level, run 017
+Setup at SS, flat             --        +23.1 ps        Project check ``flat_timing``,
+                                                        run 017
 Hold at FF, flat              --        +8.9 ps         Project check ``flat_timing``,
-                                                        run 016
-Worst data slew at SS (limit  67.4 ps   60.0 ps         Sign-off of each level, run 016
+                                                        run 017
+Worst data slew at SS (limit  74.8 ps   62.7 ps         Sign-off of each level, run 017
 80 ps)
-Cells, sign-off's size check  39,168    46,047          Sign-off of each level, run 016
+Cells, sign-off's size check  40,157    45,504          Sign-off of each level, run 017
 ============================  ========  ==============  ==================================
 
 The top's worst setup path at SS starts at the input ``m_axi_arready``, with
 its budget of 610 ps, and ends at the AXI read manager's count register
-(``u_axi_read.north_count[0]``). In run 014 the worst was the path from
-``fill0_ready`` to the beat register of fill port 0 at +20.2 ps. Flat timing
-reads +27.1 ps at SS, where the lane is read on its own layout and not on its
-model. The top's worst data slew at SS is 60.0 ps at a cell input in the spine
-(``_056037_/A``), 20 ps under the limit, which the last repair on the extracted
-layout keeps in hand (specification, section 6.4). Release 1.5 read 74.8 ps
-there, on a repair buffer of the ``scan_mode`` net.
+(``u_axi_read.north_count[0]``). Flat timing reads +23.1 ps at SS on the same
+path, where the lane is read on its own layout and not on its model. The top's
+worst data slew at SS is 62.7 ps at the input of a repair buffer in the spine
+(``load_slew47259/A``), which the last repair on the extracted layout added and
+routed. It stands 2.7 ps over that repair's aim of 60 ps and 17.3 ps under the
+limit (specification, section 6.4). At FF the top's worst data slew is
+51.1 ps. Release 1.6 read 60.0 ps at SS.
 
 12. Open items
 ==============
 
 The design is not signed off. The open items are those of ``signoff/pending``,
-each with its figure, as below. The sign-off of run 016 read the first two at
-commit 6f9fd18, and the project's model check of the same run the last, with
-the same figures as on release 1.5. The figures of ``bench_cycles`` are those
-of ``make sim-misses`` in run 013, on the RTL and bench that release 1.6 keeps;
-the release run does not include it.
+each with its figure, as below. The sign-off of run 017 read the first two, and
+the project's model check of the same run the last. The figures of
+``bench_cycles`` are the cycle ratios of the workload run in the sign-off of
+run 017. ``make sim-misses``, under which that item stands, last ran in run
+013.
 
 ::
 
     dcmp_lane:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0 (1.941 over the sum of page times, model 1.982): one literal a cycle bounds the set's 42% literals near 2.36 (run 002); attempts: the plan (1.625), the cycle-weighed parse (model 1.68 without it, 1.98 with it), six line credits and a token queue of eight in RTL (reviewed, TR-1 to TR-5; run 011), its token, literal and drain bubbles removed (reviewed, SD-1 to SD-4; run 013)
     dcmp_top:goals:bench_bytes_per_cycle_per_lane  1.642 bytes a cycle a lane against 4.0, the same bench and attempts as the lane's (runs 002, 008, 011 and 013)
-    bench_cycles  make sim-misses, run cycles: 2 of 16 reference pages (rgba8-normal-bricks, rgba8-normal-weave) take 11.7% and 8.6% more cycles than the cycle model, against 5%: their slower side changes from chunk to chunk, which the page-wide model leaves out (4.4% on bricks), and the 15 tokens that a lane holds do not carry the token side through (run 013)
-    model_timing  make check-models on the layouts of releases 1.5 and 1.6 (runs 015 and 016), against 1 ps: setup at FF reads up to 3.2 ps better through the lane's models (scan_out[3]) and 7.9 ps through the top's (fill0_data[19]), since the grade's clock aging derate at FF falls on a model's folded launch clock as the data derate; ten of the top's descriptor inputs read hold up to 2.0 ps better at SS and 1.7 ps at FF (desc_len[11]) once their input transition grows; the reset pins' bound, which the constraints give without the clock's latency, reads 389.2 ps better at presetn and 294.1 ps at rst_core_n at SS, since a model holds that latency inside its arcs
+    bench_cycles  make sim-misses, run cycles: 2 of 16 reference pages (rgba8-normal-bricks, rgba8-normal-weave) take 11.6% and 8.5% more cycles than the cycle model in the workload run of run 017 (11.7% and 8.6% in run 013), against 5%: their slower side changes from chunk to chunk, which the page-wide model leaves out (4.4% on bricks), and the 15 tokens that a lane holds do not carry the token side through (runs 013 and 017)
+    model_timing  make check-models on the layouts of release 1.7 (run 017), against 1 ps: setup at FF reads up to 3.0 ps better through the lane's models (scan_out[2]) and 7.9 ps through the top's (fill1_data[119]), since the grade's clock aging derate at FF falls on a model's folded launch clock as the data derate; the top's descriptor inputs read hold up to 2.0 ps better at SS (desc_dst[38]) and 1.9 ps at FF (desc_src[17]) once their input transition grows; the reset pins' bound, which the constraints give without the clock's latency, reads 351.9 ps better at rst_core_n and 273.8 ps at presetn at SS, since a model holds that latency inside its arcs
 
-The release run of version 1.6 (run 016) was ``make signoff THREADS=8
-SIGNOFF_ARGS=--record RUN=016`` on a clean checkout of commit 6f9fd18. The
+The release run of version 1.7 (run 017) was ``make signoff THREADS=8
+SIGNOFF_ARGS=--record RUN=017`` on a clean checkout of commit 6213f0a. The
 lane's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on its
 goals alone: the throughput goal, 1.642 bytes a cycle a lane against 4.0, which
-the pending list names. Its outline goal passes at 23,880 um2, and its mutants
-are all caught (30 of 30, 20 of 20).
+the pending list names. Its outline goal passes at 23,880 um2. Its mutants
+left one survivor (29 of 30, 20 of 20), mutant 24, which only the
+``stream_tail`` run reaches. Commit 3d166f1 adds the three new runs to the
+lane's bench list. The lane's whole sign-off run again on that commit ended
+with the same verdict and the same timing, slew, IR drop and size figures, and
+caught every mutant (30 of 30, 20 of 20).
 
 The top's whole sign-off ended SIGNOFF OPEN, with 27 checks passed, open on its
 levels check, which stays open while the lane's verdict is open, and on the
 throughput goal, which reads the same bench as the lane's. Its outline goal
 passes at 228,542 um2, and its electrical check passes with the worst data slew
-at 60.0 ps at SS.
+at 62.7 ps at SS.
 
 Of the project's ten checks, nine passed: clock slew, clock layers, skew
-through the hierarchy, flat timing, SLVT share (2.11% of the cells of both
+through the hierarchy, flat timing, SLVT share (3.27% of the cells of both
 levels), the IR sum, the floorplan check, the scan shift and the four-state
 simulation. The model check failed as its pending row gives, at both levels, so
 ``make signoff`` failed (it printed ``FAILED: make checks``). Flat setup at SS
-is +27.1 ps. Flat hold at FF is +8.9 ps in both modes, on a scan path inside
-the stream buffers of each lane's fetch unit, which the lane's own sign-off
-reads at the same figure. The run does not include the bench's listed misses
-(``make sim-misses``, under which ``bench_cycles`` stands) or the project
-checks' runs on their planted faults. The sign-off command's release mode ran
-on the top after the release run and ended SIGNOFF FAIL on levels and the
-throughput goal, with its other 28 checks passed; the lane's was not run on
-release 1.6 (run 016, section 4). Sign-off's DRC deck ran on 54 of the lane's
-266 windows and on 463 of the top's 2,312, as it draws them.
+is +23.1 ps. Flat hold at FF is +8.9 ps in both modes, on a scan path inside
+the line assembler of each lane, which the lane's own sign-off reads at the
+same figure. The run does not include the bench's listed misses (``make
+sim-misses``) or the project checks' runs on their planted faults. The sign-off
+command's release mode was not run on release 1.7 (run 017, section 6).
+Sign-off's DRC deck ran on 54 of the lane's 266 windows and on 463 of the top's
+2,312, as it draws them.

@@ -39,54 +39,53 @@ thread.
 ===================  ==========================================================================  =====
 Run                  Content                                                                     Time
 ===================  ==========================================================================  =====
-``workload``         Reference set, read latency 64, fill ports always ready, throughput figure  2.7 s
+``workload``         Reference set, read latency 64, fill ports always ready, throughput figure  1.4 s
                      and each page's decode cycles beside the cycle model's
 ``cycles``           The workload run, with each page held to the cycle model's prediction       1.8 s
-``directed``         Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     2.0 s
+``directed``         Offsets 1, 15, 16 to 130 at every alignment, 1,000 and 16,384, the last     1.5 s
                      byte of a page, the DR-2 and DR-3 streams, far-match bursts at offsets 64
                      to 400 (TR-1), random latency and stalls
-``errors``           Every status code, RRESP errors on each stream, aborts at full credit and   2.0 s
+``errors``           Every status code, RRESP errors on each stream, aborts at full credit and   1.4 s
                      64 cycles of latency followed by a page on the same lane, an abort with
                      the next page accepted, read errors in mid page on every lane
-``backpressure``     Long stalls on each fill port in turn, descriptors while every lane holds   2.8 s
+``backpressure``     Long stalls on each fill port in turn, descriptors while every lane holds   1.7 s
                      two pages
-``core_reset``       Core reset in mid traffic, a descriptor in each cycle around assertion      0.8 s
+``core_reset``       Core reset in mid traffic, a descriptor in each cycle around assertion      0.6 s
                      and release, an access in the first cycle after the ports open
-``apb``              Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.4 s
+``apb``              Every register, W1C and counter collisions, a pclk reset in mid traffic,    1.2 s
                      a core reset in each cycle of an APB read and of a write
-``min_reset``        Both resets at their minimum lengths, alone and together, from a random     1.5 s
+``min_reset``        Both resets at their minimum lengths, alone and together, from a random     0.6 s
                      start, and in each cycle of an APB transfer
-``lanes``            Pages built by the bench on every lane, header prefetch, table build time,  2.0 s
+``lanes``            Pages built by the bench on every lane, header prefetch, table build time,  0.9 s
                      line copies from one and from two source lines on each lane alone
-``faults``           Fault pages built by the bench on every lane, read errors, long latency     0.9 s
-``read_errors``      Read errors at any beat of a page, in mid page on every stream, each        0.5 s
+``faults``           Fault pages built by the bench on every lane, read errors, long latency     0.4 s
+``read_errors``      Read errors at any beat of a page, in mid page on every stream, each        0.3 s
                      followed by good pages on the same lane
-``drain``            A read error on an unused burst of the last chunk, at the last cycle that   4.9 s
+``drain``            A read error on an unused burst of the last chunk, at the last cycle that   5.6 s
                      ends the page with BUS_ERROR and at the next, each with the drain's end
                      moved over 24 cycles
-``stream_tail``      A page of two chunks whose streams are stated 3,000 bytes longer than they  2.0 s
+``stream_tail``      A page of two chunks whose streams are stated 3,000 bytes longer than they  2.6 s
                      are, and its twin without them, alone at read latencies of 10 to 600 and
                      queued on one lane, bursts past each used end, the count after the page
-``error_tail``       Pages of one 20,000-byte chunk whose last match fills beat 624, with the    0.4 s
+``error_tail``       Pages of one 20,000-byte chunk whose last match fills beat 624, with the
                      fill ports ready and stalling, exactly 625 data beats before LEN_MISMATCH
-``apb_reset_write``  presetn alone just after a write of PAGES_ERR or a W1C of PAGE_ERROR, with  0.3 s
+``apb_reset_write``  presetn alone just after a write of PAGES_ERR or a W1C of PAGE_ERROR, with
                      a page of ``desc_len`` 0 ending 3 to 20 cycles after the assertion
 ===================  ==========================================================================  =====
 
-The times are the simulator's wall times in the lane's whole sign-off of the
-release run (run 016, commit 6f9fd18), which runs the bench on the RTL on one
-thread each. The cycles run is outside the sign-off lists, and its time is that
-of ``make sim-misses`` on the same RTL and bench in run 013. The workload run
-prints ``FIGURE bytes_per_cycle_per_lane``: the block's output bytes from the
-first descriptor to the last page's last beat, over the cycles and the lane
-count.
+The times are the simulator's wall times in the lane's whole sign-off of
+release 1.7 (run 017, commit 3d166f1), which runs the bench on the RTL on one
+thread each. The stream_tail, error_tail and apb_reset_write runs form one
+entry of the sign-off lists, and its time is that of the three together. The
+cycles run is outside the sign-off lists, and its time is that of ``make sim-
+misses`` in run 013. The workload run prints ``FIGURE
+bytes_per_cycle_per_lane``: the block's output bytes from the first descriptor
+to the last page's last beat, over the cycles and the lane count.
 
-The last three runs were timed on one thread with the build of ``make sim``,
-on the RTL that mends the faults that they cover. Sign-off takes at most
-twelve runs of a bench, so its list holds them as one entry,
-``+test=stream_tail+error_tail+apb_reset_write``. The bench runs the tests of
-such an entry in turn, each from its own reset and with its own seed, as it
-would alone.
+Sign-off takes at most twelve runs of a bench, so its lists hold the last
+three runs as one entry, ``+test=stream_tail+error_tail+apb_reset_write``.
+The bench runs the tests of such an entry in turn, each from its own reset
+and with its own seed, as it would alone.
 
 The workload run also measures every page against the cycle model
 (specification, section 2.9), and the cycles run, the same run otherwise, holds
@@ -119,8 +118,7 @@ the earlier error comes 8,879 cycles after the page's first read, and the
 good page ends 8,895 cycles after it. On a copy of the RTL whose drain does
 not wait for the copy pipeline (``copy_idle`` left out of ``drained`` in
 ``dcmp_fetch``) the run fails, because steps 4 to 24 of the earlier error
-end good, and step 4 sends a status beat after its good last beat. The run's
-time was taken like those of the last three runs.
+end good, and step 4 sends a status beat after its good last beat.
 
 On the RTL of commit 95be745 ten runs pass and two fail. The cycles run
 finds 9 of its 16 pages outside the tolerance, and its ratios run from 1.015

@@ -42,6 +42,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 015    top (6)   Sign-off (release)  +16.7        0          +16.4   0         0     12,342
 016    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,867.9
 016    top (6)   Sign-off (release)  +16.8        0          +16.4   0         0     12,343
+017    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,944.2
+017    top (6)   Sign-off (release)  +12.9        0          +14.5   0         0     12,140
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -82,3 +84,8 @@ The records are below.
 * 016: release 1.5 rebuilt on a new machine, the top's last repair on the
   extracted layout held to a data slew of 60 ps, a quarter under the limit;
   the release run of version 1.6 and the top's release mode.
+* 017: three RTL mends (a chunk's segment reads stop at its end, the drain
+  before an abort waits for the copy pipeline, an APB access is taken once
+  under ``presetn``) with their bench runs, both levels run again from
+  synthesis; the release run of version 1.7 and the lane's sign-off again
+  with the new runs in its bench list.

@@ -8,52 +8,57 @@ one page at a time; the top (`dcmp_top`) dispatches pages, reads memory for
 all lanes and concentrates their output. The kit is ASAP7 with the automotive
 long-life grade, at 900 MHz.
 
-![Top level placement of release 1.6, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
+![Top level placement of release 1.7, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
 
-**The design is not signed off.** Release 1.6 is commit 6f9fd18, and its
-figures come from the release run (run 016): `make signoff` on a clean
-checkout with an empty build folder. The lane's whole sign-off is SIGNOFF
-OPEN on the throughput goal alone, with 27 checks passed. The top's is
-SIGNOFF OPEN on the throughput goal and on levels (the lane's verdict is
-open), with 27 checks passed. Of the project's ten checks nine passed:
-clock slew, clock layers, skew through the hierarchy, flat timing, SLVT
-share, IR sum, floorplan, scan shift and four-state. The check of the
-timing models against flat timing fails at both levels, as its row in
-`signoff/pending` gives (setup at FF 3.2 ps in the lane and 7.9 ps at the
-top against 1 ps, ten descriptor inputs' hold 2.0 ps, the reset pins'
-bound 389.2 ps), so `make signoff` fails. The hand-off views build and
-their check passes (VIEWS PASS). `signoff run --release` on the top ended
-SIGNOFF FAIL on levels and the throughput goal, with 28 checks passed; the
-lane's release mode was not run on release 1.6 (run 016, section 4).
+**The design is not signed off.** Release 1.7 is commit 3d166f1. Its
+figures come from the release run (run 017): `make signoff` on a clean
+checkout of commit 6213f0a with an empty build folder, and the lane's whole
+sign-off run again on commit 3d166f1, which adds the bench's three new runs to
+the lane's bench list and changes nothing else that a layout or the top's
+sign-off reads. The lane's whole sign-off is SIGNOFF OPEN on the throughput
+goal alone, with 27 checks passed. The top's is SIGNOFF OPEN on the
+throughput goal and on levels (the lane's verdict is open), with 27 checks
+passed. Of the project's ten checks nine passed: clock slew, clock layers,
+skew through the hierarchy, flat timing, SLVT share, IR sum, floorplan,
+scan shift and four-state. The check of the timing models against flat
+timing fails at both levels, as its row in `signoff/pending` gives (setup at
+FF 3.0 ps in the lane and 7.9 ps at the top against 1 ps, the descriptor
+inputs' hold 2.0 ps at SS, the reset pins' bound 351.9 ps), so `make signoff`
+fails. The hand-off views build and their check passes (VIEWS PASS).
+`signoff run --release` was not run on release 1.7.
 
-Release 1.6 keeps the RTL, constraints, floorplans, grids, clock scripts,
-the top's pin map and placement and the lane's layout of release 1.5
-(commit d646376, run 015). The top's last repair on the extracted routed
-layout now holds data slew under 60 ps, the quarter of the 80 ps limit
-that the repair before routing keeps, where it had repaired only against
-the limit: the top's worst data pin falls from 74.8 ps to 60.0 ps at SS
-(run 016). Releases 1.0 to 1.5 are superseded.
+Release 1.7 mends three RTL faults of release 1.6 (commit 6f9fd18): a lane
+read the whole unused rest of each segment when a chunk ended and held the
+page's end for those reads, a page whose error was found as its last chunk
+ended lost its last data beat, and `presetn` alone repeated an APB write
+that the core half had already performed (run 017, sections 1 to 3). Each
+has a bench run that fails on release 1.6 and passes on release 1.7. Both
+levels were run again from synthesis with the flow of release 1.6; no ECO
+or metal-change script was written for the update. Releases 1.0 to 1.6 are
+superseded.
 
 ## Targets and measured results
 
-Figures come from the release run (run 016) at commit 6f9fd18: each level's
-whole sign-off, and the project's checks where named.
+Figures come from the release run (run 017): each level's whole sign-off,
+the lane's as run again on commit 3d166f1 (coverage and mutants; every other
+lane figure is the same in both of its runs), and the project's checks
+where named.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
-| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +65.5 ps | +16.8 ps; +27.1 ps flat through both levels |
-| Hold at SS and FF | >= 0 | +8.9 ps at FF, +25.0 ps at SS | +16.4 ps at FF, +43.0 ps at SS; +8.9 ps at FF flat |
+| clk_core setup at SS with aging | WNS >= 0 at 1.111 ns | +65.5 ps | +12.9 ps; +23.1 ps flat through both levels |
+| Hold at SS and FF | >= 0 | +8.9 ps at FF, +24.8 ps at SS | +14.5 ps at FF, +37.6 ps at SS; +8.9 ps at FF flat |
 | Throughput on the reference set | 4.0 bytes a cycle a lane | 1.642 (bench), 1.941 over the sum of page times, 1.982 (model): open | the same bench: open |
-| Skew through the hierarchy | 100 ps | 12.8 ps inside the lane | 32.0 ps at SS, 26.3 ps at FF, flat over 69,550 flip-flops (project check) |
-| Clock slew, every clock-tree pin | 50 ps | 38.5 ps at SS (project check) | 42.6 ps at SS, 36.5 ps at FF (project check) |
-| Data slew | 80 ps | 67.4 ps at SS | 60.0 ps at SS |
+| Skew through the hierarchy | 100 ps | 14.0 ps inside the lane | 39.9 ps at SS, 31.1 ps at FF, flat over 69,917 flip-flops (project check) |
+| Clock slew, every clock-tree pin | 50 ps | 39.9 ps at SS (project check) | 40.8 ps at SS, 34.7 ps at FF (project check) |
+| Data slew | 80 ps | 74.8 ps at SS | 62.7 ps at SS |
 | Non-leaf clock wire on allowed layers | 100% | 100% on M5-M6 (project check) | 100% on M6-M7 (project check) |
 | Static IR drop | 1% lane, 2% top, 3% total | 0.41% | 1.97%; 2.38% with the lane's added (project check) |
-| SLVT share | 25% of cells | 2.11% over both levels (project check) | (same figure) |
-| Lane outline | near 1.4:1 at 56%, at most 23,880 um2 | 1.40:1, 56.4% at the floorplan, 23,879.9 um2 | -- |
+| SLVT share | 25% of cells | 3.27% over both levels (project check) | (same figure) |
+| Lane outline | near 1.4:1 at 56%, at most 23,880 um2 | 1.40:1, 57.0% at the floorplan, 23,879.9 um2 | -- |
 | Top outline | near 2:1, channels <= 8 um, at most 228,550 um2 | -- | 2.000:1, 7.776 um channels, 228,542 um2 |
-| Size | about 232,000 cells | 39,173 | 47,015; 282,053 in all at six lanes |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.4%, 98.9%; 30 of 30, 20 of 20 | 99.6%, 99.1%; 27 of 30, 18 of 20 |
+| Size | about 232,000 cells | 40,825 | 46,439; 291,389 in all at six lanes |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1%, 98.5%; 30 of 30, 20 of 20 | 99.4%, 98.8%; 27 of 30, 18 of 20 |
 | DRC, LVS | no marker beyond a stock block's | pass, pass | pass, pass |
 | Scan shift, four-state reset | every chain, no unknown control output | 4 chains, pass; four-state pass | 8 chains, pass; four-state pass |
 
@@ -70,10 +75,15 @@ Closed:
   commit abd797f; after it, the drain race fix (commit a418a16, run 009),
   the line credit change with its token queue (run 011) and the removal of
   the credit, drain, token and literal bubbles (commit c816ac5, run 013),
-  each for a reason that a run recorded.
-- Testbench written from the specification: eleven runs in the sign-off
-  lists pass on the RTL and on both levels' netlists; coverage and mutants
-  run in CI. Checks bound in the project's RTL runs catch mutant 31 and
+  and the mends of release 1.7 (commit 34703b0, run 017): a chunk's
+  segment reads stop at its end, the drain before an abort waits for the
+  copy pipeline, and an APB access is taken once under `presetn`. Each
+  change was made for a reason that a run recorded.
+- Testbench written from the specification: fourteen runs, as twelve
+  entries of the sign-off lists, pass on the RTL and on both levels'
+  netlists; coverage and mutants run in CI. The stream_tail, error_tail and
+  apb_reset_write runs fail on release 1.6 and pass on release 1.7, and the
+  drain run holds the drain to both outcomes of its rule (run 017). Checks bound in the project's RTL runs catch mutant 31 and
   hold the line credits to the specification (TR-2, TR-5); sign-off's own
   draw runs without them and still counts mutant 31 as a survivor. The
   lanes run's line copy check catches the lane's mutant 98, so the lane's
@@ -85,18 +95,19 @@ Closed:
   timing view per corner. The routed layouts are extracted as sign-off
   extracts them; scripted ECO stages repair the top's clock nets over 44 ps
   at SS, then slew, load, hold and unbuffered inputs, on those parasitics
-  (runs 008 to 016).
+  (runs 008 to 017).
 - Data slew at the top: the floorplan of run 010 leaves no net across a
-  row of lanes, and the last repair on the extracted routed layout holds
-  every data pin under 60 ps, a quarter of the limit in hand, as the
-  repair before routing does; the worst data pin reads 60.0 ps at SS (run
-  016; specification, section 6.4).
+  row of lanes, and the last repair on the extracted routed layout repairs
+  every data pin over 60 ps, a quarter of the limit in hand, as the repair
+  before routing does (specification, section 6.4). The worst data pin
+  reads 62.7 ps at SS in sign-off, on a net that the repair routed again
+  (run 017).
 - The top's clock tree above the leaves is drawn by script from the
   floorplan: a trunk along the spine, binary branches to one tap under
   each column of lanes and one in the west column, and a measured balance
   of the taps, with the tree builder below the taps only (specification,
-  section 6.4). Clock slew reads 42.6 ps at SS and skew through the
-  hierarchy 32.0 ps (run 016).
+  section 6.4). Clock slew reads 40.8 ps at SS and skew through the
+  hierarchy 39.9 ps (run 017).
 - The lanes' lost cycles against the cycle model split by cause, and the
   bubbles that cost no flip-flop removed and reviewed (SD-1 to SD-4,
   design review, section 4): the cycles run's pages outside 5% fell from 6
@@ -106,7 +117,7 @@ Closed:
   TT and FF in the hand-off views, whose check holds the abstract's pins to
   the map (run 014).
 - Hand-off views, release notes (`doc/release_notes.rst`) and integration
-  notes for release 1.6, from the release run (run 016). The integration
+  notes for release 1.7, from the release run (run 017). The integration
   notes, section 9, give the reset arcs of the top's models that only the
   scan bypass of the reset synchronizers opens, which chip timing of both
   modes sets false.
@@ -125,54 +136,61 @@ Open (each in `signoff/pending` unless said otherwise):
   a token queue of eight in RTL (run 011), whose bubbles run 013 removed.
 - Listed bench miss, outside the sign-off lists (`make sim-misses`): the
   `cycles` run, in which 2 of 16 pages (rgba8-normal-bricks and
-  rgba8-normal-weave) take 11.7% and 8.6% more cycles than the cycle model,
-  against 5%. Their slower side changes from chunk to chunk, which the
+  rgba8-normal-weave) take 11.6% and 8.5% more cycles than the cycle model
+  in the workload run of run 017 (11.7% and 8.6% in run 013), against 5%. Their slower side changes from chunk to chunk, which the
   model's page-wide maximum leaves out, and the 15 tokens that a lane holds
   cannot carry the token side through; token queues of 16 and 32 entries
   left both outside (run 013, section 3).
 - Thin margins, passing but not in `signoff/pending`: the top's IR drop is
-  1.97% against its 2% share (run 016). Flat hold at FF reads +8.9 ps
-  inside a lane. The top's setup margin is +16.8 ps on the path from
-  `m_axi_arready` to the AXI read manager's count register, down from
-  +20.2 ps in release 1.4 (runs 015 and 016).
+  1.97% against its 2% share. Flat hold at FF reads +8.9 ps inside a lane.
+  The top's setup margin is +12.9 ps on the path from `m_axi_arready` to
+  the AXI read manager's count register, down from +16.8 ps in release
+  1.6, and its hold at FF +14.5 ps. The lane's worst data pin reads 74.8 ps
+  at SS against 80 ps, since the lane's last repair aims at the limit
+  alone (run 017).
 - Timing models against flat timing, in the stricter form of commit
   ebdc236 (`signoff/pending`, key `model_timing`): setup at FF reads up to
-  3.2 ps better through the lane's models and 7.9 ps through the top's,
+  3.0 ps better through the lane's models and 7.9 ps through the top's,
   against 1 ps, because the grade's clock aging derate at FF falls on a
-  model's folded launch clock as the data derate; ten of the top's
-  descriptor inputs read hold up to 2.0 ps better once their input
-  transition grows; and the reset pins' bound, which ignores the clock's
-  latency, reads 389.2 ps better through the top's model. The same figures
-  on releases 1.5 and 1.6 (runs 015 and 016). The integration notes,
+  model's folded launch clock as the data derate; the top's descriptor
+  inputs read hold up to 2.0 ps better once their input transition grows
+  (12 ports or pairs over the limit at SS); and the reset pins' bound, which ignores the clock's
+  latency, reads 351.9 ps better through the top's model (run 017; 3.2,
+  7.9, 2.0 and 389.2 ps on releases 1.5 and 1.6). The integration notes,
   section 9, give the allowance for chip timing.
-- Surviving mutants of sign-off's draw at the top: 6, 11, 14, 108 and 109
-  (runs 015 and 016), the same changes as release 1.0's survivors 6, 11, 14, 107 and
+- Surviving mutants of sign-off's draw at the top: 5, 11, 14, 110 and 111
+  (run 017), the same changes as release 1.0's survivors 6, 11, 14, 107 and
   108 (five equivalent at the ports, run 007). No new test was written for
   them.
+- Coverage gap of the stream-tail mend: no bench run ends a chunk in the
+  cycle in which its requester is granted a burst of the chunk's segment,
+  so the branch of the fetch unit that leaves that burst out of the bursts
+  never requested is not exercised (lines 600 and 601 of `dcmp_fetch.sv`,
+  run 017). The branch for a segment not yet started (lines 598 and 599)
+  cannot be reached, since a requester starts its segment in the cycle
+  after the segment is queued, before its chunk can start.
 - Weakness found by the bench's line copy pages: a lane copying whole lines
   alone takes 6,378 cycles for a page that the cycle model puts at 4,792,
   since six line credits do not cover the round trip through the
   concentrator (run 013; 7,062 in run 012). It bears on the throughput
   goal.
-- Equivalence: five of the lane's registers are compared over random
-  cycles only (runs 014 to 016). Two array reads in the fetch unit that pass their
-  array's end in unreachable or unused states leave `u_fetch.seg_over` to
-  the solver's budget, and four bits of the table builder's sums are
-  arithmetic past that budget. Proofs and assertions in a scratch copy,
-  not kept, found no functional fault behind them, and the RTL change
-  that let the check prove `seg_over` there was not taken (run 014,
-  section 3).
-- The lane is 39,173 cells from synthesis against the plan's 27,000
-  and the top 47,015 against 16,000, so six lanes give 282,053
+- Equivalence: two of the lane's 29,173 compare points,
+  `u_fetch.seg_over` and one bit of the table builder's sums, are compared
+  over 20,000 random cycles only (run 017; five registers in runs 014 to
+  016). Array reads in the fetch unit that pass their array's end in
+  unreachable or unused states leave `seg_over` to the solver's budget,
+  and the sums are arithmetic past that budget. Proofs and assertions in a
+  scratch copy, not kept, found no functional fault behind them on
+  release 1.4, and the RTL change that let the check prove `seg_over`
+  there was not taken (run 014, section 3).
+- The lane is 40,825 cells from synthesis against the plan's 27,000
+  and the top 46,439 against 16,000, so six lanes give 291,389
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` on release 1.6's top ended SIGNOFF FAIL: the
-  throughput goal fails in release mode, and the levels check fails on the
-  lane's open verdict; its other 28 checks passed, the record check
-  included (run 016, section 4). The lane's release mode was not run on
-  release 1.6, and release 1.5's was lost with its build; the lane's files
-  are those of release 1.4's layout, whose release mode failed on the
-  throughput goal alone (run 014, section 5).
+- `signoff run --release` was not run on release 1.7, for want of time
+  after the whole sign-off of both levels. On release 1.6 the top's ended
+  SIGNOFF FAIL on the throughput goal and on the lane's open verdict, with
+  its other 28 checks passed (run 016, section 4).
 
 ## Hand-off views
 
