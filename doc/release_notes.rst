@@ -39,7 +39,8 @@ Run                              Verdict                  Open or failed
 Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 10 pass             timing models against flat timing (``model_timing``)
-``signoff run --release``        not run                  --
+Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
+Top, ``signoff run --release``   not run                  --
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the lane's
@@ -167,12 +168,16 @@ at 19:26, and the project's checks ended at 19:58 UTC with the model check
 failed. The lane's whole sign-off ran again on commit 3d166f1 from 19:43 to
 20:12 UTC, once the top's had ended, beside the project's checks.
 
-``signoff run --release`` was not run on release 1.7, for want of time after
-the whole sign-off of both levels. The release run does not include the
-bench's listed misses (``make sim-misses``) or the project checks' runs on
-their planted faults. No chip-level timing has read the models. CI
-(``.ci/run`` with an empty HOME and ``THREADS=4``) passed on commit 6213f0a in
-20 minutes.
+``signoff run --release`` ran on the lane from 20:15 to 20:43 UTC, on a
+checkout of commit 873c982 (release 1.7's documents on commit 3d166f1) with
+the release run's build, and ended SIGNOFF FAIL on the throughput goal,
+which is open in a normal run; its other 28 checks passed, the record check
+included, which compared 84 figures with the table of sign-off figures. It
+was not run on the top, for want of time. The release run does not include
+the bench's listed misses (``make sim-misses``) or the project checks' runs
+on their planted faults. No chip-level timing has read the models. CI
+(``.ci/run`` with an empty HOME and ``THREADS=4``) passed on commit 6213f0a
+in 20 minutes and on commit 873c982 in 19 minutes.
 
 Not run or not judged, from the sign-off reports:
 

@@ -274,11 +274,24 @@ new layout.
 CI (``.ci/run`` with an empty HOME and ``THREADS=4``) passed on commit 6213f0a
 in 20 minutes (17:34 to 17:54 UTC), beside the release run.
 
-6. Not run
-==========
+6. Release mode and what was not run
+====================================
 
-``signoff run --release`` was not run on release 1.7, for want of time
-after the whole sign-off of both levels. The bench's listed misses
+``signoff run --release`` ran on the lane from 20:15 to 20:43 UTC, on a
+checkout of commit 873c982 (the documents of this run on commit 3d166f1)
+with the release run's build. It ended SIGNOFF FAIL on the throughput goal,
+which is open in a normal run; its other 28 checks passed, the record check
+included, which compared 84 figures with the table that the lane's second
+run had written. CI passed on commit 873c982 in 19 minutes (20:14 to 20:34
+UTC).
+
+::
+
+    FAIL  goals        1 of 2 items passed, 0 s
+    PASS  record       84 of 84 items passed, 0 s
+    SIGNOFF FAIL dcmp_lane (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release mode was not run on release 1.7, for want of time. The bench's listed misses
 (``make sim-misses``) were not run in the release run; the cycles run's
 ratios above come from the workload run of sign-off. No bench run ends a
 chunk in the cycle in which a burst of the chunk's segment is granted, so

@@ -25,7 +25,8 @@ timing fails at both levels, as its row in `signoff/pending` gives (setup at
 FF 3.0 ps in the lane and 7.9 ps at the top against 1 ps, the descriptor
 inputs' hold 2.0 ps at SS, the reset pins' bound 351.9 ps), so `make signoff`
 fails. The hand-off views build and their check passes (VIEWS PASS).
-`signoff run --release` was not run on release 1.7.
+`signoff run --release` on the lane (commit 873c982) ended SIGNOFF FAIL on the
+throughput goal alone, with 28 checks passed; it was not run on the top.
 
 Release 1.7 mends three RTL faults of release 1.6 (commit 6f9fd18): a lane
 read the whole unused rest of each segment when a chunk ended and held the
@@ -187,10 +188,11 @@ Open (each in `signoff/pending` unless said otherwise):
   and the top 46,439 against 16,000, so six lanes give 291,389
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` was not run on release 1.7, for want of time
-  after the whole sign-off of both levels. On release 1.6 the top's ended
-  SIGNOFF FAIL on the throughput goal and on the lane's open verdict, with
-  its other 28 checks passed (run 016, section 4).
+- `signoff run --release` on release 1.7's lane ended SIGNOFF FAIL on the
+  throughput goal alone, with its other 28 checks passed, the record check
+  included (run 017, section 6). It was not run on release 1.7's top, for
+  want of time; on release 1.6 the top's ended SIGNOFF FAIL on the
+  throughput goal and on the lane's open verdict (run 016, section 4).
 
 ## Hand-off views
 
