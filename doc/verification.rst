@@ -176,10 +176,10 @@ read after that beat does not show the page in ``PAGES_OK``, ``PAGE_DONE``
 and ``STATUS`` (interface, section 2.4). That read starts 16 cycles after
 the beat, which covers the four edges from ``st_done`` to the registers
 (interface, section 3.2) with margin. The page may end later than its twin
-by one read latency and 64 cycles, because the next chunk's streams are
-requested only once the chunk has ended. The same bound holds for a page
-queued behind each of them on one lane, from the first page's last beat to
-its own.
+by one read latency and 64 cycles, a bound that this page meets and that
+does not hold for every such page (specification, section 2.2). The same
+bound holds for a page queued behind each of them on one lane, from the
+first page's last beat to its own.
 
 The error_tail run meets the case in which the error is found as the last
 chunk ends, with no half beat pending. Each of its 16 pages has one chunk of

@@ -28,16 +28,6 @@ fails. The hand-off views build and their check passes (VIEWS PASS).
 `signoff run --release` on the lane (commit 873c982) ended SIGNOFF FAIL on the
 throughput goal alone, with 28 checks passed; it was not run on the top.
 
-Release 1.7 mends three RTL faults of release 1.6 (commit 6f9fd18): a lane
-read the whole unused rest of each segment when a chunk ended and held the
-page's end for those reads, a page whose error was found as its last chunk
-ended lost its last data beat, and `presetn` alone repeated an APB write
-that the core half had already performed (run 017, sections 1 to 3). Each
-has a bench run that fails on release 1.6 and passes on release 1.7. Both
-levels were run again from synthesis with the flow of release 1.6; no ECO
-or metal-change script was written for the update. Releases 1.0 to 1.6 are
-superseded.
-
 ## Targets and measured results
 
 Figures come from the release run (run 017): each level's whole sign-off,
