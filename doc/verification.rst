@@ -66,7 +66,9 @@ Run                  Content                                                    
                      moved over 24 cycles
 ``stream_tail``      A page of two chunks whose streams are stated 3,000 bytes longer than they  2.6 s
                      are, and its twin without them, alone at read latencies of 10 to 600 and
-                     queued on one lane, bursts past each used end, the count after the page
+                     queued on one lane, bursts past each used end, the count after the page,
+                     and a page of 106 chunks alone on lane 0 whose ends meet the grants of
+                     their own token segment's bursts
 ``error_tail``       Pages of one 20,000-byte chunk whose last match fills beat 624, with the
                      fill ports ready and stalling, exactly 625 data beats before LEN_MISMATCH
 ``apb_reset_write``  presetn alone just after a write of PAGES_ERR or a W1C of PAGE_ERROR, with
@@ -164,22 +166,44 @@ change, and the run fails.
 
 The stream_tail run covers the rule of the format document, section 5, that
 the unread rest of a chunk's streams is not decoded and is read no further
-than the stream buffer holds when the chunk ends. Its page has two chunks of
-mixed tokens, and each stream of both chunks is stated 3,000 bytes longer
-than its code description and coded bits, with random bytes in the rest. A
-twin page holds the same bytes without the rest. Each runs alone at read
-latencies of 10, 100, 300 and 600 cycles with both fill ports ready. The run
-fails on a segment with more bursts past its used end than its stream's
-buffer holds (two for each literal stream, three for the token stream), on
-a read of the page after its last fill beat, and when the first register
-read after that beat does not show the page in ``PAGES_OK``, ``PAGE_DONE``
-and ``STATUS`` (interface, section 2.4). That read starts 16 cycles after
-the beat, which covers the four edges from ``st_done`` to the registers
-(interface, section 3.2) with margin. The page may end later than its twin
-by one read latency and 64 cycles, a bound that this page meets and that
-does not hold for every such page (specification, section 2.2). The same
-bound holds for a page queued behind each of them on one lane, from the
-first page's last beat to its own.
+than the stream buffer holds when the chunk ends. Its first page has two
+chunks of mixed tokens, and each stream of both chunks is stated 3,000 bytes
+longer than its code description and coded bits, with random bytes in the
+rest. A twin page holds the same bytes without the rest. Each runs alone at
+read latencies of 10, 100, 300 and 600 cycles with both fill ports ready.
+The run fails on a segment with more bursts past its used end than its
+stream's buffer holds (two for each literal stream, three for the token
+stream), on a read of the page after its last fill beat, and when the first
+register read after that beat does not show the page in ``PAGES_OK``,
+``PAGE_DONE`` and ``STATUS`` (interface, section 2.4). That read starts 16
+cycles after the beat, which covers the four edges from ``st_done`` to the
+registers (interface, section 3.2) with margin. The page may end later than
+its twin by one read latency and 64 cycles, and so may a page queued behind
+each of them on one lane, from the first page's last beat to its own. That
+bound is applied to this page alone, since the specification, section 2.2,
+sets none for such pages.
+
+The run's second page, the sweep page, meets the case in which a chunk ends
+in the cycle that grants a burst of its own segment. The fetch unit then
+counts that burst as requested, and the aligner drops one burst fewer of the
+segment's rest before the next segment. A wrong count would misalign the
+next chunk. After a first chunk of 16,384 bytes the page has 104 chunks,
+each with rests of 320 to 768 bytes and each ending in the same 16 matches
+at offsets of 8,192 to 16,383 and one more at offset 10,000. The chunks go
+in pairs. Each pair puts one more empty token of 10 bits ahead of these
+matches than the pair before it, and the last match takes one piece in the
+first chunk of a pair and two in the second. The chunk ends thus meet every
+phase of the token stream's burst reads. A last chunk of copies fills the
+page. The page runs alone on lane 0 at read latencies of 10, 100, 300
+and 600 cycles, under the checks of the first page except its bound. The
+RTL runs count the chunk ends of lane 0 that meet such a grant, print them
+as ``FIGURE stream_tail_grant_cuts_N`` for latency ``N`` and as their total
+``FIGURE stream_tail_grant_cuts``, and fail when the total is 0. The
+sign-off runs are built without these probes and print no count. On the
+RTL three chunk ends meet the case at each latency. On a copy of the RTL
+whose fetch unit counts the granted burst as never requested
+(``seg_cut[x] <= req_left[x]``) every sweep page ends with BAD_CODE after
+1,041 data beats, and the run fails.
 
 The error_tail run meets the case in which the error is found as the last
 chunk ends, with no half beat pending. Each of its 16 pages has one chunk of
@@ -230,6 +254,8 @@ Free lines           dcmp_lane          While the lane holds no page, and as the
                                         have not come back (TR-5)
 Full write queue     dcmp_lane          The write queue, followed from the lines completed and the
                                         lines written to the banks, never holds more than its depth
+Chunk-end grants     dcmp_fetch         In the ``stream_tail`` run at least one chunk end of lane 0
+                                        meets a grant of a burst of its own segment
 ===================  =================  =============================================================
 
 Each RTL run prints two probe lines with its summary. The first gives, in

@@ -707,7 +707,11 @@ module dcmp_tb;
         stated[x] = stream_bytes[x] + stated[x] + chunk_tail;
       end
     end
-    if (build_size + 64 + 3 * (STREAM_BYTES + 64) > BUILD_BYTES) begin
+    extent = 64;
+    for (int x = 0; x < 3; x++) begin
+      extent = extent + int'(round_up_64(40'(stated[x])));
+    end
+    if (build_size + extent > BUILD_BYTES) begin
       fail("built page longer than the bench holds");
       return;
     end
@@ -3339,6 +3343,25 @@ module dcmp_tb;
     code_finish(1);
   endfunction
 
+  // Token code of far matches, at offsets of 8,192 to 16,383 and of one or
+  // two pieces, and the empty token at 10 bits. The other symbols complete
+  // the code.
+  function automatic void token_code_far();
+    code_clear(1);
+    code_length[1][8'hD2] = 1;
+    code_length[1][8'hD3] = 2;
+    code_length[1][8'h43] = 3;
+    code_length[1][8'h0C] = 4;
+    code_length[1][8'h04] = 5;
+    code_length[1][8'h45] = 6;
+    code_length[1][8'h4B] = 7;
+    code_length[1][8'h13] = 8;
+    code_length[1][8'h23] = 9;
+    code_length[1][8'h33] = 10;
+    code_length[1][8'h00] = 10;
+    code_finish(1);
+  endfunction
+
   // Built page kinds
   localparam int BUILT_TWO_CHUNKS = 0;
   localparam int BUILT_DENSE      = 1;
@@ -3348,8 +3371,12 @@ module dcmp_tb;
   localparam int BUILT_LINES      = 5;
   localparam int BUILT_TAIL       = 6;
   localparam int BUILT_SHORT_PAGE = 7;
+  localparam int BUILT_TAIL_SWEEP = 8;
   localparam int FAULT_PAGES      = 8;
   localparam int DRAIN_TAIL_BYTES = 128;
+  localparam int SWEEP_CHUNKS     = 104;
+  localparam int SWEEP_MATCHES    = 16;
+  localparam int SWEEP_REST       = 320;
   localparam int SHORT_PAGE_BYTES = 20000;
 
   // Plans a page and writes it. The variant is the fault of a fault page
@@ -3357,8 +3384,11 @@ module dcmp_tb;
   // one fault, and its error position is the number of bytes decoded before
   // the faulty token or literal.
   function automatic void make_page(input int kind, input int variant, output int case_index, output string name);
-    int status;
-    int prefix;
+    int          status;
+    int          prefix;
+    int          offset;
+    int          length;
+    logic [63:0] state;
     literal_code_short();
     plan_clear();
     status = STATUS_OK;
@@ -3417,6 +3447,51 @@ module dcmp_tb;
         plan_tail(variant);
         plan_random_chunk(32768);
       end
+    end else if (kind == BUILT_TAIL_SWEEP) begin
+      // A first chunk of 16,384 bytes lets matches reach the whole window.
+      // Each later chunk ends in the same 16 far matches and one more.
+      // Each pair of chunks puts one more empty token of 10 bits ahead of
+      // them, which moves them 10 bits further into the token stream, and
+      // the last match of the pair's second chunk takes one piece more, so
+      // the chunk ends meet every phase of the token stream's burst reads.
+      // The rests are 320 to 768 bytes.
+      token_code_far();
+      name = $sformatf("%0d chunks ending in far matches after 0 to %0d empty tokens", SWEEP_CHUNKS,
+                       SWEEP_CHUNKS / 2 - 1);
+      plan_tail(SWEEP_REST);
+      plan_chunk();
+      plan_token(8'h0C, 0, 32, 0, 1'b1);
+      plan_copies(16384);
+      plan_end(16384, 0, 0, 0);
+      state = random_state;
+      for (int c = 0; c < SWEEP_CHUNKS; c++) begin
+        plan_tail(SWEEP_REST + 64 * ((5 * c) % 8));
+        plan_chunk();
+        random_state = state;
+        for (int k = 0; k < c / 2; k++) begin
+          plan_token(8'h00, 0, 0, 0, 1'b1);
+        end
+        for (int k = 0; k < SWEEP_MATCHES; k++) begin
+          offset = random_range(8192, 16383);
+          if (chance(50)) begin
+            length = random_range(8, 16);
+            plan_token(8'hD2, offset, 0, length, 1'b1);
+          end else begin
+            length = random_range(24, 32);
+            plan_token(8'hD3, offset, 0, length, 1'b1);
+          end
+        end
+        if (c % 2 == 0) begin
+          plan_token(8'hD2, 10000, 0, 8, 1'b1);
+        end else begin
+          plan_token(8'hD3, 10000, 0, 24, 1'b1);
+        end
+        plan_end(plan_position - plan_chunk_base, 0, 0, 0);
+      end
+      plan_tail(SWEEP_REST);
+      plan_chunk();
+      plan_copies(PAGE_BYTES);
+      plan_end(PAGE_BYTES - plan_chunk_base, 0, 0, 0);
     end else if (kind == BUILT_SHORT_PAGE) begin
       // One chunk of 20,000 bytes leaves the chunk lengths short of 65,536.
       // Its last match, at offset 48, ends on a beat boundary, so the
@@ -3998,7 +4073,10 @@ module dcmp_tb;
   // streams are requested only once a chunk has ended, so the extra bytes
   // may cost one read latency and a few cycles of arbitration at each chunk
   // boundary, both within the page and for a page queued behind it on the
-  // same lane, and no more.
+  // same lane. The specification sets no upper bound, so this one is
+  // applied to this page alone. A sweep page of short chunks with rests
+  // then runs alone on lane 0 at each latency, so that chunk ends meet a
+  // grant of a burst of their own segment.
   localparam int TAIL_BYTES     = 3000;
   localparam int TAIL_TRIALS    = 4;
   localparam int TAIL_SLACK     = 64;
@@ -4010,7 +4088,11 @@ module dcmp_tb;
   // cover both with margin, and the read's core half acts later still.
   localparam int COUNT_DELAY    = 16;
 
+  localparam int SWEEP_TRIALS   = 4;
+  localparam int SWEEP_CYCLES   = 200000;
+
   int tail_latency [TAIL_TRIALS] = '{10, 100, 300, 600};
+  int sweep_latency [SWEEP_TRIALS] = '{10, 100, 300, 600};
   int tail_case;
   int twin_case;
 
@@ -4120,6 +4202,11 @@ module dcmp_tb;
     int          lane;
     int          most;
     int          late;
+    int          sweep_case;
+`ifdef DCMP_RTL_PROBES
+    int          cuts [3];
+    int          total_cuts;
+`endif
     load_cases("errors");
     state = random_state;
     build_page(BUILT_TAIL, 0, twin_case, name);
@@ -4167,6 +4254,40 @@ module dcmp_tb;
                        tail_latency[trial], tail_follow, tail_follow - plain_follow, TAIL_SLACK));
       end
     end
+
+    // The sweep page alone on lane 0 at each latency. RTL runs count its
+    // chunk ends that meet a grant of a burst of their own segment, and
+    // fail without one.
+    build_page(BUILT_TAIL_SWEEP, 0, sweep_case, name);
+    write_ctrl({16'd0, 8'h01, 8'h01});
+    cycle_limit = cycle + longint'(SWEEP_TRIALS) * SWEEP_CYCLES;
+`ifdef DCMP_RTL_PROBES
+    total_cuts = 0;
+`endif
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+`ifdef DCMP_RTL_PROBES
+      for (int x = 0; x < 3; x++) begin
+        cuts[x] = grant_cut_count(x + 1);
+      end
+`endif
+      tail_trial(sweep_case, sweep_latency[trial], $sformatf("stream_tail: latency %0d, sweep page", sweep_latency[trial]),
+                 tail_span, lag);
+`ifdef DCMP_RTL_PROBES
+      for (int x = 0; x < 3; x++) begin
+        cuts[x] = grant_cut_count(x + 1) - cuts[x];
+      end
+      note($sformatf("stream_tail: latency %0d, sweep page: %0d chunk ends on a grant of their own segment, %0d on literal A, %0d on literal B, %0d on tokens",
+                     sweep_latency[trial], cuts[0] + cuts[1] + cuts[2], cuts[0], cuts[1], cuts[2]));
+      $display("FIGURE stream_tail_grant_cuts_%0d %0d", sweep_latency[trial], cuts[0] + cuts[1] + cuts[2]);
+      total_cuts = total_cuts + cuts[0] + cuts[1] + cuts[2];
+`endif
+    end
+`ifdef DCMP_RTL_PROBES
+    $display("FIGURE stream_tail_grant_cuts %0d", total_cuts);
+    if (total_cuts == 0) begin
+      fail("stream_tail: no chunk end of lane 0 met a grant of a burst of its own segment");
+    end
+`endif
     write_ctrl(CTRL_RESET);
     check_registers("stream_tail");
   endtask
@@ -4492,6 +4613,25 @@ module dcmp_tb;
     if (page >= 0) begin
       page_queue_full_reads[page] = page_queue_full_reads[page] + 1;
     end
+  endfunction
+
+  // Chunk ends of lane 0 in a cycle that grants a burst of the chunk's own
+  // segment, by stream
+  int               grant_cuts [3] = '{0, 0, 0};
+
+  always @(negedge clk_core) begin
+    if (probes_on && dut.u_lane0.u_fetch.chunk_end && dut.u_lane0.u_fetch.grant_valid) begin
+      for (int x = 0; x < 3; x++) begin
+        if (dut.u_lane0.u_fetch.on_cur[x] && dut.u_lane0.u_fetch.req_busy[x]
+            && dut.u_lane0.u_fetch.grant == 2'(x + 1)) begin
+          grant_cuts[x] = grant_cuts[x] + 1;
+        end
+      end
+    end
+  end
+
+  function automatic int grant_cut_count(input int stream);
+    return grant_cuts[stream - 1];
   endfunction
 
   function automatic void report_probes();

@@ -78,7 +78,14 @@ Closed:
   hold the line credits to the specification (TR-2, TR-5); sign-off's own
   draw runs without them and still counts mutant 31 as a survivor. The
   lanes run's line copy check catches the lane's mutant 98, so the lane's
-  draw leaves no survivor (runs 012 and 013).
+  draw leaves no survivor (runs 012 and 013). The stream_tail run's sweep
+  page ends chunks of lane 0 in the cycle in which a burst of the chunk's
+  own segment is granted, which covers the fetch unit's branch that leaves
+  that burst out of the bursts never requested (lines 600 and 601 of
+  `dcmp_fetch.sv`). The branch for a segment not yet started (lines 598
+  and 599) cannot be reached, since a requester starts its segment in the
+  cycle after the segment is queued, before its chunk can start. The
+  sweep page has run on the RTL only, not yet on the netlists.
 - Both levels synthesized, proved equal to their RTL (except five of the
   lane's 9,358 registers, which sign-off compared over random cycles, run
   014), floorplanned by script inside their outline goals, scan-stitched,
@@ -153,13 +160,6 @@ Open (each in `signoff/pending` unless said otherwise):
   (run 017), the same changes as release 1.0's survivors 6, 11, 14, 107 and
   108 (five equivalent at the ports, run 007). No new test was written for
   them.
-- Coverage gap of the stream-tail mend: no bench run ends a chunk in the
-  cycle in which its requester is granted a burst of the chunk's segment,
-  so the branch of the fetch unit that leaves that burst out of the bursts
-  never requested is not exercised (lines 600 and 601 of `dcmp_fetch.sv`,
-  run 017). The branch for a segment not yet started (lines 598 and 599)
-  cannot be reached, since a requester starts its segment in the cycle
-  after the segment is queued, before its chunk can start.
 - Weakness found by the bench's line copy pages: a lane copying whole lines
   alone takes 6,378 cycles for a page that the cycle model puts at 4,792,
   since six line credits do not cover the round trip through the
