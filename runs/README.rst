@@ -44,6 +44,8 @@ Run    Level     Stage reached       WNS (ps)     TNS (ps)   Hold    Overflow  D
 016    top (6)   Sign-off (release)  +16.8        0          +16.4   0         0     12,343
 017    lane      Sign-off (release)  +65.5        0          +8.9    0         0     7,944.2
 017    top (6)   Sign-off (release)  +12.9        0          +14.5   0         0     12,140
+018    lane      Sign-off            +65.5        0          +8.9    0         0     7,944.2
+018    top (6)   Sign-off            +12.9        0          +14.5   0         0     12,140
 =====  ========  ==================  ===========  =========  ======  ========  ====  ==========
 
 The records are below.
@@ -89,3 +91,6 @@ The records are below.
   under ``presetn``) with their bench runs, both levels run again from
   synthesis; the release run of version 1.7 and the lane's sign-off again
   with the new runs in its bench list.
+* 018: a bench page whose chunk ends meet a grant of their own segment's
+  burst, both levels' whole sign-off again with it on release 1.7's
+  layouts, and the top's release mode of release 1.7.
