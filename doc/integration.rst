@@ -645,6 +645,7 @@ the line assembler of each lane, which the lane's own sign-off reads at the
 same figure. The run does not include the bench's listed misses (``make
 sim-misses``) or the project checks' runs on their planted faults. The sign-off
 command's release mode ended SIGNOFF FAIL on the lane's throughput goal alone,
-with 28 checks passed, and was not run on the top (run 017, section 6).
+with 28 checks passed (run 017, section 6), and on the top's throughput goal
+and levels check, with 28 checks passed (run 018, section 3).
 Sign-off's DRC deck ran on 54 of the lane's 266 windows and on 463 of the top's
 2,312, as it draws them.

@@ -40,7 +40,7 @@ Lane, whole sign-off             SIGNOFF OPEN, 27 passed  goals (throughput)
 Top, whole sign-off              SIGNOFF OPEN, 27 passed  levels, goals (throughput)
 Project checks                   9 of 10 pass             timing models against flat timing (``model_timing``)
 Lane, ``signoff run --release``  SIGNOFF FAIL, 28 passed  goals (throughput)
-Top, ``signoff run --release``   not run                  --
+Top, ``signoff run --release``   SIGNOFF FAIL, 28 passed  levels, goals (throughput)
 ===============================  =======================  ==================================================
 
 The design is not signed off. The top's levels check is open because the lane's
@@ -145,7 +145,8 @@ the repair routed again. The top's mutant draw leaves five survivors (5, 11,
 14, 110 and 111), the changes that run 007 showed to be equivalent at the
 ports; the lane's draw leaves none. No bench run ends a chunk in the cycle
 in which a burst of the chunk's segment is granted, so the fetch unit's
-branch for that case is not exercised. A lane that copies whole lines alone
+branch for that case is not exercised in the release run; a bench page of
+run 018 meets it on the token stream (section 4). A lane that copies whole lines alone
 takes 33% more cycles than the cycle model, since six line credits do not
 cover the round trip through the concentrator (run 013, section 2). Two of
 the lane's compare points in equivalence rest on random cycles (section 4).
@@ -173,11 +174,21 @@ checkout of commit 873c982 (release 1.7's documents on commit 3d166f1) with
 the release run's build, and ended SIGNOFF FAIL on the throughput goal,
 which is open in a normal run; its other 28 checks passed, the record check
 included, which compared 84 figures with the table of sign-off figures. It
-was not run on the top, for want of time. The release run does not include
+was run on the top in run 018, from 21:33 to 22:52 UTC, on a checkout of
+commit e1ed12a (release 1.7 with documents only) with the release run's
+build, and ended SIGNOFF FAIL on the throughput goal and on levels, which
+read the lane's release-mode verdict; its other 28 checks passed, the
+record check included (85 figures). Run 018 also adds a bench page to the
+stream_tail run whose chunk ends meet a grant of their own segment's burst,
+and ran both levels' whole sign-off with it on the release run's layouts
+(commit 9605820): the verdicts and every figure equal the release run's
+but coverage, which rose to 99.3% of lines and 98.6% of branches in the
+lane and 99.5% and 98.9% at the top. The release run does not include
 the bench's listed misses (``make sim-misses``) or the project checks' runs
 on their planted faults. No chip-level timing has read the models. CI
 (``.ci/run`` with an empty HOME and ``THREADS=4``) passed on commit 6213f0a
-in 20 minutes and on commit 873c982 in 19 minutes.
+in 20 minutes, on commit 873c982 in 19 minutes, on commit e1ed12a in 19
+minutes and on commit 9605820 in 20 minutes.
 
 Not run or not judged, from the sign-off reports:
 

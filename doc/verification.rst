@@ -64,7 +64,7 @@ Run                  Content                                                    
 ``drain``            A read error on an unused burst of the last chunk, at the last cycle that   5.6 s
                      ends the page with BUS_ERROR and at the next, each with the drain's end
                      moved over 24 cycles
-``stream_tail``      A page of two chunks whose streams are stated 3,000 bytes longer than they  2.6 s
+``stream_tail``      A page of two chunks whose streams are stated 3,000 bytes longer than they  5.2 s
                      are, and its twin without them, alone at read latencies of 10 to 600 and
                      queued on one lane, bursts past each used end, the count after the page,
                      and a page of 106 chunks alone on lane 0 whose ends meet the grants of
@@ -78,7 +78,8 @@ Run                  Content                                                    
 The times are the simulator's wall times in the lane's whole sign-off of
 release 1.7 (run 017, commit 3d166f1), which runs the bench on the RTL on one
 thread each. The stream_tail, error_tail and apb_reset_write runs form one
-entry of the sign-off lists, and its time is that of the three together. The
+entry of the sign-off lists, and its time is that of the three together, in
+the lane's whole sign-off of run 018 (commit 9605820). The
 cycles run is outside the sign-off lists, and its time is that of ``make sim-
 misses`` in run 013. The workload run prints ``FIGURE
 bytes_per_cycle_per_lane``: the block's output bytes from the first descriptor

@@ -10,30 +10,32 @@ long-life grade, at 900 MHz.
 
 ![Top level placement of release 1.7, six lanes in two rows of three, boundary strips at the ends of the west column](doc/images/dcmp_top.png)
 
-**The design is not signed off.** Release 1.7 is commit 3d166f1. Its
-figures come from the release run (run 017): `make signoff` on a clean
-checkout of commit 6213f0a with an empty build folder, and the lane's whole
-sign-off run again on commit 3d166f1, which adds the bench's three new runs to
-the lane's bench list and changes nothing else that a layout or the top's
-sign-off reads. The lane's whole sign-off is SIGNOFF OPEN on the throughput
-goal alone, with 27 checks passed. The top's is SIGNOFF OPEN on the
-throughput goal and on levels (the lane's verdict is open), with 27 checks
-passed. Of the project's ten checks nine passed: clock slew, clock layers,
-skew through the hierarchy, flat timing, SLVT share, IR sum, floorplan,
-scan shift and four-state. The check of the timing models against flat
-timing fails at both levels, as its row in `signoff/pending` gives (setup at
-FF 3.0 ps in the lane and 7.9 ps at the top against 1 ps, the descriptor
-inputs' hold 2.0 ps at SS, the reset pins' bound 351.9 ps), so `make signoff`
-fails. The hand-off views build and their check passes (VIEWS PASS).
-`signoff run --release` on the lane (commit 873c982) ended SIGNOFF FAIL on the
-throughput goal alone, with 28 checks passed; it was not run on the top.
+**The design is not signed off.** Release 1.7 is commit 3d166f1, and its
+layouts and hand-off views come from the release run (run 017): `make
+signoff` on a clean checkout of commit 6213f0a with an empty build folder.
+Commit 9605820 adds a bench page whose chunks end as a burst of their own
+segment is granted, and changes nothing that a layout reads; both levels'
+whole sign-off ran again with it on release 1.7's layouts (run 018). The
+lane's whole sign-off is SIGNOFF OPEN on the throughput goal alone, with 27
+checks passed. The top's is SIGNOFF OPEN on the throughput goal and on
+levels (the lane's verdict is open), with 27 checks passed. Of the
+project's ten checks nine passed in run 017: clock slew, clock layers, skew
+through the hierarchy, flat timing, SLVT share, IR sum, floorplan, scan
+shift and four-state. The check of the timing models against flat timing
+fails at both levels, as its row in `signoff/pending` gives (setup at FF 3.0
+ps in the lane and 7.9 ps at the top against 1 ps, the descriptor inputs'
+hold 2.0 ps at SS, the reset pins' bound 351.9 ps), so `make signoff` fails.
+The hand-off views build and their check passes (VIEWS PASS, run 017).
+`signoff run --release` ended SIGNOFF FAIL on the lane (commit 873c982, run
+017) on the throughput goal alone, and on the top (commit e1ed12a, run 018)
+on the throughput goal and on levels, each with 28 checks passed.
 
 ## Targets and measured results
 
-Figures come from the release run (run 017): each level's whole sign-off,
-the lane's as run again on commit 3d166f1 (coverage and mutants; every other
-lane figure is the same in both of its runs), and the project's checks
-where named.
+Figures come from run 018, each level's whole sign-off on release 1.7's
+layouts at commit 9605820, whose figures equal those of the release run
+(run 017) but for coverage, and from the project's checks of run 017 where
+named.
 
 | Target | Limit | Lane | Top |
 |---|---|---|---|
@@ -49,7 +51,7 @@ where named.
 | Lane outline | near 1.4:1 at 56%, at most 23,880 um2 | 1.40:1, 57.0% at the floorplan, 23,879.9 um2 | -- |
 | Top outline | near 2:1, channels <= 8 um, at most 228,550 um2 | -- | 2.000:1, 7.776 um channels, 228,542 um2 |
 | Size | about 232,000 cells | 40,825 | 46,439; 291,389 in all at six lanes |
-| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.1%, 98.5%; 30 of 30, 20 of 20 | 99.4%, 98.8%; 27 of 30, 18 of 20 |
+| Coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.3%, 98.6%; 30 of 30, 20 of 20 | 99.5%, 98.9%; 27 of 30, 18 of 20 |
 | DRC, LVS | no marker beyond a stock block's | pass, pass | pass, pass |
 | Scan shift, four-state reset | every chain, no unknown control output | 4 chains, pass; four-state pass | 8 chains, pass; four-state pass |
 
@@ -84,8 +86,8 @@ Closed:
   that burst out of the bursts never requested (lines 600 and 601 of
   `dcmp_fetch.sv`). The branch for a segment not yet started (lines 598
   and 599) cannot be reached, since a requester starts its segment in the
-  cycle after the segment is queued, before its chunk can start. The
-  sweep page has run on the RTL only, not yet on the netlists.
+  cycle after the segment is queued, before its chunk can start. The page
+  passes on the RTL and on both levels' netlists (run 018).
 - Both levels synthesized, proved equal to their RTL (except five of the
   lane's 9,358 registers, which sign-off compared over random cycles, run
   014), floorplanned by script inside their outline goals, scan-stitched,
@@ -178,11 +180,10 @@ Open (each in `signoff/pending` unless said otherwise):
   and the top 46,439 against 16,000, so six lanes give 291,389
   cells against 232,000; the specification, section 1, gives the registers
   by unit that make them so.
-- `signoff run --release` on release 1.7's lane ended SIGNOFF FAIL on the
-  throughput goal alone, with its other 28 checks passed, the record check
-  included (run 017, section 6). It was not run on release 1.7's top, for
-  want of time; on release 1.6 the top's ended SIGNOFF FAIL on the
-  throughput goal and on the lane's open verdict (run 016, section 4).
+- `signoff run --release` on release 1.7 ended SIGNOFF FAIL at both
+  levels, with 28 checks passed at each, the record check included: the
+  lane's on the throughput goal alone (run 017, section 6), the top's on
+  the throughput goal and on the lane's verdict (run 018, section 3).
 
 ## Hand-off views
 
