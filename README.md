@@ -167,6 +167,14 @@ Open (each in `signoff/pending` unless said otherwise):
   since six line credits do not cover the round trip through the
   concentrator (run 013; 7,062 in run 012). It bears on the throughput
   goal.
+- Weakness of the stream_tail run's sweep page: it meets a chunk end on a
+  grant of the chunk's own segment on the token stream alone, at one point
+  of the page at each latency (3 chunk ends at each), and a change of one
+  cycle in the fetch or sequencer pipeline can move it off; the RTL run
+  then fails on its count, but the netlist runs print no count (run 018).
+  A page with stream rests longer than its buffers has no bound on its
+  chunk starts in the specification, so the run's bound of one read
+  latency and 64 cycles holds its first page alone.
 - Equivalence: two of the lane's 29,173 compare points,
   `u_fetch.seg_over` and one bit of the table builder's sums, are compared
   over 20,000 random cycles only (run 017; five registers in runs 014 to
