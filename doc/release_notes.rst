@@ -151,8 +151,7 @@ takes 33% more cycles than the cycle model, since six line credits do not
 cover the round trip through the concentrator (run 013, section 2). Two of
 the lane's compare points in equivalence rest on random cycles (section 4).
 A page whose streams state bytes past their coded bits ends later than
-without them, by at least one read latency at each chunk start (run 017,
-section 1; specification, section 2.2).
+without them (specification, section 2.2).
 
 4. What was run and what was not
 ================================

@@ -99,12 +99,16 @@ header and then each chunk header through the header stream, and for each
 chunk it queues one segment (address and length) on each of the three data
 streams. Each data stream is fetched as one continuous sequence of segments,
 so the next chunk's segments are requested as soon as the current chunk's
-are, and the next chunk's code descriptions are in the buffers when its table
-build starts. A segment whose unused rest is longer than its stream buffer
-holds its requester until the chunk ends, so the next chunk's segments are
-then requested only at that end. The chunk's last symbols can also wait for a
-burst of the rest that their 64-bit window reaches, so such a chunk start
-takes at least one read latency more. The header stream runs ahead in the same way into the next
+are. At read latencies up to the 72 cycles for which the buffers are sized
+(below), the start of the next chunk's code descriptions is then in the
+buffers when its table build starts. A segment whose unused rest is longer
+than its stream buffer holds its requester until the chunk ends, so the next
+chunk's segments are then requested only at that end. The chunk's last
+symbols can also wait for a burst of the rest that their 64-bit window
+reaches. At read latencies up to 72 cycles such a chunk start takes at least
+one read latency more than without the rest. At longer latencies every table
+build can wait for reads, and the difference can be less than one read
+latency. The header stream runs ahead in the same way into the next
 chunk header and, once the current page's last chunk header is read, into the
 queued page's header and chunk headers, and each data stream runs on into the
 queued page's segments.
